@@ -1,0 +1,651 @@
+Lassen-PSR interface
+====================
+
+Lassen-PSR takes the UADP frames that the TSN switch forwards on a 64-bit AXI4-Stream port,
+authenticates and decrypts them with AES-GCM, rejects replays, and writes the DataSetMessage
+contents into a double-buffered process image. The CPU reads the image and the tables over
+AHB-Lite and receives commit, timeout and error events on a 32-bit valid/ready port. This
+page gives everything that is seen at the ports and in the registers. Internal structure is in
+the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1000 MHz
+   * - ``clk_sw``
+     - in
+     - 1
+     -
+     - switch clock, 312.5 MHz, asynchronous to the others
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 500 MHz, asynchronous to the others
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - tester clock, 100 MHz, used only when ``test_mode`` is 1
+   * - ``rst_core_n``, ``rst_sw_n``, ``hresetn``
+     - in
+     - 1
+     - async
+     - active-low resets of the three domains (see Resets)
+   * - ``tick_1us``
+     - in
+     - 1
+     - async
+     - one rising edge per microsecond; high and low for at least 3 ns each
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk_sw``
+     - frame bytes, byte *k* of a beat in bits [8k+7:8k]
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - ``clk_sw``
+     - byte enables; every beat but the last has all ones, the last has ones from bit 0 up
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk_sw``
+     - AXI4-Stream handshake and frame end
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk_sw``
+     - on the last beat: the switch found the frame bad
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_sw``
+     - low while the FIFO is full or either FIFO side is in reset
+   * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``
+     - in
+     - 1, 2, 1, 3, 1
+     - ``hclk``
+     - AHB-Lite slave controls
+   * - ``ahb_haddr``, ``ahb_hwdata``
+     - in
+     - 16, 64
+     - ``hclk``
+     - address in the 64 KB window, write data
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 64, 1, 1
+     - ``hclk``
+     - read data, ready, error response
+   * - ``evt_data``, ``evt_valid``
+     - out
+     - 32, 1
+     - ``clk_core``
+     - event word and valid
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the CPU's event sink is ready
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at every clock root; 0 in normal operation
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable; 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``scan_clk``
+     - eight scan chains
+
+Frames
+------
+
+Each frame arrives as one AXI4-Stream packet, from the destination MAC address to the last
+payload byte, with the FCS removed. Integers in UADP are little-endian. The receiver accepts
+the following layout and drops every other frame with an error event. Field names follow the
+UADP mapping of OPC UA Part 14 (PubSub), section 7.2.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bytes
+     - accepted values
+   * - destination and source MAC address
+     - 12
+     - any
+   * - 802.1Q tag (optional)
+     - 4
+     - TPID 0x8100, any TCI
+   * - EtherType
+     - 2
+     - 0xB62C
+   * - UADPVersion/Flags
+     - 1
+     - version 1 in bits 3:0; PublisherId, GroupHeader, PayloadHeader and ExtendedFlags1
+       enabled (bits 4 to 7 all set)
+   * - ExtendedFlags1
+     - 1
+     - PublisherId type 0 to 3 in bits 2:0 (Byte, UInt16, UInt32, UInt64); bit 3
+       DataSetClassId; bit 4 Security set; bit 5 Timestamp; bit 6 PicoSeconds; bit 7
+       ExtendedFlags2
+   * - ExtendedFlags2 (if enabled)
+     - 1
+     - chunk (bit 0) and PromotedFields (bit 1) clear, NetworkMessage type 0 (bits 4:2)
+   * - PublisherId
+     - 1, 2, 4, 8
+     - any
+   * - DataSetClassId (if enabled)
+     - 16
+     - any, skipped
+   * - GroupFlags
+     - 1
+     - WriterGroupId enabled (bit 0); GroupVersion (bit 1), NetworkMessageNumber (bit 2) and
+       SequenceNumber (bit 3) optional
+   * - WriterGroupId, then the enabled GroupVersion (4), NetworkMessageNumber (2),
+       SequenceNumber (2)
+     - 2 to 10
+     - any; only WriterGroupId is used
+   * - Count
+     - 1
+     - 1 to 16
+   * - DataSetWriterIds
+     - 2 each
+     - any
+   * - Timestamp (if enabled), PicoSeconds (if enabled)
+     - 8, 2
+     - any, skipped
+   * - SecurityFlags
+     - 1
+     - NetworkMessage signed (bit 0) set; encrypted (bit 1) either; SecurityFooter (bit 2)
+       clear; bit 3 ignored
+   * - SecurityTokenId
+     - 4
+     - a token of the key window
+   * - NonceLength
+     - 1
+     - 8
+   * - MessageNonce
+     - 8
+     - bytes 4 to 7 are the nonce sequence number (UInt32)
+   * - Sizes (only if Count > 1)
+     - 2 each
+     - size of each DataSetMessage in bytes
+   * - DataSetMessages
+     - Count
+     - see below
+   * - Signature
+     - 16
+     - the GCM tag
+   * - padding
+     - 0 or more
+     - only in frames of exactly 60 bytes
+
+The security header must end within the first 248 bytes of the frame. A frame whose security
+header ends later, or which ends before its security header does, is dropped with error
+HEADER_LIMIT, so that a long or forged header can never hold the FIFO full.
+
+Everything from UADPVersion/Flags up to the last MessageNonce byte is the additional
+authenticated data (AAD). In an encrypted message the payload (Sizes and DataSetMessages) is
+the ciphertext; in a message that is only signed, the payload is plaintext and is authenticated
+together with the header, as one AAD string, with an empty ciphertext. The GCM IV is the
+4-byte key nonce of the key in use followed by the 8-byte MessageNonce, so J0 is the IV
+followed by 0x00000001 (NIST SP 800-38D, section 7.1).
+
+DataSetMessages
+~~~~~~~~~~~~~~~
+
+Each DataSetMessage starts with its header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bytes
+     - accepted values
+   * - DataSetFlags1
+     - 1
+     - bit 0 valid; bits 2:1 field encoding (any); bit 3 sequence number present (must be set);
+       bit 4 Status; bit 5 ConfigurationVersionMajor; bit 6 ConfigurationVersionMinor; bit 7
+       DataSetFlags2
+   * - DataSetFlags2 (if enabled)
+     - 1
+     - message type in bits 3:0: 0 key frame, 3 keep-alive; bit 4 Timestamp; bit 5 PicoSeconds
+   * - DataSetMessageSequenceNumber
+     - 2
+     - any
+   * - Timestamp, PicoSeconds, Status, ConfigurationVersionMajor, ConfigurationVersionMinor (each
+       if enabled)
+     - 8, 2, 2, 4, 4
+     - any, skipped
+
+Without DataSetFlags2 the message is a key frame. Every byte after the header is the body.
+For a key frame the body (FieldCount included, where the encoding has one) must be exactly the
+reader's ``data_bytes`` long; it is written into the image. A keep-alive has no body. Delta
+frames and events are not accepted (error UNSUPPORTED): publishers to this receiver send key
+frames only. A DataSetMessage whose valid bit is clear is skipped without any effect.
+
+The size of each DataSetMessage comes from Sizes when Count > 1. With a single DataSetMessage
+there is no size field, so its size is its header size plus, for a key frame, the reader's
+``data_bytes``. The Signature follows the last DataSetMessage directly. If the frame is longer
+than 60 bytes, the Signature must end exactly at the frame's end; a 60-byte frame may carry
+Ethernet padding after it. Any other length is error LENGTH.
+
+Reader match
+~~~~~~~~~~~~
+
+Each DataSetWriterId of the payload header, with the PublisherId (type and value) and the
+WriterGroupId, is looked up in the two-way hash table. A hit on an entry whose reader is
+enabled gives the reader. A DataSetMessage without a reader is skipped and counted; a frame in
+which no DataSetMessage has a reader is dropped with error NO_READER. The key is taken from the
+security group of the first DataSetMessage that has a reader, with the message's
+SecurityTokenId. A DataSetMessage whose reader belongs to another security group is not
+accepted (error GROUP).
+
+Acceptance and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+A DataSetMessage is accepted when the message's tag passes both comparisons and, for its
+reader:
+
+- its sequence number is newer than the last accepted one: (seq - last) mod 65536 lies in
+  1 to 32767, or the writer state is not valid yet;
+- its nonce sequence is newer under the key generation: a key generation (SecurityTokenId bits
+  3:0) newer than the stored one, (gen - stored) mod 16 in 1 to 7, restarts the nonce sequence
+  and is accepted; an older one, (gen - stored) mod 16 in 8 to 15, is error NONCE_REPLAY; an
+  equal one needs a nonce sequence greater than the stored one;
+- the reader requires no encryption or the message is encrypted (else error SECURITY_MODE);
+- no commit of this reader is waiting on the read hold (else error HOLD_DROP).
+
+An accepted key frame's body lands in the reader's inactive copy while the message is being
+decrypted, and in the cycle after the tag compare the copy bit of every reader with an accepted
+key frame in the message flips, together, and its committed bit is set. An accepted keep-alive
+updates the writer state and the timeout only; it flips nothing and raises no event. A message
+whose tag fails changes no writer state and flips nothing, whatever it wrote to inactive copies,
+and raises one TAG error. Messages are committed in arrival order.
+
+Process image
+-------------
+
+The image holds two copies of 512 words of 8 bytes. Reader *r* owns the words from
+``offset`` to ``offset + ceil(data_bytes / 8) - 1`` (modulo 512) of each copy. Body byte *j*
+lands in word ``offset + j / 8``, bits [8(j mod 8)+7 : 8(j mod 8)]; the unused bytes of the last
+word are written as zero. The reader's copy bit names the copy that holds its last committed key
+frame; the other copy is inactive. The committed bit is 0 after a core reset until the reader's
+first commit, and the reader's region holds no valid data while it is 0.
+
+Read hold
+~~~~~~~~~
+
+A region is read consistently as follows: write HOLD with valid = 1 and the reader, read the
+reader's copy bit, read the region from that copy, and write HOLD with valid = 0. While a reader
+is held its copy bit does not flip. A commit of the held reader waits, and happens in the cycle
+after the hold is released (cleared, or moved to another reader); its commit event is raised
+then. While such a commit waits, a further DataSetMessage for that reader is dropped before it
+writes the image (error HOLD_DROP). The HOLD write completes on the bus only after the hold is
+in force, so the copy bit read after it is stable.
+
+Events
+------
+
+``evt_data`` carries one event while ``evt_valid`` is 1; it is taken in a cycle in which
+``evt_ready`` is also 1. ``evt_valid`` does not fall and ``evt_data`` does not change before
+the event is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - bits 31:28
+     - bits 27:24
+     - bit 8
+     - bits 7:0
+   * - commit
+     - 1
+     - 0
+     - the reader's copy bit when the event is sent
+     - reader
+   * - timeout
+     - 2
+     - 0
+     - 0
+     - reader
+   * - error
+     - 3
+     - error code
+     - 1 if a reader is named
+     - reader, or 0
+
+All other bits are zero. Commits and timeouts are kept as one pending bit per reader each: a
+commit sets the reader's commit bit, a timeout its timeout bit, and sending the event clears it.
+Several commits of one reader before its event is sent give one event. Errors wait in a queue
+of 16; an error that finds the queue full is lost and counted. The order in which pending
+events are sent is free, but no event is lost except by error-queue overflow, and none is sent
+twice.
+
+.. list-table:: Error codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+     - reader named
+   * - 1
+     - FORMAT
+     - a header field outside the accepted values
+     - no
+   * - 2
+     - HEADER_LIMIT
+     - security header not ended within 248 bytes, or the frame ended before it
+     - no
+   * - 3
+     - NO_READER
+     - no DataSetWriterId of the frame has a reader
+     - no
+   * - 4
+     - NO_KEY
+     - the SecurityTokenId is not in the group's key window
+     - yes (the reader that selected the group)
+   * - 5
+     - TAG
+     - the tag failed either comparison
+     - yes (as for NO_KEY)
+   * - 6
+     - LENGTH
+     - the payload and the frame length disagree
+     - no
+   * - 7
+     - BAD_FRAME
+     - ``s_axis_tuser`` on the last beat, a FIFO parity error, or a frame cut by a reset
+     - no
+   * - 8
+     - TOO_MANY
+     - Count above 16
+     - no
+   * - 9
+     - SEQ_REPLAY
+     - DataSetMessage sequence number not newer
+     - yes
+   * - 10
+     - NONCE_REPLAY
+     - nonce sequence or key generation not newer
+     - yes
+   * - 11
+     - GROUP
+     - the reader's security group is not the group of the key in use
+     - yes
+   * - 12
+     - HOLD_DROP
+     - a commit of the reader is waiting on the read hold
+     - yes
+   * - 13
+     - UNSUPPORTED
+     - delta frame, event, other message type, or no sequence number
+     - yes
+   * - 14
+     - DSM_LENGTH
+     - a key frame body differs from the reader's ``data_bytes``
+     - yes
+   * - 15
+     - SECURITY_MODE
+     - the reader requires encryption and the message is only signed
+     - yes
+
+Codes 1 to 8 drop the whole frame and are raised when found. Codes 9 to 15 concern one
+DataSetMessage; they are raised only after the tag has passed, since until then the content
+is not authenticated, and the other DataSetMessages of the frame are still committed.
+
+Timeouts
+--------
+
+Every ``sweep_ticks`` rising edges of ``tick_1us`` the sweep visits all 256 writer states once.
+It decrements every nonzero timeout count, and a count that reaches 0 sets the reader's timeout
+bit. Accepting a DataSetMessage reloads the count from the reader's ``timeout`` field, so a
+reader times out after between ``timeout - 1`` and ``timeout`` sweep periods without an
+accepted message. A ``timeout`` of 0 disables it, and ``sweep_ticks`` of 0 stops the sweep.
+
+AHB-Lite registers
+------------------
+
+The slave decodes ``ahb_haddr`` in a 64 KB window and has no wait-free path: every transfer
+takes the request to ``clk_core`` and back, with ``ahb_hreadyout`` low meanwhile. A read of any
+size returns the whole 64-bit word at ``haddr & ~7``. Writes must be 64 bits wide
+(``hsize`` = 3); a narrower write, a write to a read-only address, and any access to an unmapped
+address get the two-cycle ERROR response and change nothing. Write-only addresses read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000 to 0x0FFF
+     - IMAGE0
+     - R
+     - copy 0, word *w* at 0x0000 + 8w
+   * - 0x1000 to 0x1FFF
+     - IMAGE1
+     - R
+     - copy 1, word *w* at 0x1000 + 8w
+   * - 0x2000 to 0x2018
+     - COPY0 to COPY3
+     - R
+     - copy bit of reader *r* in word r / 64, bit r mod 64
+   * - 0x2020 to 0x2038
+     - COMMITTED0 to COMMITTED3
+     - R
+     - committed bit of reader *r*, same layout
+   * - 0x2040
+     - HOLD
+     - RW
+     - bit 8 valid, bits 7:0 reader; reset 0
+   * - 0x2048
+     - CTRL
+     - RW
+     - bit 0 ``rx_enable``: 0 discards every frame at the FIFO output without events; reset 0
+   * - 0x2050
+     - SWEEP_TICKS
+     - RW
+     - bits 15:0 ``sweep_ticks``; reset 1000
+   * - 0x2058
+     - HASH_SEED
+     - RW
+     - bits 15:0 seed of way 0, bits 31:16 seed of way 1; reset 0
+   * - 0x2080 + 8k
+     - COUNTk, k = 0 to 19
+     - R
+     - 32-bit counters in bits 31:0, wrapping, cleared by the core reset
+   * - 0x4000 to 0x4FFF
+     - HASH0
+     - RW
+     - way 0, entry *e*: bits 63:0 at 0x4000 + 16e, bits 127:64 at 0x4008 + 16e
+   * - 0x5000 to 0x5FFF
+     - HASH1
+     - RW
+     - way 1, same layout
+   * - 0x6000 to 0x67FF
+     - READER_CFG
+     - RW
+     - reader configuration of reader *r* at 0x6000 + 8r
+   * - 0x6800 to 0x6FFF
+     - WRITER_STATE
+     - RW
+     - writer state of reader *r* at 0x6800 + 8r
+   * - 0x8000 to 0x87FF
+     - KEY_WINDOW
+     - W
+     - entry *e*, bits 64p+63:64p at 0x8000 + 32e + 8p, p = 0 to 3
+
+Wide entries are written through a staging register. A write to HASH0 or HASH1 bits 63:0 is held
+in the staging register; the write of bits 127:64 writes the whole entry. A write to parts 0, 1
+and 2 of a KEY_WINDOW entry is held; the write of part 3 writes the whole entry. The staging
+register is shared, so software writes the parts of one entry in order before the next entry.
+Table writes take effect between two lookups: a frame being matched or decrypted sees the
+entry either before or after the write, and which one is free.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - k
+     - counts
+   * - 0
+     - frames taken from the FIFO
+   * - 1 to 15
+     - errors of code k, including those lost from a full queue
+   * - 16
+     - messages whose tag passed
+   * - 17
+     - DataSetMessages accepted
+   * - 18
+     - DataSetMessages skipped without a reader
+   * - 19
+     - error events lost to a full queue
+
+Table formats
+~~~~~~~~~~~~~
+
+.. list-table:: Hash entry (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid
+   * - 2:1
+     - PublisherId type (0 Byte, 1 UInt16, 2 UInt32, 3 UInt64)
+   * - 10:3
+     - reader
+   * - 31:16
+     - DataSetWriterId
+   * - 47:32
+     - WriterGroupId
+   * - 111:48
+     - PublisherId, zero-extended
+   * - others
+     - zero
+
+.. list-table:: Reader configuration (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - ``offset``, first word of the region in each copy
+   * - 21:9
+     - ``data_bytes``, key frame body length, 1 to 4096
+   * - 25:22
+     - ``group``, security group
+   * - 26
+     - ``encrypt_required``
+   * - 27
+     - ``enable``
+   * - 38:28
+     - ``timeout``, in sweep periods
+   * - others
+     - zero
+
+.. list-table:: Writer state (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - last DataSetMessage sequence number
+   * - 47:16
+     - last nonce sequence number
+   * - 51:48
+     - key generation (SecurityTokenId bits 3:0)
+   * - 62:52
+     - timeout count
+   * - 63
+     - valid
+
+Software writes a writer state as zero before it enables the reader. The hardware sets valid
+with the first accepted DataSetMessage.
+
+The key window holds four entries per security group *g*: 4g is the past key, 4g + 1 the
+current and 4g + 2 the future key, each in bits 255:0 for AES-256 or 127:0 for AES-128, with the
+first key byte in bits 7:0. Entry 4g + 3 describes the three slots:
+
+.. list-table:: Group entry (256 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0, 63:32, 95:64
+     - SecurityTokenId of slots 0, 1, 2
+   * - 127:96, 159:128, 191:160
+     - key nonce of slots 0, 1, 2, first IV byte in the lowest bits
+   * - 194:192
+     - slot valid bits
+   * - 197:195
+     - slot key size, 1 for a 256-bit key
+   * - others
+     - zero
+
+A message uses the valid slot whose SecurityTokenId equals its own (slot 0 first if several do).
+Token IDs of a group are expected to advance by one at each key change, so that the key
+generation of four bits orders them; a writer that was silent through eight or more key
+changes is seen as replaying until software rewrites its state, which its timeout event prompts.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+A key is split into seven 16-bit words: k0 = DataSetWriterId, k1 = WriterGroupId, k2 to k5 =
+PublisherId bits 15:0, 31:16, 47:32, 63:48 (zero-extended), k6 = PublisherId type. Way *w*
+with seed *s* (its half of HASH_SEED) uses the slot
+
+    h_w = bits 15:8 of ( XOR over i of ( ((k_i XOR s) * M_w,i) mod 65536 ) )
+
+with the odd constants M_0 = (0x9E37, 0x7F4B, 0x6C8D, 0x5A0F, 0x4B31, 0x3C6F, 0x2D95) and
+M_1 = (0x8F1B, 0xA3C5, 0xB5E7, 0xC729, 0xD84D, 0xE96B, 0xFA8F). Because the seed enters before
+the multiplication, a new seed changes which keys collide, not only where they land. Software
+that cannot place every reader with one seed tries another and reloads both ways. If both
+ways hold the key, way 0 is used.
+
+Resets
+------
+
+The three resets are asynchronous at the pins, synchronized inside, and act synchronously.
+Each must be held low for at least 64 ns, which covers the synchronizers and the other domain's
+handshakes (the plan derives it). They may be asserted alone or together, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - meanwhile
+   * - ``rst_sw_n``
+     - the AXI4-Stream side and, through a synchronizer, the FIFO read side; a frame being read
+       is dropped (BAD_FRAME) and the frames in the FIFO are lost
+     - ``s_axis_tready`` low
+   * - ``rst_core_n``
+     - all ``clk_core`` logic (copy, committed, pending and hold bits, counters, registers),
+       the FIFO write side, and both halves of the AHB handshake. SRAM contents are kept
+     - ``s_axis_tready`` low, AHB transfers get ERROR, ``evt_valid`` low
+   * - ``hresetn``
+     - the AHB slave, both halves of the AHB handshake, and the HOLD register
+     - AHB transfers are not accepted (``ahb_hreadyout`` high, no response)
+
+After each reset ends, the first transfer on the reset port (an AXI4-Stream beat or an AHB
+transfer in the first cycle) is accepted normally.
