@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, each working concrete cases through it. A second reading of the plan against the
+requirements added cases C1 to C6. Each row gives the failing case, its severity, the fix now in
+the plan or the interface document, and the testbench run (``+test=NAME``) or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With two or more DataSetMessages, one read and one write per reader on the single-port
+       writer-state SRAM after the tag put the last flip at 11 + 2k cycles, past the 14-cycle
+       commit bound; a sweep every microsecond also took half of that port.
+     - serious
+     - Writer states are compared as each header is decrypted; results wait in a 16-entry
+       commit queue; all copy bits flip in the cycle after the tag compare; write-backs go
+       ahead of the sweep, which runs every ``sweep_ticks`` ticks. At most 16 DataSetMessages.
+     - ``multi`` and ``workload`` (1, 2 and 16 DataSetMessages, bound asserted); pipeline
+       model
+   * - R2
+     - The CPU reads a region while two messages of the same writer commit, and gets words from
+       two messages under the same copy bit.
+     - serious
+     - Read hold register: a held reader's flip waits for release, and a further message for
+       it is dropped while the flip waits.
+     - ``hold``; message model
+   * - R3
+     - 24 commits while ``evt_ready`` is low, or 64 timeouts in one sweep, overflow a 16-entry
+       event queue, and the CPU cannot tell which readers committed.
+     - serious
+     - One pending bit per reader for commit and for timeout, fed by priority encoders; only
+       errors use the counted queue.
+     - ``multi``
+   * - R4
+     - A legal header with a large Count puts the security header past the 256-byte FIFO; the
+       FIFO stays full and the block hangs.
+     - serious
+     - The security header must end within 248 bytes, else the frame is dropped to its last
+       beat with HEADER_LIMIT.
+     - ``errors`` (one word over the limit, and a truncated frame, each followed by a good
+       frame)
+   * - R5
+     - After scan shift or from a random start, a root clock gate's enable resets to 0 under a
+       synchronous reset, so its subtree never sees the reset.
+     - serious
+     - Every gate enable includes its domain's reset; the reset length counts the gate's
+       latency.
+     - ``reset_all`` from a random start; gate-level simulation from random and all-ones starts
+   * - R6
+     - ``hresetn`` alone resets one half of the AHB toggle handshake, so the next transfer
+       completes on a stale acknowledge; ``rst_core_n`` alone repeats the last transfer.
+     - serious
+     - Either reset clears both halves; while the core half is in reset a transfer gets
+       ERROR.
+     - ``reset_ahb``, ``reset_core``, ``reset_all``
+   * - R7
+     - ``hash_way0``, the FIFO pair and ``reader_cfg`` did not fit on the west edge together.
+     - serious
+     - FIFO pair above ``hash_way0``, ``reader_cfg`` on the north edge, AXI4-Stream pins above
+       the FIFO.
+     - first floorplan run; floorplan check in CI
+   * - R8
+     - A north-edge macro cannot face logic below it, since every pin is on one short side.
+     - minor
+     - An orientation per macro in the floorplan, with the logic beside each pin edge.
+     - first placement and its SRAM path timing
+   * - R9
+     - Three extra AES blocks per message hide the 11-cycle rate in any per-message average.
+     - minor
+     - Cycles per block come from the difference of two message lengths; a third figure holds
+       the smallest AES-256 frame to 5 Gb/s.
+     - ``workload`` figures
+   * - R10
+     - A 15-bit count of microseconds cannot express common receive timeouts.
+     - minor
+     - The timeout counts sweep periods of ``sweep_ticks`` microseconds.
+     - ``timeout`` (more than 32,768 ticks at a shortened tick)
+   * - C1
+     - After a key change the nonce sequence restarts at 1, and a writer state without a key
+       field rejects a million valid messages as replays; accepting any restart would let an
+       old-key message be replayed.
+     - serious
+     - The writer state keeps a 4-bit key generation (SecurityTokenId bits 3:0, taken from the
+       timeout count's width): newer restarts the nonce sequence, older is rejected, equal is
+       compared as before.
+     - ``replay`` (key change, then a replay of the older token)
+   * - C2
+     - A keep-alive flips the copy bit and shows the previous message as new; a delta frame
+       mixes fields of two messages.
+     - serious
+     - A keep-alive updates the writer state and timeout only. Delta frames and events are
+       rejected (UNSUPPORTED), and a key frame body must be exactly the reader's length.
+     - ``replay`` (keep-alive), ``errors`` (delta frame)
+   * - C3
+     - A minimum frame carries Ethernet padding, so the last 16 bytes are not the tag, and
+       UADP has no total length.
+     - serious
+     - With one DataSetMessage its size is its header plus the reader's ``data_bytes``; with
+       several, Sizes give it. Only a 60-byte frame may carry bytes after the tag.
+     - ``errors`` (a padded 60-byte frame commits)
+   * - C4
+     - A message authenticated with one group's key commits to a reader of another group.
+     - serious
+     - Each DataSetMessage's reader must belong to the group of the key in use, else GROUP.
+     - ``errors``
+   * - C5
+     - A core reset clears the copy bits but not the SRAMs, so unauthenticated data in copy 0
+       appears committed.
+     - serious
+     - A committed bit per reader, cleared by the core reset and set by its first flip; the
+       region is invalid while it is 0.
+     - ``reset_core``; message model
+   * - C6
+     - Some sets of 256 keys cannot be placed in two ways of 256 under fixed hash functions.
+     - serious
+     - Seeded hash functions in which the seed enters before a multiplication, so a new seed
+       changes which keys collide; software retries with another seed. A set that fails under
+       every seed tried stays possible, and software must report it.
+     - ``hash``

@@ -1,0 +1,383 @@
+Lassen-PSR plan
+===============
+
+Lassen-PSR is the UADP subscriber receiver of the TSN edge controller. It takes the frames that
+the switch forwards, checks and decrypts them with AES-GCM, rejects replays, and lands each
+DataSetMessage in a double-buffered process image that the CPU reads over AHB-Lite. It is one
+flat block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 11 SRAMs. What the ports and registers
+show is specified in the interface document; this page is the implementation plan: units,
+memories, clocks, resets, the skew schedule, scan, power and the floorplan, with the budgets
+that size them.
+
+Data flow
+---------
+
+Data flows from west to east. A frame enters the two-clock FIFO on ``clk_sw``. The parser reads
+its header once with a look-ahead pointer, looks up every DataSetWriterId in the hash table,
+and asks crypto for the key of the first matched reader's group. It then rewinds to the frame
+start and streams the frame a second time: the header into GHASH as AAD, the payload through
+the AES counter-mode engine, the decrypted DataSetMessage headers back into the parser, which
+sends one sequence compare per DataSetMessage to seqcheck and writes accepted key-frame bodies
+into the inactive image copies, and finally the tag. When the tag passes, seqcheck flips the copy
+bits of every accepted reader in one cycle and writes the new writer states back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``ingress``
+     - ``clk_sw``, ``clk_core``
+     - AXI4-Stream slave, two-clock FIFO with committed and look-ahead read pointers
+   * - ``parser``
+     - ``clk_core`` (gated)
+     - byte aligner, header and DataSetMessage parsing, message control, frame-level errors
+   * - ``match``
+     - ``clk_core`` (gated with the parser)
+     - two-way hash lookup and reader configuration
+   * - ``crypto``
+     - ``clk_core`` (gated)
+     - key window, AES engine, GHASH, the two tag comparators
+   * - ``seqcheck``
+     - ``clk_core`` (gated with the image), sweep timer ungated
+     - writer-state compare and update, commit queue, timeout sweep
+   * - ``image``
+     - ``clk_core`` (gated with seqcheck)
+     - image writes, copy and committed bits, read hold
+   * - ``events``
+     - ``clk_core`` (gated)
+     - pending bits, error queue, counters, event port
+   * - ``hostif``
+     - ``hclk``, ``clk_core``
+     - AHB-Lite slave, toggle handshake, registers, table access
+
+Messages pass through crypto one at a time and in arrival order. The payload of a message starts
+only after the previous message's result, so a reader's copy bit never flips while one of its
+bodies is being written, and writer-state compares see every earlier commit.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The units meet on valid/ready streams and one-cycle pulses, all on ``clk_core`` or its gated
+branches. The main ones are listed below; the port lists in the RTL are the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - meaning
+   * - ingress
+     - parser
+     - ``rd_valid``, ``rd_data``, ``rd_keep``, ``rd_last``, ``rd_user``, ``rd_perr``;
+       ``rd_take``, ``rd_rewind``, ``rd_release``
+     - FIFO word at the look-ahead pointer; consume, rewind to the committed pointer, free up
+       to the look-ahead pointer
+   * - parser
+     - match
+     - ``lk_*`` request, ``res_*`` result
+     - lookup of (PublisherId type and value, WriterGroupId, DataSetWriterId); reader and its
+       configuration word
+   * - parser
+     - crypto
+     - ``msg_*``, ``aad_*``, ``pay_*``, ``tag_*``; ``key_*``, ``plain_*``, ``result_*``
+     - key request, AAD and payload beats of 8 bytes, the tag; key hit, plaintext beats, pass
+   * - parser
+     - seqcheck
+     - ``cmp_*``
+     - one compare per DataSetMessage with a reader; ``cmp_accept`` tells the parser whether
+       to write the body
+   * - crypto
+     - seqcheck
+     - ``result_valid``, ``result_pass``
+     - the tag result, which commits or drops the queued compares
+   * - parser
+     - image
+     - ``wr_*``
+     - body word for a reader's inactive copy
+   * - seqcheck
+     - image
+     - ``commit_valid``, ``commit_readers``
+     - the readers to flip, one cycle after the tag result
+   * - parser, seqcheck
+     - events
+     - ``perr_*``, ``serr_*``
+     - frame-level and DataSetMessage errors
+   * - image, seqcheck
+     - events
+     - ``commit_set``, ``timeout_*``
+     - pending commit and timeout bits
+   * - hostif
+     - each table's unit
+     - ``<table>_host_*``
+     - one table access, performed in the first cycle that the pipeline leaves the SRAM free
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_256x64``, ``sram_256x128``, ``sram_64x256``,
+``regfile_32x46``) with read data in the cycle after the access. The behavioral models of the
+macros are testbench files, because the kit ships a model that ORs writes for ``fakeram``, one
+with the wrong ports for ``fakeregfile_32x46`` and an empty stub for ``fakeram7_64x256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - unit
+     - word
+   * - ``fifo_lo``, ``fifo_hi``
+     - ``fakeregfile_32x46``
+     - ingress
+     - one FIFO word of 92 bits: 64 data, 8 keep, last, user, 8 even byte parity, 10 zero;
+       bits 45:0 in ``fifo_lo``
+   * - ``hash_way0``, ``hash_way1``
+     - ``fakeram_256x128``
+     - match
+     - hash entry
+   * - ``reader_cfg``
+     - ``fakeram_256x64``
+     - match
+     - reader configuration
+   * - ``key_window``
+     - ``fakeram7_64x256``
+     - crypto
+     - key or group entry
+   * - ``writer_state``
+     - ``fakeram_256x64``
+     - seqcheck
+     - writer state
+   * - ``image0`` to ``image3``
+     - ``fakeram_256x64``
+     - image
+     - copy 0 in ``image0`` (words 0 to 255) and ``image1``, copy 1 in ``image2`` and ``image3``
+
+The entry formats are those of the interface document. The SRAM Liberty is typical only
+(218 ps access, 50 ps setup and hold), so timing adds 10% to it and every SRAM-related figure
+here is an estimate.
+
+Budgets
+-------
+
+Loops at SS
+~~~~~~~~~~~
+
+Three loops must close in one 1,000 ps cycle: the AES round with its key step, the GHASH digit
+step, and the writer-state compare and update with forwarding. The clock budget is 1,000 ps
+less 30 ps of setup uncertainty and about 25 ps of flop setup, and the 5% derate takes another
+45 ps of the logic, which leaves about 900 ps of register-to-register logic and wire. The
+AES round (S-box, ShiftRows, MixColumns, AddRoundKey, with the key step in parallel) is the
+deepest of the three.
+
+The SRAM paths are the reason for the skew schedule. A read takes 218 ps plus 10% (240 ps)
+after the SRAM clock, and the address and write data must arrive 55 ps before it. A path from an
+SRAM through a compare into a loop register that sits beside the SRAM therefore has about
+1,000 - 30 - 240 - 25 = 705 ps at zero skew. Clocking the key window, writer-state and image
+SRAMs 60 to 100 ps early gives those read paths the time back, at the cost of the paths that
+write into them, which are short by construction (registers drive the SRAM inputs).
+
+Commit bound
+~~~~~~~~~~~~
+
+The copy bits flip within 14 core cycles after the tag's last byte leaves the FIFO, at
+``GHASH_DIGIT_BITS`` = 32 and without AHB contention, for any number of DataSetMessages up to
+16. The last ciphertext block and the length block take 2 x 128 / 32 = 8 cycles in GHASH, the
+two tag compares 2, and the flip 1, which is 11 cycles and leaves 3 of margin. The sequence
+compares were made while the headers were decrypted, and both E(K, J0) values before the first
+counter block, so nothing else waits for the tag.
+
+Throughput
+~~~~~~~~~~
+
+AES takes one round per cycle: 11 cycles a block with 128-bit keys and 15 with 256-bit keys,
+so the engine decrypts 16 bytes in 11 ns (11.6 Gb/s) or 15 ns (8.5 Gb/s). GHASH at 32 bits a
+cycle takes 4 cycles a block and stays ahead of AES anywhere in the accepted range of 16 to 64
+bits. Each message also costs three AES blocks (H and E(K, J0) twice) and a key lookup. The
+smallest secured AES-256 frame of 60 bytes, at the 5 Gb/s of subscribed traffic, leaves 96 ns
+for all of it: 3 x 15 + 15 = 60 cycles in the engine, and the rest for the header pass, the
+lookups and the commit. The testbench measures the three figures (cycles per block with 128-
+and 256-bit keys from the difference of two message lengths, and the smallest-frame rate).
+
+GHASH digit width
+~~~~~~~~~~~~~~~~~
+
+``GHASH_DIGIT_BITS`` sets the width of the GF(2^128) digit multiplier, the main size lever. It
+is planned at 32 and may be set from 16 to 64 after the first synthesis, to come nearest the
+planned size. The commit bound above assumes 32; at 64 it has more margin and at 16 the last
+two GHASH blocks take 16 cycles, which breaks it, so 16 is ruled out unless the bound is
+recomputed.
+
+Outline
+~~~~~~~
+
+The core is a 1.4:1 rectangle at 54% starting utilization. With 8,783 um2 of macros and the
+standard-cell area of the first synthesis, the core area is (cells + macros) / 0.54. The plan's
+first estimate of about 6,000 um2 of cells gives 196 by 140 um; the run records give the figure
+from each synthesis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - source
+   * - ``clk_core``
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+     - SoC PLL
+   * - ``clk_sw``
+     - 3.200 ns
+     - 100 ps
+     - 8 ps
+     - switch core, asynchronous
+   * - ``hclk``
+     - 2.000 ns
+     - 60 ps
+     - 8 ps
+     - fabric, asynchronous
+   * - ``scan_clk``
+     - 10.000 ns
+     - 100 ps
+     - 8 ps
+     - tester, shift mode only
+
+Each of ``clk_core``, ``clk_sw`` and ``hclk`` passes one clock mux at its root, which selects
+``scan_clk`` when ``test_mode`` is 1. In the ``func`` mode ``test_mode`` and ``scan_en`` are 0;
+in the ``shift`` mode both are 1 and every flop is clocked by ``scan_clk``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - FIFO write and read pointers
+     - Gray code, two-flop synchronizers
+   * - FIFO words
+     - written into the regfile on ``clk_sw``, read on ``clk_core`` only behind the synchronized
+       write pointer
+   * - AHB request and response
+     - toggle handshake with two-flop synchronizers; address, data and response words held
+       stable while the toggle crosses
+   * - ``tick_1us``
+     - two-flop synchronizer and a rising-edge detector on ``clk_core``
+   * - resets
+     - each raw reset through two flops into every domain it clears
+
+Every crossing is bounded in the constraints by a maximum delay that ignores clock latency, with
+the hold check removed, so that a Gray pointer's bits arrive within one destination cycle of
+each other.
+
+Resets
+~~~~~~
+
+The reset pins are asynchronous and each is synchronized into every domain it clears:
+``rst_core_n`` into ``clk_core``, ``clk_sw`` (FIFO write side) and ``hclk`` (AHB handshake);
+``rst_sw_n`` into ``clk_sw`` and ``clk_core`` (FIFO read side); ``hresetn`` into ``hclk`` and
+``clk_core`` (the core half of the handshake and HOLD). The logic uses the synchronized level as
+a synchronous reset. Both FIFO sides are reset together because the two pointers must restart
+together, and both halves of the AHB handshake for the same reason.
+
+The minimum length of each reset is 64 ns. The slowest clock it must clear is ``clk_sw``
+(3.2 ns): one cycle to capture the asynchronous edge, two for the synchronizer, one for the
+root clock gate to open (every gate enable includes its domain's reset, because a synchronous
+reset needs clock edges), and one edge with the reset applied, which is five cycles or 16 ns.
+The FIFO and handshake resets in the other domains need the same count of their own, shorter
+cycles. The 64 ns figure gives four times that margin and is what the testbench applies.
+
+Clock gating and the tree
+-------------------------
+
+The idle-power target (standard-cell power with no traffic and AHB polling at most 15% of full
+load) needs clock gates near the root. One integrated clock gate for each of parser and match,
+crypto, seqcheck and image, and events is placed beside the ``clk_core`` root and drives its own
+subtree. The ingress read side, the hostif core half and the sweep timer stay ungated. A gate is
+enabled while its units report work in progress, while a request arrives at them, during their
+reset, and in scan shift (``scan_en`` on the test enable).
+
+Unscheduled flops see at most 350 ps of insertion delay and 80 ps of skew. The scheduled groups
+are the SRAM clock pins, one group per memory, and the three loop register groups. The first
+schedule puts the key window, writer-state and image SRAMs 60 to 100 ps early and the loop
+groups at 0. It is set from placed timing, stays within plus or minus 120 ps, and is realized
+within 20 ps of plan at SS: early SRAM clocks are taken from an upper tap of the built tree, and
+late groups get delay cells on their leaf nets after the tree is built. The realized offsets at
+SS and FF are recorded in the run records.
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains of about equal length stitched by location after
+placement. A chain stays within one clock tree; where it must pass to another it goes through a
+lockup latch. Inside the ``clk_core`` tree a chain visits the scheduled groups from the latest
+clock to the earliest, so that the offsets do not eat shift hold, and no chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low until the
+chains are inserted.
+
+Power and layers
+----------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps,
+with the block's supply pins along its M9 straps. Each SRAM is joined to M5 over its M4 pins by
+a macro grid. Static IR drop is held to 3% per rail, counting 3 mW for each 256x64 SRAM, 5 mW
+for each 256x128 and the 64x256, and 1.5 mW for each two-clock macro on top of the
+standard-cell power of the workload.
+
+Floorplan
+---------
+
+Every macro has its pins on M4 along one short side, the west side in R0 and the east side in
+MY, and M4 runs east to west, so a pin edge can only face east or west. Macros sit flush with a
+core edge with a clear channel in front of the pin edge and the logic that uses them beside it.
+The positions are fractions of the core computed by the floorplan script from the synthesized
+area; the first arrangement is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - logic at the pin edge
+   * - ``hash_way0``
+     - west edge, bottom
+     - MY
+     - hash compare, in a channel of about 23 um
+   * - ``hash_way1``
+     - across that channel
+     - R0
+     - hash compare
+   * - ``fifo_lo``, ``fifo_hi``
+     - west edge, stacked above ``hash_way0``
+     - MY
+     - AXI4-Stream slave, FIFO pointers, aligner; the AXI4-Stream pins on the west edge above
+       the FIFO
+   * - ``reader_cfg``
+     - north edge, west part
+     - MY
+     - parser and match control
+   * - ``key_window``
+     - north edge, middle
+     - MY
+     - key register, then the AES round and GHASH to the east and south-east
+   * - ``writer_state``
+     - north edge, east of the crypto logic
+     - R0
+     - seqcheck
+   * - ``image0`` to ``image3``
+     - south edge, a row with 8 um channels
+     - R0
+     - image writer above them, then hostif and events at the east edge
+
+Clock pins enter on the north edge near the tree roots, AHB-Lite and the event port on the east
+edge, and the scan pins other than ``scan_clk`` on the south edge.
