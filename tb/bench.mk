@@ -1,0 +1,51 @@
+# Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>])
+
+BENCH_DIR := build/bench
+BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
+PERIOD_NS := 1.0
+
+TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash
+
+# The random start of reset_all also randomizes the design's own state.
+PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
+
+RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
+MODEL_FILES := $(wildcard tb/models/*.sv)
+BENCH_FILES := tb/lassen_psr_tb.sv
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+                   --top-module lassen_psr_tb
+
+.PHONY: all build clean
+
+all: $(addprefix run-,$(TESTS))
+	@cat $(addprefix $(BENCH_DIR)/,$(addsuffix .result,$(TESTS)))
+	@! grep -L '^PASS' $(addprefix $(BENCH_DIR)/,$(addsuffix .result,$(TESTS))) | grep -q .
+
+build: $(BINARY)
+
+$(BINARY): $(BENCH_FILES) $(MODEL_FILES) $(RTL_FILES)
+	@mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o lassen_psr_tb \
+	  $(BENCH_FILES) $(MODEL_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
+
+# A run passes only if it exits cleanly, its last line ahead of the simulator's own trailer
+# is BENCH PASS, and no BENCH FAIL appears anywhere.
+run-%: $(BINARY)
+	@start=$$(date +%s.%N); \
+	$(BINARY) +test=$* $(PLUSARGS_$*) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1); \
+	result=FAIL; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log; then \
+	  result=PASS; \
+	fi; \
+	awk -v name=$* -v result=$$result -v start=$$start -v end=$$end \
+	  'BEGIN { printf "%s %-12s %6.2f s\n", result, name, end - start }' | tee $(BENCH_DIR)/$*.result; \
+	grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/$*.log | head -n 12
+
+clean:
+	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result
