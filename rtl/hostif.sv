@@ -1,0 +1,142 @@
+// Host interface: AHB-Lite slave on hclk and its register and table side on clk_core
+module hostif (
+  // hclk side
+  input  logic         hclk,
+  input  logic         hclk_rst_n,
+  input  logic         ahb_hsel,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic         ahb_hready,
+  input  logic [15:0]  ahb_haddr,
+  input  logic [63:0]  ahb_hwdata,
+  output logic [63:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+
+  // clk_core side
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bus_rst_n,
+  output logic         rx_enable,
+  output logic [15:0]  sweep_ticks,
+  output logic [31:0]  hash_seed,
+  output logic         hold_valid,
+  output logic [7:0]   hold_reader,
+  input  logic [255:0] copy_bits,
+  input  logic [255:0] committed_bits,
+  output logic [4:0]   cnt_index,
+  input  logic [31:0]  cnt_value,
+  output logic         hash_host_req,
+  output logic         hash_host_way,
+  output logic         hash_host_write,
+  output logic [7:0]   hash_host_addr,
+  output logic [127:0] hash_host_wdata,
+  input  logic         hash_host_done,
+  input  logic [127:0] hash_host_rdata,
+  output logic         cfg_host_req,
+  output logic         cfg_host_write,
+  output logic [7:0]   cfg_host_addr,
+  output logic [63:0]  cfg_host_wdata,
+  input  logic         cfg_host_done,
+  input  logic [63:0]  cfg_host_rdata,
+  output logic         state_host_req,
+  output logic         state_host_write,
+  output logic [7:0]   state_host_addr,
+  output logic [63:0]  state_host_wdata,
+  input  logic         state_host_done,
+  input  logic [63:0]  state_host_rdata,
+  output logic         key_host_req,
+  output logic [5:0]   key_host_addr,
+  output logic [255:0] key_host_wdata,
+  input  logic         key_host_done,
+  output logic         img_host_req,
+  output logic [9:0]   img_host_addr,
+  input  logic         img_host_done,
+  input  logic [63:0]  img_host_rdata
+);
+
+  // crossing words, held by their sender while the toggle crosses
+  logic req_toggle;
+  logic [15:3] req_addr;
+  logic req_write;
+  logic req_wide;
+  logic [63:0] req_wdata;
+  logic ack_toggle;
+  logic resp_error;
+  logic [63:0] resp_rdata;
+
+  ahb_slave u_ahb_slave (
+    .clk           (hclk),
+    .rst_n         (hclk_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .req_toggle    (req_toggle),
+    .req_addr      (req_addr),
+    .req_write     (req_write),
+    .req_wide      (req_wide),
+    .req_wdata     (req_wdata),
+    .ack_toggle    (ack_toggle),
+    .resp_error    (resp_error),
+    .resp_rdata    (resp_rdata)
+  );
+
+  host_regs u_host_regs (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .bus_rst_n        (bus_rst_n),
+    .req_toggle       (req_toggle),
+    .req_addr         (req_addr),
+    .req_write        (req_write),
+    .req_wide         (req_wide),
+    .req_wdata        (req_wdata),
+    .ack_toggle       (ack_toggle),
+    .resp_error       (resp_error),
+    .resp_rdata       (resp_rdata),
+    .rx_enable        (rx_enable),
+    .sweep_ticks      (sweep_ticks),
+    .hash_seed        (hash_seed),
+    .hold_valid       (hold_valid),
+    .hold_reader      (hold_reader),
+    .copy_bits        (copy_bits),
+    .committed_bits   (committed_bits),
+    .cnt_index        (cnt_index),
+    .cnt_value        (cnt_value),
+    .hash_host_req    (hash_host_req),
+    .hash_host_way    (hash_host_way),
+    .hash_host_write  (hash_host_write),
+    .hash_host_addr   (hash_host_addr),
+    .hash_host_wdata  (hash_host_wdata),
+    .hash_host_done   (hash_host_done),
+    .hash_host_rdata  (hash_host_rdata),
+    .cfg_host_req     (cfg_host_req),
+    .cfg_host_write   (cfg_host_write),
+    .cfg_host_addr    (cfg_host_addr),
+    .cfg_host_wdata   (cfg_host_wdata),
+    .cfg_host_done    (cfg_host_done),
+    .cfg_host_rdata   (cfg_host_rdata),
+    .state_host_req   (state_host_req),
+    .state_host_write (state_host_write),
+    .state_host_addr  (state_host_addr),
+    .state_host_wdata (state_host_wdata),
+    .state_host_done  (state_host_done),
+    .state_host_rdata (state_host_rdata),
+    .key_host_req     (key_host_req),
+    .key_host_addr    (key_host_addr),
+    .key_host_wdata   (key_host_wdata),
+    .key_host_done    (key_host_done),
+    .img_host_req     (img_host_req),
+    .img_host_addr    (img_host_addr),
+    .img_host_done    (img_host_done),
+    .img_host_rdata   (img_host_rdata)
+  );
+
+endmodule
