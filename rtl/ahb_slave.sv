@@ -44,7 +44,9 @@ module ahb_slave (
   logic ack_sync;
   logic address_phase;
   logic answered;
+  logic ready;
   logic rst_seen_q;
+  logic [1:0] reset_age_q;
   logic abandon;
   logic [63:0] rdata_q;
 
@@ -59,15 +61,22 @@ module ahb_slave (
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign answered = (ack_sync == req_toggle);
+  assign ready = (state_q == IDLE) || (state_q == OKAY) || (state_q == ERROR_LAST);
 
-  // A reset only abandons the transfer that it finds. A transfer that starts while the
-  // synchronized reset is still asserted is served, because the pin has already risen and the
-  // master may start in the first cycle. A compliant master drives IDLE during the reset.
+  // A reset abandons the transfer that it finds, in its first cycle, or after four cycles for
+  // a state left from power-up. A transfer that starts while the synchronized reset is still
+  // asserted is served, because the pin has already risen and the master may start in the
+  // first cycle. A compliant master drives IDLE during the reset itself.
   always_ff @(posedge clk) begin
     rst_seen_q <= rst_n;
+    if (rst_n || ready) begin
+      reset_age_q <= '0;
+    end else if (reset_age_q != 2'd3) begin
+      reset_age_q <= reset_age_q + 2'd1;
+    end
   end
 
-  assign abandon = rst_seen_q & ~rst_n;
+  assign abandon = ~rst_n & (rst_seen_q | (reset_age_q == 2'd3));
 
   // transfer state
   always_ff @(posedge clk) begin
@@ -109,14 +118,14 @@ module ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n && state_q == IDLE) begin
       req_toggle <= 1'b0;
-    end else if (state_q == CAPTURE) begin
+    end else if (state_q == CAPTURE && !abandon) begin
       req_toggle <= ~req_toggle;
     end
   end
 
   // held request words
   always_ff @(posedge clk) begin
-    if (address_phase && (state_q == IDLE || state_q == OKAY || state_q == ERROR_LAST)) begin
+    if (address_phase && ready) begin
       req_addr <= ahb_haddr[15:3];
       req_write <= ahb_hwrite;
       req_wide <= (ahb_hsize == 3'd3);
@@ -134,7 +143,7 @@ module ahb_slave (
   end
 
   assign ahb_hrdata = rdata_q;
-  assign ahb_hreadyout = (state_q == IDLE) || (state_q == OKAY) || (state_q == ERROR_LAST);
+  assign ahb_hreadyout = ready;
   assign ahb_hresp = (state_q == ERROR_FIRST) || (state_q == ERROR_LAST);
 
 endmodule
