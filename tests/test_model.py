@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+"""Tests of the Lassen-PSR reference model; runs under pytest or as a plain script."""
+
+import sys
+import tempfile
+import traceback
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import gen_cases  # noqa: E402
+from model.aes import Aes  # noqa: E402
+from model.gcm import Gcm  # noqa: E402
+from model.receiver import (  # noqa: E402
+    ADDRESS_COPY, ADDRESS_CTRL, ADDRESS_HASH, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
+    ADDRESS_WRITER_STATE, HOLD_DROP, LENGTH, NONCE_REPLAY, SEQ_REPLAY, TAG, Receiver, WriterState,
+    commit_event, error_event, timeout_event)
+from model.uadp import (  # noqa: E402
+    DataSetMessage, NetworkMessage, SecurityKey, group_entry, hash_entry, hash_slot, key_entry, reader_config)
+
+# FIPS-197, Appendix C: example vectors
+
+PLAIN = bytes.fromhex("00112233445566778899aabbccddeeff")
+
+
+def test_aes128_fips197():
+    assert Aes(bytes(range(16))).encrypt_block(PLAIN).hex() == "69c4e0d86a7b0430d8cdb78070b4c55a"
+
+
+def test_aes192_fips197():
+    assert Aes(bytes(range(24))).encrypt_block(PLAIN).hex() == "dda97ca4864cdfe06eaf70a0ec0d7191"
+
+
+def test_aes256_fips197():
+    assert Aes(bytes(range(32))).encrypt_block(PLAIN).hex() == "8ea2b7ca516745bfeafc49904b496089"
+
+
+# McGrew and Viega, "The Galois/Counter Mode of Operation", Appendix B
+
+K3 = "feffe9928665731c6d6a8f9467308308"
+P3 = ("d9313225f88406e5a55909c5aff5269a86a7a9531534f7da2e4c303d8a318a72"
+      "1c3c0c95956809532fcf0e2449a6b525b16aedf5aa0de657ba637b391aafd255")
+IV3 = "cafebabefacedbaddecaf888"
+A4 = "feedfacedeadbeeffeedfacedeadbeefabaddad2"
+C3 = ("42831ec2217774244b7221b784d0d49ce3aa212f2c02a4e035c17e2329aca12e"
+      "21d514b25466931c7d8f6a5aac84aa051ba30b396a0aac973d58e091473f5985")
+C15 = ("522dc1f099567d07f47f37a32a84427d643a8cdcbfe5c0c97598a2bd2555d1aa"
+       "8cb08e48590dbb3da7b08b1056828838c5f61e6393ba7a0abcc9f662898015ad")
+
+GCM_CASES = [
+    (1, "00" * 16, "", "", "00" * 12, "", "58e2fccefa7e3061367f1d57a4e7455a"),
+    (2, "00" * 16, "00" * 16, "", "00" * 12, "0388dace60b6a392f328c2b971b2fe78",
+     "ab6e47d42cec13bdf53a67b21257bddf"),
+    (3, K3, P3, "", IV3, C3, "4d5c2af327cd64a62cf35abd2ba6fab4"),
+    (4, K3, P3[:120], A4, IV3, C3[:120], "5bc94fbc3221a5db94fae95ae7121a47"),
+    (13, "00" * 32, "", "", "00" * 12, "", "530f8afbc74536b9a963b4f1c4cb738b"),
+    (14, "00" * 32, "00" * 16, "", "00" * 12, "cea7403d4d606b6e074ec5d3baf39d18",
+     "d0d1c8a799996bf0265b98b5d48ab919"),
+    (15, K3 * 2, P3, "", IV3, C15, "b094dac5d93471bdec1a502270e3cc6c"),
+    (16, K3 * 2, P3[:120], A4, IV3, C15[:120], "76fc6ece0f4e1768cddf8853bb2d551b"),
+]
+
+
+def test_gcm_mcgrew_viega():
+    for number, key, plain, aad, iv, cipher, tag in GCM_CASES:
+        gcm = Gcm(bytes.fromhex(key))
+        result, result_tag = gcm.encrypt(bytes.fromhex(iv), bytes.fromhex(plain), bytes.fromhex(aad))
+        assert result.hex() == cipher, f"test case {number}: ciphertext"
+        assert result_tag.hex() == tag, f"test case {number}: tag"
+        opened = gcm.decrypt(bytes.fromhex(iv), result, bytes.fromhex(aad), result_tag)
+        assert opened == bytes.fromhex(plain), f"test case {number}: decryption"
+
+
+def test_gcm_rejects_a_changed_tag():
+    number, key, plain, aad, iv, cipher, tag = GCM_CASES[3]
+    gcm = Gcm(bytes.fromhex(key))
+    bad = bytes.fromhex(tag)[:15] + bytes([bytes.fromhex(tag)[15] ^ 1])
+    assert gcm.decrypt(bytes.fromhex(iv), bytes.fromhex(cipher), bytes.fromhex(aad), bad) is None
+
+
+# Hash functions of the interface specification, worked by hand
+
+def test_hash_slots():
+    assert hash_slot(0, 0, 0, 0, 0, 1) == 0x9E
+    assert hash_slot(1, 0, 0, 0, 0, 1) == 0x8F
+    assert hash_slot(0, 1, 0, 0, 0, 0) == 0x8D
+    assert hash_slot(1, 1, 0, 0, 0, 0) == 0x95
+    assert hash_slot(0, 0, 3, 0x0123456789ABCDEF, 0x1234, 0x5678) == 0xA2
+
+
+# Model behaviour
+
+KEY = SecurityKey(token=0x21, key=bytes(range(16)), key_nonce=bytes.fromhex("a1a2a3a4"))
+NEXT_KEY = SecurityKey(token=0x22, key=bytes(range(100, 116)), key_nonce=bytes.fromhex("b1b2b3b4"))
+PUBLISHER = dict(publisher_type=1, publisher_id=0x4711, writer_group_id=3)
+
+
+def write_wide(receiver, address, value, parts):
+    for part in range(parts):
+        assert receiver.ahb_write(address + 8 * part, (value >> (64 * part)) & (2 ** 64 - 1))
+
+
+def configured(readers=((0, 1, 16, 0),)):
+    """A receiver with group 0 keyed by KEY (current) and NEXT_KEY (future); readers are
+    (reader, DataSetWriterId, data_bytes, timeout)."""
+    receiver = Receiver()
+    write_wide(receiver, ADDRESS_KEY_WINDOW + 32 * 1, key_entry(KEY.key), 4)
+    write_wide(receiver, ADDRESS_KEY_WINDOW + 32 * 2, key_entry(NEXT_KEY.key), 4)
+    entry = group_entry([None, (KEY.token, KEY.key_nonce, False), (NEXT_KEY.token, NEXT_KEY.key_nonce, False)])
+    write_wide(receiver, ADDRESS_KEY_WINDOW + 32 * 3, entry, 4)
+    for reader in range(256):
+        assert receiver.ahb_write(ADDRESS_WRITER_STATE + 8 * reader, 0)
+    for reader, writer_id, data_bytes, timeout in readers:
+        assert receiver.ahb_write(ADDRESS_READER_CFG + 8 * reader,
+                                  reader_config(8 * reader, data_bytes, 0, timeout=timeout))
+        key = (PUBLISHER["publisher_type"], PUBLISHER["publisher_id"], PUBLISHER["writer_group_id"], writer_id)
+        slot = hash_slot(0, 0, *key)
+        write_wide(receiver, ADDRESS_HASH[0] + 16 * slot, hash_entry(reader, *key), 2)
+    assert receiver.ahb_write(ADDRESS_CTRL, 1)
+    return receiver
+
+
+def message(sequence, nonce, body=bytes(16), writer_id=1, key=KEY, **options):
+    return NetworkMessage(writer_ids=[writer_id], messages=[DataSetMessage(sequence=sequence, body=body)],
+                          key=key, nonce_sequence=nonce, **PUBLISHER, **options).build()
+
+
+def test_commit_lands_the_body():
+    receiver = configured()
+    body = bytes(range(1, 17))
+    receiver.receive(message(1, 1, body))
+    assert receiver.take_events() == [commit_event(0, 1)]
+    assert receiver.ahb_read(0x1000) == (True, int.from_bytes(body[:8], "little"))
+    assert receiver.ahb_read(0x1008) == (True, int.from_bytes(body[8:], "little"))
+    assert receiver.ahb_read(ADDRESS_COPY) == (True, 1)
+
+
+def test_sequence_replay_and_rollover():
+    receiver = configured()
+    for nonce, sequence in enumerate((65534, 65535, 0), start=1):
+        assert receiver.receive(message(sequence, nonce)).committed == (0,)
+    assert receiver.receive(message(65535, 4)).message_errors == ((SEQ_REPLAY, 0),)
+    assert receiver.receive(message(0, 5)).message_errors == ((SEQ_REPLAY, 0),)
+    assert receiver.receive(message(32767, 6)).committed == (0,)
+    state = WriterState.decode(receiver.writer_state[0])
+    assert (state.sequence, state.nonce_sequence, state.valid) == (32767, 6, True)
+
+
+def test_nonce_replay():
+    receiver = configured()
+    frame = message(1, 7)
+    receiver.receive(frame)
+    assert receiver.receive(message(2, 7)).message_errors == ((NONCE_REPLAY, 0),)
+    assert receiver.receive(message(3, 6)).message_errors == ((NONCE_REPLAY, 0),)
+    assert receiver.receive(frame).message_errors == ((NONCE_REPLAY, 0),)
+    receiver.take_events()
+    assert receiver.receive(message(4, 8)).committed == (0,)
+    assert receiver.counters[NONCE_REPLAY] == 3
+
+
+def test_key_change_restarts_the_nonce_sequence():
+    receiver = configured()
+    old = message(1, 500)
+    assert receiver.receive(old).committed == (0,)
+    assert receiver.receive(message(2, 1, key=NEXT_KEY)).committed == (0,)
+    assert receiver.receive(old).message_errors == ((NONCE_REPLAY, 0),)
+    assert receiver.receive(message(3, 501)).message_errors == ((NONCE_REPLAY, 0),)
+    assert receiver.receive(message(4, 2, key=NEXT_KEY)).committed == (0,)
+
+
+def test_hold_delays_the_flip_and_drops_the_next_message():
+    receiver = configured()
+    receiver.receive(message(1, 1))
+    receiver.take_events()
+    assert receiver.ahb_write(ADDRESS_HOLD, 0x100)
+    assert receiver.receive(message(2, 2)).committed == (0,)
+    assert receiver.ahb_read(ADDRESS_COPY) == (True, 1)
+    assert receiver.take_events() == []
+    assert receiver.receive(message(3, 3)).message_errors == ((HOLD_DROP, 0),)
+    assert receiver.take_events() == [error_event(HOLD_DROP, 0)]
+    assert receiver.ahb_write(ADDRESS_HOLD, 0)
+    assert receiver.take_events() == [commit_event(0, 0)]
+    assert WriterState.decode(receiver.writer_state[0]).sequence == 2
+
+
+def test_keep_alive_updates_state_only():
+    receiver = configured([(0, 1, 16, 4)])
+    receiver.receive(message(1, 1))
+    receiver.take_events()
+    receiver.tick(3000)
+    assert WriterState.decode(receiver.writer_state[0]).count == 1
+    keep_alive = NetworkMessage(writer_ids=[1], messages=[DataSetMessage(sequence=2, message_type=3)], key=KEY,
+                                nonce_sequence=2, **PUBLISHER).build()
+    result = receiver.receive(keep_alive)
+    assert result.accepted == (0,) and result.committed == ()
+    assert receiver.take_events() == []
+    assert WriterState.decode(receiver.writer_state[0]).count == 4
+    assert receiver.copy[0] == 1
+
+
+def test_timeout_after_its_sweeps():
+    receiver = configured([(0, 1, 16, 2)])
+    assert receiver.ahb_write(0x2050, 10)
+    receiver.receive(message(1, 1))
+    receiver.take_events()
+    receiver.tick(10)
+    assert receiver.take_events() == []
+    receiver.tick(10)
+    assert receiver.take_events() == [timeout_event(0)]
+    receiver.tick(100)
+    assert receiver.take_events() == []
+
+
+def test_padding_only_in_60_byte_frames():
+    receiver = configured([(0, 1, 1, 0)])
+    frame = message(1, 1, body=b"\x5a")
+    assert len(frame) == 60
+    assert receiver.receive(frame).committed == (0,)
+    runt = NetworkMessage(writer_ids=[1], messages=[DataSetMessage(sequence=2, body=b"\x5a")], key=KEY,
+                          nonce_sequence=2, pad=False, **PUBLISHER).build()
+    assert len(runt) < 60
+    assert receiver.receive(runt).error == LENGTH
+
+
+def test_failed_tag_changes_no_state():
+    receiver = configured()
+    receiver.receive(message(1, 1))
+    receiver.take_events()
+    before = receiver.writer_state[0]
+    result = receiver.receive(message(2, 2, corrupt_tag=True))
+    assert result.error == TAG
+    assert receiver.take_events() == [error_event(TAG, 0)]
+    assert receiver.writer_state[0] == before and receiver.copy[0] == 1
+    assert receiver.ahb_read(0x0000) == (True, None)
+
+
+def test_signed_only_message_authenticates_the_payload():
+    receiver = configured()
+    frame = message(1, 1, encrypted=False)
+    assert receiver.receive(frame).committed == (0,)
+    changed = bytearray(frame)
+    changed[50] ^= 1
+    assert receiver.receive(bytes(changed)).error == TAG
+
+
+# Generated cases
+
+def test_cases_regenerate_unchanged():
+    cases = gen_cases.generate()
+    different = gen_cases.compare(ROOT / "tests" / "cases", cases)
+    assert different == [], f"regenerated cases differ: {different}"
+
+
+def test_case_files_follow_the_command_format():
+    known = {0x00, 0x01, 0x02, 0x03, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x60,
+             0x70, 0x80}
+    names = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.hex"))
+    assert names == sorted(gen_cases.CASES)
+    for name in names:
+        lines = (ROOT / "tests" / "cases" / f"{name}.hex").read_text().splitlines()
+        assert lines[0] == "// generated by model/gen_cases.py; do not edit"
+        records = lines[1:]
+        assert 0 < len(records) <= 65536
+        for line in records:
+            assert len(line) == 40 and int(line, 16) >= 0, f"{name}: {line}"
+            assert int(line[:2], 16) in known, f"{name}: {line}"
+        assert records[-1][:2] == "00" and all(line[:2] != "00" for line in records[:-1])
+
+
+def test_compare_finds_a_changed_case():
+    cases = gen_cases.generate(["reset_ahb"])
+    with tempfile.TemporaryDirectory() as folder:
+        text = cases["reset_ahb"].text()
+        (Path(folder) / "reset_ahb.hex").write_text(text.replace("\n31", "\n30", 1))
+        assert gen_cases.compare(Path(folder), cases) == ["reset_ahb"]
+
+
+def main():
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc(file=sys.stdout)
+        else:
+            print(f"ok   {name}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
