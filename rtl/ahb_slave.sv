@@ -43,7 +43,7 @@ module ahb_slave (
   state_t state_q;
   logic ack_sync;
   logic address_phase;
-  logic answered;
+  logic handshake_idle;
   logic ready;
   logic rst_seen_q;
   logic [1:0] reset_age_q;
@@ -60,7 +60,7 @@ module ahb_slave (
   );
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign answered = (ack_sync == req_toggle);
+  assign handshake_idle = (ack_sync == req_toggle);
   assign ready = (state_q == IDLE) || (state_q == OKAY) || (state_q == ERROR_LAST);
 
   // A reset abandons the transfer that it finds, in its first cycle, or after four cycles for
@@ -95,7 +95,7 @@ module ahb_slave (
           state_q <= WAIT;
         end
         WAIT: begin
-          if (answered) begin
+          if (handshake_idle) begin
             if (resp_error) begin
               state_q <= ERROR_FIRST;
             end else begin
@@ -113,11 +113,11 @@ module ahb_slave (
     end
   end
 
-  // The clk_core half follows this toggle while it is reset, so the toggle alone has a
-  // constant reset value, taken while no transfer is in flight.
+  // The request toggle copies the acknowledge while the reset is asserted and no transfer is
+  // in flight, so the handshake is idle when the reset ends.
   always_ff @(posedge clk) begin
     if (!rst_n && state_q == IDLE) begin
-      req_toggle <= 1'b0;
+      req_toggle <= ack_sync;
     end else if (state_q == CAPTURE && !abandon) begin
       req_toggle <= ~req_toggle;
     end
@@ -137,7 +137,7 @@ module ahb_slave (
 
   // read data
   always_ff @(posedge clk) begin
-    if (state_q == WAIT && answered) begin
+    if (state_q == WAIT && handshake_idle) begin
       rdata_q <= resp_rdata;
     end
   end

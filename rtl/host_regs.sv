@@ -1,9 +1,9 @@
 // Register file and table access of the host interface, clk_core half.
 // A request from the hclk half is seen when the synchronized request toggle differs from the
-// acknowledge toggle; its words are captured, decoded, and served from the local registers or
-// through one unit's host port, and the answer is returned by toggling the acknowledge. While
-// either reset is asserted every request is answered with an error and the acknowledge follows
-// the request toggle, so neither half can see a stale acknowledge when the resets end.
+// acknowledge toggle. Its words are captured, decoded, and served from the local registers or
+// through one unit's host port, and the answer is returned by toggling the acknowledge. During
+// a core reset every request is answered with an error, and during a bus reset the hclk half
+// takes over the acknowledge value, so no half sees a stale toggle when the resets end.
 module host_regs (
   input  logic         clk,
   input  logic         rst_n,
@@ -84,7 +84,6 @@ module host_regs (
   logic pending;
   logic start;
   logic echo;
-  logic follow;
   logic finish;
   logic finish_local;
   logic finish_unit;
@@ -134,11 +133,10 @@ module host_regs (
   assign pending = req_sync ^ ack_toggle;
   assign start = pending & ~op_valid_q & link_rst_n;
 
-  // The acknowledge has no reset value. It follows the request toggle while a reset is
-  // asserted, which answers a transfer caught by the reset with an error and never repeats
-  // an old one. An access already handed to a unit is finished first.
-  assign follow = ~link_rst_n & (~op_valid_q | ~rst_n);
-  assign echo = follow & pending;
+  // The acknowledge is held at 0 while both resets are asserted. In a core reset alone it
+  // follows the request toggle, which answers a caught transfer with an error and never
+  // repeats an old one. In a bus reset alone it stays, and the hclk half copies it.
+  assign echo = ~rst_n & bus_rst_n & pending;
 
   // address decode
   assign in_image = (op_addr_q[15:13] == 3'b000);
@@ -277,9 +275,11 @@ module host_regs (
 
   // answer
   always_ff @(posedge clk) begin
-    if (follow) begin
+    if (!rst_n && !bus_rst_n) begin
+      ack_toggle <= 1'b0;
+    end else if (!rst_n) begin
       ack_toggle <= req_sync;
-    end else if (finish && !discard_q && link_rst_n) begin
+    end else if (finish && bus_rst_n && !discard_q) begin
       ack_toggle <= ~ack_toggle;
     end
   end
