@@ -9,10 +9,9 @@ TESTS := workload idle errors replay timeout hold multi reset_sw reset_core rese
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
 
-RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
-RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
-MODEL_FILES := $(wildcard tb/models/*.sv)
-BENCH_FILES := tb/lassen_psr_tb.sv
+# File lists as signoff reads them
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module lassen_psr_tb
@@ -25,10 +24,10 @@ all: $(addprefix run-,$(TESTS))
 
 build: $(BINARY)
 
-$(BINARY): $(BENCH_FILES) $(MODEL_FILES) $(RTL_FILES)
+$(BINARY): $(BENCH_FILES) $(RTL_FILES) design.json
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o lassen_psr_tb \
-	  $(BENCH_FILES) $(MODEL_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
 
 # A run passes only if it exits cleanly, its last line ahead of the simulator's own trailer

@@ -31,8 +31,8 @@ module lassen_psr_tb;
   localparam realtime POWER_ON_RESET_NS = 100.25;
   localparam int AHB_TIMEOUT_CYCLES = 5000;
 
-  // The synchronizers of the plan act within five cycles of the slowest clock (16 ns). Port
-  // checks that depend on a reset being in force start 20 ns after its pin falls.
+  // Reset synchronizers act within five cycles of the slowest clock (16 ns), so port checks
+  // that depend on a reset being in force start 20 ns after its pin falls.
   localparam realtime RESET_SETTLE_NS = 20.0;
 
   localparam realtime NEVER = 1.0e18;
@@ -165,7 +165,7 @@ module lassen_psr_tb;
   // Failure report and end of run
 
   function automatic void print_summary();
-    $display("SUMMARY test %s: %0d commands, %0d beats in %0d frames (%0d discarded by resets), %0d resets, %0d ticks, %0.3f us",
+    $display("SUMMARY test %s: %0d commands, %0d beats in %0d frames (%0d discarded at resets or time-outs), %0d resets, %0d ticks, %0.3f us",
              test_name, commands_run, beats_sent, frames_sent, beats_discarded, resets_applied, ticks_sent,
              $realtime / 1000.0);
     $display("SUMMARY AHB: %0d transfers, %0d ERROR, %0d inside a core reset, %0d across a core reset edge, %0d abandoned by hresetn",
@@ -318,6 +318,9 @@ module lassen_psr_tb;
         stream_presenting = 1'b0;
         beats_discarded++;
         stream_cut_time = $realtime;
+        if (stream_current.latency_probe) begin
+          latency_dropped++;
+        end
       end
       stream_in_frame = 1'b0;
       stream_gap_left = 0;
@@ -334,6 +337,9 @@ module lassen_psr_tb;
     while (stream_queue.size() > keep_items) begin
       if (!stream_queue[stream_queue.size() - 1].gap) begin
         beats_discarded++;
+      end
+      if (stream_queue[stream_queue.size() - 1].latency_probe) begin
+        latency_dropped++;
       end
       void'(stream_queue.pop_back());
     end
