@@ -165,7 +165,7 @@ module lassen_psr_tb;
   // Failure report and end of run
 
   function automatic void print_summary();
-    $display("SUMMARY test %s: %0d commands, %0d beats in %0d frames (%0d discarded at resets or time-outs), %0d resets, %0d ticks, %0.3f us",
+    $display("SUMMARY test %s: %0d commands, %0d beats in %0d frames (%0d discarded by resets), %0d resets, %0d ticks, %0.3f us",
              test_name, commands_run, beats_sent, frames_sent, beats_discarded, resets_applied, ticks_sent,
              $realtime / 1000.0);
     $display("SUMMARY AHB: %0d transfers, %0d ERROR, %0d inside a core reset, %0d across a core reset edge, %0d abandoned by hresetn",
@@ -903,13 +903,15 @@ module lassen_psr_tb;
     start = $realtime;
     while (!stream_empty()) begin
       @(posedge clk_sw);
+      // A stalled stream leaves nothing for the rest of the case to check.
       if ($realtime - start > EVENT_TIMEOUT_NS) begin
         fail(index, $sformatf("%s: %0d stream items not sent within 200 us (s_axis_tready %0d)", where,
                               stream_queue.size() + (stream_presenting ? 1 : 0), s_axis_tready));
-        stream_flush_cut = 1'b1;
-        stream_flush_request = 1'b1;
-        @(posedge clk_sw);
-        @(posedge clk_sw);
+        foreach (pending_events[i]) begin
+          $display("note: event 0x%08x expected by cmd %0d is still pending", pending_events[i].word,
+                   pending_events[i].command);
+        end
+        finish_run();
         return;
       end
     end
