@@ -268,13 +268,17 @@ module x_check_tb;
     pulse_reset(1'b1, 1'b1, 1'b1);
     checking = 1'b1;
 
-    // Registers, ERROR responses and a dropped frame
+    // Registers, tables of unknown contents, ERROR responses and a dropped frame
     phase = "traffic";
     ahb_transfer(1'b1, 16'h2048, 64'd1, 3'd3);
     ahb_transfer(1'b0, 16'h2048, 64'd0, 3'd3);
     ahb_transfer(1'b0, 16'h2080, 64'd0, 3'd3);
     ahb_transfer(1'b0, 16'hf000, 64'd0, 3'd3);
     ahb_transfer(1'b1, 16'h2050, 64'd3, 3'd2);
+    ahb_transfer(1'b0, 16'h6000, 64'd0, 3'd3);
+    ahb_transfer(1'b0, 16'h4008, 64'd0, 3'd3);
+    ahb_transfer(1'b1, 16'h6800, 64'd0, 3'd3);
+    ahb_transfer(1'b0, 16'h0010, 64'd0, 3'd3);
     send_frame;
     ticks(4);
     #300;
