@@ -22,6 +22,9 @@
     "rtl/host_regs.sv",
     "rtl/hostif.sv",
     "rtl/image.sv",
+    "rtl/ingress.sv",
+    "rtl/ingress_read.sv",
+    "rtl/ingress_write.sv",
     "rtl/key_store.sv",
     "rtl/lassen_psr.sv",
     "rtl/match.sv",
