@@ -59,8 +59,9 @@ covers it.
      - ``hresetn`` alone resets one half of the AHB toggle handshake, so the next transfer
        completes on a stale acknowledge; ``rst_core_n`` alone repeats the last transfer.
      - serious
-     - Either reset clears both halves; while the core half is in reset a transfer gets
-       ERROR.
+     - ``hresetn`` clears both halves; while the core half is in reset it answers every
+       transfer with ERROR and keeps its acknowledge equal to the request, so nothing stale
+       or repeated completes.
      - ``reset_ahb``, ``reset_core``, ``reset_all``
    * - R7
      - ``hash_way0``, the FIFO pair and ``reader_cfg`` did not fit on the west edge together.

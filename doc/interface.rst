@@ -641,7 +641,9 @@ handshakes (the plan derives it). They may be asserted alone or together, in any
      - ``s_axis_tready`` low
    * - ``rst_core_n``
      - all ``clk_core`` logic (copy, committed, pending and hold bits, counters, registers),
-       the FIFO write side, and both halves of the AHB handshake. SRAM contents are kept
+       the FIFO write side, and the core half of the AHB handshake, which keeps its
+       acknowledge in step with the request so that no transfer completes on a stale one.
+       SRAM contents are kept
      - ``s_axis_tready`` low, AHB transfers get ERROR, ``evt_valid`` low
    * - ``hresetn``
      - the AHB slave, both halves of the AHB handshake, and the HOLD register

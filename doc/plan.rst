@@ -283,11 +283,16 @@ Resets
 ~~~~~~
 
 The reset pins are asynchronous and each is synchronized into every domain it clears:
-``rst_core_n`` into ``clk_core``, ``clk_sw`` (FIFO write side) and ``hclk`` (AHB handshake);
+``rst_core_n`` into ``clk_core`` and ``clk_sw`` (FIFO write side);
 ``rst_sw_n`` into ``clk_sw`` and ``clk_core`` (FIFO read side); ``hresetn`` into ``hclk`` and
 ``clk_core`` (the core half of the handshake and HOLD). The logic uses the synchronized level as
 a synchronous reset. Both FIFO sides are reset together because the two pointers must restart
-together, and both halves of the AHB handshake for the same reason.
+together. The AHB handshake is kept consistent differently: ``hresetn`` clears both halves, but
+``rst_core_n`` is not synchronized into ``hclk``, because that would answer ERROR to a transfer
+in the first ``hclk`` cycles after the pin rises. Instead the core half, while in reset, answers
+every request at once with ERROR and keeps its acknowledge toggle equal to the request toggle,
+so the ``hclk`` half never completes a transfer on a stale acknowledge and nothing is
+repeated.
 
 The minimum length of each reset is 64 ns. The slowest clock it must clear is ``clk_sw``
 (3.2 ns): one cycle to capture the asynchronous edge, two for the synchronizer, one for the
