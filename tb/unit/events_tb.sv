@@ -1,0 +1,457 @@
+// Unit testbench of events: back-pressure, 256 pending readers, merging, error overflow, counters
+module events_tb;
+
+  logic clk = 1'b0;
+  logic gate_open;
+  logic gated_clk;
+  logic rst_n;
+
+  always #0.5 clk = ~clk;
+
+  logic [255:0] commit_set;
+  logic [255:0] copy_bits;
+  logic         timeout_valid;
+  logic [7:0]   timeout_reader;
+  logic         perr_valid;
+  logic [3:0]   perr_code;
+  logic         perr_reader_valid;
+  logic [7:0]   perr_reader;
+  logic         serr_valid;
+  logic [3:0]   serr_code;
+  logic         serr_reader_valid;
+  logic [7:0]   serr_reader;
+  logic         count_frame;
+  logic         count_unmatched;
+  logic         count_message;
+  logic         count_accept;
+  logic [4:0]   cnt_index;
+  logic [31:0]  cnt_value;
+  logic [31:0]  evt_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic         busy;
+
+  logic gate_enable;
+  assign gate_enable = busy | (|commit_set) | timeout_valid | perr_valid | serr_valid | count_frame
+                     | count_unmatched | count_message | count_accept | ~rst_n;
+
+  always_latch begin
+    if (!clk) begin
+      gate_open = gate_enable;
+    end
+  end
+
+  assign gated_clk = clk & gate_open;
+
+  events dut (
+    .clk               (gated_clk),
+    .rst_n             (rst_n),
+    .commit_set        (commit_set),
+    .copy_bits         (copy_bits),
+    .timeout_valid     (timeout_valid),
+    .timeout_reader    (timeout_reader),
+    .perr_valid        (perr_valid),
+    .perr_code         (perr_code),
+    .perr_reader_valid (perr_reader_valid),
+    .perr_reader       (perr_reader),
+    .serr_valid        (serr_valid),
+    .serr_code         (serr_code),
+    .serr_reader_valid (serr_reader_valid),
+    .serr_reader       (serr_reader),
+    .count_frame       (count_frame),
+    .count_unmatched   (count_unmatched),
+    .count_message     (count_message),
+    .count_accept      (count_accept),
+    .cnt_index         (cnt_index),
+    .cnt_value         (cnt_value),
+    .evt_data          (evt_data),
+    .evt_valid         (evt_valid),
+    .evt_ready         (evt_ready),
+    .busy              (busy)
+  );
+
+  int checks = 0;
+  int failures = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      failures++;
+      if (failures <= 20) begin
+        $display("FAIL at %0t: %s", $time, what);
+      end
+    end
+  endtask
+
+  // Reference model, stepped one cycle behind: at the end of cycle c it applies cycle c-1, whose
+  // loads onto the port are visible as new events in cycle c.
+  bit          owed_commit [256];
+  bit          owed_timeout [256];
+  logic [12:0] error_fifo [$];
+  longint      counters [20];
+  int          events_seen = 0;
+  int          commit_events [256];
+  int          gated_cycles = 0;
+
+  typedef struct {
+    logic [255:0] commit_set;
+    logic [255:0] copy_bits;
+    logic         timeout_valid;
+    logic [7:0]   timeout_reader;
+    logic         perr_valid;
+    logic [12:0]  perr_entry;
+    logic         serr_valid;
+    logic [12:0]  serr_entry;
+    logic [3:0]   perr_code;
+    logic [3:0]   serr_code;
+    logic         count_frame;
+    logic         count_unmatched;
+    logic         count_message;
+    logic         count_accept;
+    logic         evt_valid;
+    logic         evt_ready;
+    logic [31:0]  evt_data;
+  } cycle_t;
+
+  cycle_t previous;
+  bit     previous_valid = 1'b0;
+
+  function automatic logic [12:0] error_entry(input logic [3:0] code, input logic named, input logic [7:0] reader);
+    return {code, named, named ? reader : 8'd0};
+  endfunction
+
+  always @(posedge clk) begin
+    cycle_t now;
+    now.commit_set = commit_set;
+    now.copy_bits = copy_bits;
+    now.timeout_valid = timeout_valid;
+    now.timeout_reader = timeout_reader;
+    now.perr_valid = perr_valid;
+    now.perr_entry = error_entry(perr_code, perr_reader_valid, perr_reader);
+    now.serr_valid = serr_valid;
+    now.serr_entry = error_entry(serr_code, serr_reader_valid, serr_reader);
+    now.perr_code = perr_code;
+    now.serr_code = serr_code;
+    now.count_frame = count_frame;
+    now.count_unmatched = count_unmatched;
+    now.count_message = count_message;
+    now.count_accept = count_accept;
+    now.evt_valid = evt_valid;
+    now.evt_ready = evt_ready;
+    now.evt_data = evt_data;
+    if (!rst_n) begin
+      previous_valid = 1'b0;
+      error_fifo.delete();
+      for (int index = 0; index < 256; index++) begin
+        owed_commit[index] = 1'b0;
+        owed_timeout[index] = 1'b0;
+      end
+      for (int index = 0; index < 20; index++) begin
+        counters[index] = 0;
+      end
+      check(!evt_valid, "evt_valid low in reset");
+    end else begin
+      if (!gate_open) begin
+        gated_cycles++;
+      end
+      if (previous_valid) begin
+        bit loaded;
+        int lost;
+        // port rules
+        if (previous.evt_valid && !previous.evt_ready) begin
+          check(now.evt_valid && now.evt_data == previous.evt_data, "event changed before it was taken");
+        end
+        loaded = now.evt_valid && (!previous.evt_valid || previous.evt_ready);
+
+        // errors of cycle c-1 find the queue as it was at the start of that cycle
+        lost = 0;
+        if (previous.perr_valid) begin
+          if (error_fifo.size() < 16) begin
+            error_fifo.push_back(previous.perr_entry);
+          end else begin
+            lost++;
+          end
+          counters[previous.perr_code]++;
+        end
+        if (previous.serr_valid) begin
+          if (error_fifo.size() < 16) begin
+            error_fifo.push_back(previous.serr_entry);
+          end else begin
+            lost++;
+          end
+          counters[previous.serr_code]++;
+        end
+        counters[19] += lost;
+
+        if (loaded) begin
+          logic [3:0] kind;
+          int reader;
+          events_seen++;
+          kind = now.evt_data[31:28];
+          reader = int'(now.evt_data[7:0]);
+          if (kind == 4'd1) begin
+            check(owed_commit[reader], $sformatf("commit event of reader %0d without a commit", reader));
+            check(now.evt_data[27:9] == 0, "commit event format");
+            check(now.evt_data[8] == previous.copy_bits[reader], "commit event copy bit");
+            owed_commit[reader] = 1'b0;
+            commit_events[reader]++;
+          end else if (kind == 4'd2) begin
+            check(owed_timeout[reader], $sformatf("timeout event of reader %0d without a timeout", reader));
+            check(now.evt_data[27:8] == 0, "timeout event format");
+            owed_timeout[reader] = 1'b0;
+          end else if (kind == 4'd3) begin
+            logic [12:0] expected;
+            check(error_fifo.size() != 0, "error event without an error");
+            // The entry that arrived in the load cycle itself cannot have been loaded.
+            expected = error_fifo.size() != 0 ? error_fifo[0] : '0;
+            check({now.evt_data[27:24], now.evt_data[8:0]} == expected && now.evt_data[23:9] == 0,
+                  $sformatf("error event %h, expected %h", now.evt_data, expected));
+            if (error_fifo.size() != 0) begin
+              void'(error_fifo.pop_front());
+            end
+          end else begin
+            check(1'b0, $sformatf("event of unknown kind %h", now.evt_data));
+          end
+        end
+
+        // sets of cycle c-1 are applied after its load, so a set in the load cycle stays owed
+        for (int index = 0; index < 256; index++) begin
+          if (previous.commit_set[index]) begin
+            owed_commit[index] = 1'b1;
+          end
+        end
+        if (previous.timeout_valid) begin
+          owed_timeout[previous.timeout_reader] = 1'b1;
+        end
+        counters[0] += previous.count_frame;
+        counters[16] += previous.count_message;
+        counters[17] += previous.count_accept;
+        counters[18] += previous.count_unmatched;
+      end
+      previous = now;
+      previous_valid = 1'b1;
+    end
+  end
+
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic commit(input logic [255:0] readers);
+    commit_set = readers;
+    step();
+    commit_set = '0;
+  endtask
+
+  task automatic timeout(input int reader);
+    timeout_valid = 1'b1;
+    timeout_reader = 8'(reader);
+    step();
+    timeout_valid = 1'b0;
+  endtask
+
+  task automatic errors(input bit first, input int first_code, input bit second, input int second_code, input int reader);
+    perr_valid = first;
+    perr_code = 4'(first_code);
+    perr_reader_valid = first_code == 4 || first_code == 5;
+    perr_reader = 8'(reader);
+    serr_valid = second;
+    serr_code = 4'(second_code);
+    serr_reader_valid = 1'b1;
+    serr_reader = 8'(reader + 1);
+    step();
+    perr_valid = 1'b0;
+    serr_valid = 1'b0;
+  endtask
+
+  task automatic drain(input string where);
+    int guard;
+    bit left;
+    evt_ready = 1'b1;
+    guard = 0;
+    while ((busy || evt_valid) && guard < 5000) begin
+      step();
+      guard++;
+    end
+    step(3);
+    left = 1'b0;
+    for (int index = 0; index < 256; index++) begin
+      left |= owed_commit[index] | owed_timeout[index];
+    end
+    check(!left && error_fifo.size() == 0, $sformatf("%s: events left undelivered", where));
+  endtask
+
+  task automatic check_counters(input string where);
+    for (int index = 0; index < 20; index++) begin
+      cnt_index = 5'(index);
+      #0.1;
+      check(cnt_value == 32'(counters[index]), $sformatf("%s: counter %0d is %0d, expected %0d", where, index, cnt_value, counters[index]));
+    end
+    cnt_index = 5'd20;
+    #0.1;
+    check(cnt_value == 0, "counter index past the last reads 0");
+  endtask
+
+  // R3: the port held off through a 16-reader commit, a mass timeout and 20 errors
+  task automatic test_backpressure();
+    logic [255:0] readers;
+    evt_ready = 1'b0;
+    readers = '0;
+    for (int index = 0; index < 16; index++) begin
+      readers[index * 13] = 1'b1;
+    end
+    commit(readers);
+    for (int reader = 0; reader < 64; reader++) begin
+      timeout(reader * 3);
+    end
+    for (int index = 0; index < 10; index++) begin
+      errors(1'b1, 1 + index % 8, 1'b1, 9 + index % 7, index);
+    end
+    commit(readers);
+    step(30);
+    drain("back-pressure");
+    // the reader whose event went onto the port at once is committed again after it, the others merge
+    foreach (commit_events[reader]) begin
+      if (readers[reader]) begin
+        check(commit_events[reader] == 1 || commit_events[reader] == 2, $sformatf("reader %0d: %0d commit events", reader, commit_events[reader]));
+      end else begin
+        check(commit_events[reader] == 0, $sformatf("reader %0d: commit events without a commit", reader));
+      end
+    end
+    check(counters[19] == 4, "four errors lost");
+    check_counters("back-pressure");
+  endtask
+
+  task automatic test_all_pending();
+    copy_bits = {128{2'b10}};
+    commit('1);
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      evt_ready = $urandom_range(0, 1);
+      step();
+    end
+    drain("256 pending");
+  endtask
+
+  // A repeated commit merges until the event is on the port; one after that is a new event.
+  task automatic test_merge();
+    int earlier;
+    earlier = commit_events[77];
+    evt_ready = 1'b0;
+    commit(256'd1 << 77);
+    commit(256'd1 << 77);
+    step(5);
+    commit(256'd1 << 77);
+    step(5);
+    check(evt_valid && evt_data[7:0] == 8'd77, "event of reader 77 on the port");
+    copy_bits[77] = ~copy_bits[77];
+    commit(256'd1 << 77);
+    drain("merge");
+    check(commit_events[77] == earlier + 2, $sformatf("reader 77: %0d events, expected 2", commit_events[77] - earlier));
+  endtask
+
+  // commits of low readers keep coming while the port is slow; a high reader is not starved
+  task automatic test_fairness();
+    int waited;
+    int earlier;
+    earlier = commit_events[250];
+    commit(256'd1 << 250);
+    waited = 0;
+    while (commit_events[250] == earlier && waited < 400) begin
+      commit_set = 256'hF;
+      evt_ready = (waited % 4) == 0;
+      step();
+      waited++;
+    end
+    commit_set = '0;
+    check(commit_events[250] == earlier + 1, $sformatf("reader 250 waited %0d cycles", waited));
+    drain("fairness");
+  endtask
+
+  task automatic random_traffic(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      commit_set = '0;
+      if ($urandom_range(0, 7) == 0) begin
+        for (int index = 0; index < 4; index++) begin
+          commit_set[$urandom_range(0, 255)] = 1'b1;
+        end
+      end
+      timeout_valid = $urandom_range(0, 5) == 0;
+      timeout_reader = 8'($urandom_range(0, 255));
+      perr_valid = $urandom_range(0, 9) == 0;
+      perr_code = 4'($urandom_range(1, 8));
+      perr_reader_valid = $urandom_range(0, 1);
+      perr_reader = 8'($urandom_range(0, 255));
+      serr_valid = $urandom_range(0, 9) == 0;
+      serr_code = 4'($urandom_range(9, 15));
+      serr_reader_valid = 1'b1;
+      serr_reader = 8'($urandom_range(0, 255));
+      count_frame = $urandom_range(0, 1);
+      count_unmatched = $urandom_range(0, 3) == 0;
+      count_message = $urandom_range(0, 2) == 0;
+      count_accept = $urandom_range(0, 1);
+      if ($urandom_range(0, 3) == 0) begin
+        copy_bits[$urandom_range(0, 255)] ^= 1'b1;
+      end
+      evt_ready = $urandom_range(0, 2) != 0;
+      step();
+    end
+    commit_set = '0;
+    timeout_valid = 1'b0;
+    perr_valid = 1'b0;
+    serr_valid = 1'b0;
+    count_frame = 1'b0;
+    count_unmatched = 1'b0;
+    count_message = 1'b0;
+    count_accept = 1'b0;
+    drain("random");
+    check_counters("random");
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    commit_set = '0;
+    copy_bits = '0;
+    timeout_valid = 1'b0;
+    timeout_reader = '0;
+    perr_valid = 1'b0;
+    perr_code = '0;
+    perr_reader_valid = 1'b0;
+    perr_reader = '0;
+    serr_valid = 1'b0;
+    serr_code = '0;
+    serr_reader_valid = 1'b0;
+    serr_reader = '0;
+    count_frame = 1'b0;
+    count_unmatched = 1'b0;
+    count_message = 1'b0;
+    count_accept = 1'b0;
+    cnt_index = '0;
+    evt_ready = 1'b0;
+    foreach (commit_events[reader]) begin
+      commit_events[reader] = 0;
+    end
+    step(3);
+    rst_n = 1'b1;
+    step(2);
+
+    test_backpressure();
+    test_all_pending();
+    test_merge();
+    test_fairness();
+    random_traffic(4000);
+
+    check(gated_cycles > 0, "the clock gate never closed");
+    $display("events: %0d events, clock gated for %0d cycles", events_seen, gated_cycles);
+    $display("%0d passed, %0d failed", checks - failures, failures);
+    $finish;
+  end
+
+  initial begin
+    #1000000;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", checks - failures, failures + 1);
+    $finish;
+  end
+
+endmodule
