@@ -1,0 +1,72 @@
+# OpenROAD-flow-scripts settings for lassen_psr (asap7), read from the project root
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = lassen_psr
+export DESIGN_NICKNAME = lassen_psr
+export PLATFORM = asap7
+
+ifeq ($(strip $(VERILOG_FILES)),)
+$(error VERILOG_FILES is empty: run the flow through flow/flow.mk, which takes the RTL list from design.json)
+endif
+export VERILOG_FILES
+export SDC_FILE = constraints/func.sdc
+export FLOW_SDC = constraints/func.sdc
+
+# SRAM macros
+MACRO_MASTERS = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Synthesis maps at the slow corner. Every later stage times slow and fast
+# together, and the SRAMs bring their typical view to both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops, ties and clock buffers are LVT. The SLVT share is
+# held to the 28% cap by the trial runs, not by a setting.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# Floorplan
+# The core holds the synthesized cells and macros at 54% and is 1.4 times as
+# wide as it is high. The margin leaves room for the pins outside the core.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so timing is repaired only after the
+# hook has read the constraints again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

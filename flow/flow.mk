@@ -1,0 +1,111 @@
+# Physical flow of lassen_psr, included by the top Makefile and run from the project root
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+FLOW_BUILD := build/lassen_psr
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lassen_psr/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/lassen_psr/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_CHECKS := $(FLOW_BUILD)/checks
+
+# RTL from design.json, unless VERILOG_FILES is given
+FLOW_RTL = $(or $(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and every flop must have one.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes. A checkout laid out
+# anew gets new file dates, so dates alone would rerun everything. config.mk
+# is arranged by stage, and a stage reads it only up to the next stage's heading.
+FLOW_TOOLS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
+FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl
+FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl
+
+define flow_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ echo '$(FLOW_TOOLS) $(FLOW_DONT_USE)'; awk '/^# $(2)$$/ {exit} {print}' flow/config.mk | sha256sum; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(FLOW_STAMPS)/yosys.sum: flow-force
+	$(call flow_stamp,$(FLOW_RTL),Timing repair)
+
+$(FLOW_STAMPS)/sdc.sum: flow-force
+	$(call flow_stamp,$(FLOW_SDC),Corners)
+
+$(FLOW_STAMPS)/floorplan.sum: flow-force
+	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS),Placement)
+
+$(FLOW_STAMPS)/place.sum: flow-force
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS),Clock tree)
+
+# Stages
+# Constraints reach the database in 1_synth, so a change of them alone does
+# not run Yosys again.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/yosys.sum
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.sum
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
+	$(FLOW_ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
+	$(FLOW_ORFS) do-place
+
+.PHONY: flow-synth flow-floorplan flow-place flow-force
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
+flow-force:
+
+# Checks of the placed design
+FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
+FLOW_FLOORPLAN_CHECK = CHECK_ODB=$(FLOW_PLACED) CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	CHECK_CONFIG=flow/config.mk $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture ci-place
+
+# Constraints of both modes, macro legality and supply connections
+flow-gate: $(FLOW_PLACED)
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_func CHECK_MODE=func CHECK_ODB=$(FLOW_PLACED)
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_shift CHECK_MODE=shift CHECK_ODB=$(FLOW_PLACED)
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_layout CHECK_MODE=layout CHECK_ODB=$(FLOW_PLACED)
+
+check-floorplan: $(FLOW_PLACED)
+	@mkdir -p $(FLOW_CHECKS)
+	$(FLOW_FLOORPLAN_CHECK) > $(FLOW_CHECKS)/check_floorplan.log 2>&1; status=$$?; cat $(FLOW_CHECKS)/check_floorplan.log; exit $$status
+
+# The same check on a damaged copy must fail on each damage
+check-floorplan-fault: $(FLOW_PLACED)
+	@mkdir -p $(FLOW_CHECKS)
+	CHECK_FAULT=tests/cases/floorplan_fault.tcl $(FLOW_FLOORPLAN_CHECK) > $(FLOW_CHECKS)/check_floorplan_fault.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_CHECKS)/check_floorplan_fault.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the damaged floorplan passed"; exit 1; fi; \
+	for item in 'orientation .*hash_way1' 'edge .*key_window' 'pins:'; do \
+		grep -q "^FAIL $$item" $(FLOW_CHECKS)/check_floorplan_fault.log || { echo "check-floorplan-fault: no failure for $$item"; exit 1; }; \
+	done; \
+	echo "check-floorplan-fault: the damaged floorplan failed as it must"
+
+flow-early: $(FLOW_PLACED)
+	signoff run signoff/lassen_psr.toml --early $(FLOW_PLACED) --out $(FLOW_BUILD)/signoff_early
+
+flow-picture: $(FLOW_PLACED)
+	@mkdir -p $(FLOW_CHECKS)
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(FLOW_PLACED) PICTURE_PNG=$(FLOW_CHECKS)/place.png
+
+# Continuous integration: the flow through placement and every check on it
+ci-place: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture

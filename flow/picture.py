@@ -1,0 +1,83 @@
+# Placement picture of a DEF: standard cells, taps, macros, signal pins and blockages
+# klayout -zz -r flow/picture.py, with PICTURE_DEF, PICTURE_LEFS and PICTURE_PNG set.
+import os
+
+import pya
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = os.environ["PICTURE_LEFS"].split()
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+config.produce_placement_blockages = True
+config.placement_blockage_layer = "BLOCKAGE"
+config.produce_special_routing = False
+config.produce_routing = False
+
+design = pya.Layout()
+design.read(os.environ["PICTURE_DEF"], options)
+top = design.top_cell()
+
+# A flat layout of boxes, one layer for each kind of object
+picture = pya.Layout()
+picture.dbu = design.dbu
+canvas = picture.create_cell("placement")
+styles = {}
+
+
+def layer(name, fill, frame, pattern):
+    index = picture.layer(len(styles) + 1, 0, name)
+    styles[index] = (fill, frame, pattern)
+    return index
+
+
+die = layer("die", 0xffffff, 0x000000, 1)
+cells = layer("cells", 0xb8b8b8, 0x909090, 0)
+taps = layer("taps", 0x303030, 0x303030, 0)
+macros = layer("macros", 0x6a8cc0, 0x1c3660, 0)
+blockages = layer("blockages", 0xf09030, 0xc06010, 5)
+pins = layer("pins", 0xd02020, 0xd02020, 0)
+
+# The SRAM LEFs name a foreign cell, which KLayout would leave empty without
+# resolution mode 1. Supply vias are instances too and are left out.
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    if name.startswith("fake"):
+        target = macros
+    elif name.startswith("TAPCELL"):
+        target = taps
+    else:
+        target = cells
+    canvas.shapes(target).insert(instance.bbox())
+
+for index in design.layer_indexes():
+    name = design.get_info(index).name
+    if name == "OUTLINE":
+        canvas.shapes(die).insert(top.shapes(index))
+    elif name == "BLOCKAGE":
+        canvas.shapes(blockages).insert(top.shapes(index))
+    elif name.endswith(".PIN") and not name.startswith("M9"):
+        canvas.shapes(pins).insert(top.shapes(index))
+
+view = pya.LayoutView()
+shown = view.create_layout(True)
+view.cellview(shown).layout().assign(picture)
+view.select_cell(view.cellview(shown).layout().top_cell().cell_index(), shown)
+view.max_hier_levels = 1
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+for index, (fill, frame, pattern) in styles.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source_layer_index = index
+    properties.source_cellview = shown
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+
+view.zoom_fit()
+view.save_image(os.environ["PICTURE_PNG"], 1600, 1200)

@@ -1,0 +1,42 @@
+# Pin sides by port name; the stream pins start level with the FIFO macros
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fifo_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+        if {$fifo_bottom eq "" || $y < $fifo_bottom} { set fifo_bottom $y }
+    }
+}
+if {$fifo_bottom eq ""} {
+    error "pins: no fakeregfile_32x46 placed, so the AXI4-Stream pins have no anchor"
+}
+
+set sides [dict create \
+    top [port_names {clk_core clk_sw hclk scan_clk rst_core_n rst_sw_n hresetn tick_1us}] \
+    left [port_names {s_axis_*}] \
+    right [port_names {ahb_* evt_*}] \
+    bottom [port_names {test_mode scan_en scan_in* scan_out*}]]
+
+# Every port on exactly one side
+set placed [concat {*}[dict values $sides]]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $placed [$bterm getName]] < 0} {
+        error "pins: port [$bterm getName] has no side"
+    }
+}
+
+set_io_pin_constraint -pin_names [dict get $sides top] -region top:*
+set_io_pin_constraint -pin_names [dict get $sides left] -region left:[format %.3f $fifo_bottom]-*
+set_io_pin_constraint -pin_names [dict get $sides right] -region right:*
+set_io_pin_constraint -pin_names [dict get $sides bottom] -region bottom:*
