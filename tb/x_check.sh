@@ -29,7 +29,7 @@ simulate() {
   local name=$1
   shift
   iverilog -g2012 -o "$out/$name.vvp" -s x_check_tb tb/x_check_tb.sv "${models[@]}" "$@" \
-    > "$out/$name.build.log" 2>&1 || { tail -n 20 "$out/$name.build.log"; return 2; }
+    > "$out/$name.build.log" 2>&1 || { grep -m 20 'error' "$out/$name.build.log"; return 2; }
   timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
   local status=$?
   [ $status -eq 0 ] || { tail -n 5 "$out/$name.log"; echo "x_check: vvp ended with status $status"; return 2; }
