@@ -30,8 +30,15 @@ proc setting {name} {
     return [string trim $value]
 }
 
+# Boxes as lists {x1 y1 x2 y2} in database units
+proc corners {object} {
+    return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
+}
+
 proc overlaps {a b} {
-    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
 # Starting area, from the synthesized netlist in a database of its own
@@ -125,15 +132,15 @@ foreach {master pattern edges orientation} $plan {
 
     # Pin edge: west in R0, east in MY, facing a channel free of macros
     if {[$inst getOrient] eq "MY"} {
-        set front [odb::Rect_create [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+        set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
     } else {
-        set front [odb::Rect_create [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+        set front [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
     }
     set blocked {}
     foreach other $macros {
-        if {$other ne $inst && [overlaps $front [$other getBBox]]} { lappend blocked [$other getName] }
+        if {$other ne $inst && [overlaps $front [corners [$other getBBox]]]} { lappend blocked [$other getName] }
     }
-    set inside [expr {[$front xMin] >= [$core xMin] && [$front xMax] <= [$core xMax]}]
+    set inside [expr {[lindex $front 0] >= [$core xMin] && [lindex $front 2] <= [$core xMax]}]
     result [expr {$inside && ![llength $blocked]}] "channel $name" \
         [expr {$inside ? "7.5 um in front of the pin edge: [expr {[llength $blocked] ? "blocked by $blocked" : "clear"}]" : "pin edge faces the core edge"}]
 
@@ -141,17 +148,17 @@ foreach {master pattern edges orientation} $plan {
     set strip 0
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
-        if {[$blockage isSoft] && [overlaps $area $front] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} { set strip 1 }
+        if {[$blockage isSoft] && [overlaps [corners $area] $front] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} { set strip 1 }
     }
     result $strip "hold strip $name" [expr {$strip ? "soft blockage along the pin edge" : "no soft blockage along the pin edge"}]
-    set keepout [odb::Rect_create [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     set rows 0
     foreach row [$block getRows] {
-        if {[overlaps [$row getBBox] $keepout]} { incr rows }
+        if {[overlaps [corners [$row getBBox]] $keepout]} { incr rows }
     }
     set cells 0
     foreach other [$block getInsts] {
-        if {![[$other getMaster] isBlock] && [overlaps [$other getBBox] $keepout]} { incr cells }
+        if {![[$other getMaster] isBlock] && [overlaps [corners [$other getBBox]] $keepout]} { incr cells }
     }
     result [expr {$rows == 0 && $cells == 0}] "halo $name" "$rows rows and $cells cells within [microns $halo] um"
 }
@@ -212,7 +219,8 @@ foreach name {VDD VSS} {
     }
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia]} {
+            # Landing pads of stacked vias are short wires too, and no strap.
+            if {![$wire isVia] && max([$wire getDX], [$wire getDY]) >= 2 * [$block getDbUnitsPerMicron]} {
                 set layer [[$wire getTechLayer] getName]
                 if {$layer ni $grid_layers} { lappend grid_layers $layer }
             }

@@ -4,9 +4,11 @@
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match *hash_way1* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
         $inst setOrient MY
     }
     if {[string match *key_window* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
         lassign [$inst getOrigin] x y
         $inst setOrigin $x [expr {$y - 3 * [$block getDbUnitsPerMicron]}]
     }
