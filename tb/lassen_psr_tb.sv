@@ -583,8 +583,8 @@ module lassen_psr_tb;
     pending_events.push_back('{word: word, command: index, arrival: 0.0});
   endfunction
 
-  // An event that no EXPECT_EVENT has named yet waits for a later one; it fails at the next SYNC
-  // or END if none names it.
+  // An event that no EXPECT_EVENT has named yet waits for a later one. It fails at the next
+  // SYNC or END if none names it.
   function automatic void take_event(bit [31:0] word);
     event_entry_t entry;
     events_seen++;
@@ -872,7 +872,7 @@ module lassen_psr_tb;
     reset_released(3'b111);
   endtask
 
-  // Every bench-driven input gets a random value until the first reset; the resets and the
+  // Every bench-driven input gets a random value until the first reset. The resets and the
   // static test inputs stay inactive, so that the first RESET of the case decides what is reset.
   task automatic randomize_inputs();
     s_axis_tdata = {$urandom(), $urandom()};
@@ -1074,8 +1074,8 @@ module lassen_psr_tb;
     current_command = index;
     commands_run++;
 
-    // AHB transfers follow one another on the bus; everything else starts after they end,
-    // except a reset, which may land in the middle of one.
+    // AHB transfers follow one another on the bus, and every other command waits until they
+    // end. A reset does not wait, so that it can land in the middle of a transfer.
     if (op != OP_AHB_WRITE && op != OP_AHB_READ && op != OP_AHB_WRITE_SIZED && op != OP_RESET) begin
       wait_ahb_idle();
     end
