@@ -394,6 +394,7 @@ class Receiver:
         readers = [self.lookup(publisher_type, publisher_id, writer_group_id, w) for w in writer_ids]
         result.readers = tuple(readers)
         matched = [r for r in readers if r is not None]
+        self._count(COUNT_NO_READER, len(readers) - len(matched))
         if not matched:
             raise FrameDrop(NO_READER)
         first = matched[0]
@@ -554,8 +555,7 @@ class Receiver:
         for reader, outcome in zip(readers, outcomes):
             kind = outcome[0]
             if kind == "no_reader":
-                # counted only in messages whose tag passed
-                self._count(COUNT_NO_READER)
+                pass
             elif kind == "unknown":
                 raise ModelError(f"outcome for reader {reader} depends on unknown state")
             elif kind == "error":
