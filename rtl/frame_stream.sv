@@ -1,0 +1,214 @@
+// Streaming pass of one frame from its rewound start: the AAD, the payload and
+// the tag go to crypto in 8-byte beats from the frame aligner. The word that
+// holds the last tag byte is read only when the payload pass has finished, and
+// the tag goes out in the cycle after that read.
+module frame_stream (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         start,
+    input  logic         abort,
+    input  logic [4:0]   aad_start,
+    input  logic [7:0]   header_end,
+    input  logic         length_known,
+    input  logic [15:0]  payload_length,
+    input  logic         tag_go,
+    input  logic         tag_ok,
+    output logic         hold_enable,
+    output logic [12:0]  hold_word,
+    output logic         stream_short,
+
+    // frame aligner
+    input  logic [63:0]  win_data,
+    input  logic [7:0]   win_keep,
+    input  logic         win_ready,
+    input  logic         win_final,
+    output logic         adv_load,
+    output logic [15:0]  adv_bytes,
+
+    // room in the payload parser for plaintext
+    input  logic         beat_room,
+    output logic         pay_sent,
+
+    // crypto
+    output logic         aad_valid,
+    output logic [63:0]  aad_data,
+    output logic [3:0]   aad_bytes,
+    output logic         aad_last,
+    input  logic         aad_ready,
+    output logic         pay_valid,
+    output logic [63:0]  pay_data,
+    output logic [3:0]   pay_bytes,
+    output logic         pay_last,
+    input  logic         pay_ready,
+    output logic         tag_valid,
+    output logic [127:0] tag_data,
+    input  logic         tag_ready
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        AAD,
+        PAYLOAD,
+        TAG_LOW,
+        TAG_HIGH,
+        FINISHED
+    } stage_t;
+
+    stage_t      stage;
+    logic [15:0] position;
+    logic [16:0] tag_start;
+    logic [63:0] tag_low;
+
+    // Until the content length is known (only in frames longer than 248 bytes),
+    // full beats are sent while they end before byte 233, which such a frame's
+    // payload always reaches.
+    localparam logic [15:0] BLIND_LIMIT = 16'd224;
+
+    // The beat of the current segment is planned in registers, updated with the
+    // count of bytes left. The plans after a beat are worked out ahead of the
+    // handshake, which only picks one.
+    logic [16:0] remaining;
+    logic        remaining_known;
+    logic [1:0]  length_seen;
+    logic [3:0]  beat_bytes;
+    logic        beat_last;
+    logic        beat_allowed;
+    logic [7:0]  beat_mask;
+    logic        beat_have;
+    logic        beat_fire;
+    logic [63:0] beat_data;
+    logic [16:0] left_after;
+    logic        known_after;
+    logic        blind_after;
+
+    function automatic logic [7:0] mask_of(logic [16:0] left);
+        return (left[16:3] != 14'd0) ? 8'hFF : 8'hFF >> (4'd8 - {1'b0, left[2:0]});
+    endfunction
+
+    always_comb begin
+        if (stage == AAD && beat_last) begin
+            left_after = {1'b0, payload_length};
+            known_after = length_known;
+        end else begin
+            left_after = remaining - {13'd0, beat_bytes};
+            known_after = remaining_known;
+        end
+        blind_after = position <= BLIND_LIMIT - 16'd8;
+    end
+
+    always_ff @(posedge clk) begin
+        tag_start <= {9'd0, header_end} + {1'b0, payload_length};
+        hold_word <= length_known ? tag_start[15:3] + 13'd1 + {12'd0, tag_start[2:0] != 3'd0} : 13'd31;
+        length_seen <= {length_seen[0], length_known};
+        if (start) begin
+            remaining <= {9'd0, header_end - {3'd0, aad_start}};
+            remaining_known <= 1'b1;
+            beat_bytes <= 4'd8;
+            beat_last <= 1'b0;
+            beat_mask <= 8'hFF;
+            beat_allowed <= 1'b1;
+        end else if (beat_fire) begin
+            remaining <= left_after;
+            remaining_known <= known_after;
+            beat_bytes <= (!known_after || left_after[16:3] != 14'd0) ? 4'd8 : {1'b0, left_after[2:0]};
+            beat_last <= known_after && left_after <= 17'd8;
+            beat_mask <= known_after ? mask_of(left_after) : 8'hFF;
+            beat_allowed <= known_after || blind_after;
+        end else if (stage == PAYLOAD && !remaining_known && length_seen[1]) begin
+            // the content length of a long frame has arrived and the tag start follows it
+            remaining <= tag_start - {1'b0, position};
+            remaining_known <= 1'b1;
+            beat_bytes <= (tag_start - {1'b0, position} >= 17'd8) ? 4'd8 : 4'(tag_start - {1'b0, position});
+            beat_last <= tag_start - {1'b0, position} <= 17'd8;
+            beat_mask <= mask_of(tag_start - {1'b0, position});
+            beat_allowed <= 1'b1;
+        end
+    end
+
+    assign beat_have = win_ready && beat_allowed && (win_keep & beat_mask) == beat_mask;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            beat_data[8*i +: 8] = beat_mask[i] ? win_data[8*i +: 8] : 8'd0;
+        end
+    end
+
+    assign aad_valid = stage == AAD && beat_have && !abort;
+    assign aad_data = beat_data;
+    assign aad_bytes = beat_bytes;
+    assign aad_last = beat_last;
+    assign pay_valid = stage == PAYLOAD && beat_have && beat_room && !abort;
+    assign pay_data = beat_data;
+    assign pay_bytes = beat_bytes;
+    assign pay_last = beat_last;
+    assign pay_sent = pay_valid && pay_ready;
+    assign beat_fire = (aad_valid && aad_ready) || pay_sent;
+
+    // tag
+    logic tag_have;
+    assign tag_have = win_ready && win_keep == 8'hFF;
+    assign tag_valid = stage == TAG_HIGH && tag_have && tag_ok && !abort;
+    assign tag_data = {win_data, tag_low};
+
+    // frame ended before the bytes this stage waits for
+    logic [7:0] need_mask;
+    assign need_mask = (stage == TAG_LOW || stage == TAG_HIGH) ? 8'hFF : beat_mask;
+    assign stream_short = stage != IDLE && stage != FINISHED && win_ready && win_final
+                        && (win_keep & need_mask) != need_mask;
+
+    always_comb begin
+        adv_load = 1'b0;
+        adv_bytes = 16'd8;
+        if (beat_fire) begin
+            adv_load = 1'b1;
+            adv_bytes = {12'd0, beat_bytes};
+        end else if (stage == TAG_LOW && tag_have) begin
+            adv_load = 1'b1;
+        end
+    end
+
+    assign hold_enable = !(tag_go && length_known);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || abort) begin
+            stage <= IDLE;
+        end else begin
+            case (stage)
+                IDLE: begin
+                    if (start) begin
+                        stage <= AAD;
+                        position <= {11'd0, aad_start};
+                    end
+                end
+                AAD, PAYLOAD: begin
+                    if (beat_fire) begin
+                        position <= position + {12'd0, beat_bytes};
+                        if (beat_last) begin
+                            stage <= (stage == AAD) ? PAYLOAD : TAG_LOW;
+                        end
+                    end
+                end
+                TAG_LOW: begin
+                    if (tag_have) begin
+                        tag_low <= win_data;
+                        position <= position + 16'd8;
+                        stage <= TAG_HIGH;
+                    end
+                end
+                TAG_HIGH: begin
+                    if (tag_valid && tag_ready) begin
+                        stage <= FINISHED;
+                    end
+                end
+                default: begin
+                    if (start) begin
+                        stage <= AAD;
+                        position <= {11'd0, aad_start};
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,564 @@
+// Frame sequencing of the parser. A frame is read once ahead of the committed
+// pointer for its header (and, up to 31 words, to its end), looked up, then
+// rewound and streamed through crypto once the key is found. Frame errors drop
+// the frame to its last beat and raise one event, and the payload length is
+// settled here from the frame length and the decrypted content.
+module message_control (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        rx_enable,
+    output logic        busy,
+    output logic        count_frame,
+    output logic        count_unmatched,
+
+    // ingress read port
+    input  logic        rd_valid,
+    input  logic [7:0]  rd_keep,
+    input  logic        rd_last,
+    input  logic        rd_user,
+    input  logic        rd_perr,
+    input  logic        rd_in_reset,
+    output logic        rd_take,
+    output logic        rd_rewind,
+    output logic        rd_release,
+
+    // frame aligner
+    output logic        align_flush,
+    output logic [15:0] align_skip,
+    output logic        align_feed,
+    input  logic        align_in_ready,
+    output logic        header_pass,
+
+    // header parser
+    output logic        header_start,
+    output logic        header_abort,
+    input  logic        header_done,
+    input  logic        header_error,
+    input  logic [3:0]  header_error_code,
+    input  logic [4:0]  aad_start,
+    input  logic [7:0]  header_end,
+    input  logic [4:0]  message_count,
+    input  logic        lookups_done,
+    input  logic        lookups_idle,
+    input  logic        any_hit,
+    input  logic [7:0]  first_reader,
+    input  logic [12:0] first_data_bytes,
+    input  logic [4:0]  miss_count,
+
+    // frame stream
+    output logic        stream_start,
+    output logic        stream_abort,
+    output logic        length_known,
+    output logic [15:0] payload_length,
+    output logic        tag_go,
+    output logic        tag_ok,
+    input  logic        hold_enable,
+    input  logic [12:0] hold_word,
+    input  logic        stream_short,
+    input  logic        tag_fire,
+
+    // payload parser
+    output logic        payload_start,
+    output logic        payload_abort,
+    input  logic        length_valid,
+    input  logic [16:0] length_value,
+    input  logic        length_ok,
+    input  logic        length_short,
+    input  logic        payload_done,
+
+    // crypto
+    output logic        msg_start,
+    output logic        msg_abort,
+    input  logic        key_done,
+    input  logic        key_hit,
+    input  logic        result_valid,
+    input  logic        result_pass,
+
+    // events
+    output logic        perr_valid,
+    output logic [3:0]  perr_code,
+    output logic        perr_reader_valid,
+    output logic [7:0]  perr_reader
+);
+
+    localparam logic [3:0] NO_READER = 4'd3;
+    localparam logic [3:0] NO_KEY    = 4'd4;
+    localparam logic [3:0] TAG       = 4'd5;
+    localparam logic [3:0] LENGTH    = 4'd6;
+    localparam logic [3:0] BAD_FRAME = 4'd7;
+
+    // The first pass reads words 0 to 30 only, so a frame never holds more than
+    // 31 of the 32 FIFO words while it waits for its lookups and key.
+    localparam logic [12:0] LOOK_AHEAD_WORDS = 13'd31;
+
+    typedef enum logic [3:0] {
+        IDLE,
+        DISCARD,
+        HEADER,
+        SCAN,
+        KEY,
+        STREAM,
+        RETRY,
+        DRAIN,
+        DROP,
+        REPORT,
+        RESET_WAIT
+    } state_t;
+
+    state_t      state;
+    logic [12:0] word_index;
+    logic        last_taken;
+    logic        frame_bad;
+    logic [15:0] frame_length;
+    logic        frame_length_known;
+    logic        long_frame;
+    logic        length_confirmed;
+    logic        retried;
+    logic [3:0]  drop_code;
+    logic        drop_reader_valid;
+    logic        message_active;
+    logic        tag_sent;
+    logic [7:0]  message_reader;
+    logic        tag_error_pending;
+    logic [7:0]  tag_error_reader;
+    logic [5:0]  unmatched_pending;
+
+    // word reads
+    logic        take_allowed;
+    logic        hold_reached;
+    logic [12:0] word_next;
+    logic [3:0]  keep_count;
+
+    always_comb begin
+        case (state)
+            HEADER:  take_allowed = align_in_ready && word_index < LOOK_AHEAD_WORDS;
+            SCAN:    take_allowed = word_index < LOOK_AHEAD_WORDS;
+            STREAM:  take_allowed = align_in_ready && !(hold_enable && hold_reached);
+            DISCARD, DRAIN, DROP: take_allowed = 1'b1;
+            default: take_allowed = 1'b0;
+        endcase
+    end
+
+    assign rd_take = rd_valid && !rd_in_reset && !last_taken && take_allowed;
+
+    // Words are taken in order up to the hold word, so reaching it is an equality,
+    // registered from the next word index. The stream starts at least one cycle
+    // after the index is cleared, and the hold word only moves up (from 31 to the
+    // tag word of a long frame), so a stale compare can only hold a word longer.
+    assign word_next = word_index + {12'd0, rd_take};
+    always_ff @(posedge clk) begin
+        hold_reached <= word_next == hold_word;
+    end
+    assign align_feed = rd_take && (state == HEADER || state == STREAM);
+    assign header_pass = state == HEADER;
+
+    always_comb begin
+        keep_count = 4'd0;
+        for (int i = 0; i < 8; i++) begin
+            keep_count = keep_count + {3'd0, rd_keep[i]};
+        end
+    end
+
+    // payload length plan
+    logic [16:0] minimum_frame;
+    logic [15:0] length_from_frame;
+    logic [7:0]  padded_limit;
+    logic [15:0] padded_guess;
+    logic        frame_is_padded;
+    logic        length_bad;
+    logic [16:0] tag_end;
+    logic [15:0] long_threshold;
+    logic        length_rule;
+    logic        rule_broken;
+    logic        rule_met;
+
+    // A 60-byte frame may end in padding, so its payload length is only known from
+    // the decrypted content. We send the usual layout (a key frame with a 3-byte
+    // header, or a keep-alive when that cannot fit) and restart the message once
+    // with the length from the content if it says otherwise.
+    assign minimum_frame = {9'd0, header_end} + 17'd17;
+    assign frame_is_padded = frame_length == 16'd60;
+    assign length_from_frame = frame_length - {8'd0, header_end} - 16'd16;
+    assign padded_limit = 8'd44 - header_end;
+    assign length_bad = frame_length_known
+                     && (frame_is_padded ? minimum_frame > 17'd60 : {1'b0, frame_length} < minimum_frame);
+
+    always_comb begin
+        if (message_count != 5'd1) begin
+            padded_guess = {8'd0, padded_limit};
+        end else if ({3'd0, first_data_bytes} + 16'd3 <= {8'd0, padded_limit}) begin
+            padded_guess = {3'd0, first_data_bytes} + 16'd3;
+        end else if (padded_limit < 8'd4) begin
+            padded_guess = {8'd0, padded_limit};
+        end else begin
+            padded_guess = 16'd4;
+        end
+    end
+
+    // The tag end is registered: it is read only after the payload length has been
+    // in place for a cycle (the first beat, the tag word and the content check all
+    // come later).
+    always_ff @(posedge clk) begin
+        tag_end <= {9'd0, header_end} + {1'b0, payload_length} + 17'd16;
+        long_threshold <= 16'd233 - {8'd0, header_end};
+    end
+
+    assign length_rule = frame_is_padded ? tag_end <= 17'd60 : tag_end == {1'b0, frame_length};
+
+    // The rule is registered: a break is reported a cycle late, and the tag of a
+    // long frame waits one cycle after its last word for the rule to be checked.
+    always_ff @(posedge clk) begin
+        rule_broken <= length_known && frame_length_known && !length_rule;
+        rule_met <= frame_length_known && length_rule;
+    end
+
+    assign tag_ok = !frame_bad && frame_length_known && rule_met;
+    assign tag_go = state == STREAM && payload_done && length_confirmed;
+
+    // The content length was confirmed long before the payload pass ends, so the tag
+    // release reads a registered copy.
+    always_ff @(posedge clk) begin
+        length_confirmed <= length_ok;
+    end
+
+    // content length against the plan
+    logic content_matches;
+    logic content_retry;
+    logic content_long_ok;
+
+    assign content_matches = length_value == {1'b0, payload_length};
+    assign content_retry = frame_is_padded && !retried && length_value != 17'd0
+                         && length_value <= {9'd0, padded_limit};
+    assign content_long_ok = !length_value[16] && length_value[15:0] >= long_threshold;
+
+    // stream errors
+    logic       stream_error;
+    logic [3:0] stream_error_code;
+    logic       tag_word_taken;
+
+    assign tag_word_taken = state == STREAM && rd_take && length_known && hold_reached;
+
+    always_comb begin
+        stream_error = 1'b1;
+        stream_error_code = LENGTH;
+        if (frame_bad) begin
+            stream_error_code = BAD_FRAME;
+        end else if (stream_short || length_short) begin
+            stream_error_code = LENGTH;
+        end else if (rule_broken) begin
+            stream_error_code = LENGTH;
+        end else if (length_valid && length_known && !content_matches && !content_retry) begin
+            stream_error_code = LENGTH;
+        end else if (length_valid && !length_known && !content_long_ok) begin
+            stream_error_code = LENGTH;
+        end else begin
+            stream_error = 1'b0;
+        end
+    end
+
+    // frame sequencing
+    logic result_error;
+    logic scan_complete;
+    logic check_exit;
+    logic frame_ends;
+    logic launch;
+
+    assign result_error = result_valid && !result_pass;
+    // The frame is checked once it has been read to its end or to the look-ahead limit.
+    assign scan_complete = last_taken || word_index == LOOK_AHEAD_WORDS;
+    assign check_exit = state == SCAN && scan_complete && lookups_done && !rd_in_reset
+                      && (frame_bad || !any_hit || length_bad || !message_active);
+    assign frame_ends = state == IDLE
+                     || ((state == DISCARD || state == DRAIN) && last_taken)
+                     || (state == STREAM && (tag_sent || tag_fire) && last_taken);
+    assign launch = frame_ends && rd_valid && !rd_in_reset && lookups_idle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            last_taken <= 1'b0;
+            frame_bad <= 1'b0;
+            frame_length_known <= 1'b0;
+            long_frame <= 1'b0;
+            retried <= 1'b0;
+            message_active <= 1'b0;
+            tag_sent <= 1'b0;
+            length_known <= 1'b0;
+            msg_start <= 1'b0;
+            msg_abort <= 1'b0;
+            rd_rewind <= 1'b0;
+            rd_release <= 1'b0;
+            align_flush <= 1'b0;
+            header_start <= 1'b0;
+            stream_start <= 1'b0;
+            payload_start <= 1'b0;
+            count_frame <= 1'b0;
+            count_unmatched <= 1'b0;
+            unmatched_pending <= 6'd0;
+            perr_valid <= 1'b0;
+            tag_error_pending <= 1'b0;
+        end else begin
+            msg_start <= 1'b0;
+            msg_abort <= 1'b0;
+            rd_rewind <= 1'b0;
+            rd_release <= 1'b0;
+            align_flush <= 1'b0;
+            header_start <= 1'b0;
+            stream_start <= 1'b0;
+            payload_start <= 1'b0;
+            count_frame <= 1'b0;
+            perr_valid <= 1'b0;
+
+            if (rd_take) begin
+                word_index <= word_index + 13'd1;
+                if (rd_last) begin
+                    last_taken <= 1'b1;
+                    frame_length_known <= 1'b1;
+                    frame_length <= {word_index, 3'd0} + {12'd0, keep_count};
+                end
+                if (rd_perr || (rd_last && rd_user)) begin
+                    frame_bad <= 1'b1;
+                end
+            end
+
+            // message in crypto
+            if ((key_done && !key_hit) || result_valid) begin
+                message_active <= 1'b0;
+            end
+
+            // unmatched DataSetMessages, one pulse each
+            count_unmatched <= unmatched_pending != 6'd0;
+            if (check_exit && !frame_bad) begin
+                unmatched_pending <= unmatched_pending + {1'b0, miss_count} - {5'd0, unmatched_pending != 6'd0};
+            end else if (unmatched_pending != 6'd0) begin
+                unmatched_pending <= unmatched_pending - 6'd1;
+            end
+
+            // events, a TAG error first
+            if (tag_error_pending) begin
+                perr_valid <= 1'b1;
+                perr_code <= TAG;
+                perr_reader_valid <= 1'b1;
+                perr_reader <= tag_error_reader;
+            end
+            if (result_error) begin
+                tag_error_pending <= 1'b1;
+                tag_error_reader <= message_reader;
+            end else if (tag_error_pending) begin
+                tag_error_pending <= 1'b0;
+            end
+
+            if (rd_in_reset && state != IDLE && state != RESET_WAIT) begin
+                // the FIFO is being cleared, so the frame is cut where it stands
+                if (message_active && !tag_sent) begin
+                    msg_abort <= 1'b1;
+                    message_active <= 1'b0;
+                end
+                if (state == DISCARD || state == DRAIN || tag_sent) begin
+                    state <= RESET_WAIT;
+                end else begin
+                    drop_code <= BAD_FRAME;
+                    drop_reader_valid <= 1'b0;
+                    last_taken <= 1'b1;
+                    state <= REPORT;
+                end
+            end else begin
+                case (state)
+                    // done and error of the previous frame are still up while start is
+                    HEADER: begin
+                        if (header_start) begin
+                        end else if (header_error) begin
+                            drop_code <= header_error_code;
+                            drop_reader_valid <= 1'b0;
+                            state <= DROP;
+                        end else if (header_done) begin
+                            state <= SCAN;
+                        end
+                    end
+
+                    SCAN: begin
+                        drop_reader_valid <= 1'b0;
+                        if (check_exit) begin
+                            if (frame_bad) begin
+                                drop_code <= BAD_FRAME;
+                                state <= DROP;
+                            end else if (!any_hit) begin
+                                drop_code <= NO_READER;
+                                state <= DROP;
+                            end else if (length_bad) begin
+                                drop_code <= LENGTH;
+                                state <= DROP;
+                            end else begin
+                                long_frame <= !frame_length_known;
+                                length_known <= frame_length_known;
+                                payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                                message_active <= 1'b1;
+                                message_reader <= first_reader;
+                                msg_start <= 1'b1;
+                                rd_rewind <= 1'b1;
+                                align_flush <= 1'b1;
+                                align_skip <= {11'd0, aad_start};
+                                word_index <= 13'd0;
+                                last_taken <= 1'b0;
+                                state <= KEY;
+                            end
+                        end
+                    end
+
+                    KEY: begin
+                        if (key_done) begin
+                            if (key_hit) begin
+                                stream_start <= 1'b1;
+                                payload_start <= 1'b1;
+                                state <= STREAM;
+                            end else begin
+                                drop_code <= NO_KEY;
+                                drop_reader_valid <= 1'b1;
+                                state <= DROP;
+                            end
+                        end
+                    end
+
+                    STREAM: begin
+                        if (long_frame) begin
+                            rd_release <= 1'b1;
+                        end
+                        if (tag_fire) begin
+                            tag_sent <= 1'b1;
+                        end
+                        if (length_valid && !stream_error && !length_known) begin
+                            length_known <= 1'b1;
+                            payload_length <= length_value[15:0];
+                        end
+                        if (tag_sent || tag_fire) begin
+                            if (last_taken) begin
+                                rd_release <= 1'b1;
+                                state <= IDLE;
+                            end else begin
+                                state <= DRAIN;
+                            end
+                        end else if (tag_word_taken && !rd_last && !frame_length_known) begin
+                            msg_abort <= 1'b1;
+                            message_active <= 1'b0;
+                            drop_code <= LENGTH;
+                            drop_reader_valid <= 1'b0;
+                            state <= DROP;
+                        end else if (stream_error) begin
+                            msg_abort <= 1'b1;
+                            message_active <= 1'b0;
+                            drop_code <= stream_error_code;
+                            drop_reader_valid <= 1'b0;
+                            state <= DROP;
+                        end else if (length_valid && length_known && !content_matches) begin
+                            msg_abort <= 1'b1;
+                            message_active <= 1'b0;
+                            retried <= 1'b1;
+                            payload_length <= length_value[15:0];
+                            state <= RETRY;
+                        end
+                    end
+
+                    RETRY: begin
+                        if (!message_active) begin
+                            message_active <= 1'b1;
+                            msg_start <= 1'b1;
+                            rd_rewind <= 1'b1;
+                            align_flush <= 1'b1;
+                            align_skip <= {11'd0, aad_start};
+                            word_index <= 13'd0;
+                            last_taken <= 1'b0;
+                            state <= KEY;
+                        end
+                    end
+
+                    DISCARD, DRAIN: begin
+                        if (last_taken) begin
+                            rd_release <= 1'b1;
+                            state <= IDLE;
+                        end
+                    end
+
+                    DROP: begin
+                        if (last_taken) begin
+                            rd_release <= 1'b1;
+                            state <= REPORT;
+                        end
+                    end
+
+                    REPORT: begin
+                        if (!tag_error_pending && !result_error) begin
+                            perr_valid <= 1'b1;
+                            perr_code <= frame_bad ? BAD_FRAME : drop_code;
+                            perr_reader_valid <= drop_reader_valid && !frame_bad;
+                            perr_reader <= (drop_reader_valid && !frame_bad) ? first_reader : 8'd0;
+                            state <= rd_in_reset ? RESET_WAIT : IDLE;
+                        end
+                    end
+
+                    RESET_WAIT: begin
+                        if (!rd_in_reset) begin
+                            state <= IDLE;
+                        end
+                    end
+
+                    default: begin
+                    end
+                endcase
+
+                // next frame, straight from the end of the previous one
+                if (launch) begin
+                    word_index <= 13'd0;
+                    last_taken <= 1'b0;
+                    frame_bad <= 1'b0;
+                    frame_length_known <= 1'b0;
+                    length_known <= 1'b0;
+                    retried <= 1'b0;
+                    tag_sent <= 1'b0;
+                    if (rx_enable) begin
+                        align_flush <= 1'b1;
+                        align_skip <= 16'd12;
+                        header_start <= 1'b1;
+                        count_frame <= 1'b1;
+                        state <= HEADER;
+                    end else begin
+                        state <= DISCARD;
+                    end
+                end
+            end
+        end
+    end
+
+    assign header_abort = state == DROP || state == REPORT || state == RESET_WAIT;
+    assign stream_abort = !(state == STREAM || state == KEY);
+    assign payload_abort = stream_abort;
+
+    assign busy = state != IDLE || message_active || tag_error_pending || unmatched_pending != 6'd0
+                || count_unmatched || count_frame || perr_valid || msg_abort || !lookups_idle;
+
+    // Commit bound: crypto answers within 13 cycles of the read of the tag's last
+    // word, which leaves the flip inside the 14-cycle budget.
+    logic [4:0] tag_wait;
+    logic       tag_timing;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || msg_abort) begin
+            tag_timing <= 1'b0;
+            tag_wait <= 5'd0;
+        end else if (tag_word_taken) begin
+            tag_timing <= 1'b1;
+            tag_wait <= 5'd1;
+        end else if (tag_timing) begin
+            tag_wait <= (tag_wait == 5'd31) ? tag_wait : tag_wait + 5'd1;
+            if (result_valid) begin
+                tag_timing <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && tag_timing && result_valid) begin
+            assert (tag_wait <= 5'd13);
+        end
+    end
+
+endmodule
