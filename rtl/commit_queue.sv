@@ -1,4 +1,5 @@
-// Commit queue: sixteen compare results in arrival order, each a reader, its new writer state and a code.
+// The commit queue holds sixteen compare results in arrival order, each a reader, its new writer
+// state and a code.
 // Entries of the message being decrypted are pending until the tag result commits them or drops
 // them all. Committed entries leave from the head one per cycle. A search finds the newest accepted
 // entry of a reader that is still in the queue, whose state the writer-state SRAM does not hold yet.
@@ -20,7 +21,7 @@ module commit_queue (
   input  logic        commit,
   input  logic        drop,
 
-  // forwarding search: reader in the cycle before the search cycle, result in the cycle after it
+  // forwarding search, with the reader a cycle before the search and the result a cycle after it
   input  logic [7:0]  search_reader,
   output logic        forward_hit,
   output logic [62:0] forward_state,
@@ -69,6 +70,7 @@ module commit_queue (
   logic [DEPTH-1:0] newest_q;
 
   logic        head_ready_q;
+  logic        head_accepted_q;
   logic [7:0]  head_reader_q;
   logic [62:0] head_state_q;
   logic [3:0]  head_code_q;
@@ -130,16 +132,17 @@ module commit_queue (
     head_reader_q <= entry_reader_q[head_next[3:0]];
     head_state_q <= entry_state_q[head_next[3:0]];
     head_code_q <= entry_code_q[head_next[3:0]];
+    head_accepted_q <= accepted_q[head_next[3:0]];
   end
 
   assign head_ready = head_ready_q;
-  assign head_accepted = head_code_q == 4'd0;
+  assign head_accepted = head_accepted_q;
   assign head_reader = head_reader_q;
   assign head_state = head_state_q;
   assign head_code = head_code_q;
 
   // The reader is compared a cycle ahead of the search, against the entries and the one being
-  // inserted; a slot that is filled in the search cycle itself is not live yet and drops out.
+  // inserted. A slot that is filled in the search cycle itself is not live yet and drops out.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_equal
     always_ff @(posedge clk) begin
       if (insert_valid & (tail_q[3:0] == 4'(slot))) begin
@@ -150,8 +153,8 @@ module commit_queue (
     end
   end
 
-  // Search cycle: the matching entries, of which those below the tail index are the newer ones
-  // once the queue has wrapped; then the highest slot of the newer group, else of all.
+  // In the search cycle, the matches below the tail index are the newer ones once the queue has
+  // wrapped. The newest match is the highest slot among those, else among all.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_search
     assign search_equal[slot] = live_q[slot] & accepted_q[slot] & equal_q[slot];
     assign newer_than_tail[slot] = slot < tail_q[3:0];
@@ -186,7 +189,7 @@ module commit_queue (
     newest_q <= newest;
   end
 
-  // cycle after the search: read the chosen entry
+  // chosen entry, a cycle after the search
   always_comb begin
     forward_state = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin

@@ -1,4 +1,4 @@
-// Error event queue of 16 entries taking up to two errors a cycle; errors that find it full are lost
+// Error event queue of 16 entries, taking up to two errors a cycle and losing those that find it full
 module error_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +25,7 @@ module error_queue (
   logic [12:0] store_b;
   logic        take_valid;
 
-  // arrivals packed to the front: a is the first that arrived, b the second
+  // arrivals packed to the front, the first one in a
   assign arriving = {1'b0, first_valid} + {1'b0, second_valid};
   assign store_a = first_valid ? first_entry : second_entry;
   assign store_b = second_entry;

@@ -1,8 +1,8 @@
-// Event port and counters.
-// Commits and timeouts are kept as pending bits per reader and errors in a 16-entry queue; each of
-// the three sources offers one candidate, and the port register takes them round robin whenever it
-// is empty or its event is being taken. The 20 counters count at the source, so an error lost to
-// a full queue is still counted under its code.
+// Event port and counters. Commits and timeouts are kept as pending bits per reader and errors in a
+// 16-entry queue, and each of the three sources offers one candidate, taken round robin into the port
+// register. A skid register behind the port register lets the sources see a registered ready, so
+// evt_ready only steers the two registers. The 20 counters count at the source, so an error lost to a
+// full queue is still counted.
 module events (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,14 +60,19 @@ module events (
   logic [1:0]   error_lost;
   logic         error_active;
 
-  // port register
-  logic        port_load;
+  // port and skid registers
+  logic        source_ready;
+  logic        port_free;
   logic        pick_commit;
   logic        pick_timeout;
   logic        pick_error;
+  logic        new_valid;
+  logic [31:0] new_data;
   kind_t       last_kind_q;
   logic        evt_valid_q;
   logic [31:0] evt_data_q;
+  logic        skid_valid_q;
+  logic [31:0] skid_data_q;
   logic [31:0] commit_word;
   logic [31:0] timeout_word;
   logic [31:0] error_word;
@@ -81,7 +86,7 @@ module events (
     .clk              (clk),
     .rst_n            (rst_n),
     .set              (commit_set),
-    .take             (port_load & pick_commit),
+    .take             (source_ready & pick_commit),
     .candidate_valid  (commit_candidate_valid),
     .candidate_reader (commit_candidate_reader),
     .active           (commit_active)
@@ -95,13 +100,13 @@ module events (
     .clk              (clk),
     .rst_n            (rst_n),
     .set              (timeout_set),
-    .take             (port_load & pick_timeout),
+    .take             (source_ready & pick_timeout),
     .candidate_valid  (timeout_candidate_valid),
     .candidate_reader (timeout_candidate_reader),
     .active           (timeout_active)
   );
 
-  // errors: code, reader named, reader
+  // error entries: code, reader named, reader
   error_queue u_error_queue (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -109,7 +114,7 @@ module events (
     .first_entry  ({perr_code, perr_reader_valid, perr_reader_valid ? perr_reader : 8'd0}),
     .second_valid (serr_valid),
     .second_entry ({serr_code, serr_reader_valid, serr_reader_valid ? serr_reader : 8'd0}),
-    .take         (port_load & pick_error),
+    .take         (source_ready & pick_error),
     .head_valid   (error_valid),
     .head_entry   (error_entry),
     .lost         (error_lost),
@@ -140,32 +145,48 @@ module events (
     endcase
   end
 
-  // event words; a commit carries the copy bit as it is when the event goes onto the port
+  // event words, a commit with the copy bit as it is when the event is handed over
   assign commit_word = {4'd1, 19'd0, copy_bits[commit_candidate_reader], commit_candidate_reader};
   assign timeout_word = {4'd2, 20'd0, timeout_candidate_reader};
   assign error_word = {4'd3, error_entry[12:9], 15'd0, error_entry[8:0]};
 
-  assign port_load = ~evt_valid_q | evt_ready;
+  // The sources hand over an event whenever the skid register is empty; the event goes to the port
+  // register if that is free in this cycle, else it waits in the skid register.
+  assign source_ready = ~skid_valid_q;
+  assign port_free = ~evt_valid_q | evt_ready;
+  assign new_valid = source_ready & (pick_commit | pick_timeout | pick_error);
+  assign new_data = ({32{pick_commit}} & commit_word) | ({32{pick_timeout}} & timeout_word) | ({32{pick_error}} & error_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
       last_kind_q <= KIND_ERROR;
-    end else if (port_load) begin
-      evt_valid_q <= pick_commit | pick_timeout | pick_error;
-      if (pick_commit) begin
-        last_kind_q <= KIND_COMMIT;
-      end else if (pick_timeout) begin
-        last_kind_q <= KIND_TIMEOUT;
-      end else if (pick_error) begin
-        last_kind_q <= KIND_ERROR;
+    end else begin
+      if (port_free) begin
+        evt_valid_q <= skid_valid_q | new_valid;
+        skid_valid_q <= 1'b0;
+      end else if (new_valid) begin
+        skid_valid_q <= 1'b1;
+      end
+      if (new_valid) begin
+        if (pick_commit) begin
+          last_kind_q <= KIND_COMMIT;
+        end else if (pick_timeout) begin
+          last_kind_q <= KIND_TIMEOUT;
+        end else begin
+          last_kind_q <= KIND_ERROR;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      evt_data_q <= ({32{pick_commit}} & commit_word) | ({32{pick_timeout}} & timeout_word) | ({32{pick_error}} & error_word);
+    if (port_free) begin
+      evt_data_q <= skid_valid_q ? skid_data_q : new_data;
+    end
+    if (source_ready) begin
+      skid_data_q <= new_data;
     end
   end
 
@@ -197,6 +218,6 @@ module events (
 
   assign cnt_value = (cnt_index < 5'(COUNTERS)) ? counter_q[cnt_index] : 32'd0;
 
-  assign busy = evt_valid_q | commit_active | timeout_active | error_active;
+  assign busy = evt_valid_q | skid_valid_q | commit_active | timeout_active | error_active;
 
 endmodule

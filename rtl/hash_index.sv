@@ -115,7 +115,7 @@ module hash_index #(
       assign final_carry = '0;
     end
 
-    // carry out of the lower halves: a + b overflows exactly when b > ~a
+    // The lower halves carry out exactly when b > ~a, so a comparator gives the carry without the sum.
     assign low_carry = final_carry[7:0] > ~final_sum[7:0];
 
     always_ff @(posedge clk) begin

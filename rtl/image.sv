@@ -33,7 +33,7 @@ module image (
   output logic         busy
 );
 
-  // write stage: target macro is {copy, word bit 8}
+  // write stage, target macro {copy, word bit 8}
   logic        write_valid_q;
   logic [3:0]  write_macro_q;
   logic [7:0]  write_addr_q;
@@ -141,7 +141,7 @@ module image (
   assign img_host_done = host_done_q;
   assign img_host_rdata = macro_rdata[host_macro_q];
 
-  // The held reader's flip waits; it is released once the hold names another reader or none.
+  // The held reader's flip waits, and it is released once the hold names another reader or none.
   assign held_commit = commit_valid & hold_valid & commit_readers[hold_reader];
   assign release_flip = waiting_valid_q & ~(hold_valid & (hold_reader == waiting_reader_q));
 

@@ -1,8 +1,8 @@
-// Reader match: hash lookup of (PublisherId, WriterGroupId, DataSetWriterId) and the reader configuration.
-// A lookup runs through a fixed pipeline of eight stages and a new one can enter every cycle, so
-// results leave in request order. Both ways are hashed with their own seed and read in the same cycle,
-// the way whose entry holds the key gives the reader (way 0 first), and the reader then indexes
-// reader_cfg. A host access takes an SRAM in a cycle that no lookup reads it.
+// Reader match looks up (PublisherId, WriterGroupId, DataSetWriterId) in the two hash ways and reads
+// the reader configuration. A lookup passes a fixed pipeline of eight stages and a new one can enter
+// every cycle, so results leave in request order. Both ways are hashed with their own seed and read in
+// the same cycle, and the way whose entry holds the key gives the reader (way 0 first). A host access
+// takes an SRAM in a cycle in which no lookup reads it.
 module match (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,7 +43,7 @@ module match (
   localparam int KEY_BITS = 98;
   localparam int CHUNKS = 13;
 
-  // stage valid bits, stage n in bit n
+  // stage valid, bit n for stage n
   logic [8:1] stage_valid_q;
 
   // key as stored in a hash entry: type, PublisherId, WriterGroupId, DataSetWriterId
@@ -84,7 +84,7 @@ module match (
   // Lookups are refused only while the unit is in reset.
   assign lk_ready = rst_n;
 
-  // stage 1: key
+  // key register (stage 1)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
@@ -100,7 +100,7 @@ module match (
     key4_q <= key3_q;
   end
 
-  // stages 2 and 3: hash slots
+  // hash slots (stages 2 and 3)
   hash_index #(
     .MULTIPLIERS ({16'h2D95, 16'h3C6F, 16'h4B31, 16'h5A0F, 16'h6C8D, 16'h7F4B, 16'h9E37})
   ) u_hash_index0 (
@@ -125,7 +125,7 @@ module match (
     .index          (index1)
   );
 
-  // stage 3: both ways read, host in a free cycle
+  // way reads (stage 3), host in a free cycle
   assign hash_grant = hash_host_req & ~hash_done_q & ~stage_valid_q[3];
 
   sram_256x128 hash_way0 (
@@ -162,7 +162,7 @@ module match (
     way1_reader_q <= way1_rdata[10:3];
   end
 
-  // stage 5: way select
+  // way select (stage 5)
   assign way0_hit = &way0_equal_q;
   assign way1_hit = &way1_equal_q;
 
@@ -173,7 +173,7 @@ module match (
     reader7_q <= reader6_q;
   end
 
-  // stage 6: reader configuration read, host in a free cycle
+  // reader configuration read (stage 6), host in a free cycle
   assign cfg_grant = cfg_host_req & ~cfg_done_q & ~stage_valid_q[6];
 
   sram_256x64 reader_cfg (
@@ -185,7 +185,7 @@ module match (
     .rdata (cfg_rdata)
   );
 
-  // stages 7 and 8: registered result, a hit needs the reader enabled
+  // registered result (stages 7 and 8), a hit needs the reader enabled
   always_ff @(posedge clk) begin
     hit8_q <= hit7_q & cfg_rdata[27];
     reader8_q <= reader7_q;

@@ -1,8 +1,8 @@
-// Pending bits of one event kind, one per reader, and the candidate for the event port.
-// The 256-bit search is split over two cycles: a group of 16 readers is chosen round robin from
-// registered group bits, and the lowest pending reader of the chosen group becomes the candidate.
-// A reader's bit stays set while it is the candidate and is cleared when its event is taken onto
-// the port, so any number of sets before then gives one event.
+// Pending bits of one event kind, one per reader, and the candidate for the event port. The 256-bit
+// search is split over two cycles. A group of 16 readers is chosen round robin from registered group
+// bits, and the lowest pending reader of that group becomes the candidate. A reader's bit stays set
+// while it is the candidate and is cleared when its event is handed to the port registers, so any
+// number of sets before then gives one event.
 module pending_vector (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +32,7 @@ module pending_vector (
   logic [3:0]  bit_index;
   logic        refill;
 
-  // group stage: the next group after the current one that has a pending bit
+  // group stage, next group after the current one with a pending bit
   assign after_group = 16'hFFFE << group_q;
 
   priority_encoder_16 u_later_group (
@@ -47,7 +47,7 @@ module pending_vector (
     .index   (any_group)
   );
 
-  // bit stage: lowest pending reader of the group, other than the candidate itself
+  // bit stage, lowest pending reader of the group other than the candidate
   assign slice = pending_q[16*group_q +: 16];
   assign candidate_mask = (candidate_valid_q & (candidate_reader_q[7:4] == group_q)) ? 16'd1 << candidate_reader_q[3:0] : 16'd0;
 

@@ -1,9 +1,9 @@
-// Sequence check: each DataSetMessage's writer state is read and compared as soon as its header is
-// decrypted, and the result waits in the commit queue until the tag result. A compare takes four
-// cycles (register, SRAM read, data, compare); the compare stage sees the state left by every earlier
-// compare through forwarding from the queue and from the compares just ahead of it, so back-to-back
-// messages of one writer never stall. After a passing tag the flip vector goes to the image at once
-// and the queue drains as write-backs and error events, ahead of the timeout sweep and the host.
+// The sequence check reads and compares each DataSetMessage's writer state as soon as its header is
+// decrypted, and the result waits in the commit queue until the tag result. A compare passes four
+// stages (register, SRAM read, data, compare), and the compare stage sees the state left by every
+// earlier compare through forwarding from the queue and from the compares just ahead of it, so
+// back-to-back messages of one writer never stall. After a passing tag the flip vector goes to the
+// image at once, and the queue drains as write-backs and error events ahead of the timeout sweep.
 module seqcheck (
   input  logic         clk,
   input  logic         clk_free,
@@ -117,7 +117,7 @@ module seqcheck (
   logic        check_chain_q;
   logic [63:0] check_base_q;
 
-  // Compare-and-update loop registers: the state left by the compare of the previous cycle.
+  // Compare-and-update loop registers, holding the state left by the previous cycle's compare
   logic        loop_valid_q;
   logic [7:0]  loop_reader_q;
   logic [63:0] loop_state_q;
@@ -268,8 +268,8 @@ module seqcheck (
     data_status_q <= read_status_q;
   end
 
-  // Base state, newest first: the compare two ahead (in the loop register now), the queue search,
-  // the SRAM. The compare one ahead is taken in the compare stage itself.
+  // The base state comes from the compare two ahead (now in the loop register), else from the queue
+  // search, else from the SRAM. The compare one ahead is taken in the compare stage itself.
   assign data_loop_match = loop_valid_q & (loop_reader_q == data_reader_q);
   assign data_base = data_loop_match ? loop_state_q : forward_hit ? {1'b1, forward_state} : sram_rdata;
 
@@ -417,7 +417,7 @@ module seqcheck (
     .rdata (sram_rdata)
   );
 
-  // drain: write-backs need the port, errors only the event output
+  // drain, where only write-backs need the port
   assign drain_error = head_ready & ~head_accepted;
   assign head_advance = port_writeback | drain_error;
 
@@ -503,8 +503,8 @@ module seqcheck (
     end
   end
 
-  // The count is decremented straight behind the SRAM; an 11-bit decrement is short. An entry
-  // whose count is already 0 is not written.
+  // The count is decremented straight behind the SRAM, which is acceptable for an 11-bit decrement.
+  // An entry whose count is already 0 is not written.
   always_ff @(posedge clk) begin
     if (sweep_state_q == SWEEP_CAPTURE) begin
       sweep_word_q <= {sram_rdata[63], sweep_count - 11'd1, sram_rdata[51:0]};

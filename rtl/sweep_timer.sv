@@ -1,4 +1,4 @@
-// Sweep period counter on the ungated clock: a request every sweep_ticks ticks, held until taken
+// Sweep period counter on the ungated clock, raising a request every sweep_ticks ticks that is held until taken
 module sweep_timer (
   input  logic        clk,
   input  logic        rst_n,

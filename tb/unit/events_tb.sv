@@ -83,65 +83,29 @@ module events_tb;
     end
   endtask
 
-  // Reference model, stepped one cycle behind: at the end of cycle c it applies cycle c-1, whose
-  // loads onto the port are visible as new events in cycle c.
+  // Reference model. An event is sent when its source hands it to the port registers (seen through
+  // the take strobes); from then on a new commit or timeout of that reader is a new event. The port
+  // must then show the sent events in order and hold each one until it is taken.
   bit          owed_commit [256];
   bit          owed_timeout [256];
   logic [12:0] error_fifo [$];
+  logic [31:0] sent [$];
   longint      counters [20];
   int          events_seen = 0;
   int          commit_events [256];
   int          gated_cycles = 0;
-
-  typedef struct {
-    logic [255:0] commit_set;
-    logic [255:0] copy_bits;
-    logic         timeout_valid;
-    logic [7:0]   timeout_reader;
-    logic         perr_valid;
-    logic [12:0]  perr_entry;
-    logic         serr_valid;
-    logic [12:0]  serr_entry;
-    logic [3:0]   perr_code;
-    logic [3:0]   serr_code;
-    logic         count_frame;
-    logic         count_unmatched;
-    logic         count_message;
-    logic         count_accept;
-    logic         evt_valid;
-    logic         evt_ready;
-    logic [31:0]  evt_data;
-  } cycle_t;
-
-  cycle_t previous;
-  bit     previous_valid = 1'b0;
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b0;
+  logic [31:0] last_data = '0;
 
   function automatic logic [12:0] error_entry(input logic [3:0] code, input logic named, input logic [7:0] reader);
     return {code, named, named ? reader : 8'd0};
   endfunction
 
   always @(posedge clk) begin
-    cycle_t now;
-    now.commit_set = commit_set;
-    now.copy_bits = copy_bits;
-    now.timeout_valid = timeout_valid;
-    now.timeout_reader = timeout_reader;
-    now.perr_valid = perr_valid;
-    now.perr_entry = error_entry(perr_code, perr_reader_valid, perr_reader);
-    now.serr_valid = serr_valid;
-    now.serr_entry = error_entry(serr_code, serr_reader_valid, serr_reader);
-    now.perr_code = perr_code;
-    now.serr_code = serr_code;
-    now.count_frame = count_frame;
-    now.count_unmatched = count_unmatched;
-    now.count_message = count_message;
-    now.count_accept = count_accept;
-    now.evt_valid = evt_valid;
-    now.evt_ready = evt_ready;
-    now.evt_data = evt_data;
     if (!rst_n) begin
-      previous_valid = 1'b0;
       error_fifo.delete();
+      sent.delete();
       for (int index = 0; index < 256; index++) begin
         owed_commit[index] = 1'b0;
         owed_timeout[index] = 1'b0;
@@ -149,87 +113,88 @@ module events_tb;
       for (int index = 0; index < 20; index++) begin
         counters[index] = 0;
       end
+      last_valid = 1'b0;
       check(!evt_valid, "evt_valid low in reset");
     end else begin
+      int lost;
       if (!gate_open) begin
         gated_cycles++;
       end
-      if (previous_valid) begin
-        bit loaded;
-        int lost;
-        // port rules
-        if (previous.evt_valid && !previous.evt_ready) begin
-          check(now.evt_valid && now.evt_data == previous.evt_data, "event changed before it was taken");
-        end
-        loaded = now.evt_valid && (!previous.evt_valid || previous.evt_ready);
 
-        // errors of cycle c-1 find the queue as it was at the start of that cycle
-        lost = 0;
-        if (previous.perr_valid) begin
-          if (error_fifo.size() < 16) begin
-            error_fifo.push_back(previous.perr_entry);
-          end else begin
-            lost++;
-          end
-          counters[previous.perr_code]++;
+      // errors find the queue as it was at the start of the cycle
+      lost = 0;
+      if (perr_valid) begin
+        if (error_fifo.size() < 16) begin
+          error_fifo.push_back(error_entry(perr_code, perr_reader_valid, perr_reader));
+        end else begin
+          lost++;
         end
-        if (previous.serr_valid) begin
-          if (error_fifo.size() < 16) begin
-            error_fifo.push_back(previous.serr_entry);
-          end else begin
-            lost++;
-          end
-          counters[previous.serr_code]++;
-        end
-        counters[19] += lost;
-
-        if (loaded) begin
-          logic [3:0] kind;
-          int reader;
-          events_seen++;
-          kind = now.evt_data[31:28];
-          reader = int'(now.evt_data[7:0]);
-          if (kind == 4'd1) begin
-            check(owed_commit[reader], $sformatf("commit event of reader %0d without a commit", reader));
-            check(now.evt_data[27:9] == 0, "commit event format");
-            check(now.evt_data[8] == previous.copy_bits[reader], "commit event copy bit");
-            owed_commit[reader] = 1'b0;
-            commit_events[reader]++;
-          end else if (kind == 4'd2) begin
-            check(owed_timeout[reader], $sformatf("timeout event of reader %0d without a timeout", reader));
-            check(now.evt_data[27:8] == 0, "timeout event format");
-            owed_timeout[reader] = 1'b0;
-          end else if (kind == 4'd3) begin
-            logic [12:0] expected;
-            check(error_fifo.size() != 0, "error event without an error");
-            // The entry that arrived in the load cycle itself cannot have been loaded.
-            expected = error_fifo.size() != 0 ? error_fifo[0] : '0;
-            check({now.evt_data[27:24], now.evt_data[8:0]} == expected && now.evt_data[23:9] == 0,
-                  $sformatf("error event %h, expected %h", now.evt_data, expected));
-            if (error_fifo.size() != 0) begin
-              void'(error_fifo.pop_front());
-            end
-          end else begin
-            check(1'b0, $sformatf("event of unknown kind %h", now.evt_data));
-          end
-        end
-
-        // sets of cycle c-1 are applied after its load, so a set in the load cycle stays owed
-        for (int index = 0; index < 256; index++) begin
-          if (previous.commit_set[index]) begin
-            owed_commit[index] = 1'b1;
-          end
-        end
-        if (previous.timeout_valid) begin
-          owed_timeout[previous.timeout_reader] = 1'b1;
-        end
-        counters[0] += previous.count_frame;
-        counters[16] += previous.count_message;
-        counters[17] += previous.count_accept;
-        counters[18] += previous.count_unmatched;
+        counters[perr_code]++;
       end
-      previous = now;
-      previous_valid = 1'b1;
+      if (serr_valid) begin
+        if (error_fifo.size() < 16) begin
+          error_fifo.push_back(error_entry(serr_code, serr_reader_valid, serr_reader));
+        end else begin
+          lost++;
+        end
+        counters[serr_code]++;
+      end
+      counters[19] += lost;
+
+      // events handed over in this cycle
+      if (dut.u_commit_pending.take) begin
+        int reader;
+        reader = int'(dut.u_commit_pending.candidate_reader);
+        check(owed_commit[reader], $sformatf("commit event of reader %0d without a commit", reader));
+        owed_commit[reader] = 1'b0;
+        commit_events[reader]++;
+        sent.push_back({4'd1, 19'd0, copy_bits[reader], 8'(reader)});
+      end
+      if (dut.u_timeout_pending.take) begin
+        int reader;
+        reader = int'(dut.u_timeout_pending.candidate_reader);
+        check(owed_timeout[reader], $sformatf("timeout event of reader %0d without a timeout", reader));
+        owed_timeout[reader] = 1'b0;
+        sent.push_back({4'd2, 20'd0, 8'(reader)});
+      end
+      if (dut.u_error_queue.take_valid) begin
+        logic [12:0] head;
+        check(error_fifo.size() != 0, "error event without an error");
+        head = error_fifo.size() != 0 ? error_fifo.pop_front() : 13'd0;
+        sent.push_back({4'd3, head[12:9], 15'd0, head[8:0]});
+      end
+      check(int'(dut.u_commit_pending.take) + int'(dut.u_timeout_pending.take) + int'(dut.u_error_queue.take_valid) <= 1,
+            "one event handed over per cycle");
+
+      // a set in the cycle of the hand-over is a new event
+      for (int index = 0; index < 256; index++) begin
+        if (commit_set[index]) begin
+          owed_commit[index] = 1'b1;
+        end
+      end
+      if (timeout_valid) begin
+        owed_timeout[timeout_reader] = 1'b1;
+      end
+      counters[0] += count_frame;
+      counters[16] += count_message;
+      counters[17] += count_accept;
+      counters[18] += count_unmatched;
+
+      // port: events in the order sent, each held until taken
+      if (last_valid && !last_ready) begin
+        check(evt_valid && evt_data == last_data, "event changed before it was taken");
+      end else if (evt_valid) begin
+        events_seen++;
+        check(sent.size() != 0, $sformatf("event %h on the port was never sent", evt_data));
+        if (sent.size() != 0) begin
+          logic [31:0] expected;
+          expected = sent.pop_front();
+          check(evt_data == expected, $sformatf("event %h, expected %h", evt_data, expected));
+        end
+      end
+      last_valid = evt_valid;
+      last_ready = evt_ready;
+      last_data = evt_data;
     end
   end
 
@@ -279,7 +244,7 @@ module events_tb;
     for (int index = 0; index < 256; index++) begin
       left |= owed_commit[index] | owed_timeout[index];
     end
-    check(!left && error_fifo.size() == 0, $sformatf("%s: events left undelivered", where));
+    check(!left && error_fifo.size() == 0 && sent.size() == 0, $sformatf("%s: events left undelivered", where));
   endtask
 
   task automatic check_counters(input string where);
@@ -333,21 +298,29 @@ module events_tb;
     drain("256 pending");
   endtask
 
-  // A repeated commit merges until the event is on the port; one after that is a new event.
+  // Commits of a reader merge until its event is sent; with the port and skid registers full,
+  // nothing of reader 77 can be sent, so three commits give one event.
   task automatic test_merge();
     int earlier;
     earlier = commit_events[77];
     evt_ready = 1'b0;
+    commit(256'd1 << 10);
+    commit(256'd1 << 11);
+    step(10);
+    check(evt_valid && dut.skid_valid_q, "port and skid registers full");
     commit(256'd1 << 77);
+    step(3);
     commit(256'd1 << 77);
     step(5);
-    commit(256'd1 << 77);
-    step(5);
-    check(evt_valid && evt_data[7:0] == 8'd77, "event of reader 77 on the port");
     copy_bits[77] = ~copy_bits[77];
     commit(256'd1 << 77);
+    step(5);
+    check(commit_events[77] == earlier, "no event of reader 77 sent while the port is full");
     drain("merge");
-    check(commit_events[77] == earlier + 2, $sformatf("reader 77: %0d events, expected 2", commit_events[77] - earlier));
+    check(commit_events[77] == earlier + 1, $sformatf("reader 77: %0d events, expected 1", commit_events[77] - earlier));
+    commit(256'd1 << 77);
+    drain("merge after sending");
+    check(commit_events[77] == earlier + 2, "a commit after the event was sent is a new event");
   endtask
 
   // commits of low readers keep coming while the port is slow; a high reader is not starved

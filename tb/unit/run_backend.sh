@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Lint and simulate the match, seqcheck, image and events units; output in build/backend/.
-# Each testbench prints "N passed, N failed"; a missing line, a failed check or a tool error fails the run.
+# Lint and simulate the match, seqcheck, image and events units, with output in build/backend/.
+# Each testbench prints "N passed, N failed". A missing line, a failed check or a tool error fails the run.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

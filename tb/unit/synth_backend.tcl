@@ -1,4 +1,4 @@
-# Unit synthesis for the timing check, run as: yosys -c synth_unit.tcl
+# Unit synthesis for the timing check, run as: yosys -c synth_backend.tcl
 # Environment: UNIT (top module), UNIT_FILES (RTL files), LIB_DIR (unpacked SS Liberty), OUT_DIR
 yosys -import
 
