@@ -127,3 +127,42 @@ covers it.
        changes which keys collide; software retries with another seed. A set that fails under
        every seed tried stays possible, and software must report it.
      - ``hash``
+   * - M1
+     - The message model found that a zeroed writer state has key generation 0, so a publisher
+       whose token bits 3:0 are 8 to 15 is rejected for ever.
+     - serious
+     - A writer state with valid = 0 skips the sequence, nonce and generation checks.
+     - ``replay``; message model
+   * - M2
+     - The message model found that a core reset after the flip and before the write-back
+       leaves the old writer state, so that message can be accepted once more after the reset.
+     - minor
+     - Open: the write-backs do not complete through a core reset. The exposure is one replay
+       of a message that was accepted within 16 cycles before a core reset.
+     - message model (counterexample kept as a failing run of ``make model``)
+   * - M3
+     - The message model found that a reset between the CPU's transfers clears HOLD, so a read
+       under the hold can mix two messages without an error.
+     - minor
+     - The read protocol reads the committed bit with the copy bit and reads HOLD back before
+       releasing it, and reads the region again if HOLD changed.
+     - message model
+   * - M4
+     - The pipeline model found that a host write of a writer state can be overwritten by the
+       write-back of a message compared before it.
+     - minor
+     - Software writes a writer state only while its reader is disabled and has no frame in
+       flight.
+     - pipeline model
+   * - M5
+     - The pipeline model found that a host write between the sweep's read and write is undone
+       and the timeout count comes back.
+     - serious
+     - Any write to the entry being swept drops the sweep's write.
+     - pipeline model
+   * - M6
+     - The pipeline model found that dropping the whole commit queue on a failed tag also drops
+       the previous message's write-backs.
+     - serious
+     - A failed tag or an aborted frame drops only its own entries.
+     - pipeline model; ``errors``

@@ -266,14 +266,17 @@ Acceptance and commit
 A DataSetMessage is accepted when the message's tag passes both comparisons and, for its
 reader:
 
+- the writer state is not valid yet (valid = 0 accepts any sequence number, nonce sequence and
+  key generation), or all of the following hold;
 - its sequence number is newer than the last accepted one: (seq - last) mod 65536 lies in
-  1 to 32767, or the writer state is not valid yet;
+  1 to 32767;
 - its nonce sequence is newer under the key generation: a key generation (SecurityTokenId bits
   3:0) newer than the stored one, (gen - stored) mod 16 in 1 to 7, restarts the nonce sequence
   and is accepted; an older one, (gen - stored) mod 16 in 8 to 15, is error NONCE_REPLAY; an
   equal one needs a nonce sequence greater than the stored one;
 - the reader requires no encryption or the message is encrypted (else error SECURITY_MODE);
-- no commit of this reader is waiting on the read hold (else error HOLD_DROP).
+- no commit of this reader is waiting on the read hold (else error HOLD_DROP, for key frames
+  and keep-alives alike; the writer state is left unchanged).
 
 An accepted key frame's body lands in the reader's inactive copy while the message is being
 decrypted, and in the cycle after the tag compare the copy bit of every reader with an accepted
@@ -302,6 +305,14 @@ after the hold is released (cleared, or moved to another reader); its commit eve
 then. While such a commit waits, a further DataSetMessage for that reader is dropped before it
 writes the image (error HOLD_DROP). The HOLD write completes on the bus only after the hold is
 in force, so the copy bit read after it is stable.
+
+A reset between two of these transfers clears HOLD, the copy bits or both, so software reads
+the committed bit with the copy bit and skips a region whose committed bit is 0, and reads HOLD
+back before it releases it; if HOLD no longer names the reader, the region read may mix two
+messages and is read again. An AHB reset that clears HOLD releases the held reader as a write
+of valid = 0 does, and a waiting commit then happens. A core reset discards a waiting commit;
+its writer state is kept, so the message is rejected if it comes again, and the reader stays
+uncommitted until its next key frame.
 
 Events
 ------
@@ -583,7 +594,20 @@ Table formats
      - valid
 
 Software writes a writer state as zero before it enables the reader. The hardware sets valid
-with the first accepted DataSetMessage.
+with the first accepted DataSetMessage, which also arms the timeout; a reader that has accepted
+nothing since its state was zeroed does not time out. Because a zeroed state accepts any
+message, the first message after it may be a replay of any message whose key is still in the
+key window. A host write of WRITER_STATE is performed in the first cycle that leaves the SRAM
+free, so it can be overwritten by the write-back of a message that was compared before it:
+software writes a writer state only while the reader is disabled and no frame for it is in
+flight.
+
+The writer-state SRAM is given, in order of priority, to a compare read, the oldest write-back,
+the host and the sweep. A compare sees the newest accepted state of its reader, whether from
+the current message, from an earlier message whose write-back is still queued, or from the
+SRAM. A failed tag or an aborted frame drops only that frame's queued compares. Any write to
+the entry being swept drops the sweep's write of that entry, and no timeout is raised for it in
+that pass; a sweep pass starts only after the previous one has ended.
 
 The key window holds four entries per security group *g*: 4g is the past key, 4g + 1 the
 current and 4g + 2 the future key, each in bits 255:0 for AES-256 or 127:0 for AES-128, with the
