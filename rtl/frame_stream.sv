@@ -14,6 +14,11 @@ module frame_stream (
     input  logic [15:0]  payload_length,
     input  logic         tag_go,
     input  logic         tag_ok,
+    input  logic [15:0]  seen_bytes,
+    input  logic         more_coming,
+    input  logic         guessing,
+    output logic         pay_blocked,
+    output logic         hold_valid,
     output logic         hold_enable,
     output logic [12:0]  hold_word,
     output logic         stream_short,
@@ -59,18 +64,20 @@ module frame_stream (
     logic [15:0] position;
     logic [16:0] tag_start;
     logic [63:0] tag_low;
+    logic        first_sent;
 
-    // Until the content length is known (only in frames longer than 248 bytes),
-    // full beats are sent while they end before byte 233, which such a frame's
-    // payload always reaches.
-    localparam logic [15:0] BLIND_LIMIT = 16'd224;
+    // Until the payload length is known, a full payload beat is sent only when the
+    // frame goes on for 24 bytes past its start: the 16-byte tag then cannot start
+    // inside it, so the beat holds no last payload byte. A 60-byte frame never
+    // passes this and waits for its end.
+    localparam logic [15:0] LOOK_AHEAD_BYTES = 16'd24;
 
     // The beat of the current segment is planned in registers, updated with the
     // count of bytes left. The plans after a beat are worked out ahead of the
     // handshake, which only picks one.
     logic [16:0] remaining;
     logic        remaining_known;
-    logic [1:0]  length_seen;
+    logic [2:0]  length_seen;
     logic [3:0]  beat_bytes;
     logic        beat_last;
     logic        beat_allowed;
@@ -80,7 +87,7 @@ module frame_stream (
     logic [63:0] beat_data;
     logic [16:0] left_after;
     logic        known_after;
-    logic        blind_after;
+    logic        ahead_ok;
 
     function automatic logic [7:0] mask_of(logic [16:0] left);
         return (left[16:3] != 14'd0) ? 8'hFF : 8'hFF >> (4'd8 - {1'b0, left[2:0]});
@@ -94,13 +101,13 @@ module frame_stream (
             left_after = remaining - {13'd0, beat_bytes};
             known_after = remaining_known;
         end
-        blind_after = position <= BLIND_LIMIT - 16'd8;
     end
 
     always_ff @(posedge clk) begin
         tag_start <= {9'd0, header_end} + {1'b0, payload_length};
-        hold_word <= length_known ? tag_start[15:3] + 13'd1 + {12'd0, tag_start[2:0] != 3'd0} : 13'd31;
-        length_seen <= {length_seen[0], length_known};
+        hold_word <= tag_start[15:3] + 13'd1 + {12'd0, tag_start[2:0] != 3'd0};
+        length_seen <= {length_seen[1:0], length_known};
+        ahead_ok <= more_coming && {1'b0, seen_bytes} >= {1'b0, position} + {1'b0, LOOK_AHEAD_BYTES};
         if (start) begin
             remaining <= {9'd0, header_end - {3'd0, aad_start}};
             remaining_known <= 1'b1;
@@ -114,9 +121,9 @@ module frame_stream (
             beat_bytes <= (!known_after || left_after[16:3] != 14'd0) ? 4'd8 : {1'b0, left_after[2:0]};
             beat_last <= known_after && left_after <= 17'd8;
             beat_mask <= known_after ? mask_of(left_after) : 8'hFF;
-            beat_allowed <= known_after || blind_after;
+            beat_allowed <= known_after;
         end else if (stage == PAYLOAD && !remaining_known && length_seen[1]) begin
-            // the content length of a long frame has arrived and the tag start follows it
+            // the payload length has arrived and the tag start follows it
             remaining <= tag_start - {1'b0, position};
             remaining_known <= 1'b1;
             beat_bytes <= (tag_start - {1'b0, position} >= 17'd8) ? 4'd8 : 4'(tag_start - {1'b0, position});
@@ -126,7 +133,9 @@ module frame_stream (
         end
     end
 
-    assign beat_have = win_ready && beat_allowed && (win_keep & beat_mask) == beat_mask;
+    // The look-ahead compare is registered from the position, which moves only on a
+    // beat, and the window is never ready in the cycle after a beat.
+    assign beat_have = win_ready && (beat_allowed || ahead_ok) && (win_keep & beat_mask) == beat_mask;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -138,7 +147,10 @@ module frame_stream (
     assign aad_data = beat_data;
     assign aad_bytes = beat_bytes;
     assign aad_last = beat_last;
-    assign pay_valid = stage == PAYLOAD && beat_have && beat_room && !abort;
+    // Under a guessed length only the first payload beat goes out, until the content
+    // has confirmed the length.
+    assign pay_valid = stage == PAYLOAD && beat_have && beat_room && !abort && !(guessing && first_sent);
+    assign pay_blocked = stage == PAYLOAD && win_ready && !beat_allowed && !ahead_ok && win_keep[0];
     assign pay_data = beat_data;
     assign pay_bytes = beat_bytes;
     assign pay_last = beat_last;
@@ -148,7 +160,7 @@ module frame_stream (
     // tag
     logic tag_have;
     assign tag_have = win_ready && win_keep == 8'hFF;
-    assign tag_valid = stage == TAG_HIGH && tag_have && tag_ok && !abort;
+    assign tag_valid = stage == TAG_HIGH && tag_have && tag_ok && tag_go && !abort;
     assign tag_data = {win_data, tag_low};
 
     // frame ended before the bytes this stage waits for
@@ -168,7 +180,11 @@ module frame_stream (
         end
     end
 
-    assign hold_enable = !(tag_go && length_known);
+    // The word that holds the last tag byte is kept in the FIFO until the payload
+    // pass is over, once the payload length tells which word it is. The hold word,
+    // and the compare with it, follow the length by three cycles.
+    assign hold_valid = length_known && length_seen[2];
+    assign hold_enable = hold_valid && !tag_go;
 
     always_ff @(posedge clk) begin
         if (!rst_n || abort) begin
@@ -178,10 +194,14 @@ module frame_stream (
                 IDLE: begin
                     if (start) begin
                         stage <= AAD;
+                        first_sent <= 1'b0;
                         position <= {11'd0, aad_start};
                     end
                 end
                 AAD, PAYLOAD: begin
+                    if (pay_sent) begin
+                        first_sent <= 1'b1;
+                    end
                     if (beat_fire) begin
                         position <= position + {12'd0, beat_bytes};
                         if (beat_last) begin
@@ -204,6 +224,7 @@ module frame_stream (
                 default: begin
                     if (start) begin
                         stage <= AAD;
+                        first_sent <= 1'b0;
                         position <= {11'd0, aad_start};
                     end
                 end

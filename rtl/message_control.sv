@@ -1,8 +1,9 @@
-// Frame sequencing of the parser. A frame is read once ahead of the committed
-// pointer for its header (and, up to 31 words, to its end), looked up, then
-// rewound and streamed through crypto once the key is found. Frame errors drop
-// the frame to its last beat and raise one event, and the payload length is
-// settled here from the frame length and the decrypted content.
+// Frame sequencing of the parser. A frame's header is read ahead of the committed
+// pointer and looked up, then the frame is rewound and streamed through crypto
+// once the key is found, while its payload is still arriving. Frame errors drop
+// the frame to its last beat and raise one event. The payload length is settled
+// here from whichever comes first, the decrypted content or the frame's end, and
+// checked against the other.
 module message_control (
     input  logic        clk,
     input  logic        rst_n,
@@ -52,6 +53,11 @@ module message_control (
     output logic [15:0] payload_length,
     output logic        tag_go,
     output logic        tag_ok,
+    output logic [15:0] seen_bytes,
+    output logic        more_coming,
+    input  logic        pay_blocked,
+    output logic        guessing,
+    input  logic        hold_valid,
     input  logic        hold_enable,
     input  logic [12:0] hold_word,
     input  logic        stream_short,
@@ -81,21 +87,25 @@ module message_control (
     output logic [7:0]  perr_reader
 );
 
+    localparam logic [3:0] HEADER_LIMIT = 4'd2;
     localparam logic [3:0] NO_READER = 4'd3;
     localparam logic [3:0] NO_KEY    = 4'd4;
     localparam logic [3:0] TAG       = 4'd5;
     localparam logic [3:0] LENGTH    = 4'd6;
     localparam logic [3:0] BAD_FRAME = 4'd7;
 
-    // The first pass reads words 0 to 30 only, so a frame never holds more than
-    // 31 of the 32 FIFO words while it waits for its lookups and key.
+    // The header pass reads words 0 to 30 only, so a frame never holds more than 31
+    // of the 32 FIFO words while it waits for its lookups and key.
     localparam logic [12:0] LOOK_AHEAD_WORDS = 13'd31;
+
+    // A padded frame has 8 words, so words beyond them can be freed as they are read.
+    localparam logic [12:0] PADDED_WORDS = 13'd8;
 
     typedef enum logic [3:0] {
         IDLE,
         DISCARD,
         HEADER,
-        SCAN,
+        LOOKUP,
         KEY,
         STREAM,
         RETRY,
@@ -111,7 +121,6 @@ module message_control (
     logic        frame_bad;
     logic [15:0] frame_length;
     logic        frame_length_known;
-    logic        long_frame;
     logic        length_confirmed;
     logic        retried;
     logic [3:0]  drop_code;
@@ -132,7 +141,6 @@ module message_control (
     always_comb begin
         case (state)
             HEADER:  take_allowed = align_in_ready && word_index < LOOK_AHEAD_WORDS;
-            SCAN:    take_allowed = word_index < LOOK_AHEAD_WORDS;
             STREAM:  take_allowed = align_in_ready && !(hold_enable && hold_reached);
             DISCARD, DRAIN, DROP: take_allowed = 1'b1;
             default: take_allowed = 1'b0;
@@ -167,10 +175,13 @@ module message_control (
     logic        frame_is_padded;
     logic        length_bad;
     logic [16:0] tag_end;
-    logic [15:0] long_threshold;
+    logic        tag_end_known;
     logic        length_rule;
     logic        rule_broken;
     logic        rule_met;
+    logic [3:0]  last_keep;
+    logic        tag_word_ok;
+    logic        tag_word_taken;
 
     // A 60-byte frame may end in padding, so its payload length is only known from
     // the decrypted content. We send the usual layout (a key frame with a 3-byte
@@ -181,7 +192,8 @@ module message_control (
     assign length_from_frame = frame_length - {8'd0, header_end} - 16'd16;
     assign padded_limit = 8'd44 - header_end;
     assign length_bad = frame_length_known
-                     && (frame_is_padded ? minimum_frame > 17'd60 : {1'b0, frame_length} < minimum_frame);
+                     && (frame_is_padded ? minimum_frame > 17'd60
+                                         : frame_length < 16'd60 || {1'b0, frame_length} < minimum_frame);
 
     always_comb begin
         if (message_count != 5'd1) begin
@@ -195,12 +207,10 @@ module message_control (
         end
     end
 
-    // The tag end is registered: it is read only after the payload length has been
-    // in place for a cycle (the first beat, the tag word and the content check all
-    // come later).
+    // The tag end is registered and marked known one cycle after the payload length.
     always_ff @(posedge clk) begin
         tag_end <= {9'd0, header_end} + {1'b0, payload_length} + 17'd16;
-        long_threshold <= 16'd233 - {8'd0, header_end};
+        tag_end_known <= length_known;
     end
 
     assign length_rule = frame_is_padded ? tag_end <= 17'd60 : tag_end == {1'b0, frame_length};
@@ -208,11 +218,18 @@ module message_control (
     // The rule is registered: a break is reported a cycle late, and the tag of a
     // long frame waits one cycle after its last word for the rule to be checked.
     always_ff @(posedge clk) begin
-        rule_broken <= length_known && frame_length_known && !length_rule;
-        rule_met <= frame_length_known && length_rule;
+        rule_broken <= tag_end_known && length_known && frame_length_known && !length_rule;
+        rule_met <= tag_end_known && length_known && frame_length_known && length_rule;
     end
 
-    assign tag_ok = !frame_bad && frame_length_known && rule_met;
+    // The tag word of a frame that ends with its tag is checked as it is read, so the
+    // tag can leave in the next cycle.
+    always_ff @(posedge clk) begin
+        last_keep <= (tag_end[2:0] == 3'd0) ? 4'd8 : {1'b0, tag_end[2:0]};
+        tag_word_ok <= tag_word_taken && rd_last && keep_count == last_keep && tag_end_known;
+    end
+
+    assign tag_ok = !frame_bad && ((frame_length_known && rule_met) || tag_word_ok);
     assign tag_go = state == STREAM && payload_done && length_confirmed;
 
     // The content length was confirmed long before the payload pass ends, so the tag
@@ -224,19 +241,21 @@ module message_control (
     // content length against the plan
     logic content_matches;
     logic content_retry;
-    logic content_long_ok;
 
+    // A guessed length is checked by the content, and the message is started again
+    // once with the content's length if they differ.
     assign content_matches = length_value == {1'b0, payload_length};
-    assign content_retry = frame_is_padded && !retried && length_value != 17'd0
-                         && length_value <= {9'd0, padded_limit};
-    assign content_long_ok = !length_value[16] && length_value[15:0] >= long_threshold;
+    assign content_retry = (guessing || frame_is_padded) && !retried && length_value != 17'd0
+                         && (!frame_length_known || !frame_is_padded || length_value <= {9'd0, padded_limit});
+
+    assign seen_bytes = {word_index, 3'd0};
+    assign more_coming = !last_taken;
 
     // stream errors
     logic       stream_error;
     logic [3:0] stream_error_code;
-    logic       tag_word_taken;
 
-    assign tag_word_taken = state == STREAM && rd_take && length_known && hold_reached;
+    assign tag_word_taken = state == STREAM && rd_take && hold_valid && hold_reached;
 
     always_comb begin
         stream_error = 1'b1;
@@ -245,29 +264,31 @@ module message_control (
             stream_error_code = BAD_FRAME;
         end else if (stream_short || length_short) begin
             stream_error_code = LENGTH;
-        end else if (rule_broken) begin
+        end else if (rule_broken || length_bad) begin
             stream_error_code = LENGTH;
         end else if (length_valid && length_known && !content_matches && !content_retry) begin
             stream_error_code = LENGTH;
-        end else if (length_valid && !length_known && !content_long_ok) begin
+        end else if (length_valid && length_value[16]) begin
             stream_error_code = LENGTH;
         end else begin
             stream_error = 1'b0;
         end
     end
 
+    // A bad frame (tuser, parity, cut) is found at its end, so it replaces only the
+    // errors found there.
+    logic [3:0] report_code;
+    assign report_code = (frame_bad && (drop_code == HEADER_LIMIT || drop_code == LENGTH)) ? BAD_FRAME
+                                                                                          : drop_code;
+
     // frame sequencing
     logic result_error;
-    logic scan_complete;
     logic check_exit;
     logic frame_ends;
     logic launch;
 
     assign result_error = result_valid && !result_pass;
-    // The frame is checked once it has been read to its end or to the look-ahead limit.
-    assign scan_complete = last_taken || word_index == LOOK_AHEAD_WORDS;
-    assign check_exit = state == SCAN && scan_complete && lookups_done && !rd_in_reset
-                      && (frame_bad || !any_hit || length_bad || !message_active);
+    assign check_exit = state == LOOKUP && lookups_done && !rd_in_reset && (!any_hit || !message_active);
     assign frame_ends = state == IDLE
                      || ((state == DISCARD || state == DRAIN) && last_taken)
                      || (state == STREAM && (tag_sent || tag_fire) && last_taken);
@@ -279,8 +300,8 @@ module message_control (
             last_taken <= 1'b0;
             frame_bad <= 1'b0;
             frame_length_known <= 1'b0;
-            long_frame <= 1'b0;
             retried <= 1'b0;
+            guessing <= 1'b0;
             message_active <= 1'b0;
             tag_sent <= 1'b0;
             length_known <= 1'b0;
@@ -328,7 +349,7 @@ module message_control (
 
             // unmatched DataSetMessages, one pulse each
             count_unmatched <= unmatched_pending != 6'd0;
-            if (check_exit && !frame_bad) begin
+            if (check_exit) begin
                 unmatched_pending <= unmatched_pending + {1'b0, miss_count} - {5'd0, unmatched_pending != 6'd0};
             end else if (unmatched_pending != 6'd0) begin
                 unmatched_pending <= unmatched_pending - 6'd1;
@@ -372,26 +393,21 @@ module message_control (
                             drop_reader_valid <= 1'b0;
                             state <= DROP;
                         end else if (header_done) begin
-                            state <= SCAN;
+                            state <= LOOKUP;
                         end
                     end
 
-                    SCAN: begin
+                    // NO_READER and NO_KEY are found at the end of the security header,
+                    // BAD_FRAME and LENGTH at the end of the frame, while it streams.
+                    LOOKUP: begin
                         drop_reader_valid <= 1'b0;
                         if (check_exit) begin
-                            if (frame_bad) begin
-                                drop_code <= BAD_FRAME;
-                                state <= DROP;
-                            end else if (!any_hit) begin
+                            if (!any_hit) begin
                                 drop_code <= NO_READER;
                                 state <= DROP;
-                            end else if (length_bad) begin
-                                drop_code <= LENGTH;
-                                state <= DROP;
                             end else begin
-                                long_frame <= !frame_length_known;
-                                length_known <= frame_length_known;
-                                payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                                length_known <= 1'b0;
+                                guessing <= 1'b0;
                                 message_active <= 1'b1;
                                 message_reader <= first_reader;
                                 msg_start <= 1'b1;
@@ -420,15 +436,11 @@ module message_control (
                     end
 
                     STREAM: begin
-                        if (long_frame) begin
+                        if (word_index > PADDED_WORDS && length_known && !guessing) begin
                             rd_release <= 1'b1;
                         end
                         if (tag_fire) begin
                             tag_sent <= 1'b1;
-                        end
-                        if (length_valid && !stream_error && !length_known) begin
-                            length_known <= 1'b1;
-                            payload_length <= length_value[15:0];
                         end
                         if (tag_sent || tag_fire) begin
                             if (last_taken) begin
@@ -453,8 +465,22 @@ module message_control (
                             msg_abort <= 1'b1;
                             message_active <= 1'b0;
                             retried <= 1'b1;
+                            guessing <= 1'b0;
                             payload_length <= length_value[15:0];
                             state <= RETRY;
+                        end else if (length_valid) begin
+                            length_known <= 1'b1;
+                            guessing <= 1'b0;
+                            payload_length <= length_value[15:0];
+                        end else if (!length_known && frame_length_known) begin
+                            length_known <= 1'b1;
+                            payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                        end else if (!length_known && pay_blocked && !rd_valid && message_count == 5'd1 && !retried) begin
+                            // The frame is still arriving and its end is not in sight. One
+                            // DataSetMessage is guessed as a key frame with a 3-byte header.
+                            length_known <= 1'b1;
+                            guessing <= 1'b1;
+                            payload_length <= {3'd0, first_data_bytes} + 16'd3;
                         end
                     end
 
@@ -471,16 +497,18 @@ module message_control (
                         end
                     end
 
+                    // A dropped frame may be longer than the FIFO, so its words are freed
+                    // as they are read.
                     DISCARD, DRAIN: begin
+                        rd_release <= 1'b1;
                         if (last_taken) begin
-                            rd_release <= 1'b1;
                             state <= IDLE;
                         end
                     end
 
                     DROP: begin
+                        rd_release <= 1'b1;
                         if (last_taken) begin
-                            rd_release <= 1'b1;
                             state <= REPORT;
                         end
                     end
@@ -488,9 +516,9 @@ module message_control (
                     REPORT: begin
                         if (!tag_error_pending && !result_error) begin
                             perr_valid <= 1'b1;
-                            perr_code <= frame_bad ? BAD_FRAME : drop_code;
-                            perr_reader_valid <= drop_reader_valid && !frame_bad;
-                            perr_reader <= (drop_reader_valid && !frame_bad) ? first_reader : 8'd0;
+                            perr_code <= report_code;
+                            perr_reader_valid <= drop_reader_valid;
+                            perr_reader <= drop_reader_valid ? first_reader : 8'd0;
                             state <= rd_in_reset ? RESET_WAIT : IDLE;
                         end
                     end
@@ -514,11 +542,12 @@ module message_control (
                     length_known <= 1'b0;
                     retried <= 1'b0;
                     tag_sent <= 1'b0;
+                    // Counter 0 counts every frame taken from the FIFO, a discarded one too.
+                    count_frame <= 1'b1;
                     if (rx_enable) begin
                         align_flush <= 1'b1;
                         align_skip <= 16'd12;
                         header_start <= 1'b1;
-                        count_frame <= 1'b1;
                         state <= HEADER;
                     end else begin
                         state <= DISCARD;

@@ -145,6 +145,11 @@ module parser (
     logic [15:0] payload_length;
     logic        tag_go;
     logic        tag_ok;
+    logic [15:0] seen_bytes;
+    logic        more_coming;
+    logic        pay_blocked;
+    logic        guessing;
+    logic        hold_valid;
     logic        hold_enable;
     logic [12:0] hold_word;
     logic        stream_short;
@@ -203,6 +208,11 @@ module parser (
         .payload_length    (payload_length),
         .tag_go            (tag_go),
         .tag_ok            (tag_ok),
+        .seen_bytes        (seen_bytes),
+        .more_coming       (more_coming),
+        .pay_blocked       (pay_blocked),
+        .guessing          (guessing),
+        .hold_valid        (hold_valid),
         .hold_enable       (hold_enable),
         .hold_word         (hold_word),
         .stream_short      (stream_short),
@@ -229,8 +239,9 @@ module parser (
     assign align_adv_load = header_pass ? header_adv_load : stream_adv_load;
     assign align_adv_bytes = header_pass ? header_adv_bytes : stream_adv_bytes;
 
+    // Four words: the window's two and enough beyond them to see 24 bytes ahead.
     byte_aligner #(
-        .DEPTH(3)
+        .DEPTH(4)
     ) u_frame_aligner (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -310,6 +321,11 @@ module parser (
         .payload_length (payload_length),
         .tag_go         (tag_go),
         .tag_ok         (tag_ok),
+        .seen_bytes     (seen_bytes),
+        .more_coming    (more_coming),
+        .guessing       (guessing),
+        .pay_blocked    (pay_blocked),
+        .hold_valid     (hold_valid),
         .hold_enable    (hold_enable),
         .hold_word      (hold_word),
         .stream_short   (stream_short),

@@ -218,15 +218,20 @@ module payload_parser (
     assign message_size = (message_count == 5'd1) ? expected_size[15:0] : current_size;
     assign message_short = message_count != 5'd1 && current_size < {11'd0, found_bytes};
 
+    // A header that does not fit in its Sizes entry is DSM_LENGTH before any other
+    // check, and the order of the others is GROUP, UNSUPPORTED, DSM_LENGTH and
+    // SECURITY_MODE.
     always_comb begin
-        if (current_group != message_group) begin
+        if (message_short) begin
+            status = DSM_LENGTH;
+        end else if (current_group != message_group) begin
             status = GROUP;
-        end else if (current_encrypt_required && !encrypted) begin
-            status = SECURITY_MODE;
         end else if (!found_sequence || !(key_frame || keep_alive)) begin
             status = UNSUPPORTED;
         end else if (message_count != 5'd1 && {1'b0, current_size} != expected_size) begin
             status = DSM_LENGTH;
+        end else if (current_encrypt_required && !encrypted) begin
+            status = SECURITY_MODE;
         end else begin
             status = 4'd0;
         end
@@ -322,6 +327,10 @@ module payload_parser (
     end
 
     assign slot_index = message_index;
+
+    // Done once the last DataSetMessage is handled and the stream has been read to
+    // its end, so that no payload beat is still on its way to crypto.
+    assign done = state == FINISHED && win_ready && win_final;
     assign last_message = {1'b0, message_index} == message_count - 5'd1;
 
     // The content length is checked here against the length the stream used, so
@@ -343,7 +352,6 @@ module payload_parser (
             active <= 1'b0;
             length_valid <= 1'b0;
             length_seen <= 1'b0;
-            done <= 1'b0;
         end else begin
             length_valid <= 1'b0;
             case (state)
@@ -351,7 +359,6 @@ module payload_parser (
                     if (start) begin
                         length_seen <= 1'b0;
                         active <= 1'b1;
-                        done <= 1'b0;
                         message_index <= 4'd0;
                         sizes_left <= message_count;
                         one_size_left <= 1'b0;
@@ -416,7 +423,11 @@ module payload_parser (
                     cmp_gen <= key_generation;
                     cmp_keyframe <= key_frame;
                     cmp_status <= status;
-                    state <= (current_hit && found_valid && message_size != 16'd0) ? COMPARE : SKIP;
+                    if (message_short) begin
+                        cmp_seq <= 16'd0;
+                    end
+                    // an empty DataSetMessage has no valid bit to clear, so it is compared as DSM_LENGTH
+                    state <= (current_hit && (found_valid || message_size == 16'd0)) ? COMPARE : SKIP;
                 end
 
                 COMPARE: begin
@@ -435,7 +446,6 @@ module payload_parser (
                         if (body_left <= 16'd8) begin
                             message_index <= message_index + 4'd1;
                             state <= last_message ? FINISHED : LOAD;
-                            done <= last_message;
                         end
                     end
                 end
@@ -445,7 +455,6 @@ module payload_parser (
                         body_left <= 16'd0;
                         message_index <= message_index + 4'd1;
                         state <= last_message ? FINISHED : LOAD;
-                        done <= last_message;
                     end
                 end
 
@@ -453,7 +462,6 @@ module payload_parser (
                     if (start) begin
                         length_seen <= 1'b0;
                         active <= 1'b1;
-                        done <= 1'b0;
                         message_index <= 4'd0;
                         sizes_left <= message_count;
                         one_size_left <= 1'b0;

@@ -589,6 +589,16 @@ module parser_tb;
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (trace && u_parser.u_control.stream_error && u_parser.u_control.state == 5) begin
+            $display("%0d stream error: bad %b short %b/%b broken %b lbad %b lv %0d/%b known %b plen %0d flen %0d/%b",
+                cycle, u_parser.u_control.frame_bad, u_parser.stream_short, u_parser.length_short,
+                u_parser.u_control.rule_broken, u_parser.u_control.length_bad, u_parser.length_value,
+                u_parser.length_valid, u_parser.length_known, u_parser.payload_length,
+                u_parser.u_control.frame_length, u_parser.u_control.frame_length_known);
+        end
+    end
+
     // ------------------------------------------------------------------
     // cases
     int errors = 0;
@@ -880,9 +890,58 @@ module parser_tb;
         finish(1, 0);
         send();
 
+        // 17. errors in the order they are found: a frame under 60 bytes is LENGTH, a
+        //     bad frame with a wrong EtherType is FORMAT, one without a reader is
+        //     NO_READER, and an empty DataSetMessage is compared as DSM_LENGTH
+        ethernet(0);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0022);
+        make_body(1, 1);
+        data_set_message(8'h09, 8'h00, 117);
+        finish(1, 0);
+        expect_event(6, -1);
+        send();
+
+        ethernet(0);
+        frame[12] = 8'h08;
+        frame[13] = 8'h06;
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0023);
+        make_body(1, 1);
+        data_set_message(8'h09, 8'h00, 118);
+        finish(1, 3);
+        expect_event(1, -1);
+        send(1'b1);
+
+        ethernet(0);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0998}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0024);
+        make_body(1, 1);
+        data_set_message(8'h09, 8'h00, 119);
+        finish(1, 3);
+        want_unmatched++;
+        expect_event(3, -1);
+        send(1'b1);
+
+        ethernet(0);
+        writers2 = '{16'h0301, 16'h0302};
+        network_header(2, 64'hCAFE_F00D, 0, 0, 4'd0, 16'h0030, 2, writers2, 0, 0);
+        security_header(1, 32'h0000_1005, 32'h0000_0025);
+        put_le(64'd0, 2);
+        make_body(7, 17);
+        first = frame.size();
+        put_le(64'd0, 2);
+        data_set_message(8'h09, 8'h00, 120);
+        frame[first] = 8'(frame.size() - first - 2);
+        expect_compare(4, 0, 1, 14);
+        expect_compare(5, 120, 1, 0);
+        expect_body(5, 110);
+        finish(1, 0);
+        send();
+
         wait_idle();
 
-        // 17. the switch side is reset while a long frame is streamed: the frame is
+        // 18. the switch side is reset while a long frame is streamed: the frame is
         //     dropped as BAD_FRAME and the next one is received normally
         ethernet(0);
         network_header(1, 64'h0777, 0, 0, 4'd0, 16'h0050, 1, '{16'h0501}, 0, 0);
@@ -911,7 +970,7 @@ module parser_tb;
         send();
         wait_idle();
 
-        // 18. receive disabled: frames are dropped without events or counts
+        // 19. receive disabled: frames are dropped without events, and counted
         rx_enable = 1'b0;
         ethernet(0);
         network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
@@ -920,7 +979,6 @@ module parser_tb;
         data_set_message(8'h09, 8'h00, 120);
         finish(1, 3);
         send();
-        want_frames--;
         wait_idle();
         rx_enable = 1'b1;
 
@@ -936,7 +994,7 @@ module parser_tb;
             errors++;
         end
 
-        // 19. back-to-back smallest frames with the planned AES-256 crypto timing
+        // 20. back-to-back smallest frames with the planned AES-256 crypto timing
         key_latency = 6;
         hash_latency = 16;
         stream_latency = 61;
