@@ -1,8 +1,8 @@
 // Event port and counters. Commits and timeouts are kept as pending bits per reader and errors in a
-// 16-entry queue, and each of the three sources offers one candidate, taken round robin into the port
-// register. A skid register behind the port register lets the sources see a registered ready, so
-// evt_ready only steers the two registers. The 20 counters count at the source, so an error lost to a
-// full queue is still counted.
+// 16-entry queue, and each of the three sources offers one candidate, handed round robin to the port
+// register. A skid register behind the port register gives the sources a registered ready, and a
+// taken event clears its pending bit a cycle later, so evt_ready only steers the port registers.
+// The 20 counters count at the source, so an error lost to a full queue is still counted.
 module events (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,38 +41,46 @@ module events (
 
   localparam int COUNTERS = 20;
 
-  typedef enum logic [1:0] {
-    KIND_COMMIT,
-    KIND_TIMEOUT,
-    KIND_ERROR
-  } kind_t;
+  // event kinds as they appear in bits 31:28
+  localparam logic [3:0] KIND_COMMIT = 4'd1;
+  localparam logic [3:0] KIND_TIMEOUT = 4'd2;
+  localparam logic [3:0] KIND_ERROR = 4'd3;
 
   // sources
+  logic [255:0] copy_next;
   logic [255:0] timeout_set;
   logic         commit_candidate_valid;
   logic [7:0]   commit_candidate_reader;
+  logic         commit_blocked;
   logic         commit_active;
   logic         timeout_candidate_valid;
   logic [7:0]   timeout_candidate_reader;
+  logic         timeout_blocked;
   logic         timeout_active;
   logic         error_valid;
   logic [12:0]  error_entry;
   logic [1:0]   error_lost;
   logic         error_active;
 
-  // port and skid registers
+  // port, skid and taken registers
   logic        source_ready;
   logic        port_free;
+  logic        offer_commit;
+  logic        offer_timeout;
   logic        pick_commit;
   logic        pick_timeout;
   logic        pick_error;
   logic        new_valid;
   logic [31:0] new_data;
-  kind_t       last_kind_q;
+  logic [1:0]  last_kind_q;
   logic        evt_valid_q;
   logic [31:0] evt_data_q;
   logic        skid_valid_q;
   logic [31:0] skid_data_q;
+  logic [31:0] skid_word;
+  logic        taken_valid_q;
+  logic [3:0]  taken_kind_q;
+  logic [7:0]  taken_reader_q;
   logic [31:0] commit_word;
   logic [31:0] timeout_word;
   logic [31:0] error_word;
@@ -81,12 +89,17 @@ module events (
   logic [COUNTERS-1:0][31:0] counter_q;
   logic [COUNTERS-1:0][1:0]  counter_step;
 
+  // A commit event carries the copy bit of the cycle in which it is first presented, which is the
+  // copy bit of this cycle with this cycle's flips applied.
+  assign copy_next = copy_bits ^ commit_set;
+
   // commit and timeout pending bits
   pending_vector u_commit_pending (
     .clk              (clk),
     .rst_n            (rst_n),
     .set              (commit_set),
-    .take             (source_ready & pick_commit),
+    .clear_valid      (taken_valid_q & (taken_kind_q == KIND_COMMIT)),
+    .clear_reader     (taken_reader_q),
     .candidate_valid  (commit_candidate_valid),
     .candidate_reader (commit_candidate_reader),
     .active           (commit_active)
@@ -100,11 +113,22 @@ module events (
     .clk              (clk),
     .rst_n            (rst_n),
     .set              (timeout_set),
-    .take             (source_ready & pick_timeout),
+    .clear_valid      (taken_valid_q & (taken_kind_q == KIND_TIMEOUT)),
+    .clear_reader     (taken_reader_q),
     .candidate_valid  (timeout_candidate_valid),
     .candidate_reader (timeout_candidate_reader),
     .active           (timeout_active)
   );
+
+  // A candidate whose event is already in the port, skid or taken register waits for its clear.
+  assign commit_blocked = (evt_valid_q & (evt_data_q[31:28] == KIND_COMMIT) & (evt_data_q[7:0] == commit_candidate_reader))
+                        | (skid_valid_q & (skid_data_q[31:28] == KIND_COMMIT) & (skid_data_q[7:0] == commit_candidate_reader))
+                        | (taken_valid_q & (taken_kind_q == KIND_COMMIT) & (taken_reader_q == commit_candidate_reader));
+  assign timeout_blocked = (evt_valid_q & (evt_data_q[31:28] == KIND_TIMEOUT) & (evt_data_q[7:0] == timeout_candidate_reader))
+                         | (skid_valid_q & (skid_data_q[31:28] == KIND_TIMEOUT) & (skid_data_q[7:0] == timeout_candidate_reader))
+                         | (taken_valid_q & (taken_kind_q == KIND_TIMEOUT) & (taken_reader_q == timeout_candidate_reader));
+  assign offer_commit = commit_candidate_valid & ~commit_blocked;
+  assign offer_timeout = timeout_candidate_valid & ~timeout_blocked;
 
   // error entries: code, reader named, reader
   error_queue u_error_queue (
@@ -127,28 +151,28 @@ module events (
     pick_timeout = 1'b0;
     pick_error = 1'b0;
     case (last_kind_q)
-      KIND_COMMIT: begin
-        pick_timeout = timeout_candidate_valid;
-        pick_error = ~timeout_candidate_valid & error_valid;
-        pick_commit = ~timeout_candidate_valid & ~error_valid & commit_candidate_valid;
+      2'd0: begin
+        pick_timeout = offer_timeout;
+        pick_error = ~offer_timeout & error_valid;
+        pick_commit = ~offer_timeout & ~error_valid & offer_commit;
       end
-      KIND_TIMEOUT: begin
+      2'd1: begin
         pick_error = error_valid;
-        pick_commit = ~error_valid & commit_candidate_valid;
-        pick_timeout = ~error_valid & ~commit_candidate_valid & timeout_candidate_valid;
+        pick_commit = ~error_valid & offer_commit;
+        pick_timeout = ~error_valid & ~offer_commit & offer_timeout;
       end
       default: begin
-        pick_commit = commit_candidate_valid;
-        pick_timeout = ~commit_candidate_valid & timeout_candidate_valid;
-        pick_error = ~commit_candidate_valid & ~timeout_candidate_valid & error_valid;
+        pick_commit = offer_commit;
+        pick_timeout = ~offer_commit & offer_timeout;
+        pick_error = ~offer_commit & ~offer_timeout & error_valid;
       end
     endcase
   end
 
-  // event words, a commit with the copy bit as it is when the event is handed over
-  assign commit_word = {4'd1, 19'd0, copy_bits[commit_candidate_reader], commit_candidate_reader};
-  assign timeout_word = {4'd2, 20'd0, timeout_candidate_reader};
-  assign error_word = {4'd3, error_entry[12:9], 15'd0, error_entry[8:0]};
+  // event words
+  assign commit_word = {KIND_COMMIT, 19'd0, copy_next[commit_candidate_reader], commit_candidate_reader};
+  assign timeout_word = {KIND_TIMEOUT, 20'd0, timeout_candidate_reader};
+  assign error_word = {KIND_ERROR, error_entry[12:9], 15'd0, error_entry[8:0]};
 
   // The sources hand over an event whenever the skid register is empty; the event goes to the port
   // register if that is free in this cycle, else it waits in the skid register.
@@ -157,11 +181,17 @@ module events (
   assign new_valid = source_ready & (pick_commit | pick_timeout | pick_error);
   assign new_data = ({32{pick_commit}} & commit_word) | ({32{pick_timeout}} & timeout_word) | ({32{pick_error}} & error_word);
 
+  // A commit event leaving the skid register takes the copy bit of its first cycle on the port.
+  assign skid_word = {skid_data_q[31:9],
+                      skid_data_q[31:28] == KIND_COMMIT ? copy_next[skid_data_q[7:0]] : skid_data_q[8],
+                      skid_data_q[7:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      last_kind_q <= KIND_ERROR;
+      taken_valid_q <= 1'b0;
+      last_kind_q <= 2'd2;
     end else begin
       if (port_free) begin
         evt_valid_q <= skid_valid_q | new_valid;
@@ -169,13 +199,14 @@ module events (
       end else if (new_valid) begin
         skid_valid_q <= 1'b1;
       end
+      taken_valid_q <= evt_valid_q & evt_ready;
       if (new_valid) begin
         if (pick_commit) begin
-          last_kind_q <= KIND_COMMIT;
+          last_kind_q <= 2'd0;
         end else if (pick_timeout) begin
-          last_kind_q <= KIND_TIMEOUT;
+          last_kind_q <= 2'd1;
         end else begin
-          last_kind_q <= KIND_ERROR;
+          last_kind_q <= 2'd2;
         end
       end
     end
@@ -183,22 +214,28 @@ module events (
 
   always_ff @(posedge clk) begin
     if (port_free) begin
-      evt_data_q <= skid_valid_q ? skid_data_q : new_data;
+      evt_data_q <= skid_valid_q ? skid_word : new_data;
     end
     if (source_ready) begin
       skid_data_q <= new_data;
     end
+    taken_kind_q <= evt_data_q[31:28];
+    taken_reader_q <= evt_data_q[7:0];
   end
 
   assign evt_valid = evt_valid_q;
   assign evt_data = evt_data_q;
 
-  // counter steps: frames, errors by code, tag passes, accepts, unmatched, lost errors
+  // Counter steps: frames, errors by code (1 to 8 from the parser, 9 to 15 from seqcheck), tag
+  // passes, accepts, DataSetMessages without a reader, and lost errors, up to two a cycle.
   always_comb begin
     counter_step = '0;
     counter_step[0] = {1'b0, count_frame};
-    for (int code = 1; code < 16; code++) begin
-      counter_step[code] = {1'b0, perr_valid & (perr_code == 4'(code))} + {1'b0, serr_valid & (serr_code == 4'(code))};
+    for (int code = 1; code < 9; code++) begin
+      counter_step[code] = {1'b0, perr_valid & (perr_code == 4'(code))};
+    end
+    for (int code = 9; code < 16; code++) begin
+      counter_step[code] = {1'b0, serr_valid & (serr_code == 4'(code))};
     end
     counter_step[16] = {1'b0, count_message};
     counter_step[17] = {1'b0, count_accept};
@@ -206,18 +243,17 @@ module events (
     counter_step[19] = error_lost;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_q <= '0;
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter_q[index] <= counter_q[index] + {30'd0, counter_step[index]};
-      end
-    end
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    event_counter u_counter (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .step  (counter_step[index]),
+      .value (counter_q[index])
+    );
   end
 
   assign cnt_value = (cnt_index < 5'(COUNTERS)) ? counter_q[cnt_index] : 32'd0;
 
-  assign busy = evt_valid_q | skid_valid_q | commit_active | timeout_active | error_active;
+  assign busy = evt_valid_q | skid_valid_q | taken_valid_q | commit_active | timeout_active | error_active;
 
 endmodule

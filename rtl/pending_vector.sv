@@ -1,95 +1,95 @@
-// Pending bits of one event kind, one per reader, and the candidate for the event port. The 256-bit
-// search is split over two cycles. A group of 16 readers is chosen round robin from registered group
-// bits, and the lowest pending reader of that group becomes the candidate. A reader's bit stays set
-// while it is the candidate and is cleared when its event is handed to the port registers, so any
-// number of sets before then gives one event.
+// Pending bits of one event kind, one per reader, and the candidate for the event port.
+// Every cycle the next pending bits are searched in 16 groups of 16, so the lowest pending reader of
+// each group and the group to serve next are registered with the bits themselves. The candidate is then
+// only a multiplexer away, and a new bit can reach the port two cycles after its set. A bit stays set
+// until its event has been taken from the port, so sets before then merge into one event.
 module pending_vector (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [255:0] set,
-  input  logic         take,
+  input  logic         clear_valid,
+  input  logic [7:0]   clear_reader,
   output logic         candidate_valid,
   output logic [7:0]   candidate_reader,
   output logic         active
 );
 
-  logic [255:0] pending_q;
-  logic [255:0] clear_bit;
-  logic [15:0]  group_any_q;
-  logic [3:0]   group_q;
-  logic         candidate_valid_q;
-  logic [7:0]   candidate_reader_q;
+  logic [255:0]     pending_q;
+  logic [255:0]     pending_next;
+  logic [255:0]     clear_bit;
+  logic [15:0]      group_any_next;
+  logic [15:0][3:0] group_low_next;
+  logic [15:0]      group_any_q;
+  logic [15:0][3:0] group_low_q;
+  logic [3:0]       group_q;
 
+  logic [15:0] group_busy;
   logic [15:0] after_group;
   logic        later_found;
   logic [3:0]  later_group;
   logic        any_found;
   logic [3:0]  any_group;
 
-  logic [15:0] slice;
-  logic [15:0] candidate_mask;
-  logic        bit_found;
-  logic [3:0]  bit_index;
-  logic        refill;
+  // A clear comes a cycle after the take, so a set in that cycle is a new event and wins over it.
+  for (genvar reader = 0; reader < 256; reader++) begin : g_clear
+    assign clear_bit[reader] = clear_valid & (clear_reader == 8'(reader));
+  end
 
-  // group stage, next group after the current one with a pending bit
+  assign pending_next = (pending_q & ~clear_bit) | set;
+
+  // lowest pending reader of every group
+  for (genvar group = 0; group < 16; group++) begin : g_group
+    priority_encoder_16 u_low (
+      .request (pending_next[16*group +: 16]),
+      .found   (group_any_next[group]),
+      .index   (group_low_next[group])
+    );
+  end
+
+  // The groups with pending bits take turns cycle by cycle, so that none waits behind another and
+  // a group whose candidate is still in flight does not hold the others up. The turn ignores this
+  // cycle's clear to keep the clear decoder off this path, so a group that has just emptied may get
+  // one idle turn.
+  for (genvar group = 0; group < 16; group++) begin : g_busy
+    assign group_busy[group] = group_any_q[group] | (|set[16*group +: 16]);
+  end
+
   assign after_group = 16'hFFFE << group_q;
 
   priority_encoder_16 u_later_group (
-    .request (group_any_q & after_group),
+    .request (group_busy & after_group),
     .found   (later_found),
     .index   (later_group)
   );
 
   priority_encoder_16 u_any_group (
-    .request (group_any_q),
+    .request (group_busy),
     .found   (any_found),
     .index   (any_group)
   );
-
-  // bit stage, lowest pending reader of the group other than the candidate
-  assign slice = pending_q[16*group_q +: 16];
-  assign candidate_mask = (candidate_valid_q & (candidate_reader_q[7:4] == group_q)) ? 16'd1 << candidate_reader_q[3:0] : 16'd0;
-
-  priority_encoder_16 u_bit (
-    .request (slice & ~candidate_mask),
-    .found   (bit_found),
-    .index   (bit_index)
-  );
-
-  assign refill = ~candidate_valid_q | take;
-
-  for (genvar reader = 0; reader < 256; reader++) begin : g_clear
-    assign clear_bit[reader] = take & (candidate_reader_q == 8'(reader));
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
       group_any_q <= '0;
       group_q <= '0;
-      candidate_valid_q <= 1'b0;
-      candidate_reader_q <= '0;
     end else begin
-      // a set in the cycle of the take is a new event
-      pending_q <= (pending_q & ~clear_bit) | set;
-      for (int group = 0; group < 16; group++) begin
-        group_any_q[group] <= |pending_q[16*group +: 16];
-      end
+      pending_q <= pending_next;
+      group_any_q <= group_any_next;
       if (later_found) begin
         group_q <= later_group;
       end else if (any_found) begin
         group_q <= any_group;
       end
-      if (refill) begin
-        candidate_valid_q <= bit_found;
-        candidate_reader_q <= {group_q, bit_index};
-      end
     end
   end
 
-  assign candidate_valid = candidate_valid_q;
-  assign candidate_reader = candidate_reader_q;
-  assign active = (|pending_q) | (|group_any_q);
+  always_ff @(posedge clk) begin
+    group_low_q <= group_low_next;
+  end
+
+  assign candidate_valid = group_any_q[group_q];
+  assign candidate_reader = {group_q, group_low_q[group_q]};
+  assign active = |group_any_q;
 
 endmodule

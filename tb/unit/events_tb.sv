@@ -83,17 +83,22 @@ module events_tb;
     end
   endtask
 
-  // Reference model. An event is sent when its source hands it to the port registers (seen through
-  // the take strobes); from then on a new commit or timeout of that reader is a new event. The port
-  // must then show the sent events in order and hold each one until it is taken.
+  // Reference model. A commit or timeout is owed until its event is handed to the port registers
+  // (seen through the hand-over strobes), and from then on it is in flight until the event is taken;
+  // further sets of that reader merge in both states. The port must show the handed-over events in
+  // order, each held until taken, with the copy bit of its first cycle on the port.
   bit          owed_commit [256];
   bit          owed_timeout [256];
+  bit          flight_commit [256];
+  bit          flight_timeout [256];
   logic [12:0] error_fifo [$];
   logic [31:0] sent [$];
   longint      counters [20];
   int          events_seen = 0;
   int          commit_events [256];
   int          gated_cycles = 0;
+  int          cycle = 0;
+  int          first_presented = -1;
   logic        last_valid = 1'b0;
   logic        last_ready = 1'b0;
   logic [31:0] last_data = '0;
@@ -103,12 +108,15 @@ module events_tb;
   endfunction
 
   always @(posedge clk) begin
+    cycle++;
     if (!rst_n) begin
       error_fifo.delete();
       sent.delete();
       for (int index = 0; index < 256; index++) begin
         owed_commit[index] = 1'b0;
         owed_timeout[index] = 1'b0;
+        flight_commit[index] = 1'b0;
+        flight_timeout[index] = 1'b0;
       end
       for (int index = 0; index < 20; index++) begin
         counters[index] = 0;
@@ -141,20 +149,41 @@ module events_tb;
       end
       counters[19] += lost;
 
-      // events handed over in this cycle
-      if (dut.u_commit_pending.take) begin
+      // port: events in the order handed over, each held until taken
+      if (last_valid && !last_ready) begin
+        check(evt_valid && evt_data == last_data, "event changed before it was taken");
+      end else if (evt_valid) begin
+        events_seen++;
+        if (first_presented < 0) begin
+          first_presented = cycle;
+        end
+        check(sent.size() != 0, $sformatf("event %h on the port was never handed over", evt_data));
+        if (sent.size() != 0) begin
+          logic [31:0] expected;
+          expected = sent.pop_front();
+          if (expected[31:28] == 4'd1) begin
+            expected[8] = copy_bits[expected[7:0]];
+          end
+          check(evt_data == expected, $sformatf("event %h, expected %h", evt_data, expected));
+        end
+      end
+
+      // hand-overs of this cycle
+      if ((dut.source_ready && dut.pick_commit)) begin
         int reader;
         reader = int'(dut.u_commit_pending.candidate_reader);
-        check(owed_commit[reader], $sformatf("commit event of reader %0d without a commit", reader));
+        check(owed_commit[reader] && !flight_commit[reader], $sformatf("commit event of reader %0d without a commit", reader));
         owed_commit[reader] = 1'b0;
+        flight_commit[reader] = 1'b1;
         commit_events[reader]++;
-        sent.push_back({4'd1, 19'd0, copy_bits[reader], 8'(reader)});
+        sent.push_back({4'd1, 20'd0, 8'(reader)});
       end
-      if (dut.u_timeout_pending.take) begin
+      if ((dut.source_ready && dut.pick_timeout)) begin
         int reader;
         reader = int'(dut.u_timeout_pending.candidate_reader);
-        check(owed_timeout[reader], $sformatf("timeout event of reader %0d without a timeout", reader));
+        check(owed_timeout[reader] && !flight_timeout[reader], $sformatf("timeout event of reader %0d without a timeout", reader));
         owed_timeout[reader] = 1'b0;
+        flight_timeout[reader] = 1'b1;
         sent.push_back({4'd2, 20'd0, 8'(reader)});
       end
       if (dut.u_error_queue.take_valid) begin
@@ -163,39 +192,44 @@ module events_tb;
         head = error_fifo.size() != 0 ? error_fifo.pop_front() : 13'd0;
         sent.push_back({4'd3, head[12:9], 15'd0, head[8:0]});
       end
-      check(int'(dut.u_commit_pending.take) + int'(dut.u_timeout_pending.take) + int'(dut.u_error_queue.take_valid) <= 1,
+      check(int'((dut.source_ready && dut.pick_commit)) + int'((dut.source_ready && dut.pick_timeout)) + int'(dut.u_error_queue.take_valid) <= 1,
             "one event handed over per cycle");
 
-      // a set in the cycle of the hand-over is a new event
+      // sets merge into an owed or in-flight event, the take of this cycle included
       for (int index = 0; index < 256; index++) begin
-        if (commit_set[index]) begin
+        if (commit_set[index] && !flight_commit[index]) begin
           owed_commit[index] = 1'b1;
         end
       end
-      if (timeout_valid) begin
+      if (timeout_valid && !flight_timeout[timeout_reader]) begin
         owed_timeout[timeout_reader] = 1'b1;
+      end
+      if (evt_valid && evt_ready) begin
+        if (evt_data[31:28] == 4'd1) begin
+          check(flight_commit[evt_data[7:0]], "commit event taken twice");
+          flight_commit[evt_data[7:0]] = 1'b0;
+        end else if (evt_data[31:28] == 4'd2) begin
+          check(flight_timeout[evt_data[7:0]], "timeout event taken twice");
+          flight_timeout[evt_data[7:0]] = 1'b0;
+        end
       end
       counters[0] += count_frame;
       counters[16] += count_message;
       counters[17] += count_accept;
       counters[18] += count_unmatched;
 
-      // port: events in the order sent, each held until taken
-      if (last_valid && !last_ready) begin
-        check(evt_valid && evt_data == last_data, "event changed before it was taken");
-      end else if (evt_valid) begin
-        events_seen++;
-        check(sent.size() != 0, $sformatf("event %h on the port was never sent", evt_data));
-        if (sent.size() != 0) begin
-          logic [31:0] expected;
-          expected = sent.pop_front();
-          check(evt_data == expected, $sformatf("event %h, expected %h", evt_data, expected));
-        end
-      end
       last_valid = evt_valid;
       last_ready = evt_ready;
       last_data = evt_data;
     end
+  end
+
+  // the image flips the copy bits of the readers it sets
+  always @(posedge clk) begin
+    logic [255:0] flips;
+    flips = commit_set;
+    #0.05;
+    copy_bits = copy_bits ^ flips;
   end
 
   task automatic step(input int cycles = 1);
@@ -298,29 +332,53 @@ module events_tb;
     drain("256 pending");
   endtask
 
-  // Commits of a reader merge until its event is sent; with the port and skid registers full,
-  // nothing of reader 77 can be sent, so three commits give one event.
+  // Commits of a reader merge until its event is taken. With the port and skid registers full,
+  // nothing of reader 77 can be handed over, so three commits give one event; commits while its
+  // event is on the port merge into it too, and one after the take is a new event.
   task automatic test_merge();
     int earlier;
     earlier = commit_events[77];
     evt_ready = 1'b0;
     commit(256'd1 << 10);
-    commit(256'd1 << 11);
+    commit(256'd1 << 40);
     step(10);
     check(evt_valid && dut.skid_valid_q, "port and skid registers full");
     commit(256'd1 << 77);
     step(3);
     commit(256'd1 << 77);
     step(5);
-    copy_bits[77] = ~copy_bits[77];
     commit(256'd1 << 77);
     step(5);
-    check(commit_events[77] == earlier, "no event of reader 77 sent while the port is full");
+    check(commit_events[77] == earlier, "no event of reader 77 handed over while the port is full");
     drain("merge");
     check(commit_events[77] == earlier + 1, $sformatf("reader 77: %0d events, expected 1", commit_events[77] - earlier));
+    evt_ready = 1'b0;
     commit(256'd1 << 77);
-    drain("merge after sending");
-    check(commit_events[77] == earlier + 2, "a commit after the event was sent is a new event");
+    step(5);
+    check(evt_valid && evt_data[7:0] == 8'd77, "event of reader 77 on the port");
+    commit(256'd1 << 77);
+    step(2);
+    commit(256'd1 << 77);
+    step(3);
+    evt_ready = 1'b1;
+    commit(256'd1 << 77);
+    evt_ready = 1'b0;
+    step(5);
+    check(commit_events[77] == earlier + 2, "commits while presented and in the take cycle merge");
+    commit(256'd1 << 77);
+    drain("merge after the take");
+    check(commit_events[77] == earlier + 3, "a commit after the take is a new event");
+  endtask
+
+  // An idle port shows a commit event two cycles after the flip.
+  task automatic test_latency();
+    drain("before the latency test");
+    step(5);
+    commit(256'd1 << 200);
+    check(!evt_valid, "no event in the cycle after the flip");
+    step();
+    check(evt_valid && evt_data[31:28] == 4'd1 && evt_data[7:0] == 8'd200, "commit event two cycles after the flip");
+    drain("latency");
   endtask
 
   // commits of low readers keep coming while the port is slow; a high reader is not starved
@@ -363,9 +421,6 @@ module events_tb;
       count_unmatched = $urandom_range(0, 3) == 0;
       count_message = $urandom_range(0, 2) == 0;
       count_accept = $urandom_range(0, 1);
-      if ($urandom_range(0, 3) == 0) begin
-        copy_bits[$urandom_range(0, 255)] ^= 1'b1;
-      end
       evt_ready = $urandom_range(0, 2) != 0;
       step();
     end
@@ -411,6 +466,7 @@ module events_tb;
     test_backpressure();
     test_all_pending();
     test_merge();
+    test_latency();
     test_fairness();
     random_traffic(4000);
 

@@ -39,8 +39,8 @@ close $handle
 # Delay-oriented mapping: SOP balancing between mapping rounds, then buffering and sizing
 set script $out_dir/abc.script
 set handle [open $script w]
-puts $handle "&get -n; &st; &dch; &nf; &st; &syn2; &if -g -K 6; &synch2; &nf"
-puts $handle "&st; &syn2; &if -g -K 6; &synch2; &nf; &put"
+puts $handle "&get -n; &st; &dch; &nf -D 700; &st; &syn2; &if -g -K 6; &synch2; &nf -D 700"
+puts $handle "&st; &syn2; &if -g -K 6; &synch2; &nf -D 700; &put"
 puts $handle "buffer -c; topo; stime -c; upsize -c; dnsize -c"
 close $handle
 abc -script $script -constr $constr {*}$abc_libs {*}$dont_use
