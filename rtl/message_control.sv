@@ -173,6 +173,7 @@ module message_control (
     logic [7:0]  padded_limit;
     logic [15:0] padded_guess;
     logic        frame_is_padded;
+    logic        frame_known;
     logic        length_bad;
     logic [16:0] tag_end;
     logic        tag_end_known;
@@ -188,22 +189,25 @@ module message_control (
     // header, or a keep-alive when that cannot fit) and restart the message once
     // with the length from the content if it says otherwise.
     assign minimum_frame = {9'd0, header_end} + 17'd17;
-    assign frame_is_padded = frame_length == 16'd60;
-    assign length_from_frame = frame_length - {8'd0, header_end} - 16'd16;
     assign padded_limit = 8'd44 - header_end;
-    assign length_bad = frame_length_known
-                     && (frame_is_padded ? minimum_frame > 17'd60
-                                         : frame_length < 16'd60 || {1'b0, frame_length} < minimum_frame);
 
-    always_comb begin
+    // Values derived from the frame length are registered, and used once the
+    // length has been known for a cycle.
+    always_ff @(posedge clk) begin
+        frame_known <= frame_length_known;
+        frame_is_padded <= frame_length == 16'd60;
+        length_from_frame <= frame_length - {8'd0, header_end} - 16'd16;
+        length_bad <= frame_length_known
+                   && (frame_length == 16'd60 ? minimum_frame > 17'd60
+                                               : frame_length < 16'd60 || {1'b0, frame_length} < minimum_frame);
         if (message_count != 5'd1) begin
-            padded_guess = {8'd0, padded_limit};
+            padded_guess <= {8'd0, padded_limit};
         end else if ({3'd0, first_data_bytes} + 16'd3 <= {8'd0, padded_limit}) begin
-            padded_guess = {3'd0, first_data_bytes} + 16'd3;
+            padded_guess <= {3'd0, first_data_bytes} + 16'd3;
         end else if (padded_limit < 8'd4) begin
-            padded_guess = {8'd0, padded_limit};
+            padded_guess <= {8'd0, padded_limit};
         end else begin
-            padded_guess = 16'd4;
+            padded_guess <= 16'd4;
         end
     end
 
@@ -218,8 +222,8 @@ module message_control (
     // The rule is registered: a break is reported a cycle late, and the tag of a
     // long frame waits one cycle after its last word for the rule to be checked.
     always_ff @(posedge clk) begin
-        rule_broken <= tag_end_known && length_known && frame_length_known && !length_rule;
-        rule_met <= tag_end_known && length_known && frame_length_known && length_rule;
+        rule_broken <= tag_end_known && length_known && frame_known && !length_rule;
+        rule_met <= tag_end_known && length_known && frame_known && length_rule;
     end
 
     // The tag word of a frame that ends with its tag is checked as it is read, so the
@@ -229,7 +233,7 @@ module message_control (
         tag_word_ok <= tag_word_taken && rd_last && keep_count == last_keep && tag_end_known;
     end
 
-    assign tag_ok = !frame_bad && ((frame_length_known && rule_met) || tag_word_ok);
+    assign tag_ok = !frame_bad && (rule_met || tag_word_ok);
     assign tag_go = state == STREAM && payload_done && length_confirmed;
 
     // The content length was confirmed long before the payload pass ends, so the tag
@@ -245,8 +249,8 @@ module message_control (
     // A guessed length is checked by the content, and the message is started again
     // once with the content's length if they differ.
     assign content_matches = length_value == {1'b0, payload_length};
-    assign content_retry = (guessing || frame_is_padded) && !retried && length_value != 17'd0
-                         && (!frame_length_known || !frame_is_padded || length_value <= {9'd0, padded_limit});
+    assign content_retry = (guessing || (frame_known && frame_is_padded)) && !retried && length_value != 17'd0
+                         && (!frame_known || !frame_is_padded || length_value <= {9'd0, padded_limit});
 
     assign seen_bytes = {word_index, 3'd0};
     assign more_coming = !last_taken;
@@ -472,10 +476,11 @@ module message_control (
                             length_known <= 1'b1;
                             guessing <= 1'b0;
                             payload_length <= length_value[15:0];
-                        end else if (!length_known && frame_length_known) begin
+                        end else if (!length_known && frame_known) begin
                             length_known <= 1'b1;
                             payload_length <= frame_is_padded ? padded_guess : length_from_frame;
-                        end else if (!length_known && pay_blocked && !rd_valid && message_count == 5'd1 && !retried) begin
+                        end else if (!length_known && !frame_length_known && pay_blocked && !rd_valid
+                                     && message_count == 5'd1 && !retried) begin
                             // The frame is still arriving and its end is not in sight. One
                             // DataSetMessage is guessed as a key frame with a 3-byte header.
                             length_known <= 1'b1;

@@ -514,15 +514,19 @@ module parser_tb;
     typedef struct {
         logic [7:0] bytes [$];
         bit         user;
+        int         pace;
     } packet_t;
 
     packet_t packets [$];
     bit      mutate = 0;
 
-    task automatic send(bit user = 1'b0);
+    // A paced frame gets a gap of pace clk_sw cycles before each beat after the
+    // header, and three times that before its last beat.
+    task automatic send(bit user = 1'b0, int pace = 0);
         packet_t packet;
         packet.bytes = frame;
         packet.user = user;
+        packet.pace = pace;
         packets.push_back(packet);
         want_frames++;
     endtask
@@ -537,6 +541,10 @@ module parser_tb;
                 packet = packets.pop_front();
                 words = (packet.bytes.size() + 7) / 8;
                 for (int w = 0; w < words; w++) begin
+                    if (packet.pace != 0 && w >= 5) begin
+                        s_axis_tvalid = 1'b0;
+                        repeat (w == words - 1 ? 3 * packet.pace : packet.pace) @(negedge clk_sw);
+                    end
                     s_axis_tvalid = 1'b1;
                     s_axis_tkeep = 8'd0;
                     s_axis_tdata = 64'd0;
@@ -580,22 +588,13 @@ module parser_tb;
     initial trace = $test$plusargs("trace");
     always_ff @(posedge clk) begin
         if (trace && (u_parser.u_control.state != $past(u_parser.u_control.state) || perr_valid || msg_start
-                      || key_done || result_valid || tag_valid && tag_ready || msg_abort)) begin
-            $display("%0d state %s hp %s fs %s pp %s start %b key %b/%b res %b/%b tag %b abort %b perr %b/%0d",
+                      || key_done || result_valid || tag_valid && tag_ready || msg_abort
+                      || u_parser.guessing != $past(u_parser.guessing))) begin
+            $display("%0d state %s hp %s fs %s pp %s start %b key %b/%b res %b/%b tag %b abort %b perr %b/%0d guess %b",
                      cycle, u_parser.u_control.state.name(), u_parser.u_header.step.name(),
                      u_parser.u_stream.stage.name(), u_parser.u_payload.state.name(), msg_start, key_done,
                      key_hit, result_valid, result_pass, tag_valid && tag_ready, msg_abort, perr_valid,
-                     perr_code);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (trace && u_parser.u_control.stream_error && u_parser.u_control.state == 5) begin
-            $display("%0d stream error: bad %b short %b/%b broken %b lbad %b lv %0d/%b known %b plen %0d flen %0d/%b",
-                cycle, u_parser.u_control.frame_bad, u_parser.stream_short, u_parser.length_short,
-                u_parser.u_control.rule_broken, u_parser.u_control.length_bad, u_parser.length_value,
-                u_parser.length_valid, u_parser.length_known, u_parser.payload_length,
-                u_parser.u_control.frame_length, u_parser.u_control.frame_length_known);
+                     perr_code, u_parser.guessing);
         end
     end
 
@@ -941,7 +940,62 @@ module parser_tb;
 
         wait_idle();
 
-        // 18. the switch side is reset while a long frame is streamed: the frame is
+        // 18. frames that arrive slowly: a single key frame whose length is guessed
+        //     before the frame ends, the same with Flags2 so that the guess is wrong,
+        //     and three DataSetMessages sized by the look-ahead
+        ethernet(0);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 1, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0026);
+        make_body(1, 18);
+        data_set_message(8'h09, 8'h00, 121);
+        expect_compare(1, 121, 1, 0);
+        expect_body(1, 10);
+        finish(1, 0);
+        send(1'b0, 12);
+        wait_idle();
+
+        ethernet(0);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0102}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0027);
+        make_body(4, 19);
+        data_set_message(8'h89, 8'h00, 122);
+        expect_compare(2, 122, 1, 0);
+        expect_body(2, 20);
+        finish(1, 0);
+        send(1'b0, 12);
+        wait_idle();
+
+        ethernet(0);
+        writers3 = '{16'h0301, 16'h0302, 16'h0399};
+        network_header(2, 64'hCAFE_F00D, 0, 0, 4'd0, 16'h0030, 3, writers3, 0, 0);
+        security_header(1, 32'h0000_1005, 32'h0000_0028);
+        begin
+            int sizes_at;
+            sizes_at = frame.size();
+            put_le(64'd0, 6);
+            make_body(10, 20);
+            first = frame.size();
+            data_set_message(8'h09, 8'h00, 210);
+            frame[sizes_at] = 8'(frame.size() - first);
+            expect_compare(4, 210, 1, 0);
+            expect_body(4, 100);
+            make_body(7, 21);
+            first = frame.size();
+            data_set_message(8'h09, 8'h00, 211);
+            frame[sizes_at + 2] = 8'(frame.size() - first);
+            expect_compare(5, 211, 1, 0);
+            expect_body(5, 110);
+            make_body(3, 22);
+            first = frame.size();
+            data_set_message(8'h09, 8'h00, 212);
+            frame[sizes_at + 4] = 8'(frame.size() - first);
+        end
+        want_unmatched++;
+        finish(1, 0);
+        send(1'b0, 12);
+        wait_idle();
+
+        // 19. the switch side is reset while a long frame is streamed: the frame is
         //     dropped as BAD_FRAME and the next one is received normally
         ethernet(0);
         network_header(1, 64'h0777, 0, 0, 4'd0, 16'h0050, 1, '{16'h0501}, 0, 0);
@@ -970,7 +1024,7 @@ module parser_tb;
         send();
         wait_idle();
 
-        // 19. receive disabled: frames are dropped without events, and counted
+        // 20. receive disabled: frames are dropped without events, and counted
         rx_enable = 1'b0;
         ethernet(0);
         network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
@@ -994,7 +1048,7 @@ module parser_tb;
             errors++;
         end
 
-        // 20. back-to-back smallest frames with the planned AES-256 crypto timing
+        // 21. back-to-back smallest frames with the planned AES-256 crypto timing
         key_latency = 6;
         hash_latency = 16;
         stream_latency = 61;
