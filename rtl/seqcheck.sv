@@ -3,7 +3,8 @@
 // stages (register, SRAM read, data, compare), and the compare stage sees the state left by every
 // earlier compare through forwarding from the queue and from the compares just ahead of it, so
 // back-to-back messages of one writer never stall. After a passing tag the flip vector goes to the
-// image at once, and the queue drains as write-backs and error events ahead of the timeout sweep.
+// image at once, and the queue drains as write-backs and error events ahead of the host and the
+// timeout sweep.
 module seqcheck (
   input  logic         clk,
   input  logic         clk_free,
@@ -173,6 +174,7 @@ module seqcheck (
 
   // SRAM port users
   logic writeback_wants;
+  logic host_wants;
   logic sweep_wants;
   logic port_compare;
   logic port_writeback;
@@ -375,13 +377,14 @@ module seqcheck (
     .empty         (queue_empty)
   );
 
-  // SRAM port, in priority order: compare read, write-back, sweep, host
+  // SRAM port, in priority order: compare read, write-back, host, sweep
   assign writeback_wants = head_ready & head_accepted;
+  assign host_wants = state_host_req & ~host_done_q;
   assign sweep_wants = (sweep_state_q == SWEEP_READ) | ((sweep_state_q == SWEEP_WRITE) & ~sweep_cancel_q & ~sweep_skip_q);
   assign port_compare = read_valid_q;
   assign port_writeback = ~read_valid_q & writeback_wants;
-  assign port_sweep = ~read_valid_q & ~writeback_wants & sweep_wants;
-  assign port_host = ~read_valid_q & ~writeback_wants & ~sweep_wants & state_host_req & ~host_done_q;
+  assign port_host = ~read_valid_q & ~writeback_wants & host_wants;
+  assign port_sweep = ~read_valid_q & ~writeback_wants & ~host_wants & sweep_wants;
 
   assign sram_ce = port_compare | port_writeback | port_sweep | port_host;
   assign sram_we = port_writeback | (port_sweep & (sweep_state_q == SWEEP_WRITE)) | (port_host & state_host_write);
@@ -391,20 +394,20 @@ module seqcheck (
       sram_addr = read_reader_q;
     end else if (port_writeback) begin
       sram_addr = head_reader;
-    end else if (port_sweep) begin
-      sram_addr = sweep_index_q;
-    end else begin
+    end else if (port_host) begin
       sram_addr = state_host_addr;
+    end else begin
+      sram_addr = sweep_index_q;
     end
   end
 
   always_comb begin
     if (port_writeback) begin
       sram_wdata = {1'b1, head_state};
-    end else if (port_sweep) begin
-      sram_wdata = sweep_word_q;
-    end else begin
+    end else if (port_host) begin
       sram_wdata = state_host_wdata;
+    end else begin
+      sram_wdata = sweep_word_q;
     end
   end
 

@@ -663,6 +663,35 @@ module seqcheck_tb;
     check_states(late ? "sweep collision in the write cycle" : "sweep collision in the capture cycle");
   endtask
 
+  // A host write between the sweep's read and its write of an entry also wins.
+  task automatic test_sweep_host_collision();
+    int guard;
+    write_state(92, '{valid: 1'b1, count: 11'd1, gen: 4'd0, nonce: 32'd10, seq: 16'd10});
+    sweep_ticks = 16'd1;
+    timeouts_seen.delete();
+    step();
+    tick_pulse();
+    sweep_ticks = 16'd0;
+    guard = 0;
+    while (!(dut.sweep_index_q == 8'd92 && dut.sweep_state_q == SWEEP_CAPTURE) && guard < 2000) begin
+      step();
+      guard++;
+    end
+    check(guard < 2000, "sweep did not reach entry 92");
+    write_state(92, '{valid: 1'b1, count: 11'd5, gen: 4'd0, nonce: 32'd20, seq: 16'd20});
+    wait_sweep();
+    wait_idle();
+    foreach (timeouts_seen[index]) begin
+      check(timeouts_seen[index] != 92, "timeout of an entry written by the host during its sweep");
+    end
+    for (int other = 0; other < 256; other++) begin
+      if (other != 92 && committed[other].count != 0) begin
+        committed[other].count--;
+      end
+    end
+    check_states("host write during the sweep");
+  endtask
+
   // host accesses wait for free cycles while compares stream
   task automatic test_host_contention();
     compare_t list [$];
@@ -738,6 +767,8 @@ module seqcheck_tb;
     test_sweep_collision(1'b0);
     $display("%0t test_sweep_collision", $time);
     test_sweep_collision(1'b1);
+    $display("%0t test_sweep_host_collision", $time);
+    test_sweep_host_collision();
 
     wait_idle();
     check(seen_accepts == expect_accepts, $sformatf("count_accept pulses %0d, expected %0d", seen_accepts, expect_accepts));
