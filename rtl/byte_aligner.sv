@@ -1,10 +1,9 @@
-// Byte aligner: presents the 8 stream bytes at the current position.
-// Words enter a short queue, a consumer advances the position by any number of
-// bytes, and the shifted window is registered. An advance is applied in the
-// cycle after it is loaded and drops at most one word per cycle, so a consumer
-// sees the new window two cycles after it decided the advance. While idle the
-// aligner copies the offered advance every cycle, so that the consumer's late
-// decision only sets one flop.
+// Byte aligner: presents the 8 stream bytes at the current position. Words enter
+// a short queue, a consumer advances the position by any number of bytes, and the
+// shifted window is registered. An advance is applied in the cycle after it is
+// decided and drops at most one word per cycle, so the new window shows two cycles
+// after the decision. While idle the aligner copies the offered advance every
+// cycle, so that a late decision only sets one flop.
 module byte_aligner #(
     parameter int DEPTH = 3
 ) (

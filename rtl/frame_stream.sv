@@ -21,7 +21,7 @@ module frame_stream (
     output logic         hold_valid,
     output logic         hold_enable,
     output logic [12:0]  hold_word,
-    output logic         stream_short,
+    output logic         stream_fault,
 
     // frame aligner
     input  logic [63:0]  win_data,
@@ -123,7 +123,8 @@ module frame_stream (
             beat_mask <= known_after ? mask_of(left_after) : 8'hFF;
             beat_allowed <= known_after;
         end else if (stage == PAYLOAD && !remaining_known && length_seen[1]) begin
-            // the payload length has arrived and the tag start follows it
+            // The payload length has arrived and the tag start follows it. In a valid
+            // frame it lies ahead of the beats sent so far.
             remaining <= tag_start - {1'b0, position};
             remaining_known <= 1'b1;
             beat_bytes <= (tag_start - {1'b0, position} >= 17'd8) ? 4'd8 : 4'(tag_start - {1'b0, position});
@@ -163,11 +164,22 @@ module frame_stream (
     assign tag_valid = stage == TAG_HIGH && tag_have && tag_ok && tag_go && !abort;
     assign tag_data = {win_data, tag_low};
 
-    // frame ended before the bytes this stage waits for
+    // The frame ended before the bytes this stage waits for, or the payload length
+    // says beats already sent were past the payload.
     logic [7:0] need_mask;
+    logic       overrun;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || abort || start) begin
+            overrun <= 1'b0;
+        end else if (stage == PAYLOAD && !remaining_known && length_seen[1] && tag_start <= {1'b0, position}) begin
+            overrun <= 1'b1;
+        end
+    end
+
     assign need_mask = (stage == TAG_LOW || stage == TAG_HIGH) ? 8'hFF : beat_mask;
-    assign stream_short = stage != IDLE && stage != FINISHED && win_ready && win_final
-                        && (win_keep & need_mask) != need_mask;
+    assign stream_fault = overrun || (stage != IDLE && stage != FINISHED && win_ready && win_final
+                                      && (win_keep & need_mask) != need_mask);
 
     always_comb begin
         adv_load = 1'b0;

@@ -60,7 +60,7 @@ module message_control (
     input  logic        hold_valid,
     input  logic        hold_enable,
     input  logic [12:0] hold_word,
-    input  logic        stream_short,
+    input  logic        stream_fault,
     input  logic        tag_fire,
 
     // payload parser
@@ -98,7 +98,8 @@ module message_control (
     // of the 32 FIFO words while it waits for its lookups and key.
     localparam logic [12:0] LOOK_AHEAD_WORDS = 13'd31;
 
-    // A padded frame has 8 words, so words beyond them can be freed as they are read.
+    // Only a frame of 8 words can be a padded one that is read again, so later words
+    // are freed as they are read once the payload length is settled.
     localparam logic [12:0] PADDED_WORDS = 13'd8;
 
     typedef enum logic [3:0] {
@@ -150,9 +151,8 @@ module message_control (
     assign rd_take = rd_valid && !rd_in_reset && !last_taken && take_allowed;
 
     // Words are taken in order up to the hold word, so reaching it is an equality,
-    // registered from the next word index. The stream starts at least one cycle
-    // after the index is cleared, and the hold word only moves up (from 31 to the
-    // tag word of a long frame), so a stale compare can only hold a word longer.
+    // registered from the next word index. It is used only while hold_valid says
+    // the hold word has caught up with the payload length.
     assign word_next = word_index + {12'd0, rd_take};
     always_ff @(posedge clk) begin
         hold_reached <= word_next == hold_word;
@@ -266,7 +266,7 @@ module message_control (
         stream_error_code = LENGTH;
         if (frame_bad) begin
             stream_error_code = BAD_FRAME;
-        end else if (stream_short || length_short) begin
+        end else if (stream_fault || length_short) begin
             stream_error_code = LENGTH;
         end else if (rule_broken || length_bad) begin
             stream_error_code = LENGTH;

@@ -152,7 +152,7 @@ module parser (
     logic        hold_valid;
     logic        hold_enable;
     logic [12:0] hold_word;
-    logic        stream_short;
+    logic        stream_fault;
     logic        stream_adv_load;
     logic [15:0] stream_adv_bytes;
     logic        pay_sent;
@@ -215,7 +215,7 @@ module parser (
         .hold_valid        (hold_valid),
         .hold_enable       (hold_enable),
         .hold_word         (hold_word),
-        .stream_short      (stream_short),
+        .stream_fault      (stream_fault),
         .tag_fire          (tag_valid && tag_ready),
         .payload_start     (payload_start),
         .payload_abort     (payload_abort),
@@ -328,7 +328,7 @@ module parser (
         .hold_valid     (hold_valid),
         .hold_enable    (hold_enable),
         .hold_word      (hold_word),
-        .stream_short   (stream_short),
+        .stream_fault   (stream_fault),
         .win_data       (win_data),
         .win_keep       (win_keep),
         .win_ready      (win_ready),

@@ -1,6 +1,4 @@
-// Ingress unit test: random frames across clk_sw and clk_core with random stalls on
-// both sides, a look-ahead read with rewind before every release, a corrupted word
-// and a reset of the write side in mid-traffic.
+// Ingress unit test across clk_sw and clk_core
 `timescale 1ns / 1ps
 
 module ingress_tb;

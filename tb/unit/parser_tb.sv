@@ -1,8 +1,4 @@
-// Parser unit test: ingress and parser with behavioral stubs of match, crypto,
-// seqcheck and image. Crypto "decrypts" by identity and its tag is an
-// order-sensitive checksum of the AAD and payload bytes it received, so a wrong
-// byte on either stream fails the message. Each case states the events, compares
-// and image writes it expects.
+// Parser unit test with behavioral match, crypto, seqcheck and image
 `timescale 1ns / 1ps
 
 module parser_tb;
@@ -127,7 +123,9 @@ module parser_tb;
     parser u_parser (.*, .clk(parser_clk));
 
     // ------------------------------------------------------------------
-    // tag checksum shared by the crypto stub and the frame builder
+    // The crypto stub decrypts by identity, and its tag is an order-sensitive
+    // checksum of the AAD and payload bytes it received, so a wrong byte on either
+    // stream fails the message. The frame builder computes the same checksum.
     function automatic logic [127:0] mix(logic [127:0] sum, logic [7:0] value, logic [15:0] index,
                                          logic payload);
         return {sum[120:0], sum[127:121]} ^ {payload, 95'd0, index, 8'd0, value};

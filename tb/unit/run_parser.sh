@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Lint, unit tests, synthesis and timing of the ingress and parser units.
-# Every step must run: a missing tool, a crash or a time-out counts as a failure.
-# Each test is also run once with +mutate, which corrupts one expected value, and
-# that run must fail.
+# Lint, unit tests, synthesis and timing of the ingress and parser units
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,6 +11,7 @@ mkdir -p "$out" "$lib_dir"
 export TMPDIR=/tmp
 cd "$root"
 
+# Every step must run: a missing tool, a crash or a time-out counts as a failure.
 passed=0
 failed=0
 
@@ -50,7 +48,8 @@ build() {
         -Mdir "$out/${top}_obj" -o "$top" "$@" > "$out/build_$top.log" 2>&1
 }
 
-# a test passes only on its closing line, and its mutated run must fail
+# A test passes only on its closing line. Its run with +mutate, which corrupts one
+# expected value, must fail.
 run_test() {
     local top=$1
     timeout 600 "$out/${top}_obj/$top" > "$out/$top.log" 2>&1

@@ -1,5 +1,4 @@
-# Parser timing at the SS corner on an ideal 1 GHz clock, run as: sta sta_parser.tcl
-# Environment: LIB_DIR, OUT_DIR
+# Parser timing at the SS corner on an ideal 1 GHz clock
 set lib_dir $::env(LIB_DIR)
 set out_dir $::env(OUT_DIR)
 

@@ -1,5 +1,4 @@
-# Parser synthesis at the ASAP7 SS corner, run as: yosys -c synth_parser.tcl
-# Environment: LIB_DIR (unpacked SS Liberty), OUT_DIR, RTL_DIR
+# Parser synthesis at the ASAP7 SS corner
 yosys -import
 
 set lib_dir $::env(LIB_DIR)
