@@ -332,7 +332,7 @@ the event is taken.
    * - commit
      - 1
      - 0
-     - the reader's copy bit when the event is first presented
+     - 0
      - reader
    * - timeout
      - 2
@@ -348,9 +348,9 @@ the event is taken.
 All other bits are zero. Commits and timeouts are kept as one pending bit per reader each: a
 commit sets the reader's commit bit, a timeout its timeout bit, and sending the event clears it.
 Several commits of one reader before its event is taken give one event: taking the event
-clears the bit even if a commit set it again while the event was presented. Bit 8 of a commit
-event is the copy bit when the event was first presented; a reader that is read under the hold
-takes the copy bit from COPY. Errors wait in a queue
+clears the bit even if a commit set it again while the event was presented. A commit event
+does not carry the copy bit, since it could be stale by the time the event is taken; software
+reads it from COPY under the read hold. Errors wait in a queue
 of 16; an error that finds the queue full is lost and counted. The order in which pending
 events are sent is free, but no event is lost except by error-queue overflow, and none is sent
 twice.

@@ -975,7 +975,8 @@ def case_reset_core():
     driver.read_bits()
     driver.held_read(0)
 
-    # the first transfer after the reset is a write
+    # the first transfer after the reset is a write; the held read finishes before it
+    case.wait(1)
     case.reset(core=True, delay_ps=250)
     case.write(ADDRESS_CTRL, 1)
     case.read(ADDRESS_CTRL)

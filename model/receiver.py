@@ -55,8 +55,8 @@ ADDRESS_WRITER_STATE = 0x6800
 ADDRESS_KEY_WINDOW = 0x8000
 
 
-def commit_event(reader, copy):
-    return 1 << 28 | copy << 8 | reader
+def commit_event(reader):
+    return 1 << 28 | reader
 
 
 def timeout_event(reader):
@@ -222,7 +222,7 @@ class Receiver:
 
     def pending_events(self):
         events = list(self.error_queue)
-        events += [commit_event(r, self.copy[r]) for r in range(READERS) if self.commit_pending[r]]
+        events += [commit_event(r) for r in range(READERS) if self.commit_pending[r]]
         events += [timeout_event(r) for r in range(READERS) if self.timeout_pending[r]]
         return events
 

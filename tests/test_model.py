@@ -130,7 +130,7 @@ def test_commit_lands_the_body():
     receiver = configured()
     body = bytes(range(1, 17))
     receiver.receive(message(1, 1, body))
-    assert receiver.take_events() == [commit_event(0, 1)]
+    assert receiver.take_events() == [commit_event(0)]
     assert receiver.ahb_read(0x1000) == (True, int.from_bytes(body[:8], "little"))
     assert receiver.ahb_read(0x1008) == (True, int.from_bytes(body[8:], "little"))
     assert receiver.ahb_read(ADDRESS_COPY) == (True, 1)
@@ -180,7 +180,7 @@ def test_hold_delays_the_flip_and_drops_the_next_message():
     assert receiver.receive(message(3, 3)).message_errors == ((HOLD_DROP, 0),)
     assert receiver.take_events() == [error_event(HOLD_DROP, 0)]
     assert receiver.ahb_write(ADDRESS_HOLD, 0)
-    assert receiver.take_events() == [commit_event(0, 0)]
+    assert receiver.take_events() == [commit_event(0)]
     assert WriterState.decode(receiver.writer_state[0]).sequence == 2
 
 
