@@ -217,7 +217,11 @@ module frame_stream (
                     if (beat_fire) begin
                         position <= position + {12'd0, beat_bytes};
                         if (beat_last) begin
-                            stage <= (stage == AAD) ? PAYLOAD : TAG_LOW;
+                            if (stage == AAD) begin
+                                stage <= PAYLOAD;
+                            end else begin
+                                stage <= TAG_LOW;
+                            end
                         end
                     end
                 end

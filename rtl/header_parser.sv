@@ -183,15 +183,16 @@ module header_parser (
         step_next = step;
         case (step)
             ETHERNET: begin
-                if (vlan) begin
-                    advance = 4'd8;
-                    step_next = ext_flags1[7] ? FLAGS2 : PUBLISHER;
-                end else if (short_publisher) begin
+                if (short_publisher) begin
                     advance = 4'd4 + window_pub_bytes;
                     step_next = GROUP;
                 end else begin
-                    advance = 4'd4;
-                    step_next = ext_flags1[7] ? FLAGS2 : PUBLISHER;
+                    advance = vlan ? 4'd8 : 4'd4;
+                    if (ext_flags1[7]) begin
+                        step_next = FLAGS2;
+                    end else begin
+                        step_next = PUBLISHER;
+                    end
                 end
                 if ((vlan ? {byte_at[4], byte_at[5]} : {byte_at[0], byte_at[1]}) != 16'hB62C
                     || net_flags != 8'hF1 || ext_flags1[2] || !ext_flags1[4]) begin
@@ -213,7 +214,11 @@ module header_parser (
                 if (short_group) begin
                     advance = 4'd6;
                     lookup_step = 1'b1;
-                    step_next = byte_at[3] == 8'd1 ? SECURITY : WRITER;
+                    if (byte_at[3] == 8'd1) begin
+                        step_next = SECURITY;
+                    end else begin
+                        step_next = WRITER;
+                    end
                 end else begin
                     advance = 4'd3 + option_bytes;
                     step_next = COUNT;
@@ -225,12 +230,20 @@ module header_parser (
             COUNT: begin
                 advance = 4'd3;
                 lookup_step = 1'b1;
-                step_next = byte_at[0] == 8'd1 ? SECURITY : WRITER;
+                if (byte_at[0] == 8'd1) begin
+                    step_next = SECURITY;
+                end else begin
+                    step_next = WRITER;
+                end
             end
             WRITER: begin
                 advance = 4'd2;
                 lookup_step = 1'b1;
-                step_next = writers_left == 5'd1 ? SECURITY : WRITER;
+                if (writers_left == 5'd1) begin
+                    step_next = SECURITY;
+                end else begin
+                    step_next = WRITER;
+                end
             end
             SECURITY: begin
                 advance = 4'd8;

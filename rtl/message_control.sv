@@ -524,7 +524,11 @@ module message_control (
                             perr_code <= report_code;
                             perr_reader_valid <= drop_reader_valid;
                             perr_reader <= drop_reader_valid ? first_reader : 8'd0;
-                            state <= rd_in_reset ? RESET_WAIT : IDLE;
+                            if (rd_in_reset) begin
+                                state <= RESET_WAIT;
+                            end else begin
+                                state <= IDLE;
+                            end
                         end
                     end
 

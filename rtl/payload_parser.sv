@@ -362,7 +362,11 @@ module payload_parser (
                         message_index <= 4'd0;
                         sizes_left <= message_count;
                         one_size_left <= 1'b0;
-                        state <= (message_count == 5'd1) ? LOAD : SIZES;
+                        if (message_count == 5'd1) begin
+                            state <= LOAD;
+                        end else begin
+                            state <= SIZES;
+                        end
                     end
                 end
 
@@ -427,7 +431,11 @@ module payload_parser (
                         cmp_seq <= 16'd0;
                     end
                     // an empty DataSetMessage has no valid bit to clear, so it is compared as DSM_LENGTH
-                    state <= (current_hit && (found_valid || message_size == 16'd0)) ? COMPARE : SKIP;
+                    if ((current_hit && (found_valid || message_size == 16'd0))) begin
+                        state <= COMPARE;
+                    end else begin
+                        state <= SKIP;
+                    end
                 end
 
                 COMPARE: begin
@@ -438,14 +446,22 @@ module payload_parser (
 
                 COMPARE_WAIT, BODY: begin
                     if (state == COMPARE_WAIT && cmp_done) begin
-                        state <= (body_write && cmp_accept) ? BODY : SKIP;
+                        if (body_write && cmp_accept) begin
+                            state <= BODY;
+                        end else begin
+                            state <= SKIP;
+                        end
                     end
                     if (wr_valid && wr_ready) begin
                         body_left <= body_left - {12'd0, body_bytes};
                         body_word <= body_word + 9'd1;
                         if (body_left <= 16'd8) begin
                             message_index <= message_index + 4'd1;
-                            state <= last_message ? FINISHED : LOAD;
+                            if (last_message) begin
+                                state <= FINISHED;
+                            end else begin
+                                state <= LOAD;
+                            end
                         end
                     end
                 end
@@ -454,7 +470,11 @@ module payload_parser (
                     if (win_ready || body_left == 16'd0) begin
                         body_left <= 16'd0;
                         message_index <= message_index + 4'd1;
-                        state <= last_message ? FINISHED : LOAD;
+                        if (last_message) begin
+                            state <= FINISHED;
+                        end else begin
+                            state <= LOAD;
+                        end
                     end
                 end
 
@@ -465,7 +485,11 @@ module payload_parser (
                         message_index <= 4'd0;
                         sizes_left <= message_count;
                         one_size_left <= 1'b0;
-                        state <= (message_count == 5'd1) ? LOAD : SIZES;
+                        if (message_count == 5'd1) begin
+                            state <= LOAD;
+                        end else begin
+                            state <= SIZES;
+                        end
                     end
                 end
             endcase
