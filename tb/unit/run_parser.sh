@@ -63,8 +63,20 @@ run_mutated() {
     grep -qx "0 passed, 1 failed" "$out/${top}_mutated.log"
 }
 
+# the four-state checks run on Icarus, which is stricter about enum assignments
+elaborate() {
+    local top=$1
+    shift
+    iverilog -g2012 -s "$top" -o "$out/$top.vvp" "$@" > "$out/icarus_$top.log" 2>&1
+    local status=$?
+    grep -i "error" "$out/icarus_$top.log"
+    [ $status -eq 0 ]
+}
+
 check "lint parser" lint parser $parser_rtl
 check "lint ingress" lint ingress $ingress_rtl $macro_model
+check "icarus parser" elaborate parser $parser_rtl
+check "icarus ingress" elaborate ingress $ingress_rtl $macro_model
 
 check "build ingress_tb" build ingress_tb tb/unit/ingress_tb.sv $ingress_rtl $macro_model
 check "ingress_tb" run_test ingress_tb
