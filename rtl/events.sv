@@ -47,7 +47,6 @@ module events (
   localparam logic [3:0] KIND_ERROR = 4'd3;
 
   // sources
-  logic [255:0] copy_next;
   logic [255:0] timeout_set;
   logic         commit_candidate_valid;
   logic [7:0]   commit_candidate_reader;
@@ -77,7 +76,6 @@ module events (
   logic [31:0] evt_data_q;
   logic        skid_valid_q;
   logic [31:0] skid_data_q;
-  logic [31:0] skid_word;
   logic        taken_valid_q;
   logic [3:0]  taken_kind_q;
   logic [7:0]  taken_reader_q;
@@ -88,10 +86,6 @@ module events (
   // counters
   logic [COUNTERS-1:0][31:0] counter_q;
   logic [COUNTERS-1:0][1:0]  counter_step;
-
-  // A commit event carries the copy bit of the cycle in which it is first presented, which is the
-  // copy bit of this cycle with this cycle's flips applied.
-  assign copy_next = copy_bits ^ commit_set;
 
   // commit and timeout pending bits
   pending_vector u_commit_pending (
@@ -170,7 +164,7 @@ module events (
   end
 
   // event words
-  assign commit_word = {KIND_COMMIT, 19'd0, copy_next[commit_candidate_reader], commit_candidate_reader};
+  assign commit_word = {KIND_COMMIT, 20'd0, commit_candidate_reader};
   assign timeout_word = {KIND_TIMEOUT, 20'd0, timeout_candidate_reader};
   assign error_word = {KIND_ERROR, error_entry[12:9], 15'd0, error_entry[8:0]};
 
@@ -180,11 +174,6 @@ module events (
   assign port_free = ~evt_valid_q | evt_ready;
   assign new_valid = source_ready & (pick_commit | pick_timeout | pick_error);
   assign new_data = ({32{pick_commit}} & commit_word) | ({32{pick_timeout}} & timeout_word) | ({32{pick_error}} & error_word);
-
-  // A commit event leaving the skid register takes the copy bit of its first cycle on the port.
-  assign skid_word = {skid_data_q[31:9],
-                      skid_data_q[31:28] == KIND_COMMIT ? copy_next[skid_data_q[7:0]] : skid_data_q[8],
-                      skid_data_q[7:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,7 +203,7 @@ module events (
 
   always_ff @(posedge clk) begin
     if (port_free) begin
-      evt_data_q <= skid_valid_q ? skid_word : new_data;
+      evt_data_q <= skid_valid_q ? skid_data_q : new_data;
     end
     if (source_ready) begin
       skid_data_q <= new_data;
@@ -243,13 +232,35 @@ module events (
     counter_step[19] = error_lost;
   end
 
+  // Each counter's upper bytes carry in through registered all-ones flags of the bytes below them,
+  // so no carry runs through more than the low byte and two flags. A plain 32-bit increment leaves
+  // the carry to the mapper, which builds it as a ripple chain wherever it is not the critical path.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    event_counter u_counter (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .step  (counter_step[index]),
-      .value (counter_q[index])
-    );
+    logic [3:0][7:0] byte_next;
+    logic [2:1]      ones_q;
+    logic [8:0]      low_sum;
+    logic [3:1]      carry;
+
+    assign low_sum = {1'b0, counter_q[index][7:0]} + {7'd0, counter_step[index]};
+    assign carry[1] = low_sum[8];
+    assign carry[2] = carry[1] & ones_q[1];
+    assign carry[3] = carry[2] & ones_q[2];
+
+    assign byte_next[0] = low_sum[7:0];
+    for (genvar part = 1; part < 4; part++) begin : g_byte
+      assign byte_next[part] = carry[part] ? counter_q[index][8*part +: 8] + 8'd1 : counter_q[index][8*part +: 8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counter_q[index] <= '0;
+        ones_q <= '0;
+      end else begin
+        counter_q[index] <= byte_next;
+        ones_q[1] <= &byte_next[1];
+        ones_q[2] <= &byte_next[2];
+      end
+    end
   end
 
   assign cnt_value = (cnt_index < 5'(COUNTERS)) ? counter_q[cnt_index] : 32'd0;

@@ -84,9 +84,9 @@ module events_tb;
   endtask
 
   // Reference model. A commit or timeout is owed until its event is handed to the port registers
-  // (seen through the hand-over strobes), and from then on it is in flight until the event is taken;
-  // further sets of that reader merge in both states. The port must show the handed-over events in
-  // order, each held until taken, with the copy bit of its first cycle on the port.
+  // (seen through the hand-over strobes), and from then on it is in flight until the event is taken.
+  // Further sets of that reader merge in both states. The port must show the handed-over events in
+  // order, each held until taken.
   bit          owed_commit [256];
   bit          owed_timeout [256];
   bit          flight_commit [256];
@@ -161,9 +161,6 @@ module events_tb;
         if (sent.size() != 0) begin
           logic [31:0] expected;
           expected = sent.pop_front();
-          if (expected[31:28] == 4'd1) begin
-            expected[8] = copy_bits[expected[7:0]];
-          end
           check(evt_data == expected, $sformatf("event %h, expected %h", evt_data, expected));
         end
       end
@@ -222,14 +219,6 @@ module events_tb;
       last_ready = evt_ready;
       last_data = evt_data;
     end
-  end
-
-  // the image flips the copy bits of the readers it sets
-  always @(posedge clk) begin
-    logic [255:0] flips;
-    flips = commit_set;
-    #0.05;
-    copy_bits = copy_bits ^ flips;
   end
 
   task automatic step(input int cycles = 1);
@@ -323,7 +312,6 @@ module events_tb;
   endtask
 
   task automatic test_all_pending();
-    copy_bits = {128{2'b10}};
     commit('1);
     for (int cycle = 0; cycle < 600; cycle++) begin
       evt_ready = $urandom_range(0, 1);
@@ -439,7 +427,8 @@ module events_tb;
   initial begin
     rst_n = 1'b0;
     commit_set = '0;
-    copy_bits = '0;
+    // Commit events carry no copy bit, whatever the copy bits are.
+    copy_bits = {8{32'hA5C3_0F96}};
     timeout_valid = 1'b0;
     timeout_reader = '0;
     perr_valid = 1'b0;

@@ -12,7 +12,7 @@ declare -A files
 files[match]="rtl/match.sv rtl/hash_index.sv rtl/sram_256x128.sv rtl/sram_256x64.sv"
 files[seqcheck]="rtl/seqcheck.sv rtl/commit_queue.sv rtl/sweep_timer.sv rtl/priority_encoder_16.sv rtl/sram_256x64.sv"
 files[image]="rtl/image.sv rtl/sram_256x64.sv"
-files[events]="rtl/events.sv rtl/pending_vector.sv rtl/error_queue.sv rtl/event_counter.sv rtl/priority_encoder_16.sv"
+files[events]="rtl/events.sv rtl/pending_vector.sv rtl/error_queue.sv rtl/priority_encoder_16.sv"
 models="tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv"
 units=${UNITS:-"match seqcheck image events"}
 
@@ -20,7 +20,8 @@ passed=0
 failed=0
 for unit in $units; do
     # Lint of the unit alone, every warning enabled
-    if verilator --lint-only -Wall --top-module "$unit" ${files[$unit]} $models > "$out/sim/$unit.lint.log" 2>&1; then
+    if verilator --lint-only -Wall --top-module "$unit" tb/unit/lint_backend.vlt ${files[$unit]} $models \
+            > "$out/sim/$unit.lint.log" 2>&1; then
         echo "PASS $unit lint"
         passed=$((passed + 1))
     else

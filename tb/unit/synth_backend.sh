@@ -25,7 +25,7 @@ declare -A files
 files[match]="rtl/match.sv rtl/hash_index.sv rtl/sram_256x128.sv rtl/sram_256x64.sv"
 files[seqcheck]="rtl/seqcheck.sv rtl/commit_queue.sv rtl/sweep_timer.sv rtl/priority_encoder_16.sv rtl/sram_256x64.sv"
 files[image]="rtl/image.sv rtl/sram_256x64.sv"
-files[events]="rtl/events.sv rtl/pending_vector.sv rtl/error_queue.sv rtl/event_counter.sv rtl/priority_encoder_16.sv"
+files[events]="rtl/events.sv rtl/pending_vector.sv rtl/error_queue.sv rtl/priority_encoder_16.sv"
 units=${UNITS:-"match seqcheck image events"}
 
 failed=0
