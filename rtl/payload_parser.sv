@@ -109,6 +109,11 @@ module payload_parser (
     logic        found_sequence;
     logic        found_valid;
     logic        last_message;
+    logic        body_finished;
+    logic [15:0] found_seq;
+    logic        compare_needed;
+    logic        compare_length_ok;
+    logic [15:0] length_less_data;
 
     // aligner on the payload stream
     logic [2:0]  level;
@@ -297,7 +302,25 @@ module payload_parser (
     logic writing;
     assign writing = state == BODY || (state == COMPARE_WAIT && cmp_done && cmp_accept && body_write);
     assign wr_valid = writing && body_have && !abort;
-    assign cmp_valid = state == COMPARE && length_ok && !abort;
+    assign cmp_valid = (state == EVALUATE || state == COMPARE) && compare_needed && compare_length_ok && !abort;
+
+    // The compare can leave in the cycle the header is evaluated. Its fields come
+    // from the decoded header and the loaded slot, which hold until the next header.
+    // An empty DataSetMessage has no valid bit to clear, so it is compared as
+    // DSM_LENGTH.
+    assign compare_needed = current_hit && (found_valid || (message_count != 5'd1 && current_size == 16'd0));
+    assign cmp_seq = message_short ? 16'd0 : found_seq;
+    assign cmp_keyframe = key_frame;
+    assign cmp_status = status;
+
+    // A single DataSetMessage's own length is checked against the stream's directly,
+    // with the reader's data_bytes taken off ahead of time.
+    always_ff @(posedge clk) begin
+        length_less_data <= payload_length - {3'd0, current_data_bytes};
+    end
+
+    assign compare_length_ok = (message_count != 5'd1) ? length_ok
+                             : length_known && {11'd0, found_bytes} == (key_frame ? length_less_data : payload_length);
     assign length_short = (state == HEADER && header_short) || (state == BODY && body_short)
                         || (state == SIZES && win_ready && win_final && !sizes_have);
 
@@ -329,8 +352,14 @@ module payload_parser (
     assign slot_index = message_index;
 
     // Done once the last DataSetMessage is handled and the stream has been read to
-    // its end, so that no payload beat is still on its way to crypto.
-    assign done = state == FINISHED && win_ready && win_final;
+    // its end, so that no payload beat is still on its way to crypto. The last body
+    // word of the message reaches that end, so the cycle after it need not wait for
+    // the aligner to show the empty window.
+    assign done = state == FINISHED && win_final && (win_ready || body_finished);
+
+    always_ff @(posedge clk) begin
+        body_finished <= wr_valid && wr_ready && body_left <= 16'd8 && last_message;
+    end
     assign last_message = {1'b0, message_index} == message_count - 5'd1;
 
     // The content length is checked here against the length the stream used, so
@@ -399,6 +428,8 @@ module payload_parser (
                     current_encrypt_required <= slot_encrypt_required;
                     cmp_reader <= slot_reader;
                     cmp_timeout <= slot_timeout;
+                    cmp_nonce_seq <= nonce_sequence;
+                    cmp_gen <= key_generation;
                     wr_reader <= slot_reader;
                     state <= HEADER;
                 end
@@ -409,7 +440,7 @@ module payload_parser (
                         found_type <= message_type;
                         found_sequence <= has_sequence;
                         found_valid <= flags1[0];
-                        cmp_seq <= has_flags2 ? {byte_at[3], byte_at[2]} : {byte_at[2], byte_at[1]};
+                        found_seq <= has_flags2 ? {byte_at[3], byte_at[2]} : {byte_at[2], byte_at[1]};
                         state <= EVALUATE;
                     end
                 end
@@ -423,15 +454,9 @@ module payload_parser (
                     body_left <= message_short ? 16'd0 : message_size - {11'd0, found_bytes};
                     body_word <= current_offset;
                     body_write <= key_frame && status == 4'd0 && !message_short && message_size != {11'd0, found_bytes};
-                    cmp_nonce_seq <= nonce_sequence;
-                    cmp_gen <= key_generation;
-                    cmp_keyframe <= key_frame;
-                    cmp_status <= status;
-                    if (message_short) begin
-                        cmp_seq <= 16'd0;
-                    end
-                    // an empty DataSetMessage has no valid bit to clear, so it is compared as DSM_LENGTH
-                    if ((current_hit && (found_valid || message_size == 16'd0))) begin
+                    if (cmp_valid && cmp_ready) begin
+                        state <= COMPARE_WAIT;
+                    end else if (compare_needed) begin
                         state <= COMPARE;
                     end else begin
                         state <= SKIP;
