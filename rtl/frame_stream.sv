@@ -135,8 +135,10 @@ module frame_stream (
     end
 
     // The look-ahead compare is registered from the position, which moves only on a
-    // beat, and the window is never ready in the cycle after a beat.
-    assign beat_have = win_ready && (beat_allowed || ahead_ok) && (win_keep & beat_mask) == beat_mask;
+    // beat, and the window is never ready in the cycle after a beat. It stops once a
+    // length is known, even a guessed one that the beat plan has not yet taken up.
+    assign beat_have = win_ready && (beat_allowed || (ahead_ok && !length_known))
+                    && (win_keep & beat_mask) == beat_mask;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin

@@ -258,6 +258,13 @@ module message_control (
     // stream errors
     logic       stream_error;
     logic [3:0] stream_error_code;
+    logic       guess_open;
+    logic       guess_broken;
+
+    // While a guessed length may still be taken back, a conflict with the frame's end
+    // starts the message again with the length from the frame instead of dropping it.
+    assign guess_open = guessing && !retried;
+    assign guess_broken = guess_open && frame_known && (stream_fault || length_short || rule_broken);
 
     assign tag_word_taken = state == STREAM && rd_take && hold_valid && hold_reached;
 
@@ -266,9 +273,9 @@ module message_control (
         stream_error_code = LENGTH;
         if (frame_bad) begin
             stream_error_code = BAD_FRAME;
-        end else if (stream_fault || length_short) begin
+        end else if (length_bad) begin
             stream_error_code = LENGTH;
-        end else if (rule_broken || length_bad) begin
+        end else if ((stream_fault || length_short || rule_broken) && !guess_open) begin
             stream_error_code = LENGTH;
         end else if (length_valid && length_known && !content_matches && !content_retry) begin
             stream_error_code = LENGTH;
@@ -465,6 +472,13 @@ module message_control (
                             drop_code <= stream_error_code;
                             drop_reader_valid <= 1'b0;
                             state <= DROP;
+                        end else if (guess_broken) begin
+                            msg_abort <= 1'b1;
+                            message_active <= 1'b0;
+                            retried <= 1'b1;
+                            guessing <= 1'b0;
+                            payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                            state <= RETRY;
                         end else if (length_valid && length_known && !content_matches) begin
                             msg_abort <= 1'b1;
                             message_active <= 1'b0;

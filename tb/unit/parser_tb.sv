@@ -45,7 +45,7 @@ module parser_tb;
     logic         count_frame;
     logic         count_unmatched;
     logic         lk_valid;
-    logic         lk_ready = 1'b1;
+    logic         lk_ready;
     logic [1:0]   lk_pub_type;
     logic [63:0]  lk_pub_id;
     logic [15:0]  lk_group_id;
@@ -82,7 +82,7 @@ module parser_tb;
     logic         result_pass;
     logic         msg_abort;
     logic         cmp_valid;
-    logic         cmp_ready = 1'b1;
+    logic         cmp_ready;
     logic [7:0]   cmp_reader;
     logic [15:0]  cmp_seq;
     logic [31:0]  cmp_nonce_seq;
@@ -312,9 +312,19 @@ module parser_tb;
     assign cmp_done = done_pipe[3];
     assign cmp_accept = accept_pipe[3];
 
-    // image stub, ready most of the time
+    // image stub, ready most of the time; lookups and compares stall too in the
+    // random case
+    bit random_ready = 0;
+
     always_ff @(posedge clk) begin
         wr_ready <= $urandom_range(0, 4) != 0;
+        if (random_ready) begin
+            lk_ready <= $urandom_range(0, 3) != 0;
+            cmp_ready <= $urandom_range(0, 3) != 0;
+        end else begin
+            lk_ready <= 1'b1;
+            cmp_ready <= 1'b1;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -451,6 +461,17 @@ module parser_tb;
             put(body[i]);
         end
     endtask
+
+    int random_data_bytes [4][6];
+
+    function automatic logic [63:0] random_publisher(int publisher_type);
+        case (publisher_type)
+            0:       return 64'h71;
+            1:       return 64'h7172;
+            2:       return 64'h7172_7374;
+            default: return 64'h7172_7374_7576_7778;
+        endcase
+    endfunction
 
     task automatic make_body(int bytes, int seed);
         body.delete();
@@ -1034,6 +1055,84 @@ module parser_tb;
         wait_idle();
         rx_enable = 1'b1;
 
+        // 21. random valid frames: header options, DataSetMessage layouts and types,
+        //     arrival pace, and stalls on the lookup, compare and image ports
+        random_ready = 1;
+        for (int t = 0; t < 4; t++) begin
+            for (int w = 0; w < 6; w++) begin
+                random_data_bytes[t][w] = $urandom_range(1, 40);
+                add_reader(t, random_publisher(t), 16'h0070, 16'h0700 + w, 40 + 6 * t + w, 300 + 8 * (6 * t + w),
+                           random_data_bytes[t][w], 9, 1'b0);
+            end
+        end
+        for (int n = 0; n < 60; n++) begin
+            int type_index;
+            int count;
+            int sizes_at;
+            int writer_index [];
+            int writer_ids [];
+            bit matched;
+            type_index = $urandom_range(0, 3);
+            count = $urandom_range(1, 4);
+            writer_index = new[count];
+            writer_ids = new[count];
+            matched = 0;
+            for (int i = 0; i < count; i++) begin
+                writer_index[i] = ($urandom_range(0, 9) == 0 && (matched || i < count - 1)) ? 6 : $urandom_range(0, 5);
+                matched = matched || writer_index[i] < 6;
+                writer_ids[i] = writer_index[i] < 6 ? 16'h0700 + writer_index[i] : 16'h07FF;
+            end
+            ethernet($urandom_range(0, 1));
+            network_header(type_index, random_publisher(type_index), $urandom_range(0, 1), $urandom_range(0, 3) == 0,
+                           4'($urandom_range(0, 7) << 1), 16'h0070, count, writer_ids, $urandom_range(0, 1),
+                           $urandom_range(0, 1));
+            security_header($urandom_range(0, 1), 32'h0000_1009, 32'h0000_1000 + n);
+            sizes_at = frame.size();
+            if (count > 1) begin
+                put_le(64'd0, 2 * count);
+            end
+            for (int i = 0; i < count; i++) begin
+                bit key_frame;
+                bit valid;
+                logic [7:0] flags1;
+                logic [7:0] flags2;
+                int reader;
+                key_frame = $urandom_range(0, 3) != 0;
+                valid = $urandom_range(0, 9) != 0;
+                flags1 = {1'b0, 3'($urandom_range(0, 7)), 3'b100, valid};
+                flags2 = 8'd0;
+                if (!key_frame || $urandom_range(0, 1) == 1) begin
+                    flags1[7] = 1'b1;
+                    flags2 = {2'd0, 2'($urandom_range(0, 3)), key_frame ? 4'd0 : 4'd3};
+                end
+                if (key_frame && writer_index[i] < 6) begin
+                    make_body(random_data_bytes[type_index][writer_index[i]], n + i);
+                end else if (key_frame) begin
+                    make_body(5, n + i);
+                end else begin
+                    body.delete();
+                end
+                first = frame.size();
+                data_set_message(flags1, flags2, 1000 * n + i);
+                if (count > 1) begin
+                    frame[sizes_at + 2 * i] = 8'(frame.size() - first);
+                end
+                reader = 40 + 6 * type_index + writer_index[i];
+                if (writer_index[i] == 6) begin
+                    want_unmatched++;
+                end else if (valid) begin
+                    expect_compare(reader, 1000 * n + i, key_frame, 0);
+                    if (key_frame) begin
+                        expect_body(reader, 300 + 8 * (6 * type_index + writer_index[i]));
+                    end
+                end
+            end
+            finish(1, frame.size() + 16 < 60 ? 60 - 16 - frame.size() : 0);
+            send(1'b0, $urandom_range(0, 2) == 0 ? $urandom_range(2, 10) : 0);
+        end
+        wait_idle();
+        random_ready = 0;
+
         compare_lists("events", got_events, want_events);
         compare_lists("compares", got_compares, want_compares);
         compare_lists("writes", got_writes, want_writes);
@@ -1046,7 +1145,7 @@ module parser_tb;
             errors++;
         end
 
-        // 21. back-to-back smallest frames with the planned AES-256 crypto timing
+        // 22. back-to-back smallest frames with the planned AES-256 crypto timing
         key_latency = 6;
         hash_latency = 16;
         stream_latency = 61;
