@@ -84,6 +84,15 @@ module events (
   logic [31:0] error_word;
 
   // counters
+  logic        count_frame_q;
+  logic        count_unmatched_q;
+  logic        count_message_q;
+  logic        count_accept_q;
+  logic        perr_count_q;
+  logic        serr_count_q;
+  logic [3:0]  perr_code_q;
+  logic [3:0]  serr_code_q;
+  logic [1:0]  lost_q;
   logic [COUNTERS-1:0][31:0] counter_q;
   logic [COUNTERS-1:0][1:0]  counter_step;
 
@@ -215,21 +224,48 @@ module events (
   assign evt_valid = evt_valid_q;
   assign evt_data = evt_data_q;
 
+  // The count pulses are registered first, so that the counter carries start from flops. A counter
+  // read cannot tell the extra cycle apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_frame_q <= 1'b0;
+      count_unmatched_q <= 1'b0;
+      count_message_q <= 1'b0;
+      count_accept_q <= 1'b0;
+      perr_count_q <= 1'b0;
+      serr_count_q <= 1'b0;
+      lost_q <= '0;
+    end else begin
+      count_frame_q <= count_frame;
+      count_unmatched_q <= count_unmatched;
+      count_message_q <= count_message;
+      count_accept_q <= count_accept;
+      perr_count_q <= perr_valid;
+      serr_count_q <= serr_valid;
+      lost_q <= error_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    perr_code_q <= perr_code;
+    serr_code_q <= serr_code;
+  end
+
   // Counter steps: frames, errors by code (1 to 8 from the parser, 9 to 15 from seqcheck), tag
   // passes, accepts, DataSetMessages without a reader, and lost errors, up to two a cycle.
   always_comb begin
     counter_step = '0;
-    counter_step[0] = {1'b0, count_frame};
+    counter_step[0] = {1'b0, count_frame_q};
     for (int code = 1; code < 9; code++) begin
-      counter_step[code] = {1'b0, perr_valid & (perr_code == 4'(code))};
+      counter_step[code] = {1'b0, perr_count_q & (perr_code_q == 4'(code))};
     end
     for (int code = 9; code < 16; code++) begin
-      counter_step[code] = {1'b0, serr_valid & (serr_code == 4'(code))};
+      counter_step[code] = {1'b0, serr_count_q & (serr_code_q == 4'(code))};
     end
-    counter_step[16] = {1'b0, count_message};
-    counter_step[17] = {1'b0, count_accept};
-    counter_step[18] = {1'b0, count_unmatched};
-    counter_step[19] = error_lost;
+    counter_step[16] = {1'b0, count_message_q};
+    counter_step[17] = {1'b0, count_accept_q};
+    counter_step[18] = {1'b0, count_unmatched_q};
+    counter_step[19] = lost_q;
   end
 
   // Each counter's upper bytes carry in through registered all-ones flags of the bytes below them,
@@ -265,6 +301,8 @@ module events (
 
   assign cnt_value = (cnt_index < 5'(COUNTERS)) ? counter_q[cnt_index] : 32'd0;
 
-  assign busy = evt_valid_q | skid_valid_q | taken_valid_q | commit_active | timeout_active | error_active;
+  assign busy = evt_valid_q | skid_valid_q | taken_valid_q | commit_active | timeout_active | error_active
+              | count_frame_q | count_unmatched_q | count_message_q | count_accept_q | perr_count_q | serr_count_q
+              | (lost_q != 2'd0);
 
 endmodule

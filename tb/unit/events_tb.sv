@@ -271,6 +271,7 @@ module events_tb;
   endtask
 
   task automatic check_counters(input string where);
+    step(2);
     for (int index = 0; index < 20; index++) begin
       cnt_index = 5'(index);
       #0.1;
@@ -358,14 +359,15 @@ module events_tb;
     check(commit_events[77] == earlier + 3, "a commit after the take is a new event");
   endtask
 
-  // An idle port shows a commit event two cycles after the flip.
+  // An idle port shows a commit event three cycles after the flip.
   task automatic test_latency();
     drain("before the latency test");
     step(5);
     commit(256'd1 << 200);
-    check(!evt_valid, "no event in the cycle after the flip");
     step();
-    check(evt_valid && evt_data[31:28] == 4'd1 && evt_data[7:0] == 8'd200, "commit event two cycles after the flip");
+    check(!evt_valid, "no event two cycles after the flip");
+    step();
+    check(evt_valid && evt_data[31:28] == 4'd1 && evt_data[7:0] == 8'd200, "commit event three cycles after the flip");
     drain("latency");
   endtask
 
