@@ -77,7 +77,7 @@ FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
 FLOW_FLOORPLAN_CHECK = CHECK_ODB=$(FLOW_PLACED) CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 	CHECK_CONFIG=flow/config.mk $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture ci-place
+.PHONY: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture flow-report ci-place
 
 # Constraints of both modes, macro legality and supply connections
 flow-gate: $(FLOW_PLACED)
@@ -106,6 +106,10 @@ flow-early: $(FLOW_PLACED)
 flow-picture: $(FLOW_PLACED)
 	@mkdir -p $(FLOW_CHECKS)
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(FLOW_PLACED) PICTURE_PNG=$(FLOW_CHECKS)/place.png
+
+# Size, threshold voltage shares and slack per clock
+flow-report: $(FLOW_PLACED)
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=report REPORT_ODB=$(FLOW_PLACED)
 
 # Continuous integration: the flow through placement and every check on it
 ci-place: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture
