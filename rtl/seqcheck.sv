@@ -496,7 +496,11 @@ module seqcheck (
       endcase
       if (sweep_next) begin
         sweep_index_q <= sweep_index_q + 8'd1;
-        sweep_state_q <= (sweep_index_q == 8'd255) ? SWEEP_IDLE : SWEEP_READ;
+        if (sweep_index_q == 8'd255) begin
+          sweep_state_q <= SWEEP_IDLE;
+        end else begin
+          sweep_state_q <= SWEEP_READ;
+        end
       end
       if (sweep_state_q == SWEEP_READ) begin
         sweep_cancel_q <= 1'b0;
