@@ -108,7 +108,10 @@ module frame_stream (
         hold_word <= tag_start[15:3] + 13'd1 + {12'd0, tag_start[2:0] != 3'd0};
         length_seen <= {length_seen[1:0], length_known};
         ahead_ok <= more_coming && {1'b0, seen_bytes} >= {1'b0, position} + {1'b0, LOOK_AHEAD_BYTES};
-        if (start) begin
+        if (!rst_n) begin
+            remaining_known <= 1'b0;
+            beat_allowed <= 1'b0;
+        end else if (start) begin
             remaining <= {9'd0, header_end - {3'd0, aad_start}};
             remaining_known <= 1'b1;
             beat_bytes <= 4'd8;
@@ -203,6 +206,7 @@ module frame_stream (
     always_ff @(posedge clk) begin
         if (!rst_n || abort) begin
             stage <= IDLE;
+            first_sent <= 1'b0;
         end else begin
             case (stage)
                 IDLE: begin

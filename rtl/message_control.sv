@@ -308,6 +308,7 @@ module message_control (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
+            word_index <= 13'd0;
             last_taken <= 1'b0;
             frame_bad <= 1'b0;
             frame_length_known <= 1'b0;

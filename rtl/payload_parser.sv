@@ -321,8 +321,15 @@ module payload_parser (
 
     assign compare_length_ok = (message_count != 5'd1) ? length_ok
                              : length_known && {11'd0, found_bytes} == (key_frame ? length_less_data : payload_length);
-    assign length_short = (state == HEADER && header_short) || (state == BODY && body_short)
-                        || (state == SIZES && win_ready && win_final && !sizes_have);
+    // A stream that ends inside a header, body or the Sizes is reported a cycle later.
+    always_ff @(posedge clk) begin
+        if (!rst_n || abort) begin
+            length_short <= 1'b0;
+        end else begin
+            length_short <= (state == HEADER && header_short) || (state == BODY && body_short)
+                         || (state == SIZES && win_ready && win_final && !sizes_have);
+        end
+    end
 
     always_comb begin
         adv_load = 1'b0;
@@ -381,6 +388,7 @@ module payload_parser (
             active <= 1'b0;
             length_valid <= 1'b0;
             length_seen <= 1'b0;
+            one_size_left <= 1'b0;
         end else begin
             length_valid <= 1'b0;
             case (state)
