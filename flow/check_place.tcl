@@ -1,6 +1,4 @@
-# Gate of the placed design: constraints of one mode, or macros and supplies
-# Run through the flow's Makefile (target run), with CHECK_ODB and CHECK_MODE
-# set to func, shift or layout. Exits non-zero on the first kind of failure.
+# Placement gate on CHECK_ODB: constraints of one mode, or macros and supplies (CHECK_MODE func, shift or layout)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

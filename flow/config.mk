@@ -73,3 +73,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # hook has read the constraints again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

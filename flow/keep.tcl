@@ -1,7 +1,7 @@
-# Kit cells that the RTL instantiates on purpose keep their size and drive
+# Clock gates, root clock muxes and synchronizer first stages keep their cells
 
-# Clock gates, synchronizer stages and the root clock muxes are timed or
-# proven as written. Resizing them would change settling time or the tree.
+# Repair must not resize or remove them, because the clock tree is built
+# around the gates and muxes and a first stage's cell sets its settling time.
 set block [ord::get_db_block]
 set kept 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,4 @@
-# Placement picture of a DEF: standard cells, taps, macros, signal pins and blockages
-# klayout -zz -r flow/picture.py, with PICTURE_DEF, PICTURE_LEFS and PICTURE_PNG set.
+# Placement picture of PICTURE_DEF as PICTURE_PNG, with the LEF files in PICTURE_LEFS
 import os
 
 import pya

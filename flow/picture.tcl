@@ -1,5 +1,4 @@
 # Placement picture of PICTURE_ODB as PICTURE_PNG, drawn by KLayout from a DEF
-# Run through the flow's Makefile (target run), which provides the LEF list.
 
 read_db $::env(PICTURE_ODB)
 set def [file rootname $::env(PICTURE_PNG)].def

@@ -1,5 +1,4 @@
-# Summary of a placed database: size, threshold voltage shares, and slack per clock and corner
-# Run through the flow's Makefile (target run), with REPORT_ODB set.
+# Size, threshold voltage shares and slack per clock of REPORT_ODB
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

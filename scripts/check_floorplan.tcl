@@ -1,7 +1,4 @@
-# Holds the placed lassen_psr and the flow settings to the floorplan and scan targets.
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB (placed database),
-# CHECK_SYNTH_ODB (synthesized database), CHECK_CONFIG (flow settings) and,
-# to show a failure, CHECK_FAULT (a script that damages the loaded design).
+# Floorplan and scan targets on CHECK_ODB, CHECK_SYNTH_ODB and CHECK_CONFIG (CHECK_FAULT damages the design first)
 
 set passed 0
 set failed 0
