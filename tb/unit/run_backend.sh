@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lint and simulate the match, seqcheck, image and events units, with output in build/backend/.
+# Lint, elaborate and simulate the match, seqcheck, image and events units, with output in build/backend/.
 # Each testbench prints "N passed, N failed". A missing line, a failed check or a tool error fails the run.
 set -uo pipefail
 
@@ -27,6 +27,16 @@ for unit in $units; do
     else
         echo "FAIL $unit lint"
         cat "$out/sim/$unit.lint.log"
+        failed=$((failed + 1))
+    fi
+
+    # Icarus elaboration, as the four-state check builds the design
+    if iverilog -g2012 -o "$out/sim/$unit.vvp" -s "$unit" ${files[$unit]} $models > "$out/sim/$unit.icarus.log" 2>&1; then
+        echo "PASS $unit Icarus elaboration"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $unit Icarus elaboration"
+        cat "$out/sim/$unit.icarus.log"
         failed=$((failed + 1))
     fi
 
