@@ -9,7 +9,6 @@ module events (
 
   // sources
   input  logic [255:0] commit_set,
-  input  logic [255:0] copy_bits,
   input  logic         timeout_valid,
   input  logic [7:0]   timeout_reader,
   input  logic         perr_valid,

@@ -305,7 +305,7 @@ module lassen_psr #(
                        | key_host_req | ~core_rst_core_n;
   assign commit_enable = seqcheck_busy | image_busy | cmp_valid | result_valid | msg_abort | wr_valid
                        | state_host_req | img_host_req | ~core_rst_core_n;
-  assign events_enable = events_busy | (|commit_set) | timeout_valid | perr_valid | serr_valid
+  assign events_enable = events_busy | commit_valid | image_busy | timeout_valid | perr_valid | serr_valid
                        | count_frame | count_unmatched | count_message | count_accept | ~core_rst_core_n;
 
   clock_gate u_parse_gate (
@@ -575,7 +575,6 @@ module lassen_psr #(
     .clk               (events_clk),
     .rst_n             (core_rst_core_n),
     .commit_set        (commit_set),
-    .copy_bits         (copy_bits),
     .timeout_valid     (timeout_valid),
     .timeout_reader    (timeout_reader),
     .perr_valid        (perr_valid),

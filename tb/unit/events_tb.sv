@@ -9,7 +9,6 @@ module events_tb;
   always #0.5 clk = ~clk;
 
   logic [255:0] commit_set;
-  logic [255:0] copy_bits;
   logic         timeout_valid;
   logic [7:0]   timeout_reader;
   logic         perr_valid;
@@ -47,7 +46,6 @@ module events_tb;
     .clk               (gated_clk),
     .rst_n             (rst_n),
     .commit_set        (commit_set),
-    .copy_bits         (copy_bits),
     .timeout_valid     (timeout_valid),
     .timeout_reader    (timeout_reader),
     .perr_valid        (perr_valid),
@@ -430,7 +428,6 @@ module events_tb;
     rst_n = 1'b0;
     commit_set = '0;
     // Commit events carry no copy bit, whatever the copy bits are.
-    copy_bits = {8{32'hA5C3_0F96}};
     timeout_valid = 1'b0;
     timeout_reader = '0;
     perr_valid = 1'b0;
