@@ -1,0 +1,50 @@
+# lassen_psr: RTL to GDS and sign-off
+# `make test` is what CI runs; `make signoff` rebuilds everything and runs the whole sign-off.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/lassen_psr.toml
+
+.PHONY: help test test-model check-vectors vectors bench bench-% x-check model \
+        signoff-function signoff
+
+help:
+	@echo "make test              what CI runs (model, vectors, sign-off of lock/design/bench, flow to placement, early sign-off)"
+	@echo "make bench             every testbench run under Verilator (build/bench)"
+	@echo "make model             the Murphi models (outside CI; installs rumur)"
+	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
+	@echo "make signoff           the whole flow and the whole sign-off"
+
+include flow/flow.mk
+
+# reference model and test cases
+test-model:
+	$(PYTHON) tests/test_model.py
+
+vectors:
+	$(MAKE) -f model/model.mk vectors
+
+check-vectors:
+	$(MAKE) -f model/model.mk check-vectors
+
+# testbench
+bench:
+	$(MAKE) -f tb/bench.mk
+
+bench-%:
+	$(MAKE) -f tb/bench.mk run-$*
+
+x-check:
+	bash tb/x_check.sh
+
+# protocol models
+model:
+	$(MAKE) -f model/murphi/murphi.mk model
+
+# sign-off
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+
+test:
+	bash scripts/run_tests.sh
