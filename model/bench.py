@@ -23,6 +23,8 @@ OP_TICKS = 0x40
 OP_TICK_WAIT = 0x41
 OP_RESET = 0x50
 OP_RANDOM_START = 0x51
+# aux bit 0: test_mode; c: ns of reset around the change of clock roots
+OP_TEST_MODE = 0x52
 OP_MEASURE = 0x60
 OP_FIGURE_RULE = 0x70
 OP_ASSERT_LATENCY = 0x80
@@ -46,6 +48,8 @@ SETTLE_AFTER_COMMIT = 100
 # A sweep visits 256 writer states, a read and a write each, behind any write-backs.
 SWEEP_CYCLES = 1500
 MAX_FRAME = 600
+# twenty scan_clk cycles, four times what the reset synchronizers need on that clock
+TEST_MODE_RESET_NS = 200
 
 
 class GeneratorError(Exception):
@@ -76,6 +80,7 @@ class Case:
         self.ticking = False
         self.sweeps_started = False
         self.uncertain = None
+        self.test_clocks = False
         self.cycles = 0.0
 
     def record(self, op, aux=0, a=0, b=0, c=0):
@@ -92,6 +97,7 @@ class Case:
         return events
 
     def set_ready(self, mode):
+        self._need_functional_clocks("a change of evt_ready")
         self.ready = mode
         self._expect_events()
         self.record(OP_EVT_READY, aux=mode)
@@ -110,6 +116,7 @@ class Case:
         self.flight.clear()
 
     def wait(self, cycles):
+        self._need_functional_clocks("a wait")
         self.record(OP_WAIT, c=cycles)
         self.cycles += cycles
 
@@ -128,6 +135,7 @@ class Case:
         """Queues one frame; gaps maps a beat index to clk_sw cycles of idle before it."""
         if self.ticking:
             raise GeneratorError("a frame while ticks are sent")
+        self._need_functional_clocks("a frame")
         if len(frame) > MAX_FRAME:
             raise GeneratorError("frame longer than the settle time allows")
         if latency is not None:
@@ -226,6 +234,7 @@ class Case:
     def reset(self, core=False, switch=False, bus=False, delay_ps=0, length_ns=64):
         if self.ticking:
             raise GeneratorError("a reset while ticks are sent")
+        self._need_functional_clocks("a reset")
         if self.flight.frames and (self.uncertain is None or self.uncertain[0] != "traffic"):
             raise GeneratorError("a reset with frames in flight that are not declared cut or uncertain")
         if self.ready != READY_HIGH:
@@ -258,6 +267,26 @@ class Case:
         self.cycles += length_ns + delay_ps / 1000
         self.flight.clear()
 
+    def test_mode(self, on):
+        """Enters or leaves test mode inside a reset of all three domains.
+
+        In test mode the bench stops clk_core, clk_sw and hclk, and the case uses AHB-Lite
+        transfers alone, which now run on scan_clk."""
+        if on == self.test_clocks:
+            raise GeneratorError("test mode is already " + ("on" if on else "off"))
+        if self.ticking or self.uncertain is not None or self.ready != READY_HIGH:
+            raise GeneratorError("test mode needs an idle case with evt_ready high")
+        self._expect_events()
+        self.settle()
+        self.model.reset(core=True, switch=True, bus=True)
+        self.record(OP_TEST_MODE, aux=int(on), c=TEST_MODE_RESET_NS)
+        self.cycles += TEST_MODE_RESET_NS
+        self.test_clocks = on
+
+    def _need_functional_clocks(self, what):
+        if self.test_clocks:
+            raise GeneratorError(f"{what} in test mode, where only scan_clk runs")
+
     def _forget(self, readers, states=True):
         for reader in readers:
             if states:
@@ -269,6 +298,7 @@ class Case:
     # Ticks
 
     def ticks(self, count, period_ns):
+        self._need_functional_clocks("ticks")
         if self.flight.frames:
             self.settle()
         sweeps = self.model.tick(count)
@@ -373,6 +403,8 @@ class Case:
     # Output
 
     def finish(self):
+        if self.test_clocks:
+            raise GeneratorError(f"{self.name}: the case ends in test mode")
         if self.ticking:
             self.tick_wait()
         self.record(OP_END)

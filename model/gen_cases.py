@@ -11,7 +11,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.bench import (FIGURE_CYCLES_PER_BLOCK, FIGURE_CYCLES_PER_BLOCK_256, FIGURE_MIN_FRAME_GBPS,
-                         READY_HIGH, READY_LOW, READY_RANDOM, Case, GeneratorError)
+                         OP_EXPECT_EVENT, READY_HIGH, READY_LOW, READY_RANDOM, Case, GeneratorError)
 from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_HASH,
                             ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
                             ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, DSM_LENGTH, FORMAT, GROUP,
@@ -629,7 +629,17 @@ def case_replay():
     case.tick_wait()
     case.sync()
 
-    for reader in (0, 1, 2):
+    # Two key frames of one reader in a message: the second meets the state that the first left
+    # in the commit queue, with the same nonce. A message of three compares follows each, so the
+    # first entry lands in every one of the sixteen queue slots in turn.
+    repeat = driver.add_reader(3, publisher, 4, 48, 8)
+    for _ in range(16):
+        items = [driver.key_frame(repeat), driver.key_frame(repeat)]
+        driver.partly(driver.frame(publisher, items), [3], [(NONCE_REPLAY, 3)])
+        driver.commit(driver.frame(publisher, [driver.key_frame(repeat)]), [3])
+    case.settle()
+
+    for reader in (0, 1, 2, 3):
         driver.held_read(reader)
         case.read(ADDRESS_WRITER_STATE + 8 * reader)
     case.check_counts()
@@ -704,6 +714,27 @@ def case_timeout():
     case.read(ADDRESS_WRITER_STATE + 8 * 3)
     sweeps(1, tick_period=10, ticks_per_sweep=128)
     case.read(ADDRESS_WRITER_STATE + 8 * 3)
+
+    # Timeouts in the upper groups of 16, one sweep each. The first sweep leaves the port's group
+    # turn at group 15, so the lone timeout of group 8 that follows is found by wrapping around.
+    # Readers 159 and 174 then time out alone, each in a sweep of its own, so the events gate
+    # has nothing else to keep it open.
+    case.write(ADDRESS_SWEEP_TICKS, sweep)
+    upper_publisher = driver.publisher(0, 0x5C, 70, group=0)
+    plan = ((1, (83, 101, 119, 201, 217, 235, 255)), (2, (131,)), (3, (159,)), (4, (174,)))
+    upper = []
+    for timeout, readers in plan:
+        for reader in readers:
+            upper.append(driver.add_reader(reader, upper_publisher, reader, 8, reader, timeout=timeout))
+    driver.commit_all(upper_publisher, upper)
+    case.settle()
+    for _, readers in plan:
+        before = len(case.records)
+        sweeps(1)
+        timed_out = sorted(record[4] & 0xFF for record in case.records[before:]
+                           if record[0] == OP_EXPECT_EVENT and record[4] >> 28 == 2)
+        if timed_out != list(readers):
+            raise GeneratorError(f"timeout: sweep expected {readers}, model gave {timed_out}")
 
     for reader in (0, 1, 2, 3, 16, 79):
         case.read(ADDRESS_WRITER_STATE + 8 * reader)
@@ -800,7 +831,22 @@ def case_hold():
     driver.commit(driver.frame(publisher, [driver.key_frame(spare)]), [1])
     case.settle()
 
-    for reader in (0, 1, 8, 20):
+    # a held reader in the third copy word: its flip waits while another reader of the message flips
+    upper = driver.add_reader(144, traffic, 40, 16, 96)
+    driver.commit(driver.frame(traffic, [driver.key_frame(upper)]), [144])
+    case.settle()
+    case.write(ADDRESS_HOLD, 0x100 | 144)
+    case.read(ADDRESS_COPY + 16)
+    driver.commit(driver.frame(traffic, [driver.key_frame(upper), driver.key_frame(others[2])]), [144, 10])
+    case.settle()
+    case.read(ADDRESS_COPY + 16)
+    case.read(ADDRESS_COPY)
+    driver.read_region(144)
+    case.write(ADDRESS_HOLD, 0)
+    case.sync()
+    case.read(ADDRESS_COPY + 16)
+
+    for reader in (0, 1, 8, 20, 144):
         driver.held_read(reader)
     driver.read_bits()
     case.check_counts()
@@ -860,6 +906,17 @@ def case_multi():
     case.settle()
     for reader in (3, 4, 16):
         driver.held_read(reader)
+
+    # ExtendedFlags2, and Count after a GroupVersion, each open a beat that arrives late, so the
+    # header parser waits at an empty window for that one byte
+    for publisher, writer, options, field in ((main_publisher, writers[5], dict(extended_flags2=0x00), 2),
+                                             (mass_publishers[0], mass[2], dict(group_version=0x01020304), 10)):
+        frame = driver.frame(publisher, [driver.key_frame(writer)], **options)
+        beat = driver.layout["aad_start"] + field
+        if beat % 8:
+            raise GeneratorError("the late field does not start a beat")
+        driver.commit(frame, [writer.reader], gaps={beat // 8: 40})
+        case.sync()
 
     # Sizes with a skipped and an unmatched DataSetMessage in the middle
     items = [driver.key_frame(writers[6]), driver.key_frame(writers[7], valid=False),
@@ -1017,6 +1074,27 @@ def case_reset_ahb():
     case.reset(bus=True, delay_ps=900)
     case.write(ADDRESS_SWEEP_TICKS, 500)
     case.read(ADDRESS_SWEEP_TICKS)
+    driver.commit(driver.frame(publisher, [driver.key_frame(writer0)]), [0])
+    case.settle()
+    driver.held_read(0)
+
+    # test mode with the functional clocks stopped: registers and tables still answer over the
+    # bus, with scan_clk at every root
+    case.test_mode(True)
+    case.read(ADDRESS_HOLD)
+    case.write(ADDRESS_SWEEP_TICKS, 0x1234)
+    case.read(ADDRESS_SWEEP_TICKS)
+    case.write(ADDRESS_HOLD, 0x100)
+    case.read(ADDRESS_HOLD)
+    case.read(ADDRESS_COMMITTED)
+    case.read(ADDRESS_WRITER_STATE)
+    case.read(ADDRESS_READER_CFG)
+    driver.read_region(0, copy=0)
+    case.read(ADDRESS_COUNT)
+    case.test_mode(False)
+
+    # back in normal operation, a frame commits at once
+    case.write(ADDRESS_CTRL, 1)
     driver.commit(driver.frame(publisher, [driver.key_frame(writer0)]), [0])
     case.settle()
     driver.held_read(0)

@@ -21,6 +21,8 @@ module lassen_psr_tb;
   localparam bit [7:0] OP_TICK_WAIT = 8'h41;
   localparam bit [7:0] OP_RESET = 8'h50;
   localparam bit [7:0] OP_RANDOM_START = 8'h51;
+  // aux bit 0 sets test_mode, inside a reset of all three domains that lasts c ns
+  localparam bit [7:0] OP_TEST_MODE = 8'h52;
   localparam bit [7:0] OP_MEASURE = 8'h60;
   localparam bit [7:0] OP_FIGURE_RULE = 8'h70;
   localparam bit [7:0] OP_ASSERT_LATENCY = 8'h80;
@@ -32,8 +34,11 @@ module lassen_psr_tb;
   localparam int AHB_TIMEOUT_CYCLES = 5000;
 
   // Reset synchronizers act within five cycles of the slowest clock (16 ns), so port checks
-  // that depend on a reset being in force start 20 ns after its pin falls.
+  // that depend on a reset being in force start 20 ns after its pin falls. In test mode every
+  // root runs on scan_clk, and five of its cycles take 50 ns.
   localparam realtime RESET_SETTLE_NS = 20.0;
+  localparam realtime TEST_RESET_SETTLE_NS = 60.0;
+  localparam longint unsigned TEST_MODE_RESET_NS = 200;
 
   localparam realtime NEVER = 1.0e18;
   localparam bit [31:0] BAD_FRAME_EVENT = 32'h3700_0000;
@@ -74,6 +79,12 @@ module lassen_psr_tb;
 
   // One slave on the bus, so its own ready closes the loop
   assign ahb_hready = ahb_hreadyout;
+
+  // In test mode clk_core, clk_sw and hclk stop high and only scan_clk runs, so the bench drives
+  // and watches the bus on scan_clk.
+  bit test_clocks = 1'b0;
+  logic bus_clock;
+  assign bus_clock = test_clocks ? scan_clk : hclk;
 
   lassen_psr dut (
     .clk_core      (clk_core),
@@ -204,6 +215,10 @@ module lassen_psr_tb;
     end
   endfunction
 
+  function automatic realtime reset_settle_ns();
+    return test_clocks ? TEST_RESET_SETTLE_NS : RESET_SETTLE_NS;
+  endfunction
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -216,7 +231,7 @@ module lassen_psr_tb;
     forever begin
       clk_core = 1'b1;
       #(core_period_ns / 2.0);
-      clk_core = 1'b0;
+      clk_core = test_clocks;
       #(core_period_ns / 2.0);
     end
   end
@@ -226,7 +241,7 @@ module lassen_psr_tb;
     forever begin
       clk_sw = 1'b1;
       #1.6;
-      clk_sw = 1'b0;
+      clk_sw = test_clocks;
       #1.6;
     end
   end
@@ -236,7 +251,7 @@ module lassen_psr_tb;
     forever begin
       hclk = 1'b1;
       #1.0;
-      hclk = 1'b0;
+      hclk = test_clocks;
       #1.0;
     end
   end
@@ -455,8 +470,8 @@ module lassen_psr_tb;
       if (transfer.address_time < core_reset_windows[i].release_time && $realtime > core_reset_windows[i].assert_time) begin
         overlap = 1'b1;
       end
-      if (transfer.address_time >= core_reset_windows[i].assert_time + RESET_SETTLE_NS &&
-          transfer.address_time <= core_reset_windows[i].release_time - RESET_SETTLE_NS) begin
+      if (transfer.address_time >= core_reset_windows[i].assert_time + reset_settle_ns() &&
+          transfer.address_time <= core_reset_windows[i].release_time - reset_settle_ns()) begin
         within_reset = 1'b1;
       end
     end
@@ -480,7 +495,7 @@ module lassen_psr_tb;
     end
   endfunction
 
-  always @(posedge hclk) begin : ahb_master
+  always @(posedge bus_clock) begin : ahb_master
     if (drivers_enabled) begin
       if (!hresetn) begin
         // The master shares hresetn, so whatever it had started or queued is gone.
@@ -507,7 +522,7 @@ module lassen_psr_tb;
           ahb_wait_cycles++;
           if (ahb_wait_cycles == AHB_TIMEOUT_CYCLES) begin
             fail(ahb_data_valid ? ahb_data_phase.command : ahb_address_phase.command,
-                 $sformatf("%s: ahb_hreadyout low for %0d hclk cycles", ahb_name(ahb_data_valid ? ahb_data_phase : ahb_address_phase),
+                 $sformatf("%s: ahb_hreadyout low for %0d bus clock cycles", ahb_name(ahb_data_valid ? ahb_data_phase : ahb_address_phase),
                            AHB_TIMEOUT_CYCLES));
             finish_run();
           end
@@ -686,7 +701,7 @@ module lassen_psr_tb;
                                           event_stalled_data, evt_data));
         end
       end
-      if (!rst_core_n && $realtime - core_reset_assert_time >= RESET_SETTLE_NS && evt_valid) begin
+      if (!rst_core_n && $realtime - core_reset_assert_time >= reset_settle_ns() && evt_valid) begin
         fail(current_command, "event port: evt_valid high while rst_core_n is in force");
       end
 
@@ -744,8 +759,8 @@ module lassen_psr_tb;
         fail(stream_current.command, $sformatf("AXI4-Stream: tkeep 0x%02x is not legal on a beat with tlast %0d",
                                                s_axis_tkeep, s_axis_tlast));
       end
-      if (s_axis_tready && ((!rst_sw_n && $realtime - sw_reset_assert_time >= RESET_SETTLE_NS) ||
-                            (!rst_core_n && $realtime - core_reset_assert_time >= RESET_SETTLE_NS))) begin
+      if (s_axis_tready && ((!rst_sw_n && $realtime - sw_reset_assert_time >= reset_settle_ns()) ||
+                            (!rst_core_n && $realtime - core_reset_assert_time >= reset_settle_ns()))) begin
         fail(current_command, "AXI4-Stream: s_axis_tready high while a FIFO side is in reset");
       end
     end
@@ -762,7 +777,7 @@ module lassen_psr_tb;
   bit ahb_error_first = 1'b0;
   bit ahb_was_in_reset = 1'b1;
 
-  always @(posedge hclk) begin : ahb_monitor
+  always @(posedge bus_clock) begin : ahb_monitor
     if (monitors_armed && hresetn && !ahb_was_in_reset) begin
       if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) begin
         fail(current_command, "AHB-Lite: ERROR response not completed in its second cycle");
@@ -774,7 +789,7 @@ module lassen_psr_tb;
         fail(current_command, "AHB-Lite: wait state or ERROR with no transfer in its data phase");
       end
     end
-    if (monitors_armed && !hresetn && $realtime - ahb_reset_assert_time >= RESET_SETTLE_NS &&
+    if (monitors_armed && !hresetn && $realtime - ahb_reset_assert_time >= reset_settle_ns() &&
         (!ahb_hreadyout || ahb_hresp)) begin
       fail(current_command, "AHB-Lite: hreadyout low or hresp high while hresetn is in force");
     end
@@ -856,6 +871,31 @@ module lassen_psr_tb;
     reset_released(which[2:0]);
   endtask
 
+  // The clock roots change only while every reset is asserted, since the muxes switch without
+  // regard to phase. The functional clocks then stop high, so a root that still takes its
+  // functional input gets no edge.
+  task automatic apply_test_mode(int index, bit on, longint unsigned hold_ns);
+    if (hold_ns < TEST_MODE_RESET_NS) begin
+      fail(index, $sformatf("TEST_MODE: %0d ns of reset is shorter than %0d ns", hold_ns, TEST_MODE_RESET_NS));
+      return;
+    end
+    if (stream_queue.size() != 0 || stream_presenting || pending_events.size() != 0) begin
+      fail(index, "TEST_MODE: beats or expected events are still outstanding");
+      return;
+    end
+    rst_core_n = 1'b0;
+    rst_sw_n = 1'b0;
+    hresetn = 1'b0;
+    reset_asserted(3'b111);
+    test_clocks = on;
+    test_mode = on;
+    #(hold_ns * 1.0);
+    rst_core_n = 1'b1;
+    rst_sw_n = 1'b1;
+    hresetn = 1'b1;
+    reset_released(3'b111);
+  endtask
+
   task automatic power_on_reset();
     reset_window_t window;
     rst_core_n = 1'b0;
@@ -894,7 +934,7 @@ module lassen_psr_tb;
 
   task automatic wait_ahb_idle();
     while (ahb_pending != 0) begin
-      @(posedge hclk);
+      @(posedge bus_clock);
     end
   endtask
 
@@ -1167,6 +1207,10 @@ module lassen_psr_tb;
 
       OP_RESET: begin
         apply_reset(index, aux, b, c);
+      end
+
+      OP_TEST_MODE: begin
+        apply_test_mode(index, aux[0], c);
       end
 
       OP_RANDOM_START: begin

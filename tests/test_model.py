@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import gen_cases  # noqa: E402
+from model.bench import OP_TEST_MODE, Case, GeneratorError  # noqa: E402
 from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
 from model.receiver import (  # noqa: E402
@@ -253,8 +254,8 @@ def test_cases_regenerate_unchanged():
 
 
 def test_case_files_follow_the_command_format():
-    known = {0x00, 0x01, 0x02, 0x03, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x60,
-             0x70, 0x80}
+    known = {0x00, 0x01, 0x02, 0x03, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x52,
+             0x60, 0x70, 0x80}
     names = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.hex"))
     assert names == sorted(gen_cases.CASES)
     for name in names:
@@ -266,6 +267,22 @@ def test_case_files_follow_the_command_format():
             assert len(line) == 40 and int(line, 16) >= 0, f"{name}: {line}"
             assert int(line[:2], 16) in known, f"{name}: {line}"
         assert records[-1][:2] == "00" and all(line[:2] != "00" for line in records[:-1])
+
+
+def test_test_mode_allows_bus_transfers_only():
+    case = Case("test_mode")
+    case.reset(core=True, switch=True, bus=True)
+    case.test_mode(True)
+    case.write(ADDRESS_HOLD, 0x100)
+    for step in (lambda: case.wait(10), lambda: case.ticks(1, 100), lambda: case.reset(core=True), case.finish):
+        try:
+            step()
+        except GeneratorError:
+            continue
+        raise AssertionError("a step that needs the functional clocks was accepted in test mode")
+    case.test_mode(False)
+    case.finish()
+    assert [record[0] for record in case.records].count(OP_TEST_MODE) == 2
 
 
 def test_compare_finds_a_changed_case():
