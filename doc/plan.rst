@@ -206,9 +206,34 @@ GHASH digit width
 
 ``GHASH_DIGIT_BITS`` sets the width of the GF(2^128) digit multiplier, the main size lever. It
 is planned at 32 and may be set from 16 to 64 after the first synthesis, to come nearest the
-planned size. The commit bound above assumes 32; at 64 it has more margin and at 16 the last
-two GHASH blocks take 16 cycles, which breaks it, so 16 is ruled out unless the bound is
-recomputed.
+planned size. The whole design was synthesized at each setting with the flow's own synthesis
+(slow corner, speed script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GHASH_DIGIT_BITS``
+     - cells
+     - area with macros
+     - commit bound
+   * - 16
+     - 80,937
+     - 18,708 um2
+     - broken: the last two GHASH blocks take 16 cycles
+   * - 32
+     - 85,597
+     - 19,184 um2
+     - 11 of 14 cycles
+   * - 64
+     - 94,325
+     - 20,344 um2
+     - 7 of 14 cycles
+
+Every setting is well above the estimate of about 50,000 cells; the crypto unit alone is about
+30,000 at 32 bits, 8,000 of them in the 20 table S-boxes that the AES round needs to close in
+one cycle. The setting nearest the estimate, 16, breaks the commit bound, so the digit width
+stays at 32. The counts at 16 and 64 come from the RTL of commit bf9bf13 and the one at 32 from
+that of df95bc3, which differ only in the event unit.
 
 Outline
 ~~~~~~~
