@@ -37,8 +37,8 @@ signoff run signoff/lassen_psr.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function > build/test/signoff-function.log 2>&1 &
 function_pid=$!
 
-step flow-place make NUM_CORES=8 flow-place
-step flow-gate make NUM_CORES=8 flow-gate
+step flow-place make NUM_CORES=${NUM_CORES:-8} flow-place
+step flow-gate make NUM_CORES=${NUM_CORES:-8} flow-gate
 step floorplan-check make check-floorplan
 step floorplan-check-fault make check-floorplan-fault
 step signoff-early make flow-early
