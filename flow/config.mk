@@ -55,6 +55,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -63,6 +64,7 @@ export MAX_ROUTING_LAYER = M7
 # for RUDY peaks, while global routing of the same placement had no overflow
 # on any layer (M2 38% used), so it is off.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -72,7 +74,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # Port budgets follow the built tree, so timing is repaired only after the
 # hook has read the constraints again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# flow/skew.tcl hangs the SRAM clock pins that flow/cts.tcl held back on taps
+# of the built tree, and then sources flow/post_cts.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/skew.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -29,8 +29,10 @@ FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 # anew gets new file dates, so dates alone would rerun everything. config.mk
 # is arranged by stage, and a stage reads it only up to the next stage's heading.
 FLOW_TOOLS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
-FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl
-FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl
+FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl
+FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/skew_schedule.txt
+FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl
+FLOW_FINAL_INPUTS = flow/layer_rc.tcl
 
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -66,11 +68,45 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(FLOW_ORFS) do-place
 
-.PHONY: flow-synth flow-floorplan flow-place flow-force
+# The tree stage also reads the constraints again and repairs timing, and
+# the final stage writes the SPEF.
+$(FLOW_STAMPS)/cts.sum: flow-force
+	$(call flow_stamp,$(FLOW_CTS_INPUTS) $(FLOW_SDC),Final report)
+
+$(FLOW_STAMPS)/final.sum: flow-force
+	$(call flow_stamp,$(FLOW_FINAL_INPUTS),no heading)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
+	$(FLOW_ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
+	$(FLOW_ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS) do-gds
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-force
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
 flow-force:
+
+# Whole sign-off from a clean checkout: the flow to GDS, the sign-off command,
+# then the project's own checks
+.PHONY: flow-signoff
+flow-signoff: flow-final
+	signoff run signoff/lassen_psr.toml --out build/signoff/full
+	$(MAKE) -f scripts/checks.mk check-targets
 
 # Checks of the placed design
 FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb

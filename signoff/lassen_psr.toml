@@ -1,6 +1,13 @@
 include = "signoff/lassen_psr.limits.toml"
 design = "design.json"
 
+# Each of the flow's tools runs several times as long as on a small block.
+patience = 4
+
+# Flow build folder; a trial run in another folder sets it with -D flow=...
+[vars]
+flow = "build/lassen_psr"
+
 # Macros: the kit's views, with models of our own for simulation
 [[macro]]
 name = "fakeram_256x64"
@@ -29,9 +36,21 @@ sdc = ["constraints/shift.sdc"]
 
 # Flow results
 [files]
-synth = "build/lassen_psr/results/asap7/lassen_psr/base/1_2_yosys.v"
-odb = "build/lassen_psr/results/asap7/lassen_psr/base/6_final.odb"
-gds = "build/lassen_psr/results/asap7/lassen_psr/base/6_final.gds"
+synth = "$flow/results/asap7/lassen_psr/base/1_2_yosys.v"
+odb = "$flow/results/asap7/lassen_psr/base/6_final.odb"
+gds = "$flow/results/asap7/lassen_psr/base/6_final.gds"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain passes from one clock tree to the next"
 
 # Port budgets in shift mode, where the tester drives and strobes every port against scan_clk
 [[timing.port]]

@@ -1,0 +1,190 @@
+# Skew schedule on the built tree, then timing repair (flow/post_cts.tcl)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Schedule
+set schedule {}
+set file [open [file join [file dirname [info script]] skew_schedule.txt]]
+foreach line [split [read $file] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+        lappend schedule $line
+    }
+}
+close $file
+
+proc skew_offset {schedule name} {
+    foreach entry $schedule {
+        foreach pattern [split [lindex $entry 1] ,] {
+            if {[string match $pattern $name]} {
+                return [lindex $entry 2]
+            }
+        }
+    }
+    return ""
+}
+
+# Root mux of a clock net, through buffers and clock gates
+set ::skew_roots {u_core_clock_mux.u_mux clk_core u_sw_clock_mux.u_mux clk_sw u_bus_clock_mux.u_mux hclk}
+proc skew_root {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[dict exists $::skew_roots [$inst getName]]} {
+            return [dict get $::skew_roots [$inst getName]]
+        }
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc skew_arrival {pin corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    return [get_property [get_pins $pin] $property]
+}
+
+# Mean arrival at the unscheduled flops of each clock
+proc skew_means {block schedule} {
+    set sums {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[skew_offset $schedule [$inst getName]] ne ""} continue
+        set root [skew_root [[$inst findITerm CLK] getNet]]
+        foreach corner {slow fast} {
+            dict lappend sums $root,$corner [skew_arrival [$inst getName]/CLK $corner]
+        }
+    }
+    set means {}
+    dict for {key values} $sums {
+        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+set means [skew_means $block $schedule]
+
+# Taps below a net: the net itself and every clock buffer output under it
+proc skew_taps {net} {
+    set taps [list $net]
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend taps $output
+                lappend todo $output
+            }
+        }
+    }
+    return $taps
+}
+
+proc skew_driver_pin {net} {
+    set driver [$net getFirstOutput]
+    return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# SRAM clock pins on the tap nearest their planned arrival
+# A tap is taken only if it is not later than the plan, because delay cells
+# can add time but nothing can take it away.
+set hung {}
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin net_name
+    set offset [skew_offset $schedule $name]
+    if {$offset eq ""} {
+        set offset 0
+    }
+    set net [$block findNet $net_name]
+    set root [skew_root $net]
+    set target [expr {[dict get $means $root,slow] + $offset}]
+    set inst [$block findInst $name]
+    set best ""
+    set best_score ""
+    foreach tap [skew_taps $net] {
+        set arrival [skew_arrival [skew_driver_pin $tap] slow]
+        if {$arrival > $target + 5} continue
+        set score [expr {$target - $arrival}]
+        if {$best eq "" || $score < $best_score} {
+            set best $tap
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        error "skew: no tap of $net_name arrives before [format %.0f $target] ps for $name/$pin"
+    }
+    [$inst findITerm $pin] connect $best
+    lappend hung [list $name $pin $root $target]
+}
+estimate_parasitics -placement
+
+# Delay cells make up what the tap leaves early
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+foreach entry $hung {
+    lassign $entry name pin root target
+    set iterm [[$block findInst $name] findITerm $pin]
+    for {set step 0} {$step < 12} {incr step} {
+        set early [expr {$target - [skew_arrival $name/$pin slow]}]
+        if {$early < 10} break
+        set buffer [odb::dbInst_create $block $delay_master "skew_delay_$delays"]
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "skew_delay_${delays}_clk"]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        incr delays
+        estimate_parasitics -placement
+    }
+}
+puts "skew: [llength $hung] SRAM clock pins hung on the tree with $delays delay cells"
+
+# Realized offsets against plan
+set means [skew_means $block $schedule]
+set report [open $::env(REPORTS_DIR)/4_skew_schedule.rpt w]
+puts $report [format "%-14s %8s %8s %8s" group plan_ps ss_ps ff_ps]
+foreach entry $schedule {
+    lassign $entry group patterns offset
+    set realized {slow {} fast {}}
+    foreach inst [$block getInsts] {
+        if {[skew_offset [list $entry] [$inst getName]] eq ""} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {CLK clk rclk wclk}} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            set root [skew_root [$iterm getNet]]
+            foreach corner {slow fast} {
+                set arrival [skew_arrival [$inst getName]/[$mterm getName] $corner]
+                dict lappend realized $corner [expr {$arrival - [dict get $means $root,$corner]}]
+            }
+        }
+    }
+    set figures {}
+    foreach corner {slow fast} {
+        set values [dict get $realized $corner]
+        lappend figures [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : "nan"}]
+    }
+    puts $report [format "%-14s %8d %8.1f %8.1f" $group $offset {*}$figures]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/4_skew_schedule.rpt]
+
+source [file join [file dirname [info script]] post_cts.tcl]
