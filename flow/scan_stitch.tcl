@@ -186,6 +186,15 @@ foreach members $chains {
     incr chain
 }
 
+# Synchronizer flops leave dont_touch here. As scan twins they cannot be
+# resized anyway (SDF* is dont_use), and a dont_touch load stops placement's
+# repair from buffering a reset input (RSZ-3006 on hresetn).
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Every scan flop must have its scan input
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {

@@ -60,7 +60,7 @@ proc skew_arrival {pin corner} {
 proc skew_means {block schedule} {
     set sums {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
         if {[skew_offset $schedule [$inst getName]] ne ""} continue
         set root [skew_root [[$inst findITerm CLK] getNet]]
         foreach corner {slow fast} {
