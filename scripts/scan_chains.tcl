@@ -1,0 +1,164 @@
+# Scan chains of SCAN_NETLIST, traced from each scan_in[i] over SI pins to scan_out[i]; writes SCAN_CHAINS (SystemVerilog)
+
+proc stop {message} {
+    puts "FAIL check_scan_flush: $message"
+    exit 1
+}
+
+foreach name {SCAN_NETLIST SCAN_LEFS SCAN_CHAINS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not given"
+    }
+}
+foreach file [concat $::env(SCAN_NETLIST) $::env(SCAN_LEFS)] {
+    if {![file exists $file]} {
+        stop "no file $file"
+    }
+}
+foreach lef $::env(SCAN_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(SCAN_NETLIST)
+link_design lassen_psr
+set block [ord::get_db_block]
+
+# Cells a chain may pass between two flops
+# Buffers and delay cells keep the bit, inverters invert it, and a lockup
+# latch passes D to Q.
+proc stage_kind {master pin} {
+    set name [$master getName]
+    if {$pin eq "A" && [regexp {^(BUF|HB)} $name]} {
+        return buffer
+    }
+    if {$pin eq "A" && [regexp {^INV} $name]} {
+        return inverter
+    }
+    if {$pin eq "D" && [regexp {^DLL|^DHL} $name]} {
+        return latch
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [list [$iterm getNet] [[$iterm getMTerm] getName]]
+        }
+    }
+    return {}
+}
+
+# Every SI pin or scan_out port that a net reaches through buffers, inverters
+# and latches, each with the inversion on the way
+proc reach {net inverted} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            lappend found [list flop $inst $inverted]
+            continue
+        }
+        set kind [stage_kind [$inst getMaster] $pin]
+        if {$kind eq "" || [dict exists $::passed [$inst getName]]} continue
+        dict set ::passed [$inst getName] 1
+        lassign [output_net $inst] next
+        if {$next ne ""} {
+            lappend found {*}[reach $next [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out\[*\]} [$bterm getName]]} {
+            lappend found [list port [$bterm getName] $inverted]
+        }
+    }
+    return $found
+}
+
+set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+if {![llength $inputs]} {
+    stop "the netlist has no scan_in port"
+}
+
+set on_chain [dict create]
+set lengths {}
+set inversions {}
+set passed [dict create]
+set broken 0
+foreach input $inputs {
+    regexp {\[(\d+)\]} $input -> chain
+    set net [[$block findBTerm $input] getNet]
+    if {$net eq "NULL"} {
+        stop "$input is not connected"
+    }
+    set inverted 0
+    set length 0
+    while {1} {
+        set found [reach $net $inverted]
+        if {[llength $found] != 1} {
+            set names [lmap item $found {expr {[lindex $item 0] eq "flop" ? [[lindex $item 1] getName] : [lindex $item 1]}}]
+            puts "FAIL chain $chain: after $length flops, net [$net getName] reaches [llength $found] scan inputs or outputs ([lrange $names 0 3]), not one"
+            set broken 1
+            break
+        }
+        lassign [lindex $found 0] kind object inverted
+        if {$kind eq "port"} {
+            if {$object ne "scan_out\[$chain\]" || $length == 0} {
+                puts "FAIL chain $chain: ends at $object after $length flops, not at scan_out\[$chain\]"
+                set broken 1
+            }
+            break
+        }
+        if {[dict exists $on_chain [$object getName]]} {
+            puts "FAIL chain $chain: [$object getName] is reached a second time"
+            set broken 1
+            break
+        }
+        dict set on_chain [$object getName] $chain
+        incr length
+        lassign [output_net $object] net pin
+        if {$net eq ""} {
+            puts "FAIL chain $chain: [$object getName] drives nothing"
+            set broken 1
+            break
+        }
+        if {$pin eq "QN"} {
+            set inverted [expr {!$inverted}]
+        }
+    }
+    lappend lengths $length
+    lappend inversions $inverted
+    puts "chain $chain: $length flops, [expr {$inverted ? {inverting} : {not inverting}}]"
+}
+
+# Flops on no chain
+set flops 0
+set missing {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} continue
+    incr flops
+    if {![dict exists $on_chain [$inst getName]]} {
+        lappend missing [$inst getName]
+    }
+}
+puts "flops: $flops, on chains: [dict size $on_chain]"
+if {[llength $missing]} {
+    puts "FAIL [llength $missing] flops are on no chain, such as [lrange $missing 0 2]"
+    set broken 1
+}
+if {$broken} {
+    stop "the chains above could not be traced"
+}
+
+set file [open $::env(SCAN_CHAINS) w]
+puts $file "// Generated by scripts/scan_chains.tcl from $::env(SCAN_NETLIST)"
+puts $file "localparam int CHAIN_COUNT = [llength $lengths];"
+puts $file "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $lengths {, }]};"
+puts $file "localparam bit CHAIN_INVERTED \[CHAIN_COUNT\] = '{[join $inversions {, }]};"
+close $file
+puts "chains written to $::env(SCAN_CHAINS)"
+exit 0
