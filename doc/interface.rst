@@ -197,7 +197,7 @@ UADP mapping of OPC UA Part 14 (PubSub), section 7.2.4.
      - the GCM tag
    * - padding
      - 0 or more
-     - only in frames of exactly 60 bytes
+     - only in a frame of exactly 60 bytes, or of exactly 64 bytes with an 802.1Q tag
 
 The security header must end within the first 248 bytes of the frame. A frame whose security
 header ends later, or which ends before its security header does, is dropped with error
@@ -245,9 +245,13 @@ frames only. A DataSetMessage whose valid bit is clear is skipped without any ef
 
 The size of each DataSetMessage comes from Sizes when Count > 1. With a single DataSetMessage
 there is no size field, so its size is its header size plus, for a key frame, the reader's
-``data_bytes``. The Signature follows the last DataSetMessage directly. If the frame is longer
-than 60 bytes, the Signature must end exactly at the frame's end; a 60-byte frame may carry
-Ethernet padding after it. Any other length is error LENGTH.
+``data_bytes``. The Signature follows the last DataSetMessage directly and must end exactly at
+the frame's end, except in two frames that may carry Ethernet padding after it. These are a
+frame of exactly 60 bytes and a frame of exactly 64 bytes with an 802.1Q tag, since a switch
+that inserts the tag into a padded 60-byte frame keeps the padding. For example, a keep-alive
+with a Byte PublisherId ends its Signature at byte 57 and is padded to 60 bytes. Once tagged,
+it arrives as 64 bytes with the same 3 bytes of padding. An untagged 64-byte frame carries no
+padding. A frame that breaks this rule, or is shorter than 60 bytes, is error LENGTH.
 
 Reader match
 ~~~~~~~~~~~~

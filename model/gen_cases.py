@@ -17,8 +17,8 @@ from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDR
                             ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, DSM_LENGTH, FORMAT, GROUP,
                             HEADER_LIMIT, HOLD_DROP, LENGTH, NO_KEY, NO_READER, NONCE_REPLAY, SECURITY_MODE,
                             SEQ_REPLAY, TAG, TOO_MANY, UNSUPPORTED, ERROR_NAMES, ReaderConfig)
-from model.uadp import (KEEP_ALIVE, DataSetMessage, NetworkMessage, SecurityKey, group_entry, hash_entry,
-                        hash_slot, key_entry, reader_config)
+from model.uadp import (ETHERTYPE_VLAN, KEEP_ALIVE, DataSetMessage, NetworkMessage, SecurityKey, group_entry,
+                        hash_entry, hash_slot, key_entry, reader_config)
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -258,6 +258,11 @@ class Driver:
             self.case.read(ADDRESS_COMMITTED + 8 * word)
 
 
+def tagged(frame, control=0x2005):
+    """The frame as a switch forwards it after inserting an 802.1Q tag."""
+    return frame[:12] + ETHERTYPE_VLAN.to_bytes(2, "big") + control.to_bytes(2, "big") + frame[12:]
+
+
 def paced(driver, frame, first=100, each=8, last=40):
     """Gaps that keep the engine ahead of the stream, so the tag arrives at an idle engine."""
     beats_total = (len(frame) + 7) // 8
@@ -459,6 +464,11 @@ def case_errors():
     good()
     driver.reject(driver.frame(small, [driver.key_frame(writer4)], pad=False), LENGTH)
     good()
+    frame = driver.frame(small, [driver.key_frame(writer4)], trailer=bytes(6))
+    if len(frame) != 64:
+        raise GeneratorError("the untagged frame with a trailer is not 64 bytes")
+    driver.reject(frame, LENGTH)
+    good()
     driver.reject(driver.frame(publisher, [driver.key_frame(writer0)]), BAD_FRAME, bad=True)
     good()
     frame = driver.frame(publisher, [driver.key_frame(writer0)], writer_ids=[1] + [300 + i for i in range(16)])
@@ -478,13 +488,24 @@ def case_errors():
     driver.partly(driver.frame(publisher, [driver.key_frame(writer3)], encrypted=False), [], [(SECURITY_MODE, 3)])
     case.sync()
 
-    # accepted variants: signed only, padded 60-byte frame, a skipped and an unmatched message
+    # accepted variants: signed only, padded 60-byte frame, the same and a keep-alive tagged
+    # by a switch, a skipped and an unmatched message
     driver.commit(driver.frame(publisher, [driver.key_frame(writer0)], encrypted=False), [0])
     case.sync()
     frame = driver.frame(small, [driver.key_frame(writer4)])
     if len(frame) != 60 or driver.layout["signature_end"] >= 60:
         raise GeneratorError("the padded frame is not a padded 60-byte frame")
     driver.commit(frame, [4])
+    case.sync()
+    frame = tagged(driver.frame(small, [driver.key_frame(writer4)]))
+    if len(frame) != 64 or driver.layout["signature_end"] + 4 >= 64:
+        raise GeneratorError("the tagged frame is not a padded 64-byte frame")
+    driver.commit(frame, [4])
+    case.sync()
+    frame = tagged(driver.frame(small, [driver.keep_alive(writer4)]))
+    if len(frame) != 64 or driver.layout["signature_end"] + 4 >= 64:
+        raise GeneratorError("the tagged keep-alive is not a padded 64-byte frame")
+    driver.quiet(frame)
     case.sync()
     skipped = driver.key_frame(writer1, valid=False)
     driver.commit(driver.frame(publisher, [driver.key_frame(writer0), skipped]), [0])

@@ -30,6 +30,7 @@ ERROR_NAMES = {
 
 HEADER_LIMIT_BYTES = 248
 MINIMUM_FRAME = 60
+MINIMUM_TAGGED_FRAME = 64
 MAX_MESSAGES = 16
 ERROR_QUEUE_DEPTH = 16
 READERS = 256
@@ -335,7 +336,8 @@ class Receiver:
             return int.from_bytes(take(size), "little")
 
         ethertype = int.from_bytes(take(14)[12:14], "big")
-        if ethertype == ETHERTYPE_VLAN:
+        tagged = ethertype == ETHERTYPE_VLAN
+        if tagged:
             take(2)
             ethertype = int.from_bytes(take(2), "big")
         if ethertype != ETHERTYPE_UADP:
@@ -438,8 +440,9 @@ class Receiver:
 
         # checks at the last beat: BAD_FRAME first, then LENGTH, then TAG
         signature_end = security_end + payload_length + 16
-        if length == MINIMUM_FRAME:
-            length_ok = signature_end <= MINIMUM_FRAME
+        # a switch that tags a padded minimum frame keeps its padding
+        if length == MINIMUM_FRAME or (tagged and length == MINIMUM_TAGGED_FRAME):
+            length_ok = signature_end <= length
         else:
             # a frame under 60 bytes is a runt and fails too
             length_ok = length > MINIMUM_FRAME and signature_end == length

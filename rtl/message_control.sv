@@ -170,9 +170,11 @@ module message_control (
     // payload length plan
     logic [16:0] minimum_frame;
     logic [15:0] length_from_frame;
+    logic        vlan_tagged;
     logic [7:0]  padded_limit;
     logic [15:0] padded_guess;
     logic        frame_is_padded;
+    logic        frame_is_minimum;
     logic        frame_known;
     logic        length_bad;
     logic [16:0] tag_end;
@@ -184,18 +186,30 @@ module message_control (
     logic        tag_word_ok;
     logic        tag_word_taken;
 
-    // A 60-byte frame may end in padding, so its payload length is only known from
-    // the decrypted content. We send the usual layout (a key frame with a 3-byte
-    // header, or a keep-alive when that cannot fit) and restart the message once
-    // with the length from the content if it says otherwise.
+    // A 60-byte frame, or a 64-byte one with an 802.1Q tag, may end in padding, so
+    // its payload length is only known from the decrypted content. We send the usual
+    // layout (a key frame with a 3-byte header, or a keep-alive when that cannot fit)
+    // and restart the message once with the length from the content if it says
+    // otherwise.
     assign minimum_frame = {9'd0, header_end} + 17'd17;
-    assign padded_limit = 8'd44 - header_end;
+
+    // the AAD starts 4 bytes later behind a tag
+    assign vlan_tagged = aad_start == 5'd18;
+
+    // The guess is planned for the minimum frame as a switch forwards it, 64 bytes
+    // with a tag and 60 without. A tagged 60-byte frame leaves at most 3 payload
+    // bytes, less than any message with a sequence number needs, so it is planned
+    // with the length from the frame instead.
+    always_ff @(posedge clk) begin
+        padded_limit <= (vlan_tagged ? 8'd48 : 8'd44) - header_end;
+    end
 
     // Values derived from the frame length are registered, and used once the
     // length has been known for a cycle.
     always_ff @(posedge clk) begin
         frame_known <= frame_length_known;
-        frame_is_padded <= frame_length == 16'd60;
+        frame_is_padded <= frame_length == 16'd60 || (vlan_tagged && frame_length == 16'd64);
+        frame_is_minimum <= frame_length == (vlan_tagged ? 16'd64 : 16'd60);
         length_from_frame <= frame_length - {8'd0, header_end} - 16'd16;
         length_bad <= frame_length_known
                    && (frame_length == 16'd60 ? minimum_frame > 17'd60
@@ -217,7 +231,7 @@ module message_control (
         tag_end_known <= length_known;
     end
 
-    assign length_rule = frame_is_padded ? tag_end <= 17'd60 : tag_end == {1'b0, frame_length};
+    assign length_rule = frame_is_padded ? tag_end <= {1'b0, frame_length} : tag_end == {1'b0, frame_length};
 
     // The rule is registered: a break is reported a cycle late, and the tag of a
     // long frame waits one cycle after its last word for the rule to be checked.
@@ -250,7 +264,7 @@ module message_control (
     // once with the content's length if they differ.
     assign content_matches = length_value == {1'b0, payload_length};
     assign content_retry = (guessing || (frame_known && frame_is_padded)) && !retried && length_value != 17'd0
-                         && (!frame_known || !frame_is_padded || length_value <= {9'd0, padded_limit});
+                         && (!frame_known || !frame_is_padded || length_value <= {1'b0, length_from_frame});
 
     assign seen_bytes = {word_index, 3'd0};
     assign more_coming = !last_taken;
@@ -478,7 +492,7 @@ module message_control (
                             message_active <= 1'b0;
                             retried <= 1'b1;
                             guessing <= 1'b0;
-                            payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                            payload_length <= frame_is_minimum ? padded_guess : length_from_frame;
                             state <= RETRY;
                         end else if (length_valid && length_known && !content_matches) begin
                             msg_abort <= 1'b1;
@@ -493,7 +507,7 @@ module message_control (
                             payload_length <= length_value[15:0];
                         end else if (!length_known && frame_known) begin
                             length_known <= 1'b1;
-                            payload_length <= frame_is_padded ? padded_guess : length_from_frame;
+                            payload_length <= frame_is_minimum ? padded_guess : length_from_frame;
                         end else if (!length_known && !frame_length_known && pay_blocked && !rd_valid
                                      && message_count == 5'd1 && !retried) begin
                             // The frame is still arriving and its end is not in sight. One

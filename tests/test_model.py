@@ -213,7 +213,7 @@ def test_timeout_after_its_sweeps():
     assert receiver.take_events() == []
 
 
-def test_padding_only_in_60_byte_frames():
+def test_padding_in_60_byte_frames():
     receiver = configured([(0, 1, 1, 0)])
     frame = message(1, 1, body=b"\x5a")
     assert len(frame) == 60
@@ -222,6 +222,21 @@ def test_padding_only_in_60_byte_frames():
                           nonce_sequence=2, pad=False, **PUBLISHER).build()
     assert len(runt) < 60
     assert receiver.receive(runt).error == LENGTH
+
+
+def test_padding_in_tagged_64_byte_frames():
+    receiver = configured([(0, 1, 1, 0)])
+    frame = message(1, 1, body=b"\x5a")
+    tagged = frame[:12] + bytes.fromhex("81002005") + frame[12:]
+    assert len(tagged) == 64
+    assert receiver.receive(tagged).committed == (0,)
+    untagged = message(2, 2, body=b"\x5a", trailer=bytes(6))
+    assert len(untagged) == 64
+    assert receiver.receive(untagged).error == LENGTH
+    longer = message(3, 3, body=b"\x5a", vlan=0x2005, trailer=bytes(6))
+    assert len(longer) == 68
+    assert receiver.receive(longer).error == LENGTH
+    assert receiver.receive(tagged[:63]).error == LENGTH
 
 
 def test_failed_tag_changes_no_state():

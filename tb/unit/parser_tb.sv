@@ -957,11 +957,64 @@ module parser_tb;
         finish(1, 0);
         send();
 
+        // 18. padded frames that a switch has tagged, 64 bytes long: a key frame, one
+        //     with Flags2 whose first length guess is wrong, and a keep-alive of a
+        //     reader whose body cannot fit. Then an untagged 64-byte frame with bytes
+        //     after the tag (LENGTH), and a padded tagged frame of 60 bytes, whose
+        //     keep-alive has no sequence number
+        ethernet(1);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0050);
+        make_body(1, 23);
+        data_set_message(8'h09, 8'h00, 130);
+        expect_compare(1, 130, 1, 0);
+        expect_body(1, 10);
+        finish(1, 3);
+        send();
+
+        ethernet(1);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0103}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0051);
+        make_body(2, 24);
+        data_set_message(8'h89, 8'h00, 131);
+        expect_compare(7, 131, 1, 0);
+        expect_body(7, 200);
+        finish(1, 1);
+        send();
+
+        ethernet(1);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0104}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0052);
+        body.delete();
+        data_set_message(8'h89, 8'h03, 132);
+        expect_compare(8, 132, 0, 0);
+        finish(1, 3);
+        send();
+
+        ethernet(0);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0102}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0053);
+        make_body(4, 25);
+        data_set_message(8'h09, 8'h00, 133);
+        finish(1, 4);
+        expect_event(6, -1);
+        send();
+
+        ethernet(1);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0054);
+        body.delete();
+        data_set_message(8'h81, 8'h03, 134);
+        expect_compare(1, 0, 0, 13);
+        finish(1, 1);
+        send();
+
         wait_idle();
 
-        // 18. frames that arrive slowly: a single key frame whose length is guessed
+        // 19. frames that arrive slowly: a single key frame whose length is guessed
         //     before the frame ends, the same with Flags2 so that the guess is wrong,
-        //     and three DataSetMessages sized by the look-ahead
+        //     three DataSetMessages sized by the look-ahead, and a tagged 64-byte frame
+        //     with Flags2 and padding
         ethernet(0);
         network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 1, 0);
         security_header(1, 32'h0000_1002, 32'h0000_0026);
@@ -1014,7 +1067,18 @@ module parser_tb;
         send(1'b0, 12);
         wait_idle();
 
-        // 19. the switch side is reset while a long frame is streamed: the frame is
+        ethernet(1);
+        network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, '{16'h0103}, 0, 0);
+        security_header(1, 32'h0000_1002, 32'h0000_0029);
+        make_body(2, 26);
+        data_set_message(8'h89, 8'h00, 135);
+        expect_compare(7, 135, 1, 0);
+        expect_body(7, 200);
+        finish(1, 1);
+        send(1'b0, 12);
+        wait_idle();
+
+        // 20. the switch side is reset while a long frame is streamed: the frame is
         //     dropped as BAD_FRAME and the next one is received normally
         ethernet(0);
         network_header(1, 64'h0777, 0, 0, 4'd0, 16'h0050, 1, '{16'h0501}, 0, 0);
@@ -1043,7 +1107,7 @@ module parser_tb;
         send();
         wait_idle();
 
-        // 20. receive disabled: frames are dropped without events, and counted
+        // 21. receive disabled: frames are dropped without events, and counted
         rx_enable = 1'b0;
         ethernet(0);
         network_header(0, 64'h42, 0, 0, 4'd0, 16'h0010, 1, writers1, 0, 0);
@@ -1055,7 +1119,7 @@ module parser_tb;
         wait_idle();
         rx_enable = 1'b1;
 
-        // 21. random valid frames: header options, DataSetMessage layouts and types,
+        // 22. random valid frames: header options, DataSetMessage layouts and types,
         //     arrival pace, and stalls on the lookup, compare and image ports
         random_ready = 1;
         for (int t = 0; t < 4; t++) begin
@@ -1145,7 +1209,7 @@ module parser_tb;
             errors++;
         end
 
-        // 22. back-to-back smallest frames with the planned AES-256 crypto timing
+        // 23. back-to-back smallest frames with the planned AES-256 crypto timing
         key_latency = 6;
         hash_latency = 16;
         stream_latency = 61;
