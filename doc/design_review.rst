@@ -106,8 +106,9 @@ covers it.
        UADP has no total length.
      - serious
      - With one DataSetMessage its size is its header plus the reader's ``data_bytes``; with
-       several, Sizes give it. Only a 60-byte frame may carry bytes after the tag.
-     - ``errors`` (a padded 60-byte frame commits)
+       several, Sizes give it. Only a minimum frame (60 bytes, or 64 with an 802.1Q tag that a
+       switch inserted) may carry bytes after the tag.
+     - ``errors`` (padded 60-byte and tagged 64-byte frames commit)
    * - C4
      - A message authenticated with one group's key commits to a reader of another group.
      - serious
