@@ -137,6 +137,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "P. Maistri, P. Vanhauwaert, R. Leveugle, A Novel Double-Data-Rate AES Architecture Resistant against Fault Injection (tag-mask recomputation)"
+    ]
   }
 }

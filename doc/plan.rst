@@ -52,6 +52,16 @@ bits of every accepted reader in one cycle and writes the new writer states back
      - ``hclk``, ``clk_core``
      - AHB-Lite slave, toggle handshake, registers, table access
 
+The tag check follows the recomputation scheme of P. Maistri, P. Vanhauwaert and R. Leveugle,
+"A Novel Double-Data-Rate AES Architecture Resistant against Fault Injection" (sections
+"Concurrent Error Detection Schemes", temporal redundancy, and "Operation modes", the Double
+mode): the same
+engine computes the tag mask E(K, J0) twice, in two separate passes into two registers, and two
+comparators of different form, ``(S xor EJ0a) == T`` and ``(S xor T) == EJ0b``, must both pass.
+A transient fault in either pass or either comparator then rejects the message instead of
+accepting a forged one. As its section "Vulnerabilities" notes, the scheme does not cover the
+control logic or a fault repeated identically in both passes.
+
 Messages pass through crypto one at a time and in arrival order. The payload of a message starts
 only after the previous message's result, so a reader's copy bit never flips while one of its
 bodies is being written, and writer-state compares see every earlier commit.
