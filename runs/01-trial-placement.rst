@@ -49,6 +49,11 @@ Earlier runs on an RTL snapshot of about 19:30 gave +0.5 ps at SS with routabili
 placement; turning it off saved 3 minutes of global placement with no overflow at global
 route either way, and the worst path moved with the RTL changes of the parser.
 
+The synthesized netlist keeps both tag paths apart: it holds 128 flops each of
+``u_crypto.u_tag_compare.ej0_a_q`` and ``ej0_b_q`` (the two E(K, J0) passes) and of
+``check_a_q`` and ``check_b_q`` (the first XOR of each comparator form), counted by name in
+``1_2_yosys.v``.
+
 What was not run: the clock tree, scan insertion, routing, and every sign-off check beyond the
 early one. The placement is the trial netlist of the plan, so the SRAM-related timing rests on
 the typical-only SRAM views and is an estimate.
