@@ -48,6 +48,17 @@ foreach gate {u_parse_gate u_crypto_gate u_commit_gate u_events_gate} {
 }
 detailed_placement
 
+# The tree builder reconnects the clock pins of the root gates and muxes,
+# which dont_touch forbids (ODB-0370). flow/skew.tcl keeps them again
+# before timing repair.
+set ::cts_released {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend ::cts_released [$inst getName]
+    }
+}
+
 # SRAM clock pins leave the tree builder
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. Their pins are hung on chosen taps of the built tree

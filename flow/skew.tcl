@@ -99,9 +99,40 @@ proc skew_driver_pin {net} {
     return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
-# SRAM clock pins on the tap nearest their planned arrival
-# A tap is taken only if it is not later than the plan, because delay cells
-# can add time but nothing can take it away.
+# SRAM clock pins on the latest tap that still reaches them in time
+# The wire from a tap to the SRAM and the added load make the pin later than
+# the tap's driver, by up to 180 ps for a far tap. Each round measures that
+# lateness and picks an earlier tap by as much, and delay cells close the rest.
+proc skew_hang {block entry target margin} {
+    lassign $entry name pin net_name
+    set net [$block findNet $net_name]
+    set best ""
+    set best_score ""
+    set earliest ""
+    set earliest_arrival ""
+    foreach tap [skew_taps $net] {
+        set arrival [skew_arrival [skew_driver_pin $tap] slow]
+        if {$earliest eq "" || $arrival < $earliest_arrival} {
+            set earliest $tap
+            set earliest_arrival $arrival
+        }
+        if {$arrival > $target - $margin} continue
+        set score [expr {$target - $margin - $arrival}]
+        if {$best eq "" || $score < $best_score} {
+            set best $tap
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        set best $earliest
+    }
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $best
+}
+
 set hung {}
 foreach entry $::sram_clock_pins {
     lassign $entry name pin net_name
@@ -109,38 +140,36 @@ foreach entry $::sram_clock_pins {
     if {$offset eq ""} {
         set offset 0
     }
-    set net [$block findNet $net_name]
-    set root [skew_root $net]
+    set root [skew_root [$block findNet $net_name]]
     set target [expr {[dict get $means $root,slow] + $offset}]
-    set inst [$block findInst $name]
-    set best ""
-    set best_score ""
-    foreach tap [skew_taps $net] {
-        set arrival [skew_arrival [skew_driver_pin $tap] slow]
-        if {$arrival > $target + 5} continue
-        set score [expr {$target - $arrival}]
-        if {$best eq "" || $score < $best_score} {
-            set best $tap
-            set best_score $score
-        }
-    }
-    if {$best eq ""} {
-        error "skew: no tap of $net_name arrives before [format %.0f $target] ps for $name/$pin"
-    }
-    [$inst findITerm $pin] connect $best
     lappend hung [list $name $pin $root $target]
+    dict set margins $name/$pin -5
+    skew_hang $block $entry $target -5
 }
 estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach entry $::sram_clock_pins target_entry $hung {
+        lassign $target_entry name pin root target
+        set late [expr {[skew_arrival $name/$pin slow] - $target}]
+        if {$late <= 10} continue
+        dict set margins $name/$pin [expr {[dict get $margins $name/$pin] + $late}]
+        skew_hang $block $entry $target [dict get $margins $name/$pin]
+        incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
 
-# Delay cells make up what the tap leaves early
+# Delay cells make up what the tap leaves early, one a round on each pin
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delays 0
-foreach entry $hung {
-    lassign $entry name pin root target
-    set iterm [[$block findInst $name] findITerm $pin]
-    for {set step 0} {$step < 12} {incr step} {
-        set early [expr {$target - [skew_arrival $name/$pin slow]}]
-        if {$early < 10} break
+for {set round 0} {$round < 10} {incr round} {
+    set added 0
+    foreach entry $hung {
+        lassign $entry name pin root target
+        if {$target - [skew_arrival $name/$pin slow] < 10} continue
+        set iterm [[$block findInst $name] findITerm $pin]
         set buffer [odb::dbInst_create $block $delay_master "skew_delay_$delays"]
         set box [$iterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
@@ -152,8 +181,10 @@ foreach entry $hung {
         [$buffer findITerm Y] connect $net
         $iterm connect $net
         incr delays
-        estimate_parasitics -placement
+        incr added
     }
+    if {!$added} break
+    estimate_parasitics -placement
 }
 puts "skew: [llength $hung] SRAM clock pins hung on the tree with $delays delay cells"
 
@@ -186,5 +217,10 @@ foreach entry $schedule {
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_skew_schedule.rpt]
+
+# Root gates and muxes are kept from repair again
+foreach name $::cts_released {
+    [$block findInst $name] setDoNotTouch 1
+}
 
 source [file join [file dirname [info script]] post_cts.tcl]
