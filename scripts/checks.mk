@@ -10,6 +10,7 @@ CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_SPEF_SS ?= $(CHECK_SPEF)
 CHECK_SPEF_FF ?= $(CHECK_SPEF)
+CHECK_SPEF_TT ?= $(CHECK_SPEF)
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SKEW_SCHEDULE ?= flow/skew_schedule.txt
 CLOCK_TABLE ?= $(CHECKS_DIR)/clock_offsets.csv
@@ -25,6 +26,7 @@ check_libs = $(foreach flavor,L R SL,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_, 
 	$(addprefix $(CHECK_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeregfile_32x46.lib)
 CHECK_LIBS_SS := $(call check_libs,SS)
 CHECK_LIBS_FF := $(call check_libs,FF)
+CHECK_LIBS_TT := $(call check_libs,TT)
 
 # A check's output goes to its log and to the terminal, and its status is kept.
 check_run = mkdir -p $(CHECKS_DIR); $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
@@ -96,10 +98,14 @@ check-clocks-fault:
 	$(call check_fault,clocks_slew_fault,$(call clock_check,SS,slow,tests/cases/checks/skew_schedule.txt, \
 		constraints/func.sdc tests/cases/checks/clock_slew_fault.sdc),'clk_core clock slew .*limit 20.0 ps')
 
-# Idle power against full load, at SS (0.63 V, 100 C) with the flow's final netlist and database
+# Idle power against full load with the flow's final netlist and database
+# Power is judged at SS (0.63 V, 100 C), the block's only named operating
+# point and its hot one, which a fanless standby budget must hold. Leakage is
+# most of the idle power there. POWER_CORNER=TT gives the typical corner.
 POWER_DIR := $(CHECKS_DIR)/power
-POWER_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=constraints/func.sdc \
-	CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_RC_SCRIPT=$(CHECK_PLATFORM)/setRC.tcl
+POWER_CORNER ?= SS
+POWER_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHECK_SDC=constraints/func.sdc \
+	CHECK_CORNER=$(POWER_CORNER) CHECK_LIBS="$(CHECK_LIBS_$(POWER_CORNER))" CHECK_RC_SCRIPT=$(CHECK_PLATFORM)/setRC.tcl
 
 check-idle-power:
 	@$(call check_run,idle_power,$(POWER_ENV) CHECK_NETLIST=$(CHECK_NETLIST) POWER_DIR=$(POWER_DIR) scripts/check_idle_power.sh)
