@@ -42,6 +42,17 @@ set_input_delay {*}$core_clock -min 0 [get_ports evt_ready]
 set_output_delay {*}$core_clock -max 400 $event_outputs
 set_output_delay {*}$core_clock -min 0 $event_outputs
 
+# Scan ports (clk_core)
+# In use scan_en is low, so scan_in reaches only the SI pins of the chains' first
+# stages and scan_out shows each chain's last stage. The tester holds them, and
+# they get a half-cycle budget against clk_core so that both paths stay timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 500 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 500 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+
 # Crossings between clk_sw and clk_core
 # The ingress write pointer crosses in Gray code to a two-flop synchronizer.
 # One clk_core cycle, the shorter period, keeps the skew between its bits

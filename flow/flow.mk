@@ -131,7 +131,7 @@ check-floorplan-fault: $(FLOW_PLACED)
 	CHECK_FAULT=tests/cases/floorplan_fault.tcl $(FLOW_FLOORPLAN_CHECK) > $(FLOW_CHECKS)/check_floorplan_fault.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_CHECKS)/check_floorplan_fault.log; \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the damaged floorplan passed"; exit 1; fi; \
-	for item in 'orientation .*hash_way1' 'edge .*key_window' 'pins:'; do \
+	for item in 'orientation .*hash_way1' 'edge .*key_window' 'pins:' 'chains:'; do \
 		grep -q "^FAIL $$item" $(FLOW_CHECKS)/check_floorplan_fault.log || { echo "check-floorplan-fault: no failure for $$item"; exit 1; }; \
 	done; \
 	echo "check-floorplan-fault: the damaged floorplan failed as it must"

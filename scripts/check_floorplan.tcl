@@ -247,17 +247,30 @@ if {![llength $scan_flops]} {
         set last ""
         set visited [dict create]
         while {$net ne "NULL"} {
+            # Placement may buffer a chain net together with its functional loads, so the next
+            # stage is searched through the whole buffer tree below the net.
             set step ""
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set cell [[[$iterm getInst] getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {[string match SDF* $cell] && $pin eq "SI"} {
-                    set step $iterm
-                    break
-                }
-                if {[regexp {^(BUF|INV|DLL)} $cell] && $pin in {A D}} {
-                    set step $iterm
+            set pending [list $net]
+            set searched [dict create]
+            while {$step eq "" && [llength $pending]} {
+                set pending [lassign $pending here]
+                if {[dict exists $searched $here]} continue
+                dict set searched $here 1
+                foreach iterm [$here getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set cell [[[$iterm getInst] getMaster] getName]
+                    set pin [[$iterm getMTerm] getName]
+                    if {([string match SDF* $cell] && $pin eq "SI") || ([string match DLL* $cell] && $pin eq "D")} {
+                        set step $iterm
+                        break
+                    }
+                    if {[regexp {^(BUF|INV|HB)} $cell] && $pin eq "A"} {
+                        foreach output [[$iterm getInst] getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend pending [$output getNet]
+                            }
+                        }
+                    }
                 }
             }
             if {$step eq "" || [dict exists $visited [$step getInst]]} break
@@ -272,7 +285,23 @@ if {![llength $scan_flops]} {
                 if {[$output isOutputSignal]} { set net [$output getNet] }
             }
         }
-        set ends [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0}]
+        set ends 0
+        set pending [list $net]
+        while {!$ends && [llength $pending] && [lindex $pending 0] ne "NULL"} {
+            set pending [lassign $pending here]
+            if {[lsearch -exact [lmap bterm [$here getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+                set ends 1
+            }
+            foreach iterm [$here getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
         if {!$ends || $last eq "" || [string match -nocase *sync*meta* [$last getName]]} {
             lappend broken $index
         }
