@@ -149,9 +149,10 @@ proc walk_clock {clock} {
                 continue
             }
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                if {![llength [get_property $output clocks]]} continue
+                set next [get_nets -quiet -of_objects $output]
+                if {$next in {"" NULL} || ![llength [get_property $output clocks]]} continue
                 lappend tree $pin $output
-                lappend nets [get_nets -of_objects $output]
+                lappend nets $next
             }
         }
     }
