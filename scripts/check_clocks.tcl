@@ -5,7 +5,7 @@ set skew_limit 80.0
 set offset_range 120.0
 set offset_tolerance 20.0
 
-set corner $::env(CHECK_CORNER)
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "(no corner)"}]
 set failures 0
 
 proc stop {message} {
@@ -22,7 +22,7 @@ proc result {ok message} {
     }
 }
 
-foreach name {CHECK_ODB CHECK_LIBS CHECK_SDC SKEW_SCHEDULE CHECK_TABLE} {
+foreach name {CHECK_CORNER CHECK_CORNER_ROLE CHECK_ODB CHECK_LIBS CHECK_SDC SKEW_SCHEDULE CHECK_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not given"
     }

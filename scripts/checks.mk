@@ -8,9 +8,12 @@ CHECKS_DIR := build/checks
 CHECK_RESULTS ?= build/lassen_psr/results/asap7/lassen_psr/base
 CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
-CHECK_SPEF_SS ?= $(CHECK_SPEF)
-CHECK_SPEF_FF ?= $(CHECK_SPEF)
-CHECK_SPEF_TT ?= $(CHECK_SPEF)
+# signoff's own extraction for each corner, instead of the flow's SPEF (build/signoff/full/parasitics)
+SIGNOFF_PARASITICS ?=
+check_spef = $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/$(1).spef,$(CHECK_SPEF))
+CHECK_SPEF_SS ?= $(call check_spef,SS)
+CHECK_SPEF_FF ?= $(call check_spef,FF)
+CHECK_SPEF_TT ?= $(call check_spef,TT)
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SKEW_SCHEDULE ?= flow/skew_schedule.txt
 CLOCK_TABLE ?= $(CHECKS_DIR)/clock_offsets.csv
