@@ -6,14 +6,15 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lassen_psr.toml
 
 .PHONY: help test test-model check-vectors vectors bench bench-% x-check model \
-        signoff-function signoff
+        signoff-function signoff check-targets
 
 help:
 	@echo "make test              what CI runs (model, vectors, sign-off of lock/design/bench, flow to placement, early sign-off)"
 	@echo "make bench             every testbench run under Verilator (build/bench)"
 	@echo "make model             the Murphi models (outside CI; installs rumur)"
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
-	@echo "make signoff           the whole flow and the whole sign-off"
+	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
+	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
 
 include flow/flow.mk
 
@@ -48,3 +49,8 @@ signoff-function:
 
 test:
 	bash scripts/run_tests.sh
+
+signoff: flow-signoff
+
+check-targets:
+	$(MAKE) -f scripts/checks.mk check-targets
