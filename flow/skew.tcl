@@ -77,7 +77,7 @@ set means [skew_means $block $schedule]
 
 # Taps below a net: the net itself and every clock buffer output under it
 proc skew_taps {net} {
-    set taps [list $net]
+    set taps {}
     set todo [list $net]
     while {[llength $todo]} {
         set todo [lassign $todo current]
@@ -91,6 +91,11 @@ proc skew_taps {net} {
             }
         }
     }
+    # The root net itself only serves a gate that drives no buffer, because
+    # its driver (a root mux or clock gate) is too weak for an SRAM's wire.
+    if {![llength $taps]} {
+        set taps [list $net]
+    }
     return $taps
 }
 
@@ -100,11 +105,12 @@ proc skew_driver_pin {net} {
 }
 
 # SRAM clock pins on the latest tap that still reaches them in time
-# The wire from a tap to the SRAM and the added load make the pin later than
-# the tap's driver, by up to 180 ps for a far tap. Each round measures that
-# lateness and picks an earlier tap by as much, and delay cells close the rest.
+# Each SRAM clock pin gets a buffer of its own beside it, so that a tap drives
+# only that buffer's input over the wire. The wire still makes the pin later
+# than the tap's driver, so each round measures that lateness and picks an
+# earlier tap by as much, and delay cells close the rest.
 proc skew_hang {block entry target margin} {
-    lassign $entry name pin net_name
+    lassign $entry name pin net_name buffer
     set net [$block findNet $net_name]
     set best ""
     set best_score ""
@@ -126,12 +132,29 @@ proc skew_hang {block entry target margin} {
     if {$best eq ""} {
         set best $earliest
     }
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[$block findInst $buffer] findITerm A]
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
     $iterm connect $best
 }
+
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pins {}
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    set buffer_name "skew_sram_[llength $pins]"
+    set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${buffer_name}_clk"]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend pins [list $name $pin $net_name $buffer_name]
+}
+set ::sram_clock_pins $pins
 
 set hung {}
 foreach entry $::sram_clock_pins {
