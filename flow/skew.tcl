@@ -75,7 +75,7 @@ proc skew_means {block schedule} {
 }
 set means [skew_means $block $schedule]
 
-# Taps below a net: the net itself and every clock buffer output under it
+# Taps below a net: every clock buffer output under it
 proc skew_taps {net} {
     set taps {}
     set todo [list $net]
