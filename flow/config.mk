@@ -80,5 +80,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/skew.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 
+# Routing
+# The technology LEF has no antenna rules, and the repair after global routing
+# spent over 12 minutes in the checker, most likely on the unbuffered scan_en.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
