@@ -155,7 +155,8 @@ Global routing had no overflow (M2 42.5%, M3 34.2%, M4 25.0%, M6 18.9% used, 757
 and took 7 minutes. The antenna repair after it then ran for over 12 minutes in one thread of
 the antenna checker (``ant::AntennaChecker::Impl::buildLayerMaps``), most likely on the
 10,918-pin ``scan_en`` net, and we stopped it. ASAP7's technology LEF has no antenna rules, so
-the stage was run again with ``SKIP_ANTENNA_REPAIR=1`` and ``SKIP_ANTENNA_REPAIR_POST_DRT=1``.
+the stage was run again with ``SKIP_ANTENNA_REPAIR=1`` and ``SKIP_ANTENNA_REPAIR_POST_DRT=1``,
+which the flow settings now carry.
 To finish in the session, detailed routing was limited to its first iteration
 (``DETAILED_ROUTE_END_ITERATION=1``). Its pin access took 10 minutes again, as in global
 routing, and the first iteration had reached 10% (no violations so far) after 3 minutes, so we
