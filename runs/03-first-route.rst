@@ -181,7 +181,9 @@ database, whose netlist routing will not change::
     FAIL  crossings    1 of 2 items passed, 88 s
             fail unlisted/func: 166 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_bus_rst_bus.sync_meta_q (hclk), ...
 
-The lockup latches pass as listed, and no chain ends on a synchronizer's first stage. The
+``placement``, ``macros``, ``grid`` and ``size`` passed on the same database (4 of 4, 19 of
+19, 7 of 7 and 2 of 2 items). The lockup latches pass as listed, and no chain ends on a
+synchronizer's first stage. The
 configuration lists no crossing yet, and the four address and transfer bits are unread in the
 RTL. Both stand in ``signoff/pending``.
 
