@@ -70,3 +70,36 @@ input_ns = [0.0, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# Unused address and transfer-type bits of the AHB-Lite slave
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[2]"]
+reason = "a read returns the whole 64-bit word at haddr & ~7 and writes must be 64 bits wide, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave handles every transfer alike, so SEQ and NONSEQ need not be told apart; htrans[1] marks a transfer"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sw_n", "hresetn"]
+reason = "each reset pin goes through a two-flop synchronizer into every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tick_1us"]
+reason = "outside pin into a two-flop synchronizer and an edge detector on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hostif.u_ahb_slave.req_toggle", "u_hostif.u_host_regs.ack_toggle", "u_ingress.u_write.write_gray", "u_ingress.u_write.write_pointer[5]", "u_ingress.u_read.read_gray"]
+gated_by = ["u_sw_rst_sw.sync_q", "u_sw_rst_core.sync_q", "u_core_rst_core.sync_q", "u_core_rst_sw.sync_q"]
+reason = "AHB request and acknowledge toggles and the FIFO's Gray pointers into two-flop synchronizers, cleared by the combined FIFO resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hostif.u_ahb_slave.req_wide", "u_hostif.u_ahb_slave.req_addr", "u_hostif.u_ahb_slave.req_write", "u_hostif.u_ahb_slave.req_wdata", "u_hostif.u_host_regs.resp_error", "u_hostif.u_host_regs.resp_rdata"]
+reason = "request and response words held stable while their toggle crosses, and sampled only after the synchronized toggle changes"
