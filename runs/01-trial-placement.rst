@@ -54,6 +54,10 @@ The synthesized netlist keeps both tag paths apart: it holds 128 flops each of
 ``check_a_q`` and ``check_b_q`` (the first XOR of each comparator form), counted by name in
 ``1_2_yosys.v``.
 
+The early sign-off also passes every check that it runs on the synthesized netlist alone
+(``signoff run --early`` on ``1_2_yosys.v``, RTL and constraints of commit 22154c8:
+lock, constrained, exceptions and sdc pass, placement is not applicable).
+
 What was not run: the clock tree, scan insertion, routing, and every sign-off check beyond the
 early one. The placement is the trial netlist of the plan, so the SRAM-related timing rests on
 the typical-only SRAM views and is an estimate.
