@@ -351,8 +351,58 @@ are the SRAM clock pins, one group per memory, and the three loop register group
 schedule puts the key window, writer-state and image SRAMs 60 to 100 ps early and the loop
 groups at 0. It is set from placed timing, stays within plus or minus 120 ps, and is realized
 within 20 ps of plan at SS: early SRAM clocks are taken from an upper tap of the built tree, and
-late groups get delay cells on their leaf nets after the tree is built. The realized offsets at
-SS and FF are recorded in the run records.
+late groups get delay cells on their leaf nets after the tree is built.
+
+The schedule is kept in ``flow/skew_schedule.txt``, which the tree script applies and the clock
+check measures against. The placed timing of the trial run set it: no SRAM read path was short
+of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps, so the key
+window, writer-state and image SRAMs are planned 80 ps early and everything else at 0. The
+latest realized offsets, from the rebuilt tree of run 04-sram-taps before timing repair and
+with placement parasitics, are these (ps against the mean arrival at the unscheduled
+``clk_core`` flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - plan
+     - SS
+     - FF
+   * - ``key_window``
+     - -80
+     - -78
+     - -38
+   * - ``writer_state``
+     - -80
+     - -79
+     - -40
+   * - ``image0`` to ``image3``
+     - -80
+     - -58 to -67
+     - -23 to -30
+   * - ``hash_way0``, ``hash_way1``
+     - 0
+     - +20 to +22
+     - +9 to +10
+   * - ``reader_cfg``
+     - 0
+     - -10
+     - -4
+   * - ``fifo_lo``, ``fifo_hi``
+     - 0
+     - +10 to +11
+     - +16 to +17
+   * - AES and GHASH loops
+     - 0
+     - -16, -18
+     - -9, -9
+   * - writer-state loop
+     - 0
+     - +13
+     - +5
+
+Four groups (``image0``, ``image1`` and both hash ways) miss the 20 ps tolerance by up to
+2 ps, and the figures are not yet from a routed and extracted layout, so the schedule is open.
 
 Scan
 ----
