@@ -73,4 +73,6 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
 
-Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
+`make test` took 39 minutes on a clean checkout with 8 threads (commit 22154c8), most of it
+synthesis and placement, with the mutants beside them. Only `SIGNOFF PASS` from
+`signoff run signoff/lassen_psr.toml` signs the design off.
