@@ -10,8 +10,8 @@ ifeq ($(strip $(VERILOG_FILES)),)
 $(error VERILOG_FILES is empty: run the flow through flow/flow.mk, which takes the RTL list from design.json)
 endif
 export VERILOG_FILES
-export SDC_FILE = constraints/func.sdc
-export FLOW_SDC = constraints/func.sdc
+export SDC_FILE = constraints/flow.sdc
+export FLOW_SDC = constraints/flow.sdc
 
 # SRAM macros
 MACRO_MASTERS = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_32x46

@@ -22,7 +22,7 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 
-FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+FLOW_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes. A checkout laid out
@@ -59,7 +59,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/yosys.sum
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.sum
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum

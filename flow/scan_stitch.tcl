@@ -92,6 +92,25 @@ foreach tree {hclk clk_sw clk_core} {
     }
 }
 
+# A synchronizer's first stage must feed only its second stage in use. Where
+# the order changes tree, a lockup latch follows the last flop of the first
+# tree, and a latch's D input is a data input in every mode, so such a flop
+# trades places with its predecessor on the same tree.
+for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    if {[lindex $order $index 1] eq [lindex $order [expr {$index + 1}] 1]} continue
+    set end $index
+    while {$end > 0 && [lindex $order [expr {$end - 1}] 1] eq [lindex $order $end 1]
+           && [string match *sync_meta_q* [[lindex $order $end 0] getName]]} {
+        set tail [lindex $order $end]
+        lset order $end [lindex $order [expr {$end - 1}]]
+        lset order [expr {$end - 1}] $tail
+        incr end -1
+    }
+    if {[string match *sync_meta_q* [[lindex $order $end 0] getName]]} {
+        error "scan_stitch: no flop on the tree of [[lindex $order $end 0] getName] can take its place ahead of the tree change"
+    }
+}
+
 # Eight chains of nearly equal length
 set total [llength $order]
 set chains {}

@@ -3,6 +3,20 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+
+# The tree's upper levels in the fastest flavor
+# Every flop sees each level above its leaf buffer, so the tree builder's
+# trunk buffers (129 of 733 clock buffers in run 05's trial tree) go to SLVT;
+# the leaf buffers, which are most of the tree's leakage, stay LVT.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trunk_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_[0-9]+_} [$inst getName]] && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+        $inst swapMaster $trunk_master
+        incr trunk_count
+    }
+}
+puts "skew: $trunk_count trunk buffers of the clock tree in SLVT"
 estimate_parasitics -placement
 
 # Schedule
