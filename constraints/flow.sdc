@@ -12,5 +12,13 @@ source constraints/func.sdc
 
 unset_case_analysis [get_ports scan_en]
 set scan_enable_clock [at_mean_arrival clk_core]
-set_input_delay {*}$scan_enable_clock -max 500 [get_ports scan_en]
+set_input_delay {*}$scan_enable_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$scan_enable_clock -min 0 [get_ports scan_en]
+
+# scan_en's own paths need no setup repair: it is a static test control, held
+# by case analysis in both sign-off modes (0 in func, 1 in shift), and the
+# tester changes it only between shift and capture with the clocks stopped.
+# With a budget against clk_core instead, repair after the tree spent its time
+# on 8,802 SE pins (and on the hclk and clk_sw flops through the crossing
+# constraints), none of which sign-off times.
+set_false_path -setup -from [get_ports scan_en]

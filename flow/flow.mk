@@ -34,10 +34,13 @@ FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/sk
 FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl
 
+# Each make writes its own temporary file, so that two makes in one build
+# folder never read each other's half-written stamp as a change.
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo '$(FLOW_TOOLS) $(FLOW_DONT_USE)'; awk '/^# $(2)$$/ {exit} {print}' flow/config.mk | sha256sum; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; \
+	{ echo '$(FLOW_TOOLS) $(FLOW_DONT_USE)'; awk '/^# $(2)$$/ {exit} {print}' flow/config.mk | sha256sum; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(FLOW_STAMPS)/yosys.sum: flow-force
