@@ -1,0 +1,78 @@
+# Timing ECO on the routed database: hold (and setup) repair against extracted
+# parasitics, then incremental global and detailed routing of what changed.
+# Reads 5_3_fillcell.odb and writes 5_4_eco.odb; run by flow/flow.mk.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+
+proc eco_extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) eco.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+proc eco_report {label} {
+    puts "eco: timing $label the repair, extracted parasitics, both corners"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+# Timing with the router's wires
+eco_extract
+eco_report before
+
+# Cells and their places before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Every net that touches a new or moved cell loses its wires, so that the
+# router makes them again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+}
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
