@@ -14,7 +14,8 @@ from model.bench import (FIGURE_CYCLES_PER_BLOCK, FIGURE_CYCLES_PER_BLOCK_256, F
                          OP_EXPECT_EVENT, READY_HIGH, READY_LOW, READY_RANDOM, Case, GeneratorError)
 from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_HASH,
                             ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
-                            ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, DSM_LENGTH, FORMAT, GROUP,
+                            ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, COUNT_LOST, DSM_LENGTH,
+                            ERROR_QUEUE_DEPTH, FORMAT, GROUP,
                             HEADER_LIMIT, HOLD_DROP, LENGTH, NO_KEY, NO_READER, NONCE_REPLAY, SECURITY_MODE,
                             SEQ_REPLAY, TAG, TOO_MANY, UNSUPPORTED, ERROR_NAMES, ReaderConfig)
 from model.uadp import (ETHERTYPE_VLAN, KEEP_ALIVE, DataSetMessage, NetworkMessage, SecurityKey, group_entry,
@@ -440,6 +441,14 @@ def case_errors():
     good()
     driver.reject(frame[:10], HEADER_LIMIT)
     good()
+
+    # Cut exactly where Count (after a GroupVersion) or ExtendedFlags2 starts, so that the header
+    # parser meets an empty window at the frame's end. The zero bytes that fill the last beat behind
+    # the Count cut would be a FORMAT Count if they were read as one.
+    for options, field in ((dict(group_version=0x01020304), 2 + 4 + 3 + 4), (dict(extended_flags2=0x00), 2)):
+        frame = driver.frame(publisher, [driver.key_frame(writer0)], **options)
+        driver.reject(frame[:driver.layout["aad_start"] + field], HEADER_LIMIT)
+        good()
 
     # a Count that would end the security header one word past 248 bytes; Count is checked first
     frame = driver.frame(publisher, [driver.key_frame(writer0)], writer_ids=[1] + [200 + i for i in range(108)])
@@ -969,6 +978,24 @@ def case_multi():
     driver.commit_all(aes256_publisher, writers256)
     case.settle()
     case.set_ready(READY_HIGH)
+
+    # Error queue overflow while evt_ready is low. The mass readers time out first, so that only
+    # timeouts wait ahead of the errors and every error has to wait in the queue. Of 17 FORMAT
+    # errors the queue keeps 16, and the last one is lost and counted.
+    for p, publisher in enumerate(mass_publishers):
+        driver.commit_all(publisher, mass[16 * p:16 * p + 16])
+    case.settle()
+    case.sync()
+    case.set_ready(READY_LOW)
+    case.ticks(80, 25)
+    case.tick_wait()
+    for _ in range(ERROR_QUEUE_DEPTH + 1):
+        driver.reject(driver.frame(main_publisher, [driver.key_frame(writers[0])], ethertype=0x0800), FORMAT)
+    case.settle()
+    case.set_ready(READY_HIGH)
+    if case.model.counters[COUNT_LOST] != 1:
+        raise GeneratorError("the error queue did not lose exactly one error")
+    case.check_counts((FORMAT, COUNT_LOST))
 
     for reader in (0, 9, 14, 15, 107):
         driver.held_read(reader)

@@ -15,8 +15,8 @@ from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
 from model.receiver import (  # noqa: E402
     ADDRESS_COPY, ADDRESS_CTRL, ADDRESS_HASH, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
-    ADDRESS_WRITER_STATE, HOLD_DROP, LENGTH, NONCE_REPLAY, SEQ_REPLAY, TAG, Receiver, WriterState,
-    commit_event, error_event, timeout_event)
+    ADDRESS_WRITER_STATE, COUNT_LOST, ERROR_QUEUE_DEPTH, FORMAT, HEADER_LIMIT, HOLD_DROP, LENGTH, NONCE_REPLAY,
+    SEQ_REPLAY, TAG, Receiver, WriterState, commit_event, error_event, timeout_event)
 from model.uadp import (  # noqa: E402
     DataSetMessage, NetworkMessage, SecurityKey, group_entry, hash_entry, hash_slot, key_entry, reader_config)
 
@@ -258,6 +258,25 @@ def test_signed_only_message_authenticates_the_payload():
     changed = bytearray(frame)
     changed[50] ^= 1
     assert receiver.receive(bytes(changed)).error == TAG
+
+
+def test_cut_before_a_field_is_header_limit():
+    receiver = configured()
+    frame = message(1, 1, group_version=0x01020304)
+    count_at = 14 + 2 + 2 + 3 + 4
+    assert frame[count_at] == 1
+    assert receiver.receive(frame[:count_at]).error == HEADER_LIMIT
+    assert receiver.receive(message(2, 2, extended_flags2=0)[:16]).error == HEADER_LIMIT
+    assert receiver.counters[HEADER_LIMIT] == 2
+
+
+def test_full_error_queue_loses_and_counts():
+    receiver = configured()
+    for nonce in range(1, ERROR_QUEUE_DEPTH + 2):
+        assert receiver.receive(message(nonce, nonce, ethertype=0x0800)).error == FORMAT
+    assert receiver.take_events() == [error_event(FORMAT)] * ERROR_QUEUE_DEPTH
+    assert receiver.counters[FORMAT] == ERROR_QUEUE_DEPTH + 1
+    assert receiver.counters[COUNT_LOST] == 1
 
 
 # Generated cases
