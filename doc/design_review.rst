@@ -167,3 +167,40 @@ covers it.
      - serious
      - A failed tag or an aborted frame drops only its own entries.
      - pipeline model; ``errors``
+
+Open findings from verification
+-------------------------------
+
+Work on the surviving mutants turned up two differences between the RTL and the interface
+document. Neither has a fix yet, and neither is covered by a committed bench case, because
+the RTL was already in layout when they were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - id
+     - case
+     - status
+   * - V1
+     - The commit-bound assertion in ``message_control`` fires at 14 cycles against its bound
+       of 13 on legal traffic: a sign-only key frame with a UInt16 PublisherId, a reader with
+       3-byte bodies, Status and ConfigurationVersionMajor in the DataSetMessage header (66
+       bytes), and 45 idle ``clk_sw`` cycles before beat 5. The commit itself is correct.
+     - open; the bench cases do not stall a frame this way, so the commit figure of 13 cycles
+       holds only for the cases run
+   * - V2
+     - The interface gives the error queue 16 entries, and the reference model loses the 17th
+       error. With ``evt_ready`` low and only errors waiting, the RTL keeps up to 18 (18 FORMAT
+       errors, none lost, where the model expects 2 lost).
+     - open; the ``multi`` run overflows the queue behind pending timeouts, where the RTL and
+       the model agree
+   * - V3
+     - Six mutants survive every bench run. Five are equivalent in legal use: ``bytes_present``
+       in the header parser (keep is contiguous from bit 0), ``guess_broken`` (a length guess
+       cannot meet a short stream), the key store's and crypto's ``busy`` (they only change the
+       crypto clock gate's opening where nothing in crypto changes), and ``align_feed`` (the
+       aligner is flushed before every use). The sweep timer's ``sweep_ticks != 0`` differs only
+       for a tick in the cycle after SWEEP_TICKS becomes 0, where the interface allows either
+       outcome.
+     - listed; the mutant scores are 27 of 30 and 17 of 20 in control

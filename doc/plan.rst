@@ -341,8 +341,11 @@ Clock gating and the tree
 
 The idle-power target (standard-cell power with no traffic and AHB polling at most 15% of full
 load) needs clock gates near the root. One integrated clock gate for each of parser and match,
-crypto, seqcheck and image, and events is placed beside the ``clk_core`` root and drives its own
-subtree. The ingress read side, the hostif core half and the sweep timer stay ungated. A gate is
+crypto, seqcheck and image, and events sits at the centre of its registers and drives its own
+subtree, so that the long wire from the north edge to the middle of the die is driven once, by
+the root mux's tree. The tree builder moves the root mux and the gates further towards their
+loads. The root muxes and gates and the tree's upper buffers are SLVT cells, because every flop
+sees their delay, while the leaf buffers, which are most of the tree's leakage, stay LVT. The ingress read side, the hostif core half and the sweep timer stay ungated. A gate is
 enabled while its units report work in progress, while a request arrives at them, during their
 reset, and in scan shift (``scan_en`` on the test enable).
 
@@ -411,8 +414,14 @@ Every flop is a scan flop, in eight chains of about equal length stitched by loc
 placement. A chain stays within one clock tree; where it must pass to another it goes through a
 lockup latch. Inside the ``clk_core`` tree a chain visits the scheduled groups from the latest
 clock to the earliest, so that the offsets do not eat shift hold, and no chain ends on a
-synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low until the
-chains are inserted.
+synchronizer's first stage, nor passes from one into a lockup latch, whose input is a data input
+in every mode. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are
+inserted.
+
+The flow repairs against the functional constraints with ``scan_en`` left free
+(``constraints/flow.sdc``), so that each scan flop's Q-to-SI path gets hold repair on the tree
+that ``scan_clk`` also uses, and ``scan_en`` gets a buffer tree. Its own paths have no setup
+check there, because it is a static test control that both sign-off modes hold by case analysis.
 
 Power and layers
 ----------------
@@ -469,5 +478,5 @@ area; the first arrangement is:
      - R0
      - image writer above them, then hostif and events at the east edge
 
-Clock pins enter on the north edge near the tree roots, AHB-Lite and the event port on the east
+Clock pins enter in the middle of the north edge, AHB-Lite and the event port on the east
 edge, and the scan pins other than ``scan_clk`` on the south edge.
