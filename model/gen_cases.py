@@ -1330,6 +1330,69 @@ def case_hash():
     return case
 
 
+# Open findings. These cases fail on the present RTL, where it differs from the interface. They run
+# under make bench-misses and stay out of the sign-off bench list until the RTL is fixed.
+
+def case_v1_commit_bound():
+    case = Case("v1_commit_bound")
+    driver = Driver(case, 13)
+    driver.start()
+    driver.load_group(0, (0xE0, 0xE1, None), bits=128)
+    publisher = driver.publisher(1, 0x1234, 100, group=0)
+    writer = driver.add_reader(9, publisher, 10, 3, 0)
+    case.settle()
+
+    # A sign-only frame that stalls for 45 clk_sw cycles ahead of beat 5. It commits correctly, but
+    # the commit-bound assertion in message_control sees a wait of 14 cycles against its 13 and stops
+    # the run. Stalls of 5 to 300 cycles at this beat do the same, and shorter ones do not.
+    frame = driver.frame(publisher, [driver.key_frame(writer, status=1, major_version=2)], encrypted=False)
+    if len(frame) != 66:
+        raise GeneratorError("the stalled frame is not 66 bytes")
+    driver.commit(frame, [9], gaps={5: 45})
+    case.settle()
+
+    driver.held_read(9)
+    driver.read_bits()
+    case.check_counts()
+    case.finish()
+    return case
+
+
+def case_v2_error_queue():
+    case = Case("v2_error_queue")
+    driver = Driver(case, 14)
+    driver.start()
+    driver.load_group(0, (0xF0, 0xF1, None), bits=128)
+    publisher = driver.publisher(2, 0x77, 1, group=0)
+    writer = driver.add_reader(0, publisher, 1, 8, 0)
+    driver.commit_all(publisher, [writer])
+    case.settle()
+
+    # With evt_ready low and no other event waiting, 18 FORMAT errors meet a queue of 16 entries,
+    # so two are lost and counted in COUNT19. The present RTL keeps all 18.
+    case.set_ready(READY_LOW)
+    for _ in range(ERROR_QUEUE_DEPTH + 2):
+        driver.reject(driver.frame(publisher, [driver.key_frame(writer)], ethertype=0x0800), FORMAT)
+    case.settle()
+    case.set_ready(READY_HIGH)
+    case.settle()
+    if case.model.counters[COUNT_LOST] != 2:
+        raise GeneratorError("the error queue did not lose exactly two errors")
+
+    driver.commit_all(publisher, [writer])
+    case.settle()
+    driver.held_read(0)
+    case.check_counts()
+    case.finish()
+    return case
+
+
+MISSES = {
+    "v1_commit_bound": case_v1_commit_bound,
+    "v2_error_queue": case_v2_error_queue,
+}
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1343,6 +1406,7 @@ CASES = {
     "reset_ahb": case_reset_ahb,
     "reset_all": case_reset_all,
     "hash": case_hash,
+    **MISSES,
 }
 
 

@@ -1,4 +1,4 @@
-# Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>])
+# Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>|misses])
 
 BENCH_DIR := build/bench
 BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
@@ -16,7 +16,7 @@ BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.js
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module lassen_psr_tb
 
-.PHONY: all build clean
+.PHONY: all build clean misses
 
 all: $(addprefix run-,$(TESTS))
 	@cat $(addprefix $(BENCH_DIR)/,$(addsuffix .result,$(TESTS)))
@@ -46,5 +46,41 @@ run-%: $(BINARY)
 	  'BEGIN { printf "%s %-12s %6.2f s\n", result, name, end - start }' | tee $(BENCH_DIR)/$*.result; \
 	grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/$*.log | head -n 12
 
+# Open findings
+# These cases fail on the present RTL and are not in the sign-off bench list. A run that fails
+# with its finding's symptom is a MISS, and the target exits non-zero while one is left, so that
+# nobody takes it for a pass. A case that passes means that its finding needs a second look.
+MISSES := v1_commit_bound v2_error_queue
+SYMPTOM_v1_commit_bound := message_control\.sv:[0-9]+: Assertion failed
+SYMPTOM_v2_error_queue := EXPECT_COUNT 19 .*: read 0x0+, expected 0x0+2 under
+MISS_TIMEOUT_S := 600
+
+misses: $(addprefix miss-,$(MISSES))
+	@cat $(addprefix $(BENCH_DIR)/,$(addsuffix .miss,$(MISSES)))
+	@! grep -q -v '^PASS' $(addprefix $(BENCH_DIR)/,$(addsuffix .miss,$(MISSES)))
+
+miss-%: $(BINARY)
+	@rm -f $(BENCH_DIR)/$*.miss; \
+	log=$(BENCH_DIR)/$*.log; \
+	timeout $(MISS_TIMEOUT_S) $(BINARY) +test=$* $(PLUSARGS_$*) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	symptom='$(SYMPTOM_$*)'; \
+	seen=$$( [ -n "$$symptom" ] && grep -m 1 -E "$$symptom" $$log); \
+	first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $$log); \
+	if [ ! -f tests/cases/$*.hex ]; then \
+	  echo "FAIL $*: there is no tests/cases/$*.hex"; \
+	elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "PASS $*: passes although its finding is open, so check the fix and move the case into the bench list"; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL $*: no end within $(MISS_TIMEOUT_S) s, see $$log"; \
+	elif [ -z "$$symptom" ]; then \
+	  echo "FAIL $*: no symptom is listed for this case, see $$log"; \
+	elif [ -n "$$seen" ]; then \
+	  echo "MISS $*: fails as its finding describes: $$seen"; \
+	else \
+	  echo "FAIL $*: fails without its finding's symptom: $$first (see $$log)"; \
+	fi > $(BENCH_DIR)/$*.miss
+
 clean:
-	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result
+	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result $(BENCH_DIR)/*.miss
