@@ -172,8 +172,9 @@ Open findings from verification
 -------------------------------
 
 Work on the surviving mutants turned up two differences between the RTL and the interface
-document. Neither has a fix yet, and neither is covered by a committed bench case, because
-the RTL was already in layout when they were found.
+document. Neither has a fix yet, because the RTL was already in layout when they were found.
+Each is kept as a bench case that fails (``make bench-misses``), outside the twelve runs that
+sign-off executes.
 
 .. list-table::
    :header-rows: 1
@@ -187,14 +188,14 @@ the RTL was already in layout when they were found.
        of 13 on legal traffic: a sign-only key frame with a UInt16 PublisherId, a reader with
        3-byte bodies, Status and ConfigurationVersionMajor in the DataSetMessage header (66
        bytes), and 45 idle ``clk_sw`` cycles before beat 5. The commit itself is correct.
-     - open; the bench cases do not stall a frame this way, so the commit figure of 13 cycles
-       holds only for the cases run
+     - open; case ``v1_commit_bound`` fails on the assertion. The twelve runs do not stall a
+       frame this way, so the commit figure of 13 cycles holds only for the cases run
    * - V2
      - The interface gives the error queue 16 entries, and the reference model loses the 17th
        error. With ``evt_ready`` low and only errors waiting, the RTL keeps up to 18 (18 FORMAT
        errors, none lost, where the model expects 2 lost).
-     - open; the ``multi`` run overflows the queue behind pending timeouts, where the RTL and
-       the model agree
+     - open; case ``v2_error_queue`` fails on COUNT19. The ``multi`` run overflows the queue
+       behind pending timeouts, where the RTL and the model agree
    * - V3
      - Six mutants survive every bench run. Five are equivalent in legal use: ``bytes_present``
        in the header parser (keep is contiguous from bit 0), ``guess_broken`` (a length guess
