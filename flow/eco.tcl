@@ -63,11 +63,15 @@ foreach {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
+# The router takes about 20 minutes on this block however small the change,
+# so it runs only when there is something to route.
+if {[dict size $touched]} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty dbProcessNode]} {
+        lappend route_args -db_process_node $::env(dbProcessNode)
+    }
+    detailed_route {*}$route_args
 }
-detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
