@@ -360,8 +360,8 @@ The schedule is kept in ``flow/skew_schedule.txt``, which the tree script applie
 check measures against. The placed timing of the trial run set it: no SRAM read path was short
 of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps, so the key
 window, writer-state and image SRAMs are planned 80 ps early and everything else at 0. The
-latest realized offsets, from the rebuilt tree of run 04-sram-taps before timing repair and
-with placement parasitics, are these (ps against the mean arrival at the unscheduled
+latest realized offsets, from the routed layout of run 05-full-pass with the flow's extracted
+parasitics (``make check-targets``), are these (ps against the mean arrival at the unscheduled
 ``clk_core`` flops):
 
 .. list-table::
@@ -373,39 +373,42 @@ with placement parasitics, are these (ps against the mean arrival at the unsched
      - FF
    * - ``key_window``
      - -80
-     - -78
-     - -38
+     - -56.9
+     - -37.3
    * - ``writer_state``
      - -80
-     - -79
-     - -40
+     - -65.7
+     - -46.1
    * - ``image0`` to ``image3``
      - -80
-     - -58 to -67
-     - -23 to -30
+     - -46.2 to -58.9
+     - -27.1 to -39.3
    * - ``hash_way0``, ``hash_way1``
      - 0
-     - +20 to +22
-     - +9 to +10
+     - +26.5, +25.4
+     - +8.2, +6.8
    * - ``reader_cfg``
      - 0
-     - -10
-     - -4
+     - +2.9
+     - -6.5
    * - ``fifo_lo``, ``fifo_hi``
      - 0
-     - +10 to +11
-     - +16 to +17
+     - -16.9, -16.1
+     - -24.9, -24.2
    * - AES and GHASH loops
      - 0
-     - -16, -18
-     - -9, -9
+     - -5.4, -8.6
+     - -2.8, -6.0
    * - writer-state loop
      - 0
-     - +13
-     - +5
+     - +3.1
+     - +0.2
 
-Four groups (``image0``, ``image1`` and both hash ways) miss the 20 ps tolerance by up to
-2 ps, and the figures are not yet from a routed and extracted layout, so the schedule is open.
+Seven groups (the key window, the four image SRAMs and both hash ways) miss the 20 ps tolerance
+at SS, by up to 14 ps, so the schedule is open. The unscheduled ``clk_core`` flops see 263 to
+342 ps of insertion and 78.6 ps of skew at SS in the same run, within the 350 ps and 80 ps.
+
+This design has one level, so its sign-off timing is flat timing of the whole block.
 
 Scan
 ----

@@ -7,38 +7,45 @@ into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with 11 SRAMs.
 
-![trial placement](runs/01-trial-placement.png)
+![first routed pass](runs/05-full-pass.png)
 
-**Status: not signed off.** The RTL, testbench, reference model, protocol models, constraints and
-the flow through placement are in place, and placed timing at SS meets all three clocks. The
-first pass with scan chains and the clock tree reached global routing without overflow
-(runs/03-first-route); detailed routing, the GDS and the full sign-off have not run yet, and the
-clock tree misses its insertion and skew targets. Misses found by sign-off stand in
-`signoff/pending`; the rest are listed in the table below and in the run records. RTL freeze has
-not been declared.
+**Status: not signed off.** The flow runs from RTL to a routed database with no routing
+violations and a GDS (runs/05-full-pass), and the whole sign-off has run on it. Its misses,
+and those of the project's own checks, stand in `signoff/pending`. The main ones are a scan
+lockup path and seven GHASH endpoints in functional setup, hold of functional paths and output
+ports in shift mode, the slew of the unbuffered `test_mode` and `scan_clk` nets, and seven
+SRAM groups off the skew schedule. The timing ECO stage (`flow/eco.tcl`) was written but did
+not run on this database.
+
+**RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
+a reason from a report, a review or a failing test. Two open findings have failing bench cases
+of their own (`make bench-misses`, listed in the design review as V1 and V2).
 
 ## Targets
 
+Figures at SS unless stated, from run 05 (RTL of commit d216790, flow of commit dc3b6a6) where no
+other run is named. Clock figures come from the flow's extracted parasitics.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | clk_core +63 ps after placement (ideal clocks), +11.6 ps after the tree (placement parasitics) | runs/01-trial-placement, runs/03-first-route |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | +886 ps, +737 ps after placement | runs/01-trial-placement |
-| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, commit bf9bf13 |
-| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, commit bf9bf13 |
-| smallest AES-256 frame | at least 5 Gb/s | 5.27 Gb/s | bench `workload`, commit bf9bf13 |
-| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports (bound with the crossing: 24) | bench `workload`, commit bf9bf13 |
-| size | about 50,000 cells (estimate) | 85,597 after synthesis | runs/01-trial-placement |
-| SLVT share | at most 28% of cells | 12.8% after placement | runs/01-trial-placement |
-| outline | 1.4:1 at 54% starting utilization | 1.402:1, 54.1% | runs/01-trial-placement |
-| hold | closed at SS and FF | -3.0 ps at SS and FF after the tree and repair (placement parasitics) | runs/03-first-route |
-| core skew, insertion | 80 ps, 350 ps | 114 ps and 584 to 698 ps at SS after the first tree (placement parasitics), missed | runs/03-first-route |
-| scheduled offsets | within 120 ps, realized within 20 ps | first tree: image SRAMs 23 to 81 ps late against 80 ps early; rebuilt tree before repair: most groups within 20 ps, four miss by up to 2 ps | runs/03-first-route, runs/04-sram-taps |
-| hold buffers | under 10% of cell area | 10,568 hold buffers, 6.2% of cell area by `make check-targets`, before routing | runs/03-first-route |
-| idle power | at most 15% of full load | 15.4% at SS (8.8% at TT) on the clock-tree database, missed at SS | `make check-targets` on runs/03-first-route |
-| static IR drop | 3% per rail | not measured yet | |
-| scan | eight chains, every flop | eight chains of 1,364 and 1,365 flops, flushed in simulation | runs/03-first-route, `check-scan-flush` |
-| testbench coverage | 90% of lines and branches | passes | sign-off `coverage`, commit bf9bf13 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 | sign-off `mutants`, commit a463868 |
+| clock | 1.0 ns at SS | clk_core -11.5 ps on seven GHASH accumulator endpoints (sign-off, func, SS) | runs/05-full-pass |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met, apart from the scan lockup path from the hclk tree into the clk_sw tree (-125 ps in func) | runs/05-full-pass |
+| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench` |
+| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench` |
+| smallest AES-256 frame | at least 5 Gb/s | 5.27 Gb/s | bench `workload`, sign-off `bench` |
+| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports in the bench runs (bound with the crossing: 24); a stalled frame exceeds the RTL's own bound by one cycle (V1) | bench `workload`, `make bench-misses` |
+| size | about 50,000 cells (estimate) | 85,587 after synthesis, 100,000 allowed by the locked limit | runs/05-full-pass |
+| SLVT share | at most 28% of cells | 11.5% | runs/05-full-pass, `check-vt` |
+| outline | 1.4:1 at 54% starting utilization | 1.402:1, 59% after global route | runs/01-trial-placement, runs/05-full-pass |
+| hold | closed at SS and FF | func: met; shift: 86 functional D endpoints (worst -193 ps) and output ports miss | runs/05-full-pass |
+| core skew, insertion | 80 ps, 350 ps | 78.6 ps and 263 to 342 ps at SS; 53.9 ps and 167 to 221 ps at FF | runs/05-full-pass, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | 7 of 14 groups outside 20 ps at SS (key window, four image SRAMs, two hash ways; worst 33.8 ps) | runs/05-full-pass, `check-clocks` |
+| hold buffers | under 10% of cell area | 9,069 cells, 5.41% | runs/05-full-pass, `check-hold-buffers` |
+| idle power | at most 15% of full load | 15.1% at SS (3.50 mW against 23.18 mW), missed | runs/05-full-pass, `check-idle-power` |
+| static IR drop | 3% per rail | IR_FIGURE | runs/05-full-pass, sign-off `ir` |
+| scan | eight chains, every flop | eight chains of 1,365 and 1,366 flops, two lockup latches | runs/05-full-pass, `check-scan-flush` |
+| testbench coverage | 90% of lines and branches | passes | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, commit 7fb1076 |
 
 ## Layout of the repository
 
@@ -66,11 +73,12 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 |---|---|
 | `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (bench, coverage, mutants) and the flow through placement with its gate, floorplan check and early sign-off |
 | `make bench` | all testbench runs in Verilator |
+| `make bench-misses` | the bench cases of the open findings V1 and V2, which fail until the RTL is fixed |
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
 | `make ci-place` | the flow through placement and every check on it |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
+| `make signoff` | the flow to GDS (with the timing ECO stage), the whole sign-off and the project's own target checks |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
 
 `make test` took 39 minutes on a clean checkout with 8 threads (commit 22154c8), most of it
