@@ -111,8 +111,18 @@ hash ways end up late behind their own buffers.
 Sign-off
 --------
 
-``signoff run signoff/lassen_psr.toml -j 10 --record`` on this run's GDS, database and netlists.
-The misses, each in ``signoff/pending``:
+``signoff run signoff/lassen_psr.toml -j 10 --record`` on this run's GDS, database and netlists
+took 38 minutes and ended::
+
+    SIGNOFF FAIL lassen_psr (not signed off): 24 passed; failed: rtl, drc, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures went to ``runs/signoff.csv``, which ``--record`` writes: 85,576 cells after
+synthesis, 12,230 um2 of cells in a 35,967 um2 core, 585,376 um of wire, 81.7 mW on the
+workload (59.5 mW of it in the SRAMs, whose power is the locked estimate) and 1.59% of static
+drop (11.1 mV) with the supplies fed over the M9 pins. LVS traced every pin and port to its net
+(the kit has no LVS deck), routing found no open or short, and gatesim, equiv, crossings and the
+functional checks passed. The misses, each in ``signoff/pending``:
 
 * ``slack`` setup in func: the scan path from ``scan_lockup_0`` (a latch on the ``hclk`` tree)
   into the first ``clk_sw`` flop of chain 0 misses by 125 ps at SS. Sign-off times the SI
@@ -127,10 +137,22 @@ The misses, each in ``signoff/pending``:
   root muxes and their select inverters (worst 845 ps), which the flow leaves alone because the
   constraints hold it by case analysis; and ``scan_clk`` reaches the mux inputs with no buffer.
 
+* ``rtl``: from random states, ``ahb_hreadyout``, ``ahb_hresp`` and 166 registers fed by the AHB
+  slave's state differ from the RTL, and ``u_parser.aad_start[1]`` has no partner. Synthesis
+  recoded the slave's 3-bit state enum into six flops (``state_q[3]`` to ``state_q[5]`` have no
+  partner), so encodings that reset never reaches behave differently. The bench passes on both
+  netlists (gatesim), and equiv proves the final netlist equal to the synthesized one, but the
+  synthesis must keep the encoding for this check to close.
+* ``drc``: 54 markers of M7.W.2 ("Max. horizontal width of M7 : 640nm") in the 79 of 391
+  windows that the deck ran on, each a pair of M7 shapes across the whole core width at one
+  height. Where the flow draws them is not yet found. 172,749 markers in 18 rules that stock
+  blocks break too are not judged.
+
 What went unchecked or was not run: the ECO stage; a second extraction corner (one set of RC
 rules serves both); the SRAM timing rests on typical-only views.
 
 The project's own checks (``make check-targets`` on this run's final database and SPEF):
 SLVT share 11.5% (28% allowed), hold cells 9,069 taking 5.41% of the standard-cell area
 (under 10%), the clock figures above, and idle power 15.1% of full load at SS (3.502 mW against
-23.176 mW of standard-cell power, 15% allowed), which stays a miss.
+23.176 mW of standard-cell power, 15% allowed), which stays a miss. The scan flush shifted a
+pattern through each of the eight chains of the final netlist with no wrong bit.

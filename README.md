@@ -13,8 +13,9 @@ and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 
 violations and a GDS (runs/05-full-pass), and the whole sign-off has run on it. Its misses,
 and those of the project's own checks, stand in `signoff/pending`. The main ones are a scan
 lockup path and seven GHASH endpoints in functional setup, hold of functional paths and output
-ports in shift mode, the slew of the unbuffered `test_mode` and `scan_clk` nets, and seven
-SRAM groups off the skew schedule. The timing ECO stage (`flow/eco.tcl`) was written but did
+ports in shift mode, the slew of the unbuffered `test_mode` and `scan_clk` nets, one DRC rule
+on M7, the comparison with the RTL from random states (synthesis recodes the AHB slave's state
+machine), seven SRAM groups off the skew schedule and idle power at 15.1%. The timing ECO stage (`flow/eco.tcl`) was written but did
 not run on this database.
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
@@ -34,7 +35,7 @@ other run is named. Clock figures come from the flow's extracted parasitics.
 | AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench` |
 | smallest AES-256 frame | at least 5 Gb/s | 5.27 Gb/s | bench `workload`, sign-off `bench` |
 | image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports in the bench runs (bound with the crossing: 24); a stalled frame exceeds the RTL's own bound by one cycle (V1) | bench `workload`, `make bench-misses` |
-| size | about 50,000 cells (estimate) | 85,587 after synthesis, 100,000 allowed by the locked limit | runs/05-full-pass |
+| size | about 50,000 cells (estimate) | 85,576 after synthesis (sign-off's count), 100,000 allowed by the locked limit | runs/05-full-pass |
 | SLVT share | at most 28% of cells | 11.5% | runs/05-full-pass, `check-vt` |
 | outline | 1.4:1 at 54% starting utilization | 1.402:1, 59% after global route | runs/01-trial-placement, runs/05-full-pass |
 | hold | closed at SS and FF | func: met; shift: 86 functional D endpoints (worst -193 ps) and output ports miss | runs/05-full-pass |
@@ -42,7 +43,7 @@ other run is named. Clock figures come from the flow's extracted parasitics.
 | scheduled offsets | within 120 ps, realized within 20 ps | 7 of 14 groups outside 20 ps at SS (key window, four image SRAMs, two hash ways; worst 33.8 ps) | runs/05-full-pass, `check-clocks` |
 | hold buffers | under 10% of cell area | 9,069 cells, 5.41% | runs/05-full-pass, `check-hold-buffers` |
 | idle power | at most 15% of full load | 15.1% at SS (3.50 mW against 23.18 mW), missed | runs/05-full-pass, `check-idle-power` |
-| static IR drop | 3% per rail | IR_FIGURE | runs/05-full-pass, sign-off `ir` |
+| static IR drop | 3% per rail | 1.59% (11.1 mV) on the workload's 81.7 mW, fed over the M9 pins | runs/05-full-pass, sign-off `ir` |
 | scan | eight chains, every flop | eight chains of 1,365 and 1,366 flops, two lockup latches | runs/05-full-pass, `check-scan-flush` |
 | testbench coverage | 90% of lines and branches | passes | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, commit 7fb1076 |
