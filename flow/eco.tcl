@@ -1,9 +1,9 @@
 # Timing ECO on the routed database: hold (and setup) repair against extracted
 # parasitics, then incremental global and detailed routing of what changed.
-# Reads 5_3_fillcell.odb and writes 5_4_eco.odb; run by flow/flow.mk.
+# Reads 5_route.odb and writes 5_4_eco.odb (make flow-eco).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -85,20 +85,19 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS) do-grt
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database (flow/eco.tcl): repair against extracted
-# parasitics, then route what changed. Its result is the routed database.
+# parasitics, then route what changed. It has not run on this block yet, so it
+# stays out of the chain to the GDS until it has.
 $(FLOW_STAMPS)/eco.sum: flow-force
 	$(call flow_stamp,flow/eco.tcl,no heading)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sum
+	rm -f $@
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "flow: the ECO wrote no database (see $(FLOW_LOGS)/5_4_eco.log)"; exit 1; }
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
-	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	test -f $@ || { echo "flow: the ECO wrote no database (see $(FLOW_LOGS)/5_4_eco.log)"; exit 1; }
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(FLOW_ORFS) do-finish
@@ -106,13 +105,13 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-droute flow-route flow-final flow-force
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-force
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
-flow-droute: $(FLOW_RESULTS)/5_3_fillcell.odb
+flow-eco: $(FLOW_RESULTS)/5_4_eco.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.gds
 flow-force:

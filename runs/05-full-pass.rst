@@ -59,10 +59,10 @@ Results by stage
      - 219,376 instances with fill and taps; the flow's own extracted timing has clk_core at
        -11.5 ps (GHASH accumulator) and the scan lockup path at -125 ps
 
-The timing ECO stage (``flow/eco.tcl``, commit 4428cdb) was not run on this database for want
-of time: the final stage and the GDS were made from the routed database directly with
-``do-5_route do-finish do-gds`` of the flow on 14 threads. A ``make`` from a clean checkout
-runs the ECO stage between routing and the final stage.
+The timing ECO stage (``flow/eco.tcl``) was not run on this database for want of time. The
+final stage and the GDS were made from the routed database with ``do-5_route do-finish
+do-gds`` of the flow on 14 threads, which is the path that ``make signoff`` now takes; the ECO
+is a target of its own (``make flow-eco``) until it has run on this block.
 
 Clock tree
 ----------

@@ -15,8 +15,9 @@ and those of the project's own checks, stand in `signoff/pending`. The main ones
 lockup path and seven GHASH endpoints in functional setup, hold of functional paths and output
 ports in shift mode, the slew of the unbuffered `test_mode` and `scan_clk` nets, one DRC rule
 on M7, the comparison with the RTL from random states (synthesis recodes the AHB slave's state
-machine), seven SRAM groups off the skew schedule and idle power at 15.1%. The timing ECO stage (`flow/eco.tcl`) was written but did
-not run on this database.
+machine), seven SRAM groups off the skew schedule and idle power at 15.1%. The timing ECO
+stage (`flow/eco.tcl`, `make flow-eco`) is written but has not run yet, so it stays outside the
+chain to the GDS.
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
 a reason from a report, a review or a failing test. Two open findings have failing bench cases
@@ -79,7 +80,8 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
 | `make ci-place` | the flow through placement and every check on it |
-| `make signoff` | the flow to GDS (with the timing ECO stage), the whole sign-off and the project's own target checks |
+| `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
+| `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), not yet run on this block and outside the chain to the GDS |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
 
 `make test` took 39 minutes on a clean checkout with 8 threads (commit 22154c8), most of it
