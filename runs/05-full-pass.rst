@@ -148,6 +148,9 @@ functional checks passed. The misses, each in ``signoff/pending``:
   height. Where the flow draws them is not yet found. 172,749 markers in 18 rules that stock
   blocks break too are not judged.
 
+A second run of the four failing checks with these rows in place (``--only
+slack,electrical,drc,rtl``) showed each of them open and nothing else failing.
+
 What went unchecked or was not run: the ECO stage; a second extraction corner (one set of RC
 rules serves both); the SRAM timing rests on typical-only views.
 
