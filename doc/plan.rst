@@ -435,6 +435,13 @@ a macro grid. Static IR drop is held to 3% per rail, counting 3 mW for each 256x
 for each 256x128 and the 64x256, and 1.5 mW for each two-clock macro on top of the
 standard-cell power of the workload.
 
+The M5, M6 and M8 straps share a pitch of 5.4 um, and the M8 pairs lie half a pitch away from the
+M6 pairs. M8 is fed from M5 by via stacks at their crossings, so M7 holds only the stacks'
+landings, each 32 nm wide and 288 nm tall. The grid of run 05 put M8 on top of M6 and joined the
+two along their whole length, and the M7 shape of that via, as wide as the core, gave the 54
+markers of the deck's 640 nm limit on horizontal M7 width. pdngen builds no stack from M5 to M8
+where an M6 strap lies in between, which is why the two layers are offset.
+
 Floorplan
 ---------
 
