@@ -82,6 +82,7 @@ module header_parser (
     logic [15:0] group_id;
     logic        has_timestamp;
     logic        has_picoseconds;
+    logic        vlan_frame;
     logic [4:0]  writers_left;
     logic        moved;
     logic [7:0]  moved_bytes;
@@ -345,6 +346,11 @@ module header_parser (
 
     assign header_end = position;
 
+    // Only the tag's presence is stored. A five-bit register of 14 or 18
+    // holds one bit at a constant 1, which synthesis folds away, so the
+    // netlist would keep no partner for it in a comparison with the RTL.
+    assign aad_start = vlan_frame ? 5'd18 : 5'd14;
+
     // Fields are captured while their step waits on a ready window. The last
     // capture is the one of the cycle in which the step completes.
     always_ff @(posedge clk) begin
@@ -355,7 +361,7 @@ module header_parser (
                     has_class <= ext_flags1[3];
                     has_timestamp <= ext_flags1[5];
                     has_picoseconds <= ext_flags1[6];
-                    aad_start <= vlan ? 5'd18 : 5'd14;
+                    vlan_frame <= vlan;
                     case (window_pub_type)
                         2'd0:    lk_pub_id <= {56'd0, win_data[39:32]};
                         2'd1:    lk_pub_id <= {48'd0, win_data[47:32]};
