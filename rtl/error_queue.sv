@@ -7,6 +7,7 @@ module error_queue (
   input  logic        second_valid,
   input  logic [12:0] second_entry,
   input  logic        take,
+  input  logic [1:0]  held,
   output logic        head_valid,
   output logic [12:0] head_entry,
   output logic [1:0]  lost,
@@ -30,7 +31,9 @@ module error_queue (
   assign store_a = first_valid ? first_entry : second_entry;
   assign store_b = second_entry;
 
-  assign free_slots = 5'd16 - count_q;
+  // Errors already in the event port's two registers count against the 16, so that the port never
+  // holds more than 16 errors whatever else is waiting.
+  assign free_slots = 5'd16 - count_q - {3'd0, held};
   assign stored = (free_slots >= {3'd0, arriving}) ? arriving : free_slots[1:0];
   assign lost = arriving - stored;
 

@@ -58,6 +58,7 @@ module events (
   logic         error_valid;
   logic [12:0]  error_entry;
   logic [1:0]   error_lost;
+  logic [1:0]   error_held;
   logic         error_active;
 
   // port, skid and taken registers
@@ -132,6 +133,9 @@ module events (
   assign offer_commit = commit_candidate_valid & ~commit_blocked;
   assign offer_timeout = timeout_candidate_valid & ~timeout_blocked;
 
+  assign error_held = {1'b0, evt_valid_q & (evt_data_q[31:28] == KIND_ERROR)}
+                    + {1'b0, skid_valid_q & (skid_data_q[31:28] == KIND_ERROR)};
+
   // error entries: code, reader named, reader
   error_queue u_error_queue (
     .clk          (clk),
@@ -141,6 +145,7 @@ module events (
     .second_valid (serr_valid),
     .second_entry ({serr_code, serr_reader_valid, serr_reader_valid ? serr_reader : 8'd0}),
     .take         (source_ready & pick_error),
+    .held         (error_held),
     .head_valid   (error_valid),
     .head_entry   (error_entry),
     .lost         (error_lost),

@@ -79,7 +79,9 @@ module tag_compare (
     end
   end
 
-  assign masks_valid = mask_a_valid_q && mask_b_valid_q;
+  // The compare may start in the cycle in which E(K, J0) B arrives, since its second stage is the
+  // first to read ej0_b_q. This saves a cycle on a sign-only message, whose tag can wait for it.
+  assign masks_valid = mask_a_valid_q && (mask_b_valid_q || mask_b_load);
   assign result_valid = result_valid_q;
   assign result_pass = result_pass_q;
 
