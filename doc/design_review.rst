@@ -184,18 +184,37 @@ sign-off executes.
      - case
      - status
    * - V1
-     - The commit-bound assertion in ``message_control`` fires at 14 cycles against its bound
-       of 13 on legal traffic: a sign-only key frame with a UInt16 PublisherId, a reader with
-       3-byte bodies, Status and ConfigurationVersionMajor in the DataSetMessage header (66
-       bytes), and 45 idle ``clk_sw`` cycles before beat 5. The commit itself is correct.
-     - open; case ``v1_commit_bound`` fails on the assertion. The twelve runs do not stall a
-       frame this way, so the commit figure of 13 cycles holds only for the cases run
+     - The commit-bound assertion in ``message_control`` fired at 14 cycles against 13 on a legal
+       sign-only key frame (UInt16 PublisherId, 3-byte body, Status and
+       ConfigurationVersionMajor, 66 bytes) that stalls 45 ``clk_sw`` cycles before beat 5. The
+       stall makes the parser guess a 3-byte DataSetMessage header, the content gives 9 bytes,
+       and the message restarts with the whole frame in the FIFO. Its tag was then read before
+       the restart had computed the second E(K, J0), and the copy bit flipped 15 cycles after
+       that read, one over the interface's 14. The assertion already matched the interface: it
+       counts from the read of the word that holds the tag's last byte to the tag result (13),
+       and seqcheck flips the copy bits in the cycle after.
+     - Fixed in commit 1b5fd59: the tag compare may start in the cycle in which the second
+       E(K, J0) arrives, since only its second stage reads that value. The frame flips at 14, and
+       every commit that waits for the masks gains a cycle. Covered by ``v1_commit_bound``, now
+       in ``make bench``. Still open: with a 256-bit key the same frame flips at 22
+       (``v1_commit_bound_256``, ``make bench-misses``), because three AES-256 blocks take 45
+       cycles after the restart and a short sign-only payload is not paced by the keystream.
+       Not checked: the assertion times only frames whose tag word waits in the FIFO for the end
+       of the payload pass. A single-DataSetMessage frame of 66 or 79 bytes sent at line rate
+       into an idle block has its tag word read before its length is known, and trial runs of
+       such frames on commit 1b5fd59 flipped 18 to 26 cycles after that read.
    * - V2
-     - The interface gives the error queue 16 entries, and the reference model loses the 17th
-       error. With ``evt_ready`` low and only errors waiting, the RTL keeps up to 18 (18 FORMAT
-       errors, none lost, where the model expects 2 lost).
-     - open; case ``v2_error_queue`` fails on COUNT19. The ``multi`` run overflows the queue
-       behind pending timeouts, where the RTL and the model agree
+     - With ``evt_ready`` low and only errors waiting, the RTL kept 18 errors where the interface
+       and the reference model keep 16: two sat in the event port's port and skid registers in
+       front of the 16-entry error queue. The requirements give no depth. The plan gives a
+       16-entry queue, and its fix for R3 counts the events kept, so 16 is the depth seen at the
+       port. A depth that does not depend on which events fill the two registers can also be
+       checked from the ports.
+     - Fixed in commit 1b5fd59: errors in the two registers count against the queue's 16, and
+       the interface now counts the presented error among the 16. The reference model already
+       did. Covered by ``v2_error_queue`` (18 FORMAT errors, two lost and counted in COUNT19),
+       now in ``make bench``, by ``multi`` (17 errors behind pending timeouts, one lost) and by
+       the events unit testbench (20 errors alone, four lost).
    * - V3
      - Six mutants survive every bench run. Five are equivalent in legal use: ``bytes_present``
        in the header parser (keep is contiguous from bit 0), ``guess_broken`` (a length guess

@@ -289,6 +289,15 @@ updates the writer state and the timeout only; it flips nothing and raises no ev
 whose tag fails changes no writer state and flips nothing, whatever it wrote to inactive copies,
 and raises one TAG error. Messages are committed in arrival order.
 
+The commit is bounded. With ``GHASH_DIGIT_BITS`` = 32 and without contention, the copy bits of a
+message flip within 14 ``clk_core`` cycles after the tag's last byte leaves the FIFO. That byte
+leaves the FIFO when the parser reads the FIFO word that holds it in the pass that authenticates
+the message (a restarted message reads it again). The 14 cycles are counted from the clock edge
+of that read to the edge at which the copy bits change, so a word read at edge *t* has its
+message's copy bits changed at edge *t* + 14 at the latest. Without contention means that no AHB
+transfer is in progress and no earlier frame is still in the FIFO or in the pipeline. The flip
+of a held reader waits for the release (see Read hold) and is not bound.
+
 Process image
 -------------
 
@@ -354,10 +363,10 @@ commit sets the reader's commit bit, a timeout its timeout bit, and sending the 
 Several commits of one reader before its event is taken give one event: taking the event
 clears the bit even if a commit set it again while the event was presented. A commit event
 does not carry the copy bit, since it could be stale by the time the event is taken; software
-reads it from COPY under the read hold. Errors wait in a queue
-of 16; an error that finds the queue full is lost and counted. The order in which pending
-events are sent is free, but no event is lost except by error-queue overflow, and none is sent
-twice.
+reads it from COPY under the read hold. At most 16 errors wait at a time, the one presented on
+``evt_data`` included. An error raised while 16 wait is lost and counted, whatever commits and
+timeouts are pending. The order in which pending events are sent is free, but no event is lost
+except by error-queue overflow, and none is sent twice.
 
 .. list-table:: Error codes
    :header-rows: 1

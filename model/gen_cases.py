@@ -1330,21 +1330,20 @@ def case_hash():
     return case
 
 
-# Open findings. These cases fail on the present RTL, where it differs from the interface. They run
-# under make bench-misses and stay out of the sign-off bench list until the RTL is fixed.
-
-def case_v1_commit_bound():
-    case = Case("v1_commit_bound")
-    driver = Driver(case, 13)
+def stalled_sign_only(name, seed, bits):
+    """A sign-only frame that stalls ahead of beat 5, so that its length guess fails and it restarts."""
+    case = Case(name)
+    driver = Driver(case, seed)
     driver.start()
-    driver.load_group(0, (0xE0, 0xE1, None), bits=128)
+    driver.load_group(0, (0xE0, 0xE1, None), bits=bits)
     publisher = driver.publisher(1, 0x1234, 100, group=0)
     writer = driver.add_reader(9, publisher, 10, 3, 0)
     case.settle()
 
-    # A sign-only frame that stalls for 45 clk_sw cycles ahead of beat 5. It commits correctly, but
-    # the commit-bound assertion in message_control sees a wait of 14 cycles against its 13 and stops
-    # the run. Stalls of 5 to 300 cycles at this beat do the same, and shorter ones do not.
+    # The stall makes the parser guess a 3-byte DataSetMessage header. Status and
+    # ConfigurationVersionMajor make it 9 bytes, so the message restarts once the content is seen and
+    # the whole frame is already in the FIFO. Its tag then waits for the second E(K, J0), which the
+    # restart has to compute again, and the commit-bound assertion in message_control times it.
     frame = driver.frame(publisher, [driver.key_frame(writer, status=1, major_version=2)], encrypted=False)
     if len(frame) != 66:
         raise GeneratorError("the stalled frame is not 66 bytes")
@@ -1358,6 +1357,10 @@ def case_v1_commit_bound():
     return case
 
 
+def case_v1_commit_bound():
+    return stalled_sign_only("v1_commit_bound", 13, 128)
+
+
 def case_v2_error_queue():
     case = Case("v2_error_queue")
     driver = Driver(case, 14)
@@ -1368,8 +1371,9 @@ def case_v2_error_queue():
     driver.commit_all(publisher, [writer])
     case.settle()
 
-    # With evt_ready low and no other event waiting, 18 FORMAT errors meet a queue of 16 entries,
-    # so two are lost and counted in COUNT19. The present RTL keeps all 18.
+    # With evt_ready low and no other event waiting, the first two of 18 FORMAT errors go into the
+    # event port's registers. They still count against the 16, so two errors are lost and counted
+    # in COUNT19.
     case.set_ready(READY_LOW)
     for _ in range(ERROR_QUEUE_DEPTH + 2):
         driver.reject(driver.frame(publisher, [driver.key_frame(writer)], ethertype=0x0800), FORMAT)
@@ -1387,9 +1391,15 @@ def case_v2_error_queue():
     return case
 
 
+# Open finding. This case fails on the present RTL and runs under make bench-misses, outside the
+# bench list, until the RTL meets the commit bound with 256-bit keys.
+
+def case_v1_commit_bound_256():
+    return stalled_sign_only("v1_commit_bound_256", 13, 256)
+
+
 MISSES = {
-    "v1_commit_bound": case_v1_commit_bound,
-    "v2_error_queue": case_v2_error_queue,
+    "v1_commit_bound_256": case_v1_commit_bound_256,
 }
 
 
@@ -1406,6 +1416,8 @@ CASES = {
     "reset_ahb": case_reset_ahb,
     "reset_all": case_reset_all,
     "hash": case_hash,
+    "v1_commit_bound": case_v1_commit_bound,
+    "v2_error_queue": case_v2_error_queue,
     **MISSES,
 }
 

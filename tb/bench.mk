@@ -4,7 +4,10 @@ BENCH_DIR := build/bench
 BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
 PERIOD_NS := 1.0
 
-TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash
+# The first twelve are the runs that sign-off executes. v1_commit_bound and v2_error_queue run here
+# only, since sign-off takes at most twelve.
+TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
+         v1_commit_bound v2_error_queue
 
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
@@ -50,9 +53,8 @@ run-%: $(BINARY)
 # These cases fail on the present RTL and are not in the sign-off bench list. A run that fails
 # with its finding's symptom is a MISS, and the target exits non-zero while one is left, so that
 # nobody takes it for a pass. A case that passes means that its finding needs a second look.
-MISSES := v1_commit_bound v2_error_queue
-SYMPTOM_v1_commit_bound := message_control\.sv:[0-9]+: Assertion failed
-SYMPTOM_v2_error_queue := EXPECT_COUNT 19 .*: read 0x0+, expected 0x0+2 under
+MISSES := v1_commit_bound_256
+SYMPTOM_v1_commit_bound_256 := message_control\.sv:[0-9]+: Assertion failed
 MISS_TIMEOUT_S := 600
 
 misses: $(addprefix miss-,$(MISSES))

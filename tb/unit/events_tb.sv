@@ -123,14 +123,21 @@ module events_tb;
       check(!evt_valid, "evt_valid low in reset");
     end else begin
       int lost;
+      int held;
       if (!gate_open) begin
         gated_cycles++;
       end
 
-      // errors find the queue as it was at the start of the cycle
+      // Errors find the queue as it was at the start of the cycle. An error already handed to the port
+      // (in the skid register, or presented and not yet taken) still counts against the 16.
       lost = 0;
+      held = 0;
+      foreach (sent[index]) begin
+        held += int'(sent[index][31:28] == 4'd3);
+      end
+      held += int'(last_valid && !last_ready && last_data[31:28] == 4'd3);
       if (perr_valid) begin
-        if (error_fifo.size() < 16) begin
+        if (error_fifo.size() + held < 16) begin
           error_fifo.push_back(error_entry(perr_code, perr_reader_valid, perr_reader));
         end else begin
           lost++;
@@ -138,7 +145,7 @@ module events_tb;
         counters[perr_code]++;
       end
       if (serr_valid) begin
-        if (error_fifo.size() < 16) begin
+        if (error_fifo.size() + held < 16) begin
           error_fifo.push_back(error_entry(serr_code, serr_reader_valid, serr_reader));
         end else begin
           lost++;
@@ -310,6 +317,20 @@ module events_tb;
     check_counters("back-pressure");
   endtask
 
+  // Errors alone with the port held off: the two port registers hold errors too, so 16 are kept in all
+  task automatic test_error_overflow();
+    int lost_before;
+    lost_before = counters[19];
+    evt_ready = 1'b0;
+    for (int index = 0; index < 10; index++) begin
+      errors(1'b1, 1, 1'b1, 9, index);
+    end
+    step(5);
+    check(counters[19] - lost_before == 4, "errors alone: four of twenty lost");
+    drain("errors alone");
+    check_counters("errors alone");
+  endtask
+
   task automatic test_all_pending();
     commit('1);
     for (int cycle = 0; cycle < 600; cycle++) begin
@@ -453,6 +474,7 @@ module events_tb;
 
     test_backpressure();
     test_all_pending();
+    test_error_overflow();
     test_merge();
     test_latency();
     test_fairness();
