@@ -46,9 +46,12 @@ module ghash_engine #(
   assign block_ready = key_valid_q && !active_q;
   assign first = block_valid && block_ready;
 
+  // Select the operands on active_q alone, which keeps block_valid and key_valid_q out of the
+  // select that fans out to every partial product. The product is stored only under first or
+  // active_q, so the choice in an idle cycle does not matter.
   assign folded = ghash_acc_q ^ reflect_bytes(block);
-  assign digit = first ? folded[127 -: DIGIT_BITS] : operand_q[127-DIGIT_BITS -: DIGIT_BITS];
-  assign carried = first ? 128'd0 : ghash_acc_q;
+  assign digit = active_q ? operand_q[127-DIGIT_BITS -: DIGIT_BITS] : folded[127 -: DIGIT_BITS];
+  assign carried = active_q ? ghash_acc_q : 128'd0;
 
   gf128_digit_mul #(
     .DIGIT_BITS(DIGIT_BITS)
