@@ -33,7 +33,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# State machines keep the encodings written in the RTL. Yosys's fsm pass
+# recoded the AHB slave's 3-bit state into six flops, and the recoded
+# netlist differs from the RTL from states that reset never reaches.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000

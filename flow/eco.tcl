@@ -4,7 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+
+# The port budgets take their reference pins from the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
@@ -17,21 +20,31 @@ proc eco_extract {} {
     read_spef $spef
 }
 
+# Worst setup and hold of each clock, so that a repair of one mode's paths
+# shows whether it moved the other's
 proc eco_report {label} {
     puts "eco: timing $label the repair, extracted parasitics, both corners"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+    report_checks -path_delay max -group_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 1 -format end
 }
 
 # Timing with the router's wires
 eco_extract
 eco_report before
 
+# A cell's footprint: its master without the threshold-voltage flavor,
+# since the kit's flavors share their layout and pins
+proc eco_footprint {inst} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+}
+
 # Cells and their places before the repair
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [eco_footprint $inst]]
 }
 
 remove_fillers
@@ -41,12 +54,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# Every net that touches a new or moved cell loses its wires, so that the
-# router makes them again
+# Every net that touches a new, moved or resized cell loses its wires, so
+# that the router makes them again
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    set now [list [$inst getLocation] [eco_footprint $inst]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -61,7 +75,11 @@ foreach {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+
+# The incremental router sees only the changed nets, and the detailed router
+# settles any overflow that it leaves among them.
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 # The router takes about 20 minutes on this block however small the change,
 # so it runs only when there is something to route.

@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
-FLOW_BUILD := build/lassen_psr
+FLOW_BUILD ?= build/lassen_psr
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lassen_psr/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/lassen_psr/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
@@ -31,7 +31,7 @@ FLOW_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc cons
 FLOW_TOOLS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
 FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl
 FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/skew_schedule.txt
-FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl
+FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl flow/test_nets.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl
 
 # Each make writes its own temporary file, so that two makes in one build
@@ -89,8 +89,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database (flow/eco.tcl): repair against extracted
-# parasitics, then route what changed. It has not run on this block yet, so it
-# stays out of the chain to the GDS until it has.
+# parasitics under the flow's constraints, then route what changed. The final
+# stage starts from its result.
 $(FLOW_STAMPS)/eco.sum: flow-force
 	$(call flow_stamp,flow/eco.tcl,no heading)
 
@@ -99,8 +99,13 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sum
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@ || { echo "flow: the ECO wrote no database (see $(FLOW_LOGS)/5_4_eco.log)"; exit 1; }
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
-	$(FLOW_ORFS) do-finish
+# The flow's fill step only copies 5_route.odb on this platform, so the
+# ECO's database takes its place.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/final.sum
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) do-6_report
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds

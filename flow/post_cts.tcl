@@ -4,6 +4,7 @@
 # constraints are read again once the tree exists (SDC_FILE is unset here).
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] test_nets.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper

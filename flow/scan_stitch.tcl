@@ -18,7 +18,7 @@ foreach line [split [read $schedule] "\n"] {
 }
 close $schedule
 
-# Tree roots, in chain order
+# Tree roots
 set roots {u_bus_clock_mux.u_mux hclk u_sw_clock_mux.u_mux clk_sw u_core_clock_mux.u_mux clk_core}
 
 # Walk from a clock pin back through gates and buffers to a root mux
@@ -68,8 +68,12 @@ foreach inst [$block getInsts] {
 }
 
 # Snake through each bucket in bands, so that neighbours in a chain are close
+# The trees follow each other as hclk, clk_core, clk_sw, so that each change
+# of tree along a chain joins two clocks that have a functional crossing and
+# its maximum delay. hclk and clk_sw share none, and a scan path between them
+# would be timed as synchronous in the functional mode.
 set order {}
-foreach tree {hclk clk_sw clk_core} {
+foreach tree {hclk clk_core clk_sw} {
     set keys {}
     dict for {key members} $buckets {
         if {[lindex $key 0] eq $tree} {
