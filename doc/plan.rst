@@ -360,53 +360,123 @@ The schedule is kept in ``flow/skew_schedule.txt``, which the tree script applie
 check measures against. The placed timing of the trial run set it: no SRAM read path was short
 of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps, so the key
 window, writer-state and image SRAMs are planned 80 ps early and everything else at 0. The
-latest realized offsets, from the routed layout of run 05-full-pass with the flow's extracted
-parasitics (``make check-targets``), are these (ps against the mean arrival at the unscheduled
-``clk_core`` flops):
+realized offsets of run 05 are below, from its routed layout with the flow's extracted
+parasitics and against the schedule that run 05 was built with. ``make views`` writes this
+table (``scripts/views/skew_table.tcl``, from the clock check at SS and FF) into
+``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against the mean
+arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - plan
-     - SS
-     - FF
+     - plan (ps)
+     - SS (ps)
+     - FF (ps)
+     - SS against plan (ps)
    * - ``key_window``
      - -80
      - -56.9
      - -37.3
+     - +23.1 (over 20)
    * - ``writer_state``
      - -80
      - -65.7
      - -46.1
-   * - ``image0`` to ``image3``
+     - +14.3
+   * - ``image0``
      - -80
-     - -46.2 to -58.9
-     - -27.1 to -39.3
-   * - ``hash_way0``, ``hash_way1``
+     - -46.2
+     - -27.1
+     - +33.8 (over 20)
+   * - ``image1``
+     - -80
+     - -48.4
+     - -29.2
+     - +31.6 (over 20)
+   * - ``image2``
+     - -80
+     - -53.0
+     - -33.8
+     - +27.0 (over 20)
+   * - ``image3``
+     - -80
+     - -58.9
+     - -39.3
+     - +21.1 (over 20)
+   * - ``hash_way0``
      - 0
-     - +26.5, +25.4
-     - +8.2, +6.8
+     - +26.5
+     - +8.2
+     - +26.5 (over 20)
+   * - ``hash_way1``
+     - 0
+     - +25.4
+     - +6.8
+     - +25.4 (over 20)
    * - ``reader_cfg``
      - 0
      - +2.9
      - -6.5
-   * - ``fifo_lo``, ``fifo_hi``
+     - +2.9
+   * - ``fifo_lo``
      - 0
-     - -16.9, -16.1
-     - -24.9, -24.2
-   * - AES and GHASH loops
+     - -16.9
+     - -24.9
+     - -16.9
+   * - ``fifo_hi``
      - 0
-     - -5.4, -8.6
-     - -2.8, -6.0
-   * - writer-state loop
+     - -16.1
+     - -24.2
+     - -16.1
+   * - ``aes_loop``
+     - 0
+     - -5.4
+     - -2.8
+     - -5.4
+   * - ``ghash_loop``
+     - 0
+     - -8.6
+     - -6.0
+     - -8.6
+   * - ``writer_loop``
      - 0
      - +3.1
      - +0.2
+     - +3.1
 
 Seven groups (the key window, the four image SRAMs and both hash ways) miss the 20 ps tolerance
-at SS, by up to 14 ps, so the schedule is open. The unscheduled ``clk_core`` flops see 263 to
-342 ps of insertion and 78.6 ps of skew at SS in the same run, within the 350 ps and 80 ps.
+at SS, by up to 13.8 ps, so the schedule is open. The flops outside the schedule see this
+insertion delay and skew in the same run, within the 350 ps for every clock and the 80 ps of
+skew for ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - unscheduled flops
+     - insertion at SS (ps)
+     - skew at SS (ps)
+     - insertion at FF (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 10163
+     - 263.3 to 341.9
+     - 78.6
+     - 166.9 to 220.8
+     - 53.9
+   * - ``clk_sw``
+     - 29
+     - 110.9 to 112.3
+     - 1.4
+     - 68.0 to 69.7
+     - 1.7
+   * - ``hclk``
+     - 158
+     - 182.1 to 210.0
+     - 27.9
+     - 117.1 to 130.3
+     - 13.2
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
