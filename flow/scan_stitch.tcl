@@ -218,27 +218,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Loads of scan_en that are kept from repair (the root clock gates' test
-# enables) go behind a buffer of their own. Placement buffers scan_en, which
-# stops at a dont_touch load (RSZ-3006 on u_crypto_gate.u_icg/SE).
-set scan_enable [$block findNet scan_en]
-set kept {}
-foreach iterm [$scan_enable getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
-        lappend kept $iterm
+# Loads of the test controls that are kept from repair (the root clock
+# gates' test enables, the root muxes' selects) go behind a buffer of their
+# own. Placement buffers both nets, which stops at a dont_touch load
+# (RSZ-3006 on u_crypto_gate.u_icg/SE and on u_bus_clock_mux.u_mux/B2).
+foreach control {scan_en test_mode} {
+    set control_net [$block findNet $control]
+    set kept {}
+    foreach iterm [$control_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            lappend kept $iterm
+        }
     }
-}
-if {[llength $kept]} {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] scan_en_kept_buf]
+    if {![llength $kept]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${control}_kept_buf]
     $buffer setLocation {*}[[[lindex $kept 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_en_kept]
-    [$buffer findITerm A] connect $scan_enable
+    set net [odb::dbNet_create $block ${control}_kept]
+    [$buffer findITerm A] connect $control_net
     [$buffer findITerm Y] connect $net
     foreach iterm $kept {
         scan_connect $iterm $net
     }
-    puts "scan_stitch: [llength $kept] kept loads of scan_en behind scan_en_kept_buf"
+    puts "scan_stitch: [llength $kept] kept loads of $control behind ${control}_kept_buf"
 }
 
 # Every scan flop must have its scan input

@@ -109,6 +109,30 @@ foreach iterm [$trunk getITerms] {
     [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
 }
 
+# test_mode: the buffers that placement and flow/scan_stitch.tcl put on it
+# go, so that its loads hang on the port again
+proc test_unbuffer {block net} {
+    set again 1
+    while {$again} {
+        set again 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst} {
+                    test_connect $load $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set again 1
+            break
+        }
+    }
+}
+test_unbuffer $block [[$block findBTerm test_mode] getNet]
+
 # test_mode: select inverters beside their muxes
 # The tree builder moves each root mux to the centre of its loads and may
 # clone it, and the select inverters stay at the north edge. Each mux gets an
