@@ -34,8 +34,8 @@ VIEWS_ALL := $(VIEW).odb $(VIEW).gds $(VIEW).v $(VIEW)_pg.v $(VIEW).lef $(VIEW)_
 VIEWS_CHECKS := $(addprefix $(VIEWS_READBACK)/,gds.ok spef_ss.ok spef_ff.ok sdc_func.ok sdc_shift.ok \
 	model_openroad.ok model_sta.ok netlist_pg.ok)
 
-# A step's output goes to its log. On a failure the log's end is shown, the
-# half-written view is removed and the step names itself.
+# A step's output goes to its log. On a failure its FAIL and error lines are
+# shown, the half-written view is removed and the step names itself.
 define views_step
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $(1)"

@@ -1,8 +1,4 @@
 # Reads the power-aware netlist back into OpenSTA (sta -exit scripts/views/readback_netlist.tcl)
-#
-# The standard cells' Liberty has VDD and VSS as pg_pins, the macros' typical
-# views have none, so the macros' supply connections are the only ones that
-# OpenSTA may report as unknown.
 
 proc fail {message} {
     puts "FAIL views readback: $message"
@@ -19,6 +15,9 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_32x46}
 
+# The standard cells' Liberty has VDD and VSS as pg_pins and the macros'
+# typical views have none, so the macros' supply connections are the only ones
+# that OpenSTA may report as unknown.
 sta::redirect_string_begin
 read_verilog $::env(VIEWS_PG_NETLIST)
 set status [catch {link_design lassen_psr} error]

@@ -1,7 +1,4 @@
 # Reads one mode's SDC back into OpenSTA on the netlist (sta -exit scripts/views/readback_sdc.tcl)
-#
-# The SDC must match every object, and OpenSTA's own dump of it must equal
-# the dump of the source constraints that write_sdc.tcl took on the database.
 
 proc fail {message} {
     puts "FAIL views readback: $message"
@@ -34,7 +31,8 @@ if {[regexp -line {^.*(Warning|Error).*$} $messages line]} {
 write_sdc -no_timestamp $::env(VIEWS_SDC_DUMP)
 
 # Dumps without comments and blank lines
-# write_sdc dumps the final state, one line a constraint, but its order of
+# OpenSTA's dump of the SDC must equal its dump of the source constraints,
+# which write_sdc.tcl took on the database. write_sdc dumps the final state, one line a constraint, but its order of
 # library cells follows the order the libraries were read in, and the source
 # dump, taken with both corners loaded, names each macro library twice. So
 # the lines are compared as sets.

@@ -1,7 +1,4 @@
 # Liberty model of the routed block at one corner, functional mode (openroad -exit scripts/views/timing_model.tcl)
-#
-# One corner a session: with several corners loaded, write_timing_model gives
-# the fast view the slow delays.
 
 foreach name {VIEWS_ODB VIEWS_CORNER VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_LIBERTY} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,6 +8,8 @@ foreach name {VIEWS_ODB VIEWS_CORNER VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_LIBER
 }
 set corner $::env(VIEWS_CORNER)
 
+# One corner a session: with several corners loaded, write_timing_model gives
+# the fast view the slow delays.
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }

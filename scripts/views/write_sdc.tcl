@@ -1,9 +1,4 @@
 # Plain SDC of one mode for integration (openroad -exit scripts/views/write_sdc.tcl)
-#
-# The mode's constraints run on the routed block at SS and FF, and every SDC
-# command that they issue is written out with its arguments resolved, under
-# the comments that stand above it in the source. Helper procs and Tcl
-# variables disappear on the way.
 
 namespace eval views {}
 
@@ -32,10 +27,12 @@ read_spef -corner ss $::env(VIEWS_SPEF_SS)
 read_spef -corner ff $::env(VIEWS_SPEF_FF)
 
 # Recording
-# Each SDC command and object query is wrapped. Only calls made straight from
-# the constraint files are recorded, not those inside the helper procs. The
-# timer reads the calling command of each frame as a list to find the SDC
-# line, so the wrappers call through a list held in a variable.
+# The mode's constraints run on the routed block, and each SDC command that
+# they issue is written out with its arguments resolved, so that helper procs
+# and Tcl variables disappear. Only calls made straight from the constraint
+# files are recorded, not those inside the helper procs. The timer reads the
+# calling command of each frame as a list to find the SDC line, so the
+# wrappers call through a list held in a variable.
 set views::commands {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency
     set_clock_transition set_propagated_clock set_case_analysis unset_case_analysis

@@ -1,0 +1,435 @@
+Lassen-PSR integration notes
+============================
+
+Lassen-PSR is handed to the SoC as one hard block, ``lassen_psr``, in ASAP7. It sits between
+the TSN switch (AXI4-Stream on ``clk_sw``) and the CPU fabric (AHB-Lite on ``hclk``, events on
+``clk_core``), and it needs one supply pair, three functional clocks, three resets, a
+microsecond tick and the test controls. What it does at its ports is specified in the interface
+document, and the plan explains how it is built. These notes give what the SoC team needs to
+place, connect, clock, power and test it.
+
+The figures below come from run 05, whose record is "First routed pass with GDS and the whole
+sign-off" (RTL of commit d216790, flow of commit dc3b6a6). That run is not signed off. Two changes are already in the flow for the next run: the scan
+chains will pass through the ``hclk``, ``clk_core`` and ``clk_sw`` trees in that order, and the
+upper power grid (M8) is rebuilt. The sections on test and power say which of their figures
+will change. Every figure here can be refreshed from ``make views`` and the run record of the
+new run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the final database and reads each one
+back with the tool that uses it. ``VIEWS_RESULTS`` names the flow results to take, so a finished
+run can be used as it stands, and ``VIEWS_SKEW_SCHEDULE`` the skew schedule that it was built
+with. Run 05's views were made with::
+
+    git show dc3b6a6:flow/skew_schedule.txt > build/skew_schedule_05.txt
+    make views VIEWS_RESULTS=$(pwd)/build/lassen_psr/results/asap7/lassen_psr/base \
+        VIEWS_SKEW_SCHEDULE=build/skew_schedule_05.txt
+
+Nothing under ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read back by
+   * - ``lassen_psr.gds``, ``lassen_psr.odb``
+     - layout and routed database, copies of the flow's final stage
+     - KLayout (top cell, outline against the abstract); every OpenROAD step of the target
+   * - ``lassen_psr.lef``
+     - abstract: size, signal pins on their edges, supply pins on M9, M1 to M8 obstructed
+     - OpenROAD (pin edges and layers, obstructions) under a wrapper netlist
+   * - ``lassen_psr_ss.lib``, ``lassen_psr_ff.lib``
+     - timing models of the functional mode at SS and FF
+     - OpenROAD and OpenSTA: every timed port has an arc on its clock at both corners, and FF
+       is faster than SS
+   * - ``lassen_psr.v``, ``lassen_psr_pg.v``
+     - final netlist, and the same with ``VDD`` and ``VSS`` connected for power-aware simulation
+     - OpenSTA (both link; every instance of the second is on both supplies)
+   * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
+     - parasitics extracted with the flow's RC rules, one session a corner
+     - OpenSTA on the netlist: every driver with a load is annotated (in run 05, 598 drivers
+       have no load, most of them the clock tree's dummy loads)
+   * - ``lassen_psr_func.sdc``, ``lassen_psr_shift.sdc``
+     - constraints of both modes as plain SDC, each exception with its reason above it
+     - OpenSTA on the netlist: every object matched, and the constraints equal those of the
+       project's own SDC
+   * - ``skew_schedule.rst``
+     - planned and realized clock offsets, insertion delay and skew at SS and FF
+     - (a table for the plan)
+
+The kit has one set of extraction rules, so the SS and FF parasitics are alike, and the corners
+differ only in their cell libraries. The timing models leave out the port drive of the block's
+own constraints, so that the SoC's real drivers take its place. The shift mode has no model:
+it is timed flat with ``lassen_psr_shift.sdc``. Power-aware simulation itself has not been run,
+because no simulator for it is installed here.
+
+Pins
+----
+
+The block is 228.74 um wide and 164.46 um high. Signal pins are on M4 on the east and west
+edges and on M5 on the north and south edges, in the order that the pin placer chose. The
+abstract has every coordinate. The ranges below are those of run 05 and move with every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - position in run 05
+   * - north
+     - ``clk_core``, ``clk_sw``, ``hclk``, ``scan_clk``
+     - (clocks)
+     - within 10 um of the middle (x about 109.5 um)
+   * - north
+     - ``rst_core_n``, ``rst_sw_n``, ``hresetn``, ``tick_1us``
+     - asynchronous
+     - x from 14.7 to 158.8 um
+   * - west
+     - ``s_axis_*`` (AXI4-Stream from the switch)
+     - ``clk_sw``
+     - y from 93.0 to 117.0 um, level with the ingress FIFO
+   * - east
+     - ``ahb_*`` (AHB-Lite slave)
+     - ``hclk``
+     - y from 0.8 to 157.0 um
+   * - east
+     - ``evt_*`` (event port)
+     - ``clk_core``
+     - y from 67.0 to 84.1 um
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - static, ``scan_clk``
+     - x from 20.0 to 218.5 um
+
+The AHB-Lite slave takes no ``hburst``, ``hprot`` or ``hmastlock``. It does not decode
+``ahb_haddr[2:0]`` or ``ahb_htrans[0]``, which have no timing arc in the models.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's own registers, so the SoC
+sees the block as if its registers were clocked at that mean. The SDC writes this as
+``-reference_pin`` on one register near the mean, and a comment above the budgets gives the mean
+at SS and FF. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to
+drive 10 fF. A longer wire or a weaker driver on the SoC side comes out of the SoC's share of the
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+   * - AXI4-Stream, ``s_axis_*``
+     - ``clk_sw``, 3.2 ns
+     - 1.4 ns, 0
+     - 1.6 ns, 0 (``s_axis_tready``)
+   * - AHB-Lite, ``ahb_*``
+     - ``hclk``, 2.0 ns
+     - 0.9 ns, 0
+     - 1.1 ns, 0
+   * - event port, ``evt_*``
+     - ``clk_core``, 1.0 ns
+     - 0.45 ns, 0 (``evt_ready``)
+     - 0.4 ns, 0
+   * - scan ports in the functional mode
+     - ``clk_core``
+     - 0.5 ns, 0
+     - 0.5 ns, 0
+   * - every port but the clocks, resets, ``tick_1us`` and the test controls, in shift
+     - ``scan_clk``, 10 ns
+     - 3.0 ns, 0
+     - 3.0 ns, 0
+
+For example, the switch must present ``s_axis_tdata`` at the block's pins no later than 1.4 ns
+after the ``clk_sw`` edge reaches the block's registers, and it gets ``s_axis_tready`` 1.6 ns
+before the next edge. The minimum delays of 0 mean that the block holds its own hold checks with
+no help from the SoC's wires.
+
+The resets and ``tick_1us`` are asynchronous. Each goes only to two-flop synchronizers, and the
+wire from the pin to every first stage is held to 1 ns. ``tick_1us`` must be high and low for at
+least 3 ns each.
+
+Clocks
+------
+
+The three functional clocks are asynchronous to one another. Each enters a static clock mux at
+its tree root, which selects ``scan_clk`` when ``test_mode`` is 1. The insertion delay inside
+the block is given below for the registers outside the skew schedule (the scheduled SRAM and
+loop groups are in the plan). The specification holds it to 350 ps so that it matches the
+insertion of the switch and the fabric, and the SoC tree should reach the block's clock pins
+that much earlier than the switch's and the fabric's registers. The port budgets count from the
+mean register arrival in the last column, which is what the SDC's reference registers stand
+for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - unscheduled flops
+     - insertion at SS
+     - insertion at FF
+     - skew at SS, FF
+     - mean for the budgets at SS, FF
+   * - ``clk_core``
+     - 1.0 ns
+     - 10,163
+     - 263.3 to 341.9 ps
+     - 166.9 to 220.8 ps
+     - 78.6 ps, 53.9 ps
+     - 269.6 ps, 172.1 ps
+   * - ``clk_sw``
+     - 3.2 ns
+     - 29
+     - 110.9 to 112.3 ps
+     - 68.0 to 69.7 ps
+     - 1.4 ps, 1.7 ps
+     - 102.7 ps, 63.8 ps
+   * - ``hclk``
+     - 2.0 ns
+     - 158
+     - 182.1 to 210.0 ps
+     - 117.1 to 130.3 ps
+     - 27.9 ps, 13.2 ps
+     - 169.5 ps, 110.6 ps
+
+The insertion and skew columns are late arrivals with the 5% derate, a ``BUFx4_ASAP7_75t_R``
+at the clock pin and the flow's extracted parasitics, from run 05 (``make views``, the same
+figures as ``make check-targets`` on that run). The last column is the mean of early and late
+arrivals over all registers of the clock, as the port budgets use it. ``scan_clk`` reaches every
+register through the three muxes in the shift mode, at a mean of 336.7 ps at SS and 210.3 ps at
+FF, and it has no input buffer in run 05 (an open item below).
+
+The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
+edge at the pin, with no driver, to every register and SRAM clock pin under the early and late
+derates, so their range is wider than the table's and sits lower. For a rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS model, min to max
+     - FF model, min to max
+   * - ``clk_core``
+     - 184.6 to 305.3 ps
+     - 118.8 to 202.5 ps
+   * - ``clk_sw``
+     - 74.5 to 82.9 ps
+     - 52.3 to 57.9 ps
+   * - ``hclk``
+     - 136.3 to 175.6 ps
+     - 95.7 to 115.5 ps
+
+Resets
+------
+
+``rst_core_n``, ``rst_sw_n`` and ``hresetn`` are active low and asynchronous at the pins. Each
+is synchronized into every domain that it clears and then acts as a synchronous reset, so the
+clocks must run while a reset is low. Each must be held low for at least 64 ns, which covers
+the slowest clock it clears (five ``clk_sw`` cycles: the capture, two synchronizer stages, the
+root clock gate and one edge in reset, 16 ns) four times over. They may be asserted alone or
+together, in any order. SRAM contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - while it is low
+   * - ``rst_sw_n``
+     - the AXI4-Stream side in ``clk_sw`` and the FIFO read side in ``clk_core``; a frame
+       being read is dropped, and frames in the FIFO are lost
+     - ``s_axis_tready`` low
+   * - ``rst_core_n``
+     - all ``clk_core`` state, the FIFO write side in ``clk_sw``, and the core half of the AHB
+       handshake
+     - ``s_axis_tready`` low, ``evt_valid`` low, every AHB transfer answered with ERROR
+   * - ``hresetn``
+     - the AHB slave in ``hclk``, the core half of the AHB handshake and the read hold
+     - ``ahb_hreadyout`` high, no transfer accepted
+
+A reset of one domain alone leaves the other domains running. Only the FIFO, whose two
+pointers must restart together, and the AHB handshake follow a reset into another domain. For
+example, ``rst_sw_n`` alone drops the frame in flight and empties the FIFO, while the CPU keeps
+reading the image over AHB-Lite and the event port keeps working.
+
+The interface document (section Resets) is the reference for what each reset clears, and its
+Read hold section says how software recovers from a reset between two transfers. A port's
+output follows its reset only once the reset has passed the synchronizer and the root clock
+gate, within five cycles of that domain's clock after the pin falls. Before the first reset
+after power-up the outputs are not defined. A transfer in the first cycle after a reset ends
+is accepted normally.
+
+Test mode
+---------
+
+``test_mode`` selects ``scan_clk`` at all three clock roots. It is a static control: the muxes
+are plain AND-OR cells, so it may change only while the clocks are stopped. ``scan_en`` selects
+the scan inputs of every flop and opens every clock gate. Both are 0 in normal operation, and
+both are held by case analysis in the constraints. Every flop is a scan flop, and ``scan_clk``
+shifts them at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in``, ``scan_out`` bit
+     - flops in run 05
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 2, 4 to 6
+     - the chain number
+     - 1,365 each
+     - inverted
+   * - 3, 7
+     - the chain number
+     - 1,366 each
+     - not inverted
+
+The 10,922 flops shift in 1,366 ``scan_clk`` cycles, 13.7 us a load at 100 MHz. A chain that
+passes from one clock tree to the next goes through a negative-level lockup latch. In run 05
+the chains visit the ``hclk``, ``clk_sw`` and ``clk_core`` trees in that order, with two lockup
+latches: ``scan_lockup_0`` from ``hclk`` into ``clk_sw`` and ``scan_lockup_1`` from ``clk_sw``
+into ``clk_core``. The next run puts the trees in the order ``hclk``, ``clk_core``, ``clk_sw``,
+so the chain lengths, their polarity and the latches' places will change. The scan flush of
+run 05 (``make check-targets``) shifted a pattern through all eight chains of the final netlist
+with no wrong bit, in a simulation without delays. Shift-mode hold is not met in run 05 (see
+the open items).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.7 V at TT). Both are
+pins on M9 over the whole height of the core, and the SoC grid must land its M9 straps on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width and length
+     - x of the left edges
+   * - ``VDD``
+     - M9
+     - 11
+     - 1.6 um by 160.1 um (y from 2.151 to 162.279 um)
+     - 7.152 um, then every 21.6 um
+   * - ``VSS``
+     - M9
+     - 11
+     - 1.6 um by 160.1 um
+     - 3.952 um, then every 21.6 um
+
+Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um pitch, and each
+SRAM's M4 supply pins join the M5 straps. In run 05 M8 straps lie over the M6 straps and join
+them to M9. The next run moves M8 half a pitch away and feeds it from M5 through via stacks,
+because the M6 to M8 vias of run 05 drew the M7 shapes that break rule M7.W.2. The M9 pins keep
+their places. Signals use M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes
+no signal over the block and keeps its own M8 off it.
+
+Static IR drop in run 05 is 1.59% on ``VDD`` (11.1 mV at 0.7 V, worst at ``fifo_lo``) and 1.54%
+on ``VSS``, against the specification's 3% per rail, with the supplies fed over the M9 pins.
+This is an estimate. It rests on the workload's 81.7 mW at TT, of which 59.5 mW are in the SRAMs
+and come from their typical views and the specification's macro power (3 mW for each 256x64,
+5 mW for each 256x128 and the 64x256, 1.5 mW for each two-clock macro). The SoC's own drop up to
+the M9 pins adds to it, so the 3% has to be shared between the levels. The next run's grid
+will give a new figure.
+
+SRAM views
+----------
+
+The kit's SRAM Liberty is typical only (218 ps access, 50 ps setup and hold), and the same
+view serves the SS and FF corners. The constraints derate its arcs by 10% instead of 5%. Every
+figure that depends on an SRAM is therefore an estimate: the SRAM paths' slack, the realized
+offsets of the SRAM clock groups, the power and the IR drop.
+
+Open items
+----------
+
+Run 05 is not signed off. The items below stand in ``signoff/pending`` or in the design review
+with their figures. They affect integration where the last column says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 05
+     - effect on integration
+   * - functional setup
+     - the scan path through ``scan_lockup_0`` misses by 125 ps at SS (``hclk`` into ``clk_sw``,
+       which nothing relates); seven GHASH endpoints miss by 5 to 11.5 ps
+     - none at the ports; the next run's chain order is meant to remove the lockup path
+   * - shift-mode hold
+     - 86 endpoints, worst -193 ps at SS, on the crossings' functional paths under ``scan_clk``;
+       output hold at 61 to 66 of 108 ports against ``scan_clk``, worst -47 ps at FF
+     - the shift pattern and the tester's strobe of ``scan_out`` are at risk until fixed
+   * - slew on ``test_mode``
+     - 42 pins over the 320 ps limit, worst 845 ps, on the unbuffered net to the root muxes
+     - the SoC driver of ``test_mode`` sees that load
+   * - ``scan_clk`` input buffer
+     - none; the pin drives the three root muxes directly
+     - the SoC sees the muxes' input load on ``scan_clk``
+   * - DRC
+     - 54 markers of M7.W.2 in the windows drawn
+     - the GDS is not clean; the next run's grid is meant to remove them
+   * - comparison with the RTL
+     - the AHB slave's state machine is recoded by synthesis, so unreachable states differ
+       from the RTL
+     - none in use; the bench passes on both netlists
+   * - skew schedule
+     - seven of 14 groups more than 20 ps off plan at SS (worst 33.8 ps, ``image0``)
+     - none at the ports
+   * - idle power
+     - 15.1% of full load at SS, against 15%
+     - the standby budget is 0.1 point short
+   * - commit bound on a stalled frame (V1 in the design review)
+     - a legal sign-only frame that stalls before its fifth beat flips its copy bit 15 cycles
+       after the tag's last byte is read, one over the interface's 14
+     - an event or a copy bit can come one cycle later than the interface states; the RTL
+       after run 05 fixes it for 128-bit keys, and the same frame with a 256-bit key still
+       flips at 22
+   * - error queue depth (V2 in the design review)
+     - with ``evt_ready`` low and only errors waiting, the RTL keeps 18 errors where the
+       interface states 16
+     - up to two more errors reach software than the interface allows, and the overflow count
+       is lower by as many; fixed in the RTL after run 05
+   * - writer state after a core reset (M2 in the design review)
+     - write-backs do not complete through a core reset, so a message accepted within 16 cycles
+       before it can be accepted once more
+     - software should treat a core reset as a possible single replay
+
+What was not run for these notes: the timing ECO stage, a second extraction corner (the kit has
+one set of rules), power-aware simulation, and any timing with SRAM views other than typical.
+
+Refreshing these notes
+----------------------
+
+After the next full run, the figures come from these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - source
+   * - pin positions, supply straps, block size
+     - ``build/views/lassen_psr.lef``
+   * - port budgets and the mean arrivals they count from
+     - ``build/views/lassen_psr_func.sdc`` and ``lassen_psr_shift.sdc``, comments above the
+       budgets
+   * - insertion delay and skew, realized offsets
+     - ``build/views/skew_schedule.rst`` (also the plan's skew table)
+   * - the models' clock tree path arcs
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins in
+       ``build/views/lassen_psr_ss.lib`` and ``lassen_psr_ff.lib``
+   * - chain lengths and polarity
+     - the scan flush of ``make check-targets``
+   * - lockup latches and the trees they join
+     - the ``scan_lockup_*`` instances of ``build/views/lassen_psr.v``
+   * - IR drop, power, open items
+     - the sign-off report of the run, ``signoff/pending`` and the design review
