@@ -37,7 +37,8 @@ Nothing under ``build/`` is committed.
      - read back by
    * - ``lassen_psr.gds``, ``lassen_psr.odb``
      - layout and routed database, copies of the flow's final stage
-     - KLayout (top cell, outline against the abstract); every OpenROAD step of the target
+     - KLayout (top cell, outline against the abstract), and OpenROAD in every step of the
+       target
    * - ``lassen_psr.lef``
      - abstract: size, signal pins on their edges, supply pins on M9, M1 to M8 obstructed
      - OpenROAD (pin edges and layers, obstructions) under a wrapper netlist
@@ -47,7 +48,7 @@ Nothing under ``build/`` is committed.
        is faster than SS
    * - ``lassen_psr.v``, ``lassen_psr_pg.v``
      - final netlist, and the same with ``VDD`` and ``VSS`` connected for power-aware simulation
-     - OpenSTA (both link; every instance of the second is on both supplies)
+     - OpenSTA (both link, and every instance of the second is on both supplies)
    * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
      - parasitics extracted with the flow's RC rules, one session a corner
      - OpenSTA on the netlist: every driver with a load is annotated (in run 05, 598 drivers
@@ -63,8 +64,11 @@ Nothing under ``build/`` is committed.
 The kit has one set of extraction rules, so the SS and FF parasitics are alike, and the corners
 differ only in their cell libraries. The timing models leave out the port drive of the block's
 own constraints, so that the SoC's real drivers take its place. The shift mode has no model:
-it is timed flat with ``lassen_psr_shift.sdc``. Power-aware simulation itself has not been run,
-because no simulator for it is installed here.
+it is timed flat with ``lassen_psr_shift.sdc``. The SRAMs' Liberty has no supply pins, so
+OpenSTA links the macros' 22 supply connections in the power-aware netlist without checking
+them. Power-aware simulation itself has not been run, because no simulator for it is installed
+here. ``make views-faults`` runs each read-back on a damaged copy of its view and passes only
+when every one of them fails.
 
 Pins
 ----
@@ -243,7 +247,7 @@ together, in any order. SRAM contents survive every reset.
      - clears
      - while it is low
    * - ``rst_sw_n``
-     - the AXI4-Stream side in ``clk_sw`` and the FIFO read side in ``clk_core``; a frame
+     - the AXI4-Stream side in ``clk_sw`` and the FIFO read side in ``clk_core``. A frame
        being read is dropped, and frames in the FIFO are lost
      - ``s_axis_tready`` low
    * - ``rst_core_n``
@@ -363,25 +367,25 @@ with their figures. They affect integration where the last column says so.
      - effect on integration
    * - functional setup
      - the scan path through ``scan_lockup_0`` misses by 125 ps at SS (``hclk`` into ``clk_sw``,
-       which nothing relates); seven GHASH endpoints miss by 5 to 11.5 ps
-     - none at the ports; the next run's chain order is meant to remove the lockup path
+       which nothing relates), and seven GHASH endpoints miss by 5 to 11.5 ps
+     - none at the ports, and the next run's chain order is meant to remove the lockup path
    * - shift-mode hold
-     - 86 endpoints, worst -193 ps at SS, on the crossings' functional paths under ``scan_clk``;
-       output hold at 61 to 66 of 108 ports against ``scan_clk``, worst -47 ps at FF
+     - 86 endpoints, worst -193 ps at SS, on the crossings' functional paths under ``scan_clk``,
+       and output hold at 61 to 66 of 108 ports against ``scan_clk``, worst -47 ps at FF
      - the shift pattern and the tester's strobe of ``scan_out`` are at risk until fixed
    * - slew on ``test_mode``
      - 42 pins over the 320 ps limit, worst 845 ps, on the unbuffered net to the root muxes
      - the SoC driver of ``test_mode`` sees that load
    * - ``scan_clk`` input buffer
-     - none; the pin drives the three root muxes directly
+     - none, the pin drives the three root muxes directly
      - the SoC sees the muxes' input load on ``scan_clk``
    * - DRC
      - 54 markers of M7.W.2 in the windows drawn
-     - the GDS is not clean; the next run's grid is meant to remove them
+     - the GDS is not clean, and the next run's grid is meant to remove the markers
    * - comparison with the RTL
      - the AHB slave's state machine is recoded by synthesis, so unreachable states differ
        from the RTL
-     - none in use; the bench passes on both netlists
+     - none in use, since the bench passes on both netlists
    * - skew schedule
      - seven of 14 groups more than 20 ps off plan at SS (worst 33.8 ps, ``image0``)
      - none at the ports
@@ -391,14 +395,14 @@ with their figures. They affect integration where the last column says so.
    * - commit bound on a stalled frame (V1 in the design review)
      - a legal sign-only frame that stalls before its fifth beat flips its copy bit 15 cycles
        after the tag's last byte is read, one over the interface's 14
-     - an event or a copy bit can come one cycle later than the interface states; the RTL
+     - an event or a copy bit can come one cycle later than the interface states. The RTL
        after run 05 fixes it for 128-bit keys, and the same frame with a 256-bit key still
        flips at 22
    * - error queue depth (V2 in the design review)
      - with ``evt_ready`` low and only errors waiting, the RTL keeps 18 errors where the
        interface states 16
      - up to two more errors reach software than the interface allows, and the overflow count
-       is lower by as many; fixed in the RTL after run 05
+       is lower by as many. The RTL after run 05 fixes it
    * - writer state after a core reset (M2 in the design review)
      - write-backs do not complete through a core reset, so a message accepted within 16 cycles
        before it can be accepted once more
