@@ -208,7 +208,9 @@ at the clock pin and the flow's extracted parasitics, from run 05 (``make views`
 figures as ``make check-targets`` on that run). The last column is the mean of early and late
 arrivals over all registers of the clock, as the port budgets use it. ``scan_clk`` reaches every
 register through the three muxes in the shift mode, at a mean of 336.7 ps at SS and 210.3 ps at
-FF, and it has no input buffer in run 05 (an open item below).
+FF by the shift SDC's reference, and it has no input buffer in run 05 (an open item below). The
+sign-off of run 05 reports 344.2 ps at SS for the same mean on the same parasitics, and the
+cause of the 7.5 ps between the two has not been looked into.
 
 The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
 edge at the pin, with no driver, to every register and SRAM clock pin under the early and late
