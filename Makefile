@@ -11,13 +11,15 @@ SIGNOFF_CONFIG := signoff/lassen_psr.toml
 help:
 	@echo "make test              what CI runs (model, vectors, sign-off of lock/design/bench, flow to placement, early sign-off)"
 	@echo "make bench             every testbench run under Verilator (build/bench)"
-	@echo "make bench-misses      the open findings' cases, which fail until the RTL is fixed"
+	@echo "make bench-misses      the open finding's case (V1 with a 256-bit key), which fails until the RTL is fixed"
 	@echo "make model             the Murphi models (outside CI; installs rumur)"
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
 	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
 	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
+	@echo "make views             hand-off views into build/views, each read back (VIEWS_RESULTS=... for a finished run)"
 
 include flow/flow.mk
+include scripts/views.mk
 
 # reference model and test cases
 test-model:
