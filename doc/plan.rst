@@ -353,14 +353,54 @@ Unscheduled flops see at most 350 ps of insertion delay and 80 ps of skew. The s
 are the SRAM clock pins, one group per memory, and the three loop register groups. The first
 schedule puts the key window, writer-state and image SRAMs 60 to 100 ps early and the loop
 groups at 0. It is set from placed timing, stays within plus or minus 120 ps, and is realized
-within 20 ps of plan at SS: early SRAM clocks are taken from an upper tap of the built tree, and
-late groups get delay cells on their leaf nets after the tree is built.
+within 20 ps of plan at SS.
+
+The tree builder never sees the SRAM clock pins. Once the flops' tree is built, each pin gets a
+branch of its own: an SLVT BUFx12f beside the driver of a net in the pin's own gated tree, the
+wire to the macro, and a second one beside the pin, which alone drives the pin's 25 fF. The
+branch leaves the latest net from which it can still arrive in time, so an SRAM planned 80 ps
+early leaves at the output of its clock gate, four or five buffer levels above the flops, and
+delay cells (BUFx4f) in front of the first buffer make up any time left over. The tree script
+tunes each branch against its arrival with placement parasitics, moving its source or changing
+its delay cells until it is within 6 ps of target. A branch cannot be faster than its two
+buffers and its wire, so an SRAM far from its clock gate cannot be made as early as one beside
+it. The loop groups are planned at 0 and need nothing beyond the tree.
 
 The schedule is kept in ``flow/skew_schedule.txt``, which the tree script applies and the clock
-check measures against. The placed timing of the trial run set it: no SRAM read path was short
-of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps, so the key
-window, writer-state and image SRAMs are planned 80 ps early and everything else at 0. The
-realized offsets of run 05 are below, from its routed layout with the flow's extracted
+check measures against. The placed timing of the trial run set the first schedule: no SRAM read
+path was short of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps,
+so the key window, writer-state and image SRAMs were planned 80 ps early and everything else at
+0. The sign-off timing of run 05 then moved the hash ways and the reader configuration to 40 ps
+early. The SRAM inputs need 50 ps of hold at every corner, and at FF the worst hold slack into
+these three was 16.9 to 31.7 ps. The hash ways, whose clocks were 25 ps late, were under the
+flow's 20 ps repair margin. At SS their inputs had at least 290.9 ps of setup slack, and no
+endpoint whose worst path starts at one of them had less than 531 ps. At 40 ps early their
+inputs keep more than 250 ps of setup, and their hold gains 40 ps at SS and less at FF. The
+schedule as now planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - plan (ps)
+     - reason
+   * - ``key_window``, ``writer_state``, ``image0`` to ``image3``
+     - -80
+     - read paths after a 240 ps access, inputs written from registers
+   * - ``hash_way0``, ``hash_way1``
+     - -40
+     - input hold (16.9 ps at FF in run 05), paid from 290.9 ps of input setup slack
+   * - ``reader_cfg``
+     - -40
+     - input hold (31.7 ps at FF in run 05), paid from 326.5 ps of input setup slack
+   * - ``fifo_lo``, ``fifo_hi``
+     - 0
+     - no read path short of time in the trial run
+   * - ``aes_loop``, ``ghash_loop``, ``writer_loop``
+     - 0
+     - each loop starts and ends in its own group
+
+The realized offsets of run 05 are below, from its routed layout with the flow's extracted
 parasitics and against the schedule that run 05 was built with. ``make views`` writes this
 table (``scripts/views/skew_table.tcl``, from the clock check at SS and FF) into
 ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against the mean

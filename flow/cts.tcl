@@ -122,8 +122,8 @@ foreach {name master} {u_core_clock_mux.u_mux AO22x2_ASAP7_75t_SL u_sw_clock_mux
 
 # SRAM clock pins leave the tree builder
 # The builder would give the SRAMs a macro tree of their own, clocked well
-# ahead of the flops. Their pins are hung on chosen taps of the built tree
-# after it exists (flow/skew.tcl), to realize the skew schedule.
+# ahead of the flops. Each pin gets a branch of its own once the tree exists
+# (flow/skew.tcl), built and tuned to the skew schedule.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::skew_dbu $dbu
 set_propagated_clock [all_clocks]
 
 # The tree's upper levels in the fastest flavor
@@ -89,28 +90,25 @@ proc skew_means {block schedule} {
 }
 set means [skew_means $block $schedule]
 
-# Taps below a net: every clock buffer output under it
-proc skew_taps {net} {
-    set taps {}
+# Nets a branch can leave: the root net of the pin's clock and every clock
+# buffer output below it, up to the next clock gate
+proc skew_sources {net} {
+    set sources [list $net]
     set todo [list $net]
     while {[llength $todo]} {
         set todo [lassign $todo current]
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || [string match skew_* [$inst getName]]} continue
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
-                lappend taps $output
+                lappend sources $output
                 lappend todo $output
             }
         }
     }
-    # The root net itself only serves a gate that drives no buffer, because
-    # its driver (a root mux or clock gate) is too weak for an SRAM's wire.
-    if {![llength $taps]} {
-        set taps [list $net]
-    }
-    return $taps
+    return $sources
 }
 
 proc skew_driver_pin {net} {
@@ -118,112 +116,214 @@ proc skew_driver_pin {net} {
     return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
-# SRAM clock pins on the latest tap that still reaches them in time
-# Each SRAM clock pin gets a buffer of its own beside it, so that a tap drives
-# only that buffer's input over the wire. The wire still makes the pin later
-# than the tap's driver, so each round measures that lateness and picks an
-# earlier tap by as much, and delay cells close the rest.
-proc skew_hang {block entry target margin} {
-    lassign $entry name pin net_name buffer
-    set net [$block findNet $net_name]
+proc skew_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc skew_cell {block master name x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Branch arrival before delay cells, from the source driver's arrival and the
+# Manhattan length to the end buffer
+set ::skew_branch_fixed 45.0
+set ::skew_branch_per_um 0.20
+proc skew_estimate {net x y correction} {
+    lassign [skew_centre [[$net getFirstOutput] getInst]] source_x source_y
+    set length [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($::skew_dbu)}]
+    return [expr {[skew_arrival [skew_driver_pin $net] slow] + $::skew_branch_fixed + $::skew_branch_per_um * $length + $correction}]
+}
+
+# Latest source whose branch still arrives by the target, or the earliest one
+proc skew_source {sources x y target correction} {
     set best ""
-    set best_score ""
     set earliest ""
-    set earliest_arrival ""
-    foreach tap [skew_taps $net] {
-        set arrival [skew_arrival [skew_driver_pin $tap] slow]
-        if {$earliest eq "" || $arrival < $earliest_arrival} {
-            set earliest $tap
-            set earliest_arrival $arrival
+    foreach net $sources {
+        set estimate [skew_estimate $net $x $y $correction]
+        if {$estimate <= $target + 5 && ($best eq "" || $estimate > $best_estimate)} {
+            set best $net
+            set best_estimate $estimate
         }
-        if {$arrival > $target - $margin} continue
-        set score [expr {$target - $margin - $arrival}]
-        if {$best eq "" || $score < $best_score} {
-            set best $tap
-            set best_score $score
+        if {$earliest eq "" || $estimate < $earliest_estimate} {
+            set earliest $net
+            set earliest_estimate $estimate
         }
     }
-    if {$best eq ""} {
-        set best $earliest
-    }
-    set iterm [[$block findInst $buffer] findITerm A]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $best
+    return [expr {$best ne "" ? $best : $earliest}]
 }
 
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set pins {}
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin net_name
-    set iterm [[$block findInst $name] findITerm $pin]
-    set buffer_name "skew_sram_[llength $pins]"
-    set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${buffer_name}_clk"]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lappend pins [list $name $pin $net_name $buffer_name]
+# Delay cells sit beside the head, in front of it, each driving only the next.
+proc skew_add_delay {block branch} {
+    set head [$block findInst [dict get $branch head]]
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set name "[dict get $branch head]_delay_[llength [dict get $branch delays]]"
+    set location [$head getLocation]
+    set cell [skew_cell $block $::skew_delay_master $name {*}$location]
+    [$cell findITerm A] connect $net
+    set output [odb::dbNet_create $block "${name}_clk"]
+    $input disconnect
+    $input connect $output
+    [$cell findITerm Y] connect $output
+    dict lappend branch delays $name
+    return $branch
 }
-set ::sram_clock_pins $pins
 
-set hung {}
+proc skew_remove_delay {block branch} {
+    set name [lindex [dict get $branch delays] end]
+    set cell [$block findInst $name]
+    set net [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    set input [[$block findInst [dict get $branch head]] findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $input connect $net
+    dict set branch delays [lrange [dict get $branch delays] 0 end-1]
+    return $branch
+}
+
+proc skew_connect_head {block branch net} {
+    set head [$block findInst [dict get $branch head]]
+    set input [$head findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    lassign [skew_centre [[$net getFirstOutput] getInst]] x y
+    $head setLocation $x $y
+    dict set branch source [$net getName]
+    return $branch
+}
+
+# SRAM clock branches
+# Each SRAM clock pin gets a branch of its own: a BUFx12f beside the driver of
+# a net in the pin's own gated tree, the wire to the macro, and a second one
+# beside the pin that alone carries the pin's 25 fF. Without that end buffer
+# the 25 fF sits behind the whole wire's resistance, which made the key window
+# 8 ps later in a trial on run 05's placement, and repeaters 70 um apart made
+# the longer branches 3 to 10 ps later still. The branch leaves the latest net
+# from which it still arrives by the target, so an early SRAM leaves at its
+# clock gate and a late one further down, and delay cells in front of the
+# head make up the rest.
+set ::skew_buffer_master BUFx12f_ASAP7_75t_SL
+set ::skew_delay_master BUFx4f_ASAP7_75t_L
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set end_width [[[ord::get_db] findMaster $::skew_buffer_master] getWidth]
+set branches {}
 foreach entry $::sram_clock_pins {
     lassign $entry name pin net_name
+    set index [llength $branches]
+    set macro [$block findInst $name]
+    set iterm [$macro findITerm $pin]
+    set net [$block findNet $net_name]
     set offset [skew_offset $schedule $name]
     if {$offset eq ""} {
         set offset 0
     }
-    set root [skew_root [$block findNet $net_name]]
-    set target [expr {[dict get $means $root,slow] + $offset}]
-    lappend hung [list $name $pin $root $target]
-    dict set margins $name/$pin -5
-    skew_hang $block $entry $target -5
-}
-estimate_parasitics -placement
-for {set round 0} {$round < 3} {incr round} {
-    set moved 0
-    foreach entry $::sram_clock_pins target_entry $hung {
-        lassign $target_entry name pin root target
-        set late [expr {[skew_arrival $name/$pin slow] - $target}]
-        if {$late <= 10} continue
-        dict set margins $name/$pin [expr {[dict get $margins $name/$pin] + $late}]
-        skew_hang $block $entry $target [dict get $margins $name/$pin]
-        incr moved
+
+    # End buffer just outside the macro's halo, on the pin's side
+    set box [$macro getBBox]
+    lassign [skew_centre $macro] macro_x
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMin] > $macro_x} {
+        set x [expr {[$box xMax] + 3 * $dbu}]
+    } else {
+        set x [expr {[$box xMin] - 3 * $dbu - $end_width}]
     }
-    if {!$moved} break
-    estimate_parasitics -placement
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $row_height)}]
+    set end [skew_cell $block $::skew_buffer_master "skew_sram_${index}_end" $x $y]
+    set end_net [odb::dbNet_create $block "skew_sram_${index}_clk"]
+    [$end findITerm Y] connect $end_net
+    $iterm connect $end_net
+
+    set head [skew_cell $block $::skew_buffer_master "skew_sram_${index}" $x $y]
+    set branch_net [odb::dbNet_create $block "skew_sram_${index}_branch"]
+    [$head findITerm Y] connect $branch_net
+    [$end findITerm A] connect $branch_net
+
+    set branch [dict create name $name pin $pin root [skew_root $net] offset $offset \
+                    head [$head getName] end [$end getName] delays {} sources [skew_sources $net] x $x y $y]
+    set target [expr {[dict get $means [dict get $branch root],slow] + $offset}]
+    set source [skew_source [dict get $branch sources] $x $y $target 0.0]
+    lappend branches [skew_connect_head $block $branch $source]
 }
 
-# Delay cells make up what the tap leaves early, one a round on each pin
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set delays 0
-for {set round 0} {$round < 10} {incr round} {
-    set added 0
-    foreach entry $hung {
-        lassign $entry name pin root target
-        if {$target - [skew_arrival $name/$pin slow] < 10} continue
-        set iterm [[$block findInst $name] findITerm $pin]
-        set buffer [odb::dbInst_create $block $delay_master "skew_delay_$delays"]
-        set box [$iterm getBBox]
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set net [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "skew_delay_${delays}_clk"]
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        incr delays
-        incr added
-    }
-    if {!$added} break
+# Tuning against measured arrival
+# The first four rounds may move a head to another source with the model
+# corrected by what the branch measured; later rounds only change delay cells.
+set cell_delay 15.0
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
+    set means [skew_means $block $schedule]
+    set measured {}
+    foreach cell [get_cells -quiet skew_sram_*_delay_*] {
+        set name [get_full_name $cell]
+        lappend measured [expr {[skew_arrival $name/Y slow] - [skew_arrival $name/A slow]}]
+    }
+    if {[llength $measured]} {
+        set cell_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+    }
+    set changed 0
+    set tuned {}
+    foreach branch $branches {
+        set target [expr {[dict get $means [dict get $branch root],slow] + [dict get $branch offset]}]
+        set arrival [skew_arrival [dict get $branch name]/[dict get $branch pin] slow]
+        set error [expr {$arrival - $target}]
+        set count [llength [dict get $branch delays]]
+        set base [expr {$arrival - $count * $cell_delay}]
+        set source [$block findNet [dict get $branch source]]
+        if {abs($error) > 6 && $round < 4} {
+            set x [dict get $branch x]
+            set y [dict get $branch y]
+            set correction [expr {$base - [skew_estimate $source $x $y 0.0]}]
+            set next [skew_source [dict get $branch sources] $x $y $target $correction]
+            if {$next ne $source} {
+                while {[llength [dict get $branch delays]]} {
+                    set branch [skew_remove_delay $block $branch]
+                }
+                lappend tuned [skew_connect_head $block $branch $next]
+                incr changed
+                continue
+            }
+        }
+        set wanted [expr {max(0, round(($target - $base) / $cell_delay))}]
+        while {[llength [dict get $branch delays]] < $wanted} {
+            set branch [skew_add_delay $block $branch]
+        }
+        while {[llength [dict get $branch delays]] > $wanted} {
+            set branch [skew_remove_delay $block $branch]
+        }
+        if {$wanted != $count} {
+            incr changed
+        }
+        lappend tuned $branch
+    }
+    set branches $tuned
+    puts [format "skew: round %d, %d branches changed, delay cell %.1f ps" $round $changed $cell_delay]
+    if {!$changed} break
 }
-puts "skew: [llength $hung] SRAM clock pins hung on the tree with $delays delay cells"
+
+detailed_placement
+estimate_parasitics -placement
+set means [skew_means $block $schedule]
+set delays 0
+foreach branch $branches {
+    set target [expr {[dict get $means [dict get $branch root],slow] + [dict get $branch offset]}]
+    set arrival [skew_arrival [dict get $branch name]/[dict get $branch pin] slow]
+    incr delays [llength [dict get $branch delays]]
+    puts [format "skew: %s/%s from %s with %d delay cells, %.1f ps against %.1f ps" [dict get $branch name] \
+        [dict get $branch pin] [dict get $branch source] [llength [dict get $branch delays]] $arrival $target]
+    foreach name [concat [dict get $branch head] [dict get $branch end] [dict get $branch delays]] {
+        [$block findInst $name] setDoNotTouch 1
+    }
+}
+puts "skew: [llength $branches] SRAM clock branches with $delays delay cells"
 
 # Realized offsets against plan
 set means [skew_means $block $schedule]
