@@ -56,21 +56,24 @@ proc vt_swap {inst master_name} {
     replace_cell [$inst getName] [vt_lib_cell $master_name]
 }
 
-proc vt_hold_misses {} {
-    set misses [dict create]
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        dict set misses [get_full_name [$path pin]] [$path slack]
+# Endpoints under a slack limit (ps), each with its slack
+proc vt_endpoints {delay limit} {
+    set endpoints [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+        dict set endpoints [get_full_name [$path_end pin]] [$path_end slack]
     }
-    return $misses
+    return $endpoints
 }
 
 # Before
 set leakage_before [vt_leakage]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set hold_misses_before [vt_hold_misses]
-puts [format "vt: before, standard-cell leakage %.3f mW at %s, worst setup slack %.1f ps, worst hold slack %.1f ps, %d hold misses" \
-    $leakage_before $vt_leakage_corner $setup_before $hold_before [dict size $hold_misses_before]]
+set endpoints_before [dict create max [vt_endpoints max $vt_setup_margin] min [vt_endpoints min 0]]
+puts [format "vt: before, standard-cell leakage %.3f mW at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $leakage_before $vt_leakage_corner $setup_before $hold_before]
+puts [format "vt: %d setup endpoints under %.1f ps, %d hold misses" \
+    [dict size [dict get $endpoints_before max]] $vt_setup_margin [dict size [dict get $endpoints_before min]]]
 
 # Candidates
 # Clock tree cells, flops and latches keep their flavor: the tree's delays
@@ -159,12 +162,13 @@ while {1} {
         $round [llength $picks] $put_back [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
-# Hold
+# Endpoints
 # A slower data cell only delays its own paths, but its input load changes
-# the delay and slew of the net that it hangs on. Any endpoint that misses
-# hold where it did not, or misses by more, gets back the swapped cells on
-# its worst path (clock paths included) and those loading the path's nets,
-# and if that is not enough, those in its whole fan-in cone and on its nets.
+# the delay and slew of the net that it hangs on, and so of paths that do
+# not pass through it. Any endpoint that falls under the setup margin or
+# misses hold where it did not, or by more than before, gets back the
+# swapped cells on its worst path (clock paths included) and those loading
+# the path's nets, and if that is not enough, those in its fan-in cone.
 
 # Names of the given instances and of every cell on their output nets
 proc vt_load_cells {insts} {
@@ -182,10 +186,9 @@ proc vt_load_cells {insts} {
     return [lsort -unique $names]
 }
 
-# The data path with its launch clock path, and the capture clock path
-proc vt_path_cells {pin} {
+proc vt_path_cells {pin delay} {
     set insts {}
-    foreach path_end [find_timing_paths -path_delay min -to [sta::find_pin $pin] -group_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay $delay -to [sta::find_pin $pin] -group_path_count 1] {
         set points [[$path_end path] pins]
         set capture [$path_end target_clk_path]
         if {$capture ne "NULL" && $capture ne ""} {
@@ -200,7 +203,7 @@ proc vt_path_cells {pin} {
     return [vt_load_cells $insts]
 }
 
-proc vt_cone_cells {pin} {
+proc vt_cone_cells {pin delay} {
     set insts {}
     foreach cell [get_fanin -to [sta::find_pin $pin] -flat -only_cells] {
         lappend insts [sta::sta_to_db_inst $cell]
@@ -209,35 +212,40 @@ proc vt_cone_cells {pin} {
 }
 
 # Slack changes under 0.01 ps are rounding.
-set hold_noise [sta::time_ui_sta 0.01]
-set hold_reach path
-while {1} {
-    set new_misses {}
-    dict for {pin slack} [vt_hold_misses] {
-        if {![dict exists $hold_misses_before $pin] || $slack < [dict get $hold_misses_before $pin] - $hold_noise} {
-            lappend new_misses $pin
-            set before [expr {[dict exists $hold_misses_before $pin] ? [format %.2f [sta::time_sta_ui [dict get $hold_misses_before $pin]]] : "met"}]
-            puts [format "vt: hold at %s %.2f ps, before %s" $pin [sta::time_sta_ui $slack] $before]
+set noise [sta::time_ui_sta 0.01]
+set reach [dict create max path min path]
+set settled 0
+while {!$settled} {
+    set settled 1
+    foreach {delay limit check} [list max $vt_setup_margin setup min 0 hold] {
+        set worse {}
+        dict for {pin slack} [vt_endpoints $delay $limit] {
+            set before [dict get $endpoints_before $delay]
+            if {[dict exists $before $pin] && $slack >= [dict get $before $pin] - $noise} continue
+            lappend worse $pin
+            set was [expr {[dict exists $before $pin] ? [format "%.2f ps" [sta::time_sta_ui [dict get $before $pin]]] : "clear"}]
+            puts [format "vt: %s at %s %.2f ps, before %s" $check $pin [sta::time_sta_ui $slack] $was]
         }
-    }
-    if {![llength $new_misses]} break
-    set restored 0
-    foreach pin $new_misses {
-        foreach name [vt_${hold_reach}_cells $pin] {
-            if {![dict exists $swapped $name]} continue
-            lassign [dict get $swapped $name] inst
-            vt_swap $inst [dict get $original $name]
-            dict unset swapped $name
-            dict set frozen $name 1
-            incr restored
+        if {![llength $worse]} continue
+        set settled 0
+        set restored 0
+        foreach pin $worse {
+            foreach name [vt_[dict get $reach $delay]_cells $pin $delay] {
+                if {![dict exists $swapped $name]} continue
+                lassign [dict get $swapped $name] inst
+                vt_swap $inst [dict get $original $name]
+                dict unset swapped $name
+                dict set frozen $name 1
+                incr restored
+            }
         }
-    }
-    puts "vt: [llength $new_misses] new hold misses, $restored swapped cells on their ${hold_reach}s put back"
-    if {!$restored} {
-        if {$hold_reach eq "cone"} {
-            error "vt: hold misses that no swapped cell explains: [lrange $new_misses 0 9]"
+        puts "vt: [llength $worse] $check endpoints worse, $restored swapped cells on their [dict get $reach $delay]s put back"
+        if {!$restored} {
+            if {[dict get $reach $delay] eq "cone"} {
+                error "vt: $check endpoints worse that no swapped cell explains: [lrange $worse 0 9]"
+            }
+            dict set reach $delay cone
         }
-        set hold_reach cone
     }
 }
 
