@@ -73,7 +73,7 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (bench, coverage, mutants) and the flow through placement with its gate, floorplan check and early sign-off |
+| `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (bench, coverage, mutants) and, beside it, the flow through global placement in `build/ci` with its gate, floorplan check and early sign-off |
 | `make bench` | all testbench runs in Verilator |
 | `make bench-misses` | the bench cases of the open findings V1 and V2, which fail until the RTL is fixed |
 | `make model` | the Murphi models (outside CI) |
@@ -84,6 +84,16 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 | `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), not yet run on this block and outside the chain to the GDS |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
 
-`make test` took 39 minutes on a clean checkout with 8 threads (commit 22154c8), most of it
-synthesis and placement, with the mutants beside them. Only `SIGNOFF PASS` from
-`signoff run signoff/lassen_psr.toml` signs the design off.
+`make test` runs the functional sign-off beside the flow, which decides the total. The flow
+stops after global placement in `build/ci` (`scripts/ci.mk`), where the cells are legalized
+for the checks but not resized, and its six checks then run side by side. Up to global
+placement it builds the same databases as `make flow-place`. The flow has 8 threads
+(`NUM_CORES`) and the sign-off every core but two (`SIGNOFF_CORES`). Timed step by step with 2
+threads on a loaded machine, the flow's branch fell from 53 to 32 minutes (runs/06-ci-time,
+commit 4b97eb6), which with run 05's stage times on 8 threads makes about 23 minutes in CI.
+That is still over the 20 minutes that CI aims at, because synthesis (10 minutes on one core)
+and the global placer (5.5 minutes) are almost all of it. Placing without the timing-driven
+mode would bring CI to about 18 minutes, but CI would then judge another netlist than the full
+flow's. Reusing the synthesized netlist of an earlier run with the same RTL, tools and settings
+would save about 10 minutes, and needs a cache on the CI machine outside the checkout.
+Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
