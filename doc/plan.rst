@@ -552,6 +552,193 @@ two along their whole length, and the M7 shape of that via, as wide as the core,
 markers of the deck's 640 nm limit on horizontal M7 width. pdngen builds no stack from M5 to M8
 where an M6 strap lies in between, which is why the two layers are offset.
 
+Idle power
+~~~~~~~~~~
+
+The specification allows the standard cells at most 15% of their full-load power while no
+subscribed traffic arrives and the CPU polls over AHB. The project's check of it
+(``check-idle-power``, run by ``make check-targets``) measures both at SS on the final netlist
+and database with the flow's extracted parasitics and gate-level activity from the testbench.
+The idle window runs from the first ``tick_1us`` of the ``idle`` case, which reads five
+registers about once a microsecond, to its next frame (20 us). The full-load window is the
+first 20 us of the ``workload`` case. Macro power is left out of both.
+
+Run 05 drew 3.50 mW idle against 23.18 mW at full load, which is 15.1%. Almost half of the idle
+figure is leakage. At SS and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and
+46 times as much as in RVT, so the 10,628 SLVT cells (11.5% of the cells) leak two thirds of it.
+Leakage of run 05 in the idle window, in uW with the cell count in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - SLVT
+     - LVT
+     - RVT
+     - total
+   * - logic
+     - 1,034.1 (10,038)
+     - 25.4 (1,492)
+     - 95.4 (49,817)
+     - 1,154.9
+   * - buffers and inverters
+     - 7.7 (169)
+     - 86.2 (4,378)
+     - 3.7 (5,247)
+     - 97.6
+   * - hold buffers
+     -
+     -
+     - 18.0 (9,069)
+     - 18.0
+   * - flops
+     -
+     - 299.5 (10,922)
+     -
+     - 299.5
+   * - clock tree (buffers, root muxes, clock gates)
+     - 82.6 (420)
+     - 55.1 (806)
+     - 0.3 (122)
+     - 138.0
+   * - latches and ties
+     - 0.2 (1)
+     - 0.0 (117)
+     -
+     - 0.2
+   * - total
+     - 1,124.6
+     - 466.2
+     - 117.5
+     - 1,708.2
+
+The rest is the clock of whatever never stops. The four root gates stayed closed through the
+window, so their branches and the 10,027 flops behind them drew 0.3 uW, and the polling itself
+switched 7 uW of logic. The ungated parts of the trees and the clock pins of the ungated
+registers drew the remainder (run 05, idle window, uW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - part
+     - cells
+     - power
+   * - ``clk_core``
+     - root mux
+     - 1
+     - 5.5
+   * -
+     - trunk buffers
+     - 103
+     - 751.4
+   * -
+     - buffers at the FIFO read clock pins
+     - 2
+     - 21.8
+   * -
+     - root clock gates
+     - 4
+     - 5.7
+   * -
+     - gated branches
+     - 1,183
+     - 0.0
+   * -
+     - clock pins of ungated registers (hostif 389, ingress 263, sweep 49, synchronizers 9)
+     - 710
+     - 735.5
+   * - ``clk_sw``
+     - root mux, trunk and the FIFO write clock buffers
+     - 11
+     - 26.3
+   * -
+     - clock pins of registers
+     - 29
+     - 9.3
+   * - ``hclk``
+     - root muxes and trunk
+     - 44
+     - 149.5
+   * -
+     - clock pins of registers
+     - 158
+     - 81.5
+   * -
+     - data switching of all logic and buffers
+     -
+     - 7.0
+
+Shared out over the clock pins that each tree buffer drives, AHB polling costs about 0.98 mW,
+almost all of it the clock of hostif's 544 ungated registers and of the ``hclk`` tree. The
+ingress read side and the FIFO clocks take about 0.56 mW, the sweep timer with its period
+register about 0.09 mW, and the trunk's share to the root gates about 0.06 mW.
+
+The largest single part is the leakage of SLVT logic, and most of those cells sit on paths with
+slack to spare in the routed database. The ECO stage therefore runs
+``flow/vt_recovery.tcl`` on the routed database with both corners, the flow's constraints and
+the extracted parasitics loaded. It moves every data cell one flavor slower (SLVT to LVT, LVT
+to RVT) while the worst path through the cell keeps 10 ps of setup slack, in rounds until no
+cell qualifies, and puts back the swaps near any endpoint that falls under that margin or misses
+hold where it did not, or by more. Clock tree cells, root muxes, clock gates, flops and latches
+keep their flavor, because the tree realizes the skew schedule and a flop's clock pin load
+depends on its flavor. The kit's three flavors differ only in their implant layers, so no cell
+moves and no wire changes. Each swap is listed in ``vt_recovery.rpt`` among the stage's reports.
+
+A trial on a copy of run 05's final database gave the figures below. Its idle and full-load
+power come from the check's power script (``scripts/idle_power.tcl``) on the trial database
+with run 05's extracted parasitics and run 05's gate-level activity, since the swaps change no
+net and no logic function. Timing is from the flow's present constraints, which time
+``scan_clk`` beside the functional clocks, with the same parasitics, so the figures for all path
+groups differ from those in run 05's own record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 05
+     - trial on run 05's database
+   * - cells swapped
+     -
+     - 10,060 (5,081 SLVT to RVT, 973 SLVT to LVT, 4,006 LVT to RVT)
+   * - SLVT cells
+     - 10,628 (11.5%)
+     - 4,574 (4.9%)
+   * - standard-cell leakage, idle window
+     - 1.708 mW
+     - 1.093 mW
+   * - idle power
+     - 3.502 mW
+     - 2.886 mW
+   * - full-load power
+     - 23.176 mW
+     - 22.344 mW
+   * - idle against full load
+     - 15.1%
+     - 12.9%
+   * - setup WNS at SS, ``clk_core``
+     - -11.5 ps
+     - -11.5 ps
+   * - setup WNS at SS, all groups
+     - -491.5 ps (a scan path under a crossing's maximum delay)
+     - -491.5 ps
+   * - setup TNS at SS, all groups
+     - -667.7 ps
+     - -667.7 ps
+   * - hold misses at SS, worst
+     - 148, -192.5 ps
+     - 109, -192.5 ps
+   * - hold misses at FF, worst
+     - 153, -133.9 ps
+     - 152, -133.9 ps
+
+In the trial, leakage fell to 1.09 mW, and the clock of the ungated parts (1.79 mW, unchanged)
+became the largest part, with hostif's core-side registers as the largest share of it. Gating
+those registers needs an RTL change after the freeze. The flops, all LVT, leak 0.30 mW and
+would come next, once the clock checks have run on a database with RVT flops. The trial
+database went through none of the routing, DRC or sign-off checks, and the ECO stage has not
+yet run the script on a flow database.
+
 Floorplan
 ---------
 
