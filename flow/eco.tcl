@@ -95,6 +95,10 @@ global_connect
 check_placement -verbose
 
 eco_extract
+
+# Threshold-voltage recovery against the router's parasitics, for idle power.
+# The flavors share footprints, so no wire changes.
+source [file join [file dirname [info script]] vt_recovery.tcl]
 eco_report after
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
