@@ -361,8 +361,10 @@ wire to the macro, and a second one beside the pin, which alone drives the pin's
 branch leaves the latest net from which it can still arrive in time, so an SRAM planned 80 ps
 early leaves at the output of its clock gate, four or five buffer levels above the flops, and
 delay cells (BUFx4f) in front of the first buffer make up any time left over. The tree script
-tunes each branch against its arrival with placement parasitics, moving its source or changing
-its delay cells until it is within 6 ps of target. A branch cannot be faster than its two
+tunes each branch against its measured arrival, moving its source or changing its delay cells
+until it is within 6 ps of target, first with placement parasitics and then again on a global
+route of the whole block, because the placement estimate gives every clock wire the resistance
+of M5 while the router spreads clock nets over M4 to M7. A branch cannot be faster than its two
 buffers and its wire, so an SRAM far from its clock gate cannot be made as early as one beside
 it. The loop groups are planned at 0 and need nothing beyond the tree.
 

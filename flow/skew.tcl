@@ -138,12 +138,18 @@ proc skew_estimate {net x y correction} {
     return [expr {[skew_arrival [skew_driver_pin $net] slow] + $::skew_branch_fixed + $::skew_branch_per_um * $length + $correction}]
 }
 
-# Latest source whose branch still arrives by the target, or the earliest one
-proc skew_source {sources x y target correction} {
+# Latest source whose branch still arrives by the target, or the earliest one.
+# A source the branch has already left from counts with its measured arrival,
+# so a branch never returns to a source that proved too late.
+proc skew_source {sources x y target correction measured} {
     set best ""
     set earliest ""
     foreach net $sources {
-        set estimate [skew_estimate $net $x $y $correction]
+        if {[dict exists $measured [$net getName]]} {
+            set estimate [dict get $measured [$net getName]]
+        } else {
+            set estimate [skew_estimate $net $x $y $correction]
+        }
         if {$estimate <= $target + 5 && ($best eq "" || $estimate > $best_estimate)} {
             set best $net
             set best_estimate $estimate
@@ -248,26 +254,28 @@ foreach entry $::sram_clock_pins {
     [$end findITerm A] connect $branch_net
 
     set branch [dict create name $name pin $pin root [skew_root $net] offset $offset \
-                    head [$head getName] end [$end getName] delays {} sources [skew_sources $net] x $x y $y]
+                    head [$head getName] end [$end getName] delays {} measured {} sources [skew_sources $net] x $x y $y]
     set target [expr {[dict get $means [dict get $branch root],slow] + $offset}]
-    set source [skew_source [dict get $branch sources] $x $y $target 0.0]
+    set source [skew_source [dict get $branch sources] $x $y $target 0.0 {}]
     lappend branches [skew_connect_head $block $branch $source]
 }
 
 # Tuning against measured arrival
-# The first four rounds may move a head to another source with the model
-# corrected by what the branch measured; later rounds only change delay cells.
-set cell_delay 15.0
-for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
+# One round measures every branch with the parasitics in place. While moves
+# are allowed, a branch that misses its target by more than 6 ps may move its
+# head to another source, with the model corrected by what the branch
+# measured; otherwise its delay cells are set to close the gap. Without the
+# memory of measured sources, run 07 left the fifo_hi read clock 42 ps late
+# when moves stopped.
+proc skew_tune {block schedule branches moves} {
     set means [skew_means $block $schedule]
-    set measured {}
+    set cell_delays {}
     foreach cell [get_cells -quiet skew_sram_*_delay_*] {
         set name [get_full_name $cell]
-        lappend measured [expr {[skew_arrival $name/Y slow] - [skew_arrival $name/A slow]}]
+        lappend cell_delays [expr {[skew_arrival $name/Y slow] - [skew_arrival $name/A slow]}]
     }
-    if {[llength $measured]} {
-        set cell_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+    if {[llength $cell_delays]} {
+        set ::skew_cell_delay [expr {[tcl::mathop::+ {*}$cell_delays] / [llength $cell_delays]}]
     }
     set changed 0
     set tuned {}
@@ -276,13 +284,14 @@ for {set round 0} {$round < 8} {incr round} {
         set arrival [skew_arrival [dict get $branch name]/[dict get $branch pin] slow]
         set error [expr {$arrival - $target}]
         set count [llength [dict get $branch delays]]
-        set base [expr {$arrival - $count * $cell_delay}]
+        set base [expr {$arrival - $count * $::skew_cell_delay}]
         set source [$block findNet [dict get $branch source]]
-        if {abs($error) > 6 && $round < 4} {
+        dict set branch measured [dict get $branch source] $base
+        if {abs($error) > 6 && $moves} {
             set x [dict get $branch x]
             set y [dict get $branch y]
             set correction [expr {$base - [skew_estimate $source $x $y 0.0]}]
-            set next [skew_source [dict get $branch sources] $x $y $target $correction]
+            set next [skew_source [dict get $branch sources] $x $y $target $correction [dict get $branch measured]]
             if {$next ne $source} {
                 while {[llength [dict get $branch delays]]} {
                     set branch [skew_remove_delay $block $branch]
@@ -292,7 +301,7 @@ for {set round 0} {$round < 8} {incr round} {
                 continue
             }
         }
-        set wanted [expr {max(0, round(($target - $base) / $cell_delay))}]
+        set wanted [expr {max(0, round(($target - $base) / $::skew_cell_delay))}]
         while {[llength [dict get $branch delays]] < $wanted} {
             set branch [skew_add_delay $block $branch]
         }
@@ -304,13 +313,40 @@ for {set round 0} {$round < 8} {incr round} {
         }
         lappend tuned $branch
     }
-    set branches $tuned
-    puts [format "skew: round %d, %d branches changed, delay cell %.1f ps" $round $changed $cell_delay]
-    if {!$changed} break
+    return [list $tuned $changed]
 }
 
+set ::skew_cell_delay 15.0
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    lassign [skew_tune $block $schedule $branches [expr {$round < 6}]] branches changed
+    puts [format "skew: placement round %d, %d branches changed, delay cell %.1f ps" $round $changed $::skew_cell_delay]
+    if {!$changed} break
+}
 detailed_placement
-estimate_parasitics -placement
+
+# The same against the router's wires
+# The placement estimate gives every clock wire the resistance of M5, while
+# the router spreads clock nets over M4 to M7. On run 05's placement the two
+# estimates of the same branches differed by up to 33 ps, so the branches are
+# measured again on a global route of the whole block. A new global route
+# after timing repair still moved one branch by 13 ps.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set branches [lmap branch $branches {dict set branch measured {}}]
+for {set round 0} {$round < 4} {incr round} {
+    global_route -start_incremental
+    lassign [skew_tune $block $schedule $branches [expr {$round < 3}]] branches changed
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "skew: global route round %d, %d branches changed, delay cell %.1f ps" $round $changed $::skew_cell_delay]
+    if {!$changed} break
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 set means [skew_means $block $schedule]
 set delays 0
 foreach branch $branches {
@@ -325,7 +361,7 @@ foreach branch $branches {
 }
 puts "skew: [llength $branches] SRAM clock branches with $delays delay cells"
 
-# Realized offsets against plan
+# Realized offsets against plan, with global-route parasitics
 set means [skew_means $block $schedule]
 set report [open $::env(REPORTS_DIR)/4_skew_schedule.rpt w]
 puts $report [format "%-14s %8s %8s %8s" group plan_ps ss_ps ff_ps]
