@@ -77,8 +77,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # Port budgets follow the built tree, so timing is repaired only after the
 # hook has read the constraints again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-# flow/skew.tcl hangs the SRAM clock pins that flow/cts.tcl held back on taps
-# of the built tree, and then sources flow/post_cts.tcl.
+# flow/skew.tcl builds each SRAM clock pin that flow/cts.tcl held back a branch
+# of its own from its gated tree, and then sources flow/post_cts.tcl.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/skew.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
@@ -91,3 +91,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# The stage reports' report_checks does not end where an input selects the
+# clock ahead of a port's reference pin, as test_mode does in the flow
+# constraints (run 07's global route stood 22 minutes in it), so the flow's
+# metrics reports are off. Timing is judged by sign-off and the ECO's report.
+export SKIP_REPORT_METRICS = 1
