@@ -172,9 +172,9 @@ Open findings from verification
 -------------------------------
 
 Work on the surviving mutants turned up two differences between the RTL and the interface
-document. Neither has a fix yet, because the RTL was already in layout when they were found.
-Each is kept as a bench case that fails (``make bench-misses``), outside the twelve runs that
-sign-off executes.
+document. Both were found after the RTL freeze and fixed with their failing bench cases as the
+reason. The case that still fails (V1 with a 256-bit key) is kept in ``make bench-misses``,
+outside the twelve runs that sign-off executes.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,72 @@ sign-off executes.
        for a tick in the cycle after SWEEP_TICKS becomes 0, where the interface allows either
        outcome.
      - listed; the mutant scores are 27 of 30 and 17 of 20 in control
+
+Closure findings from the first routed pass
+-------------------------------------------
+
+Run 05 took the frozen RTL to a GDS and ran the whole sign-off on it. Each miss it left is a row
+here, with its cause, the fix in the next run, and the run or check that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - L1
+     - The comparison with the RTL failed on the AHB slave's outputs and 166 registers: Yosys's
+       fsm pass recoded the 3-bit state enum into six flops, which disagree with the RTL from
+       encodings that reset never reaches. ``u_parser.aad_start[1]`` had no partner because it
+       always takes a constant 1 and has no reset, so synthesis folds it away.
+     - Synthesis keeps every state encoding as written (``-nofsm``). The header parser stores the
+       tag's presence and derives the AAD start from it (commit 92b24bb, same function).
+     - sign-off ``rtl`` on run 07's synthesized netlist (7 of 7 items) and on its final netlist
+   * - L2
+     - The scan path from the ``hclk`` tree's lockup latch into the first ``clk_sw`` flop of a
+       chain missed functional setup by 125 ps, because no functional path joins ``hclk`` and
+       ``clk_sw`` and the constraints relate them as synchronous clocks.
+     - The chains visit the trees in the order ``hclk``, ``clk_core``, ``clk_sw``, so each
+       change of tree joins two clocks that have a crossing with its maximum delay. No new
+       exception was needed.
+     - sign-off ``slack`` on run 07
+   * - L3
+     - Seven GHASH accumulator endpoints missed setup by up to 11.5 ps from ``active_q``. The
+       multiplier's operand select was ``first``, an AND of ``active_q``, ``key_valid_q`` and
+       ``block_valid`` that fanned out to 235 loads ahead of the XOR tree.
+     - The operands select on ``active_q`` alone (commit 5df69c7). When neither ``first`` nor
+       ``active_q`` is set the product is not stored, so every register keeps its value.
+     - bench (14 runs), crypto unit testbench, sign-off ``slack`` on run 07
+   * - L4
+     - In shift mode 86 crossing first stages and up to 66 output ports missed hold against
+       ``scan_clk`` (worst -193 ps). The flow repaired only against the functional clocks.
+     - The flow constraints time ``scan_clk`` beside the functional clocks through the root
+       muxes, with ``test_mode`` and ``scan_en`` free, so every repair step and the ECO see the
+       shift paths.
+     - sign-off ``slack`` in ``shift`` on run 07
+   * - L5
+     - ``test_mode`` reached the root muxes and their select inverters unbuffered (845 ps slew),
+       and ``scan_clk`` had no input buffer.
+     - ``flow/test_nets.tcl`` gives both nets an input buffer, a buffer at the centre of their
+       loads and one beside each load, and moves each select inverter beside its mux.
+     - sign-off ``electrical`` on run 07
+   * - L6
+     - 54 M7.W.2 markers: M8 straps lay over the M6 straps and were joined to them along their
+       whole length, so the via stacks left M7 shapes as long as the core is wide.
+     - M8 lies half a pitch away from M6 and is fed from M5 through via stacks at their
+       crossings, so M7 keeps only small landings (commit d2bd13d).
+     - sign-off ``drc`` and ``ir`` on run 07
+   * - L7
+     - Seven of fourteen scheduled groups were more than 20 ps off plan at SS: the SRAM clock
+       pins hung on taps of a tree built for the flops.
+     - Each SRAM clock pin gets a branch of its own from a chosen source in its gated tree,
+       with buffers and delay cells tuned against the measured arrival (commit b335fb9).
+     - ``check-clocks`` on run 07
+   * - L8
+     - Idle power was 15.1% of full load. Half of it was leakage, and SLVT logic cells alone
+       leaked 1.03 mW of it at 100 C.
+     - The ECO moves data cells to a slower flavor wherever their paths keep 10 ps of setup
+       slack (``flow/vt_recovery.tcl``).
+     - ``check-idle-power`` on run 07

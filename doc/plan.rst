@@ -527,16 +527,29 @@ Scan
 
 Every flop is a scan flop, in eight chains of about equal length stitched by location after
 placement. A chain stays within one clock tree; where it must pass to another it goes through a
-lockup latch. Inside the ``clk_core`` tree a chain visits the scheduled groups from the latest
-clock to the earliest, so that the offsets do not eat shift hold, and no chain ends on a
+lockup latch. The trees follow each other in the order ``hclk``, ``clk_core``, ``clk_sw``, so
+that each change of tree joins two clocks that already have a functional crossing with its
+maximum delay. ``hclk`` and ``clk_sw`` share no crossing, and in run 05, whose chains went from
+``hclk`` straight into ``clk_sw``, the scan path through ``scan_lockup_0`` was timed as a
+synchronous path in the functional mode and missed setup by 125 ps. Inside the ``clk_core``
+tree a chain visits the scheduled groups from the latest clock to the earliest, so that the
+offsets do not eat shift hold, and no chain ends on a
 synchronizer's first stage, nor passes from one into a lockup latch, whose input is a data input
 in every mode. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are
 inserted.
 
-The flow repairs against the functional constraints with ``scan_en`` left free
-(``constraints/flow.sdc``), so that each scan flop's Q-to-SI path gets hold repair on the tree
-that ``scan_clk`` also uses, and ``scan_en`` gets a buffer tree. Its own paths have no setup
-check there, because it is a static test control that both sign-off modes hold by case analysis.
+The flow repairs against the functional constraints with ``scan_en`` and ``test_mode`` left
+free and ``scan_clk`` timed beside the functional clocks (``constraints/flow.sdc``). Each scan
+flop's Q-to-SI path gets hold repair, and so do the paths between trees that only the shift mode
+times: in shift every flop runs on ``scan_clk`` through its own tree, so the crossings' first
+stages and the output ports see the trees' insertion difference (run 05, repaired against the
+functional clocks only, missed shift hold by up to 193 ps). ``scan_en`` gets a buffer tree. Its
+own paths have no setup check there, because it is a static test control that both sign-off modes
+hold by case analysis. After the tree, ``flow/test_nets.tcl`` buffers both test inputs by hand,
+because repair leaves a net with kept loads alone and the tree builder moves the root muxes up to
+200 um apart. ``scan_clk`` drives a buffer at the centre of the muxes, in their SLVT flavor, and
+one beside each mux. ``test_mode`` gets an input buffer at its pin, the same two levels, and a
+select inverter beside each mux.
 
 Power and layers
 ----------------
