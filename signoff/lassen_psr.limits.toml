@@ -78,3 +78,10 @@ max = 15.0
 [[goal]]
 figure = "bench_min_frame_gbps"
 min = 5.0
+
+# Outline at RTL freeze: a 1.4:1 core at 54% starting utilization of the
+# frozen RTL's synthesized cells and 8,783 um2 of SRAMs, with its 2 um margin
+# (37,620 um2), and about 1% for the last fixes from reports.
+[[goal]]
+figure = "die_area_um2"
+max = 38000
