@@ -145,8 +145,10 @@ What was not run
 ----------------
 
 The new ``make test`` was not run end to end with CI's cores, since this measurement was held
-to 2 threads. Its total above is the sum of the steps that run in series. The test script's
-handling of a failed step, of a step that leaves no exit status and of a failed flow (whose
-checks then count as failed without running) was tried on stand-in commands only. The scripts
-land on a later commit of main, whose RTL and synthesis settings have changed since 4b97eb6, and
-were not timed there.
+to 2 threads, and its total above is the sum of the steps that run in series. It did run end to
+end at commit 31d1e82, whose RTL and synthesis settings have changed since 4b97eb6, pinned to
+two cores for both branches (``taskset``). All 10 steps passed in 3275 s: the flow through
+placement took 2085 s and its checks 543 s side by side, and the functional sign-off, sharing
+the two cores with the flow, ended last. The test script's handling of a failed step, of a step
+that leaves no exit status and of a failed flow (whose checks then count as failed without
+running) was tried on stand-in commands only.
