@@ -20,6 +20,7 @@ help:
 
 include flow/flow.mk
 include scripts/views.mk
+include scripts/ci.mk
 
 # reference model and test cases
 test-model:

@@ -167,5 +167,6 @@ flow-picture: $(FLOW_PLACED)
 flow-report: $(FLOW_PLACED)
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=report REPORT_ODB=$(FLOW_PLACED)
 
-# Continuous integration: the flow through placement and every check on it
+# The full flow through placement and every check on it (CI runs the same
+# checks on its own globally placed database, scripts/ci.mk)
 ci-place: flow-gate check-floorplan check-floorplan-fault flow-early flow-picture

@@ -79,7 +79,7 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
-| `make ci-place` | the flow through placement and every check on it |
+| `make ci-place` | the full flow through placement and every CI check on its placed database (CI itself stops after global placement, `scripts/ci.mk`) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
 | `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), not yet run on this block and outside the chain to the GDS |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
