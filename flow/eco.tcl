@@ -3,11 +3,12 @@
 # Reads 5_route.odb and writes 5_4_eco.odb (make flow-eco).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The routed database's constraints already hold the port budgets against
+# the built tree. Reading the flow constraints again on top of them aborted
+# OpenSTA in run 07 (ORD-2018 on a stale reference pin while seeding
+# arrivals), so they stay as written.
 load_design 5_route.odb 5_route.sdc
-
-# The port budgets take their reference pins from the routed tree.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
@@ -49,6 +50,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Slew first: run 07's sign-off found 41 data pins over the limit at SS with
+# the router's wires, which the global-route estimate had not shown.
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -96,23 +96,38 @@ foreach tree {hclk clk_core clk_sw} {
     }
 }
 
+# Every chain ends on a clk_core flop, because scan_out is timed against
+# clk_core in the functional mode. The clk_sw flops (a few dozen) therefore
+# go in ahead of the last clk_core flops, and both of their changes of tree
+# sit under crossing constraints.
+set tail_length 64
+set first_sw [lsearch -index 1 $order clk_sw]
+if {$first_sw >= 0} {
+    set switch_part [lrange $order $first_sw end]
+    set core_part [lrange $order 0 [expr {$first_sw - 1}]]
+    set split [expr {[llength $core_part] - $tail_length}]
+    set order [concat [lrange $core_part 0 [expr {$split - 1}]] $switch_part [lrange $core_part $split end]]
+}
+
 # A synchronizer's first stage must feed only its second stage in use. Where
 # the order changes tree, a lockup latch follows the last flop of the first
 # tree, and a latch's D input is a data input in every mode, so such a flop
-# trades places with its predecessor on the same tree.
+# trades places with the nearest flop of its tree that is no first stage.
 for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-    if {[lindex $order $index 1] eq [lindex $order [expr {$index + 1}] 1]} continue
-    set end $index
-    while {$end > 0 && [lindex $order [expr {$end - 1}] 1] eq [lindex $order $end 1]
-           && [string match *sync_meta_q* [[lindex $order $end 0] getName]]} {
-        set tail [lindex $order $end]
-        lset order $end [lindex $order [expr {$end - 1}]]
-        lset order [expr {$end - 1}] $tail
-        incr end -1
+    set tree [lindex $order $index 1]
+    if {$tree eq [lindex $order [expr {$index + 1}] 1]} continue
+    if {![string match *sync_meta_q* [[lindex $order $index 0] getName]]} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [lindex $order $other 1] eq $tree
+           && [string match *sync_meta_q* [[lindex $order $other 0] getName]]} {
+        incr other -1
     }
-    if {[string match *sync_meta_q* [[lindex $order $end 0] getName]]} {
-        error "scan_stitch: no flop on the tree of [[lindex $order $end 0] getName] can take its place ahead of the tree change"
+    if {$other < 0 || [lindex $order $other 1] ne $tree} {
+        error "scan_stitch: no flop on the tree of [[lindex $order $index 0] getName] can take its place ahead of the tree change"
     }
+    set first [lindex $order $other]
+    lset order $other [lindex $order $index]
+    lset order $index $first
 }
 
 # Eight chains of nearly equal length
