@@ -223,7 +223,11 @@ outside the twelve runs that sign-off executes.
        aligner is flushed before every use). The sweep timer's ``sweep_ticks != 0`` differs only
        for a tick in the cycle after SWEEP_TICKS becomes 0, where the interface allows either
        outcome.
-     - listed; the mutant scores are 27 of 30 and 17 of 20 in control
+     - listed; the mutant scores were 27 of 30 and 17 of 20 in control on run 05. On run 07
+       (RTL of commit 5df69c7) control fell to 16 of 20: mutant 98 (``evt_data_q[7:0] ==
+       timeout_candidate_reader`` stuck at 1 in ``timeout_blocked`` of the event unit) survives
+       again after the event unit's change for V2. It has not been examined yet and needs a
+       better test.
 
 Closure findings from the first routed pass
 -------------------------------------------

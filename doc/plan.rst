@@ -487,8 +487,11 @@ arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
      - +0.2
      - +3.1
 
-Seven groups (the key window, the four image SRAMs and both hash ways) miss the 20 ps tolerance
-at SS, by up to 13.8 ps, so the schedule is open. The flops outside the schedule see this
+In run 05 seven groups (the key window, the four image SRAMs and both hash ways) missed the
+20 ps tolerance at SS, by up to 13.8 ps beyond it. Run 07, whose SRAM clock pins each have a
+branch of their own, has 13 of 14 groups within tolerance at SS. Only ``fifo_hi`` misses, at
+-31.5 ps, and ``fifo_lo`` sits at -20.0 ps (``make check-targets``, runs/07-closure-pass), so
+the schedule is still open. The flops outside the schedule see this
 insertion delay and skew in the same run, within the 350 ps for every clock and the 80 ps of
 skew for ``clk_core``:
 

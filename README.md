@@ -7,47 +7,64 @@ into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with 11 SRAMs.
 
-![first routed pass](runs/05-full-pass.png)
+![closure pass](runs/07-closure-pass.png)
 
-**Status: not signed off.** The flow runs from RTL to a routed database with no routing
-violations and a GDS (runs/05-full-pass), and the whole sign-off has run on it. Its misses,
-and those of the project's own checks, stand in `signoff/pending`. The main ones are a scan
-lockup path and seven GHASH endpoints in functional setup, hold of functional paths and output
-ports in shift mode, the slew of the unbuffered `test_mode` and `scan_clk` nets, one DRC rule
-on M7, the comparison with the RTL from random states (synthesis recodes the AHB slave's state
-machine), seven SRAM groups off the skew schedule and idle power at 15.1%. The timing ECO
-stage (`flow/eco.tcl`, `make flow-eco`) is written but has not run yet, so it stays outside the
-chain to the GDS.
+**Status: not signed off.** The newest full run (runs/07-closure-pass) took the RTL of commit
+5df69c7 to a routed database with no routing violations and a GDS, and the whole sign-off ran
+on it: `SIGNOFF FAIL` with 23 checks passed and crossings, slack and electrical failing (rtl and
+drc failed only on pending rows that this run cleared). Against run 05 it closed the comparison
+with the RTL, the scan lockup path, the GHASH endpoints, shift-mode hold, the `test_mode` and
+`scan_clk` buffering, the M7.W.2 markers and six of the seven skew-schedule misses. What is open
+stands in `signoff/pending`:
+
+* setup at SS: 14 AES round-loop endpoints miss by up to 51.9 ps with the router's wires;
+* slew: 41 data pins over 320 ps at SS (worst 384 ps);
+* crossings: chain 7 ended on a `clk_sw` flop that drives `scan_out[7]`, which is timed
+  against `clk_core`; the stitching now ends every chain on a `clk_core` flop, from the next
+  placement on;
+* the skew schedule's `fifo_hi` group, 31.5 ps early against a 20 ps tolerance;
+* idle power at 15.7% of full load.
+
+The first two and the last belong to the ECO stage (`flow/eco.tcl`, repair against extracted
+parasitics, then threshold-voltage recovery), which is in the chain to the GDS but has not
+completed on this block: on run 07's routed database its repair met setup (+0.03 ps in 13
+resizes) and fixed the slew it saw, and its detailed route of the 51 changed nets did not
+finish within the session. Run 07's final stage therefore came straight from the routed
+database, as run 05's did.
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
-a reason from a report, a review or a failing test. Two open findings have failing bench cases
-of their own (`make bench-misses`, listed in the design review as V1 and V2).
+a reason from a report, a review or a failing test. Four changes have gone in since, each with
+its reason in the design review (L1, L3, V1, V2). One case still fails and is kept out of the
+regular runs (`make bench-misses`: V1 with a 256-bit key).
 
 ## Targets
 
-Figures at SS unless stated, from run 05 (RTL of commit d216790, flow of commit dc3b6a6) where no
-other run is named. Clock figures come from the flow's extracted parasitics.
+Figures at SS unless stated, from run 07 (RTL of commit 5df69c7, flows of the commits named in
+its record) where no other run is named. Clock figures come from the flow's extracted
+parasitics, timing and power from sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | clk_core -11.5 ps on seven GHASH accumulator endpoints (sign-off, func, SS) | runs/05-full-pass |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met, apart from the scan lockup path from the hclk tree into the clk_sw tree (-125 ps in func) | runs/05-full-pass |
+| clock | 1.0 ns at SS | clk_core -51.9 ps on 14 AES round-loop endpoints (sign-off, func, SS); +198 ps at TT, +281 ps at FF | runs/07-closure-pass |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | runs/07-closure-pass |
 | AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench` |
 | AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench` |
 | smallest AES-256 frame | at least 5 Gb/s | 5.27 Gb/s | bench `workload`, sign-off `bench` |
-| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports in the bench runs (bound with the crossing: 24); a stalled frame exceeds the RTL's own bound by one cycle (V1) | bench `workload`, `make bench-misses` |
-| size | about 50,000 cells (estimate) | 85,576 after synthesis (sign-off's count), 100,000 allowed by the locked limit | runs/05-full-pass |
-| SLVT share | at most 28% of cells | 11.5% | runs/05-full-pass, `check-vt` |
-| outline | 1.4:1 at 54% starting utilization | 1.402:1, 59% after global route | runs/01-trial-placement, runs/05-full-pass |
-| hold | closed at SS and FF | func: met; shift: 86 functional D endpoints (worst -193 ps) and output ports miss | runs/05-full-pass |
-| core skew, insertion | 80 ps, 350 ps | 78.6 ps and 263 to 342 ps at SS; 53.9 ps and 167 to 221 ps at FF | runs/05-full-pass, `check-clocks` |
-| scheduled offsets | within 120 ps, realized within 20 ps | 7 of 14 groups outside 20 ps at SS (key window, four image SRAMs, two hash ways; worst 33.8 ps) | runs/05-full-pass, `check-clocks` |
-| hold buffers | under 10% of cell area | 9,069 cells, 5.41% | runs/05-full-pass, `check-hold-buffers` |
-| idle power | at most 15% of full load | 15.1% at SS (3.50 mW against 23.18 mW), missed | runs/05-full-pass, `check-idle-power` |
-| static IR drop | 3% per rail | 1.59% (11.1 mV) on the workload's 81.7 mW, fed over the M9 pins | runs/05-full-pass, sign-off `ir` |
-| scan | eight chains, every flop | eight chains of 1,365 and 1,366 flops, two lockup latches | runs/05-full-pass, `check-scan-flush` |
-| testbench coverage | 90% of lines and branches | passes | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, commit 7fb1076 |
+| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports in the bench runs; the stalled frame of V1 now meets 14, and with a 256-bit key it takes 22 (`make bench-misses`) | bench `workload`, `v1_commit_bound` |
+| size | about 50,000 cells (estimate) | 86,220 after synthesis (sign-off's count), 100,000 allowed by the locked limit | runs/07-closure-pass |
+| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 228.97 x 164.63 um, 37,695 um2; 58.9% after routing | runs/07-closure-pass, sign-off `goals` |
+| SLVT share | at most 28% of cells | 13.4% | runs/07-closure-pass, `check-vt` |
+| hold | closed at SS and FF | met in both modes (func +14 ps, shift +14 ps at FF) | runs/07-closure-pass |
+| core skew, insertion | 80 ps, 350 ps | 76.1 ps and up to 343.9 ps at SS; 61.4 ps and up to 228.3 ps at FF | runs/07-closure-pass, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | 13 of 14 groups within 20 ps at SS; `fifo_hi` -31.5 ps | runs/07-closure-pass, `check-clocks` |
+| hold buffers | under 10% of cell area | 9,395 cells, 5.57% | runs/07-closure-pass, `check-hold-buffers` |
+| idle power | at most 15% of full load | 15.7% at SS (3.73 mW against 23.80 mW), missed; the ECO's threshold-voltage recovery took run 05's database from 15.1% to 12.9% in a trial | runs/07-closure-pass, `check-idle-power` |
+| static IR drop | 3% per rail | 2.36% (16.5 mV) on the workload's 82.2 mW, fed over the M9 pins | runs/07-closure-pass, sign-off `ir` |
+| DRC | no class of error beyond a stock block's | passes | runs/07-closure-pass, sign-off `drc` |
+| scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops, two lockup latches | runs/07-closure-pass, `check-scan-flush` |
+| four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` |
+| testbench coverage | 90% of lines and branches | 97.2% of lines, 96.5% of branches | sign-off `coverage`, runs/07-closure-pass |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, runs/07-closure-pass |
 
 ## Layout of the repository
 
@@ -75,14 +92,15 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 |---|---|
 | `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (bench, coverage, mutants) and, beside it, the flow through global placement in `build/ci` with its gate, floorplan check and early sign-off |
 | `make bench` | all testbench runs in Verilator |
-| `make bench-misses` | the bench cases of the open findings V1 and V2, which fail until the RTL is fixed |
+| `make bench-misses` | the bench case of the open finding (V1 with a 256-bit key), which fails until the RTL is fixed |
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
 | `make ci-place` | the full flow through placement and every CI check on its placed database (CI itself stops after global placement, `scripts/ci.mk`) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
-| `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), not yet run on this block and outside the chain to the GDS |
+| `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), which the final stage starts from; it has not completed on this block yet |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
+| `make views` | the hand-off views (GDS, database, abstract LEF, Liberty at SS and FF, netlists, SPEF, SDC, skew schedule) into `build/views`, each read back |
 
 `make test` runs the functional sign-off beside the flow, which decides the total. The flow
 stops after global placement in `build/ci` (`scripts/ci.mk`), where the cells are legalized
