@@ -154,8 +154,10 @@ and ``repair_timing`` met setup in 13 resizes (11 of them to a faster flavor)::
 
     final |       0 |      13 |        0 |      0 |     1 |    +0.0% |    0.032 | ...
 
-Its detailed route of the 51 nets that changed had not finished when the session ended, so the
-threshold-voltage recovery, the final stage and the sign-off of an ECO database have not run.
+Its detailed route of the 51 nets that changed had just begun its first pass (pin access and
+track assignment done) when it was stopped, to leave the machine to a CI check before the end
+of the session. So the threshold-voltage recovery, the final stage and the sign-off of an ECO
+database have not run.
 Two earlier attempts failed on the way and were fixed: reading the flow constraints again over
 the routed database's own aborted OpenSTA::
 

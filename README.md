@@ -28,8 +28,8 @@ stands in `signoff/pending`:
 The first two and the last belong to the ECO stage (`flow/eco.tcl`, repair against extracted
 parasitics, then threshold-voltage recovery), which is in the chain to the GDS but has not
 completed on this block: on run 07's routed database its repair met setup (+0.03 ps in 13
-resizes) and fixed the slew it saw, and its detailed route of the 51 changed nets did not
-finish within the session. Run 07's final stage therefore came straight from the routed
+resizes) and fixed the slew it saw, and its detailed route of the 51 changed nets was stopped
+at the start of its first pass for want of time. Run 07's final stage therefore came straight from the routed
 database, as run 05's did.
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
