@@ -117,7 +117,7 @@ took 38 minutes and ended::
     SIGNOFF FAIL lassen_psr (not signed off): 24 passed; failed: rtl, drc, slack, electrical;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures went to ``runs/signoff.csv``, which ``--record`` writes: 85,576 cells after
+Its figures went to ``runs/signoff.csv``, which ``--record`` writes (run 07's sign-off has since rewritten it): 85,576 cells after
 synthesis, 12,230 um2 of cells in a 35,967 um2 core, 585,376 um of wire, 81.7 mW on the
 workload (59.5 mW of it in the SRAMs, whose power is the locked estimate) and 1.59% of static
 drop (11.1 mV) with the supplies fed over the M9 pins. LVS traced every pin and port to its net
