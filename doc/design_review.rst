@@ -223,11 +223,19 @@ outside the twelve runs that sign-off executes.
        aligner is flushed before every use). The sweep timer's ``sweep_ticks != 0`` differs only
        for a tick in the cycle after SWEEP_TICKS becomes 0, where the interface allows either
        outcome.
-     - listed; the mutant scores were 27 of 30 and 17 of 20 in control on run 05. On run 07
-       (RTL of commit 5df69c7) control fell to 16 of 20: mutant 98 (``evt_data_q[7:0] ==
-       timeout_candidate_reader`` stuck at 1 in ``timeout_blocked`` of the event unit) survives
-       again after the event unit's change for V2. It has not been examined yet and needs a
-       better test.
+     - listed; the mutant scores were 27 of 30 and 17 of 20 in control on run 05, and 16 of 20
+       in control on run 07 (RTL of commit 5df69c7). The new survivor, mutant 98
+       (``evt_data_q[7:0] == timeout_candidate_reader`` stuck at 1 in ``timeout_blocked`` of
+       the event unit), holds every timeout back while any timeout is presented. It changes the
+       order and spacing of events at the port (with ``evt_ready`` low, T5 then T21 then C3
+       becomes T5, C3, T21), but it never loses, repeats or alters an event, and the error
+       queue's depth does not depend on which events fill the port registers. The interface
+       leaves the order of pending events and the event rate free, so no test written from it
+       can tell the two apart. A scratch testbench (not kept in the repository) ran the real and
+       the mutated event unit side by side for three seeds of 200,000 cycles: their ports
+       differed in 34,000 to 38,000 cycles and neither broke a rule of the interface, while the
+       same checker failed the comparison stuck at 0 and the old V2 fault. It stays a listed survivor that only an
+       ordering or rate rule in the interface would make killable.
 
 Closure findings from the first routed pass
 -------------------------------------------

@@ -124,9 +124,12 @@ flow-force:
 # Whole sign-off from a clean checkout: the flow to GDS, the sign-off command,
 # then the project's own checks
 .PHONY: flow-signoff
+SIGNOFF_CORES ?= $(NUM_CORES)
+FLOW_SIGNOFF := $(FLOW_BUILD)/signoff
 flow-signoff: flow-final
-	signoff run signoff/lassen_psr.toml --out build/signoff/full
-	$(MAKE) -f scripts/checks.mk check-targets
+	signoff run signoff/lassen_psr.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(FLOW_SIGNOFF) --record
+	$(MAKE) -f scripts/checks.mk check-targets CHECK_RESULTS=$(FLOW_RESULTS) CHECKS_DIR=$(FLOW_CHECKS) \
+		SIGNOFF_PARASITICS=$(abspath $(FLOW_SIGNOFF))/parasitics
 
 # Checks of the placed design
 FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
