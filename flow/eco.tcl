@@ -51,11 +51,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew first: run 07's sign-off found 41 data pins over the limit at SS with
-# the router's wires, which the global-route estimate had not shown.
+# The resizer first, with estimated wires: slew, capacitance and hold. Then
+# slew and setup against the extracted wires (flow/eco_sizing.tcl), which
+# the resizer would have judged too optimistic.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] eco_sizing.tcl]
+eco_slew_repair 1
+eco_setup_repair 5
 detailed_placement
 check_placement -verbose
 
@@ -100,6 +103,10 @@ global_connect
 check_placement -verbose
 
 eco_extract
+
+# What the new wires left, by flavor only, so that nothing is routed again
+eco_slew_repair 0
+eco_setup_repair 0
 
 # Threshold-voltage recovery against the router's parasitics, for idle power.
 # The flavors share footprints, so no wire changes.
