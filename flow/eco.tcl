@@ -51,14 +51,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The resizer first, with estimated wires: slew, capacitance and hold. Then
-# slew and setup against the extracted wires (flow/eco_sizing.tcl), which
-# the resizer would have judged too optimistic.
-repair_design
-repair_timing -hold -hold_margin $hold_margin
+# Slew and setup against the extracted wires first (flow/eco_sizing.tcl).
+# The resizer estimates the wires of every net that it touches, and on run
+# 07 its repair_design buffered the four worst slew nets by an estimate
+# that hid them from the repair that followed.
 source [file join [file dirname [info script]] eco_sizing.tcl]
 eco_slew_repair 1
 eco_setup_repair 5
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
