@@ -757,6 +757,37 @@ would come next, once the clock checks have run on a database with RVT flops. Th
 database went through none of the routing, DRC or sign-off checks, and the ECO stage has not
 yet run the script on a flow database.
 
+Repair after routing
+--------------------
+
+Timing repair up to global routing works with estimated wires, and the router's wires are
+longer and slower. On run 07 the estimate from placement showed one pin over the 320 ps slew
+limit and a worst setup slack of -7.7 ps, while the extracted wires (the flow's and sign-off's
+extraction agree) gave 41 pins and -51.9 ps. The resizer also estimates the wires of every net
+that it changes, so its repair_timing judged its own moves too kindly: on run 07 it reported
++0.03 ps after 13 resizes while nothing had been checked against real wires.
+
+The ECO stage (``flow/eco.tcl``) therefore starts from the routed database with its wires
+extracted, and repairs slew and setup by procedures of its own (``flow/eco_sizing.tcl``) that
+only swap cells with ``replace_cell``, which keeps every net's extracted parasitics:
+
+* the driver of each net with a pin over the slew limit gets the next stronger size of the same
+  cell, or the SLVT flavor where no size is left. A net whose strongest driver is still not
+  enough gets its loads split by position into groups of at most 32, each behind a
+  ``BUFx12f`` at the group's centre;
+* the worst path to each endpoint under 5 ps of setup slack gives its three slowest stages the
+  SLVT flavor, in rounds, leaving clock tree cells alone.
+
+The resizer's ``repair_design`` and hold repair come after these. Detailed placement then
+legalizes the new and resized cells, the nets on them lose their wires and are routed again,
+and the wires are extracted once more. The same slew and setup repairs then run by flavor only,
+which needs no new wires, followed by the threshold-voltage recovery described under idle
+power.
+
+Run on run 07's routed database with sign-off's parasitics, the repairs took the slew misses
+from 41 to 0 (four drivers resized and one 129-load net split five ways) and setup from -51.9 to
++0.3 ps with 19 cells moved to SLVT, with hold unchanged at +14.1 ps.
+
 Floorplan
 ---------
 

@@ -208,6 +208,10 @@ proc eco_slew_repair {allow_resize {rounds 8}} {
 # Setup by flavor: each round takes the worst path to every endpoint under
 # the margin and gives its slowest non-SLVT stages their SLVT flavor. The
 # flavors share footprints and pin shapes, so the wires stay as they are.
+# The repair times the functional mode only. With scan_en free, a scan path
+# from a clk_sw flop into a clk_core flop falls under the crossing's maximum
+# delay (-450 ps on run 08 at global route), which the functional mode never
+# times and the shift mode times against the scan clock.
 proc eco_path_stages {endpoint} {
     set stages {}
     set report [eco_capture report_checks -path_delay max -to $endpoint -format full -digits 3]
@@ -222,6 +226,7 @@ proc eco_path_stages {endpoint} {
 proc eco_setup_repair {margin {per_path 3} {rounds 12}} {
     set changed [dict create]
     set limit [sta::time_ui_sta $margin]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     for {set round 1} {$round <= $rounds} {incr round} {
         set endpoints {}
         foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000 -endpoint_path_count 1] {
@@ -252,5 +257,6 @@ proc eco_setup_repair {margin {per_path 3} {rounds 12}} {
         puts [format "eco: setup round %d, %d endpoints under %.1f ps, %d cells to SLVT, worst setup slack %.1f ps" \
             $round [llength $endpoints] $margin [dict size $picks] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     return $changed
 }
