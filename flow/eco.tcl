@@ -51,7 +51,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew and setup against the extracted wires first (flow/eco_sizing.tcl).
+# SRAM clock branches against the extracted wires (flow/eco_skew.tcl)
+source [file join [file dirname [info script]] eco_skew.tcl]
+set skew_nets [eco_skew_tune]
+
+# Slew and setup against the extracted wires (flow/eco_sizing.tcl).
 # The resizer estimates the wires of every net that it touches, and on run
 # 07 its repair_design buffered the four worst slew nets by an estimate
 # that hid them from the repair that followed.
@@ -75,6 +79,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $skew_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 foreach {name net} $touched {

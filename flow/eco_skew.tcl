@@ -1,0 +1,166 @@
+# SRAM clock branches set again against the extracted wires, sourced by flow/eco.tcl
+#
+# flow/skew.tcl sets each branch's delay cells with global-route parasitics.
+# On run 07 the fifo_hi read clock measured 25.7 ps late that way and 31.5 ps
+# early with the router's wires, against a tolerance of 20 ps. Here each
+# clk_core branch is measured as the project's clock check measures it (the
+# pin's late arrival against the mean of the unscheduled clk_core flops) and
+# gains or loses delay cells in front of its head buffer. A branch that is
+# late with no delay cell left stays as it is and is reported.
+
+set eco_skew_delay_master BUFx4f_ASAP7_75t_L
+set eco_skew_schedule_file [file join [file dirname [info script]] skew_schedule.txt]
+
+proc eco_skew_schedule {} {
+    set schedule {}
+    set file [open $::eco_skew_schedule_file]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {$line ne ""} {
+            lappend schedule $line
+        }
+    }
+    close $file
+    return $schedule
+}
+
+proc eco_skew_offset {schedule name} {
+    foreach entry $schedule {
+        foreach pattern [split [lindex $entry 1] ,] {
+            if {[string match $pattern $name]} {
+                return [lindex $entry 2]
+            }
+        }
+    }
+    return ""
+}
+
+proc eco_skew_clocks {pin_name} {
+    return [lmap clock [get_property [sta::find_pin $pin_name] clocks] {get_name $clock}]
+}
+
+proc eco_skew_arrival {pin_name} {
+    return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+# Mean late arrival at the unscheduled clk_core flops
+proc eco_skew_reference {schedule} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        if {[eco_skew_offset $schedule [$inst getName]] ne ""} continue
+        set pin [$inst getName]/CLK
+        if {"clk_core" ni [eco_skew_clocks $pin]} continue
+        lappend arrivals [eco_skew_arrival $pin]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Branches built by flow/skew.tcl: head, its delay cells, and the macro pin
+# behind the end buffer
+proc eco_skew_branches {} {
+    set block [ord::get_db_block]
+    set branches {}
+    for {set index 0} {[$block findInst skew_sram_$index] ne "NULL"} {incr index} {
+        set head skew_sram_$index
+        set delays {}
+        for {set count 0} {[$block findInst ${head}_delay_$count] ne "NULL"} {incr count} {
+            lappend delays ${head}_delay_$count
+        }
+        set macro_pin ""
+        foreach iterm [[[[$block findInst ${head}_end] findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+        lappend branches [dict create head $head delays $delays pin $macro_pin]
+    }
+    return $branches
+}
+
+# The branch's cells are kept from repair, so they are released while their
+# pins are connected again.
+proc eco_skew_add_delay {branch} {
+    set block [ord::get_db_block]
+    set head [$block findInst [dict get $branch head]]
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set name "[dict get $branch head]_delay_[llength [dict get $branch delays]]"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_skew_delay_master] $name]
+    $cell setLocation {*}[$head getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set output [odb::dbNet_create $block "${name}_clk"]
+    $head setDoNotTouch 0
+    $input disconnect
+    $input connect $output
+    $head setDoNotTouch 1
+    [$cell findITerm Y] connect $output
+    $cell setDoNotTouch 1
+    dict lappend branch delays $name
+    dict lappend branch nets [$net getName] [$output getName]
+    return $branch
+}
+
+proc eco_skew_remove_delay {branch} {
+    set block [ord::get_db_block]
+    set name [lindex [dict get $branch delays] end]
+    set cell [$block findInst $name]
+    $cell setDoNotTouch 0
+    set net [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    set head [$block findInst [dict get $branch head]]
+    set input [$head findITerm A]
+    $head setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $input connect $net
+    $head setDoNotTouch 1
+    dict set branch delays [lrange [dict get $branch delays] 0 end-1]
+    dict lappend branch nets [$net getName]
+    return $branch
+}
+
+# Returns the names of the nets whose wires no longer fit their pins
+proc eco_skew_tune {{tolerance 10.0}} {
+    set schedule [eco_skew_schedule]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set reference [eco_skew_reference $schedule]
+    set cell_delays {}
+    foreach cell [get_cells -quiet skew_sram_*_delay_*] {
+        set name [get_full_name $cell]
+        lappend cell_delays [expr {[eco_skew_arrival $name/Y] - [eco_skew_arrival $name/A]}]
+    }
+    set cell_delay [expr {[llength $cell_delays] ? [tcl::mathop::+ {*}$cell_delays] / [llength $cell_delays] : 20.0}]
+    puts [format "eco: clk_core reference %.1f ps, delay cell %.1f ps" $reference $cell_delay]
+    set nets {}
+    foreach branch [eco_skew_branches] {
+        lassign [dict get $branch pin] macro pin
+        if {$macro eq "" || "clk_core" ni [eco_skew_clocks $macro/$pin]} continue
+        set planned [eco_skew_offset $schedule $macro]
+        if {$planned eq ""} continue
+        set realized [expr {[eco_skew_arrival $macro/$pin] - $reference}]
+        set difference [expr {$realized - $planned}]
+        set change 0
+        if {abs($difference) > $tolerance} {
+            set change [expr {-round($difference / $cell_delay)}]
+            if {$change < -[llength [dict get $branch delays]]} {
+                set change [expr {-[llength [dict get $branch delays]]}]
+            }
+        }
+        for {set step 0} {$step < $change} {incr step} {
+            set branch [eco_skew_add_delay $branch]
+        }
+        for {set step 0} {$step > $change} {incr step -1} {
+            set branch [eco_skew_remove_delay $branch]
+        }
+        if {[dict exists $branch nets]} {
+            lappend nets {*}[dict get $branch nets]
+        }
+        puts [format "eco: %s/%s offset %.1f ps against %d ps, %+d delay cells, now %d" \
+            $macro $pin $realized $planned $change [llength [dict get $branch delays]]]
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return [lsort -unique $nets]
+}
