@@ -107,7 +107,17 @@ if {[dict size $touched]} {
     if {[env_var_exists_and_non_empty dbProcessNode]} {
         lappend route_args -db_process_node $::env(dbProcessNode)
     }
-    detailed_route {*}$route_args
+    # The router can stop on a pin without an access point (DRT-1231) on
+    # nets that were not touched. The wires of every signal net then go, the
+    # global route's guides stay, and the router runs once more.
+    if {[catch {detailed_route {*}$route_args} message]} {
+        puts "eco: detailed route stopped ($message), routing every signal net again"
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_args
+    }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
