@@ -234,8 +234,8 @@ outside the twelve runs that sign-off executes.
        can tell the two apart. A scratch testbench (not kept in the repository) ran the real and
        the mutated event unit side by side for three seeds of 200,000 cycles: their ports
        differed in 34,000 to 38,000 cycles and neither broke a rule of the interface, while the
-       same checker failed the comparison stuck at 0 and the old V2 fault. It stays a listed survivor that only an
-       ordering or rate rule in the interface would make killable.
+       same checker failed the comparison stuck at 0 and the old V2 fault. It stays a listed
+       survivor that only an ordering or rate rule in the interface would make killable.
 
 Closure findings from the first routed pass
 -------------------------------------------
@@ -305,3 +305,47 @@ here, with its cause, the fix in the next run, and the run or check that shows t
      - The ECO moves data cells to a slower flavor wherever their paths keep 10 ps of setup
        slack (``flow/vt_recovery.tcl``).
      - ``check-idle-power`` on run 07
+
+Closure findings from run 07
+----------------------------
+
+Run 07 took the fixes for the rows above to a GDS and ran the whole sign-off on it. What it left
+open is listed here in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - M1
+     - 14 AES round-loop endpoints missed setup by up to 51.9 ps and 41 data pins were over the
+       320 ps slew limit with the router's wires, where global routing's estimate had both met.
+       The ECO's resizer found only 4 slew misses and reported setup met after 13 resizes,
+       because it estimates the wires of every net that it changes and of every net in its
+       slew check. The flow's own extraction gives exactly sign-off's figures.
+     - The ECO repairs slew and setup by cell swaps that keep the extracted parasitics
+       (``flow/eco_sizing.tcl``): stronger drivers, split loads where the strongest driver is
+       not enough, and the SLVT flavor on the slowest stages of failing paths. After its
+       detailed route the same repairs run again by flavor only.
+     - sign-off ``slack`` and ``electrical`` on run 08
+   * - M2
+     - Chain 7 ended on a ``clk_sw`` flop that drives ``scan_out[7]``, which is timed against
+       ``clk_core``, and sign-off's ``crossings`` check failed on it.
+     - The ``clk_sw`` flops go in ahead of the last 64 ``clk_core`` flops of the last chain
+       (commit 8c3ecd3), so every chain ends on a ``clk_core`` flop.
+     - sign-off ``crossings`` on run 08, ``check-scan-flush``
+   * - M3
+     - The ``fifo_hi`` read clock was 31.5 ps early against a 20 ps tolerance. The branch was
+       tuned with global-route parasitics, which had it 25.7 ps late.
+     - The ECO measures every ``clk_core`` SRAM branch with the extracted wires as
+       ``check-clocks`` does and adds or removes delay cells in front of its head
+       (``flow/eco_skew.tcl``).
+     - ``check-clocks`` on run 08
+   * - M4
+     - Idle power was 15.7% of full load, because run 07's final stage came from the routed
+       database without the ECO's threshold-voltage recovery.
+     - The ECO is in the chain to the GDS, and the final stage starts from its database.
+     - ``check-idle-power`` on run 08
