@@ -73,7 +73,7 @@ proc eco_skew_branches {} {
                 set macro_pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
             }
         }
-        lappend branches [dict create head $head delays $delays pin $macro_pin]
+        lappend branches [dict create head $head end ${head}_end delays $delays pin $macro_pin]
     }
     return $branches
 }
@@ -122,6 +122,52 @@ proc eco_skew_remove_delay {branch} {
     return $branch
 }
 
+# A late branch with no delay cell left moves its head up one level of the
+# tree, beside the driver of the net that feeds its present source, when the
+# stage delay saved, less the longer wire to the end buffer, brings it
+# nearer its target. The wire is counted at 0.20 ps/um, the figure that
+# flow/skew.tcl estimates branches with.
+proc eco_skew_move_up {branch difference} {
+    set block [ord::get_db_block]
+    set head [$block findInst [dict get $branch head]]
+    set source [[$head findITerm A] getNet]
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $branch
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+        return $branch
+    }
+    set parent [[$driver_inst findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} {
+        return $branch
+    }
+    set name [$driver_inst getName]
+    set saved [expr {[eco_skew_arrival $name/Y] - [eco_skew_arrival $name/A]}]
+    set end [$block findInst [dict get $branch end]]
+    lassign [$end getLocation] end_x end_y
+    lassign [$head getLocation] head_x head_y
+    lassign [[$parent_driver getInst] getLocation] new_x new_y
+    set dbu [$block getDbUnitsPerMicron]
+    set longer [expr {(abs($new_x - $end_x) + abs($new_y - $end_y) - abs($head_x - $end_x) - abs($head_y - $end_y)) / double($dbu)}]
+    set predicted [expr {$difference - $saved + 0.20 * $longer}]
+    puts [format "eco: %s up from %s to %s saves %.1f ps over %.0f um more wire, difference %.1f ps predicted" \
+        [dict get $branch head] [$source getName] [$parent getName] $saved $longer $predicted]
+    if {abs($predicted) >= abs($difference)} {
+        return $branch
+    }
+    $head setDoNotTouch 0
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $parent
+    $head setLocation $new_x $new_y
+    $head setDoNotTouch 1
+    dict lappend branch nets [$source getName] [$parent getName]
+    dict set branch predicted $predicted
+    return $branch
+}
+
 # Returns the names of the nets whose wires no longer fit their pins
 proc eco_skew_tune {{tolerance 10.0}} {
     set schedule [eco_skew_schedule]
@@ -154,6 +200,16 @@ proc eco_skew_tune {{tolerance 10.0}} {
         }
         for {set step 0} {$step > $change} {incr step -1} {
             set branch [eco_skew_remove_delay $branch]
+        }
+        if {$difference > $tolerance && ![llength [dict get $branch delays]] && $change == 0} {
+            set branch [eco_skew_move_up $branch $difference]
+            if {[dict exists $branch predicted] && [dict get $branch predicted] < -$tolerance} {
+                set extra [expr {round(-[dict get $branch predicted] / $cell_delay)}]
+                for {set step 0} {$step < $extra} {incr step} {
+                    set branch [eco_skew_add_delay $branch]
+                }
+                set change $extra
+            }
         }
         if {[dict exists $branch nets]} {
             lappend nets {*}[dict get $branch nets]
