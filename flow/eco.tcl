@@ -12,11 +12,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 
-proc eco_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) eco.spef]
-    write_spef $spef
+# Extraction runs in a child session on a database file (flow/eco_extract.tcl)
+set eco_dir [file dirname [info script]]
+proc eco_extract {odb} {
+    set spef [file join $::env(RESULTS_DIR) [file rootname [file tail $odb]].spef]
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set ::env(ECO_EXTRACT_ODB) $odb
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec $openroad -no_splash -exit -threads $::env(NUM_CORES) [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
     read_spef $spef
 }
 
@@ -32,7 +35,7 @@ proc eco_report {label} {
 }
 
 # Timing with the router's wires
-eco_extract
+eco_extract [file join $::env(RESULTS_DIR) 5_route.odb]
 eco_report before
 
 source [file join [file dirname [info script]] eco_sizing.tcl]
@@ -131,7 +134,8 @@ if {$eco_reroute} {
     global_connect
     check_placement -verbose
 
-    eco_extract
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+    eco_extract [file join $::env(RESULTS_DIR) 5_4_eco_routed.odb]
 }
 
 # Slew and setup by flavor only, which needs no new wires
@@ -141,6 +145,12 @@ eco_setup_repair 0
 # Threshold-voltage recovery against the router's parasitics, for idle power.
 # The flavors share footprints, so no wire changes.
 source [file join [file dirname [info script]] vt_recovery.tcl]
+
+# The recovery judges setup only, and its slower drivers left 11 pins over
+# the slew limit in run 08 (worst 340 ps at SS in sign-off), so their
+# drivers go back to a faster flavor.
+eco_slew_repair 0
+eco_setup_repair 0
 eco_report after
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -92,7 +92,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # parasitics under the flow's constraints, then route what changed. The final
 # stage starts from its result.
 $(FLOW_STAMPS)/eco.sum: flow-force
-	$(call flow_stamp,flow/eco.tcl flow/eco_skew.tcl flow/eco_sizing.tcl flow/vt_recovery.tcl flow/skew_schedule.txt $(FLOW_SDC),no heading)
+	$(call flow_stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_skew.tcl flow/eco_sizing.tcl flow/vt_recovery.tcl flow/skew_schedule.txt $(FLOW_SDC),no heading)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sum
 	rm -f $@
