@@ -769,24 +769,38 @@ that it changes, so its repair_timing judged its own moves too kindly: on run 07
 
 The ECO stage (``flow/eco.tcl``) therefore starts from the routed database with its wires
 extracted, and repairs slew and setup by procedures of its own (``flow/eco_sizing.tcl``) that
-only swap cells with ``replace_cell``, which keeps every net's extracted parasitics:
+only swap cells with ``replace_cell``, which keeps every net's extracted parasitics. By default
+it changes flavors only, because the kit's three flavors share footprints and pin shapes and
+no wire has to move:
 
-* the driver of each net with a pin over the slew limit gets the next stronger size of the same
-  cell, or the SLVT flavor where no size is left. A net whose strongest driver is still not
-  enough gets its loads split by position into groups of at most 32, each behind a
-  ``BUFx12f`` at the group's centre;
-* the worst path to each endpoint under 5 ps of setup slack gives its three slowest stages the
-  SLVT flavor, in rounds, leaving clock tree cells alone.
+* the driver of each net with a pin over the slew limit gets its SLVT flavor;
+* the worst path to each functional endpoint under the margin gives its three slowest stages
+  the SLVT flavor, in rounds, leaving clock tree cells alone. ``scan_en`` and ``test_mode``
+  are held at 0 for this, because with them free the flow's constraints also time scan paths
+  from ``clk_sw`` flops into ``clk_core`` flops under the crossing's maximum delay, which the
+  functional mode never times and the shift mode times against ``scan_clk``.
 
-The resizer's ``repair_design`` and hold repair come after these. Detailed placement then
-legalizes the new and resized cells, the nets on them lose their wires and are routed again,
-and the wires are extracted once more. The same slew and setup repairs then run by flavor only,
-which needs no new wires, followed by the threshold-voltage recovery described under idle
-power.
+The threshold-voltage recovery described under idle power follows, and since it judges setup
+slack only, the slew repair runs once more after it. The extraction runs in a child session on
+the database file (``flow/eco_extract.tcl``): OpenRCX reorders the wires of the database that it
+extracts, and a database written after an extraction in memory lost the router's patches.
 
-Run on run 07's routed database with sign-off's parasitics, the repairs took the slew misses
-from 41 to 0 (four drivers resized and one 129-load net split five ways) and setup from -51.9 to
-+0.3 ps with 19 cells moved to SLVT, with hold unchanged at +14.1 ps.
+With ``ECO_REROUTE=1`` the stage also makes changes that need new wires before any of that: it
+sets the delay cells of every ``clk_core`` SRAM branch again as ``check-clocks`` measures them
+(``flow/eco_skew.tcl``), moving a late branch's head up one level of the tree, gives the
+drivers of slew misses their next stronger size, splits the loads of a net whose strongest
+driver is not enough into groups of at most 32 behind a ``BUFx12f`` each, and runs the
+resizer's ``repair_design`` and hold repair. The nets on new, moved and resized cells lose
+their wires and are routed again. On this OpenROAD the detailed router then routed every net of
+the block again on top of the old wires (run 08: 2.7 million violations at 80% of its first
+pass, 38 GB), so the mode is off until it has a whole detailed route's time and memory.
+
+In trials on run 07's routed database with sign-off's parasitics, the repairs with new wires
+allowed took the slew misses from 41 to 0 (four or five drivers resized, and in one trial a
+129-load net split five ways), setup from -51.9 ps to between +0.3 and +11.1 ps with 19 to 29
+cells moved to SLVT, and the FIFO read clocks from -31.5 and -20.0 ps to +4.9 and -2.3 ps
+against plan, with hold unchanged at +14.1 ps. None of those trials was routed. Run 08's record
+gives the figures of the flavor-only stage in the flow.
 
 Floorplan
 ---------
