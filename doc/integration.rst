@@ -8,12 +8,11 @@ microsecond tick and the test controls. What it does at its ports is specified i
 document, and the plan explains how it is built. These notes give what the SoC team needs to
 place, connect, clock, power and test it.
 
-The figures below come from run 05, whose record is "First routed pass with GDS and the whole
-sign-off" (RTL of commit d216790, flow of commit dc3b6a6). That run is not signed off. Two changes are already in the flow for the next run: the scan
-chains will pass through the ``hclk``, ``clk_core`` and ``clk_sw`` trees in that order, and the
-upper power grid (M8) is rebuilt. The sections on test and power say which of their figures
-will change. Every figure here can be refreshed from ``make views`` and the run record of the
-new run.
+The figures below come from run 08, whose record is "ECO pass on run 07's misses" (RTL of
+commit 5df69c7, ECO and final stage with the flow of commit 1c3e864). Its sign-off still has
+two pending items, the ``fifo_hi`` clock offset and the clock slew at one lockup latch at TT,
+which are listed at the end with the one open RTL finding. Every figure here can be refreshed
+from ``make views`` and the record of a later run.
 
 Views
 -----
@@ -21,11 +20,10 @@ Views
 ``make views`` writes the views into ``build/views`` from the final database and reads each one
 back with the tool that uses it. ``VIEWS_RESULTS`` names the flow results to take, so a finished
 run can be used as it stands, and ``VIEWS_SKEW_SCHEDULE`` the skew schedule that it was built
-with. Run 05's views were made with::
+with. Run 08 was built with the schedule in ``flow/skew_schedule.txt``, so its views were made
+with::
 
-    git show dc3b6a6:flow/skew_schedule.txt > build/skew_schedule_05.txt
-    make views VIEWS_RESULTS=$(pwd)/build/lassen_psr/results/asap7/lassen_psr/base \
-        VIEWS_SKEW_SCHEDULE=build/skew_schedule_05.txt
+    make views VIEWS_RESULTS=$(pwd)/build/run08/results/asap7/lassen_psr/base
 
 Nothing under ``build/`` is committed.
 
@@ -51,8 +49,8 @@ Nothing under ``build/`` is committed.
      - OpenSTA (both link, and every instance of the second is on both supplies)
    * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
      - parasitics extracted with the flow's RC rules, one session a corner
-     - OpenSTA on the netlist: every driver with a load is annotated (in run 05, 598 drivers
-       have no load, most of them the clock tree's dummy loads)
+     - OpenSTA on the netlist: every driver with a load is annotated (in run 08, 567 drivers
+       have no load)
    * - ``lassen_psr_func.sdc``, ``lassen_psr_shift.sdc``
      - constraints of both modes as plain SDC, each exception with its reason above it
      - OpenSTA on the netlist: every object matched, and the constraints equal those of the
@@ -73,9 +71,10 @@ when every one of them fails.
 Pins
 ----
 
-The block is 228.74 um wide and 164.46 um high. Signal pins are on M4 on the east and west
+The block is 228.97 um wide and 164.63 um high. Signal pins are on M4 on the east and west
 edges and on M5 on the north and south edges, in the order that the pin placer chose. The
-abstract has every coordinate. The ranges below are those of run 05 and move with every run.
+abstract has every coordinate. The ranges below are the pin centres of run 08 and move with
+every run.
 
 .. list-table::
    :header-rows: 1
@@ -83,31 +82,31 @@ abstract has every coordinate. The ranges below are those of run 05 and move wit
    * - edge
      - ports
      - clock
-     - position in run 05
+     - position in run 08
    * - north
      - ``clk_core``, ``clk_sw``, ``hclk``, ``scan_clk``
      - (clocks)
-     - within 10 um of the middle (x about 109.5 um)
+     - x from 109.5 to 109.8 um, within 5 um of the middle
    * - north
      - ``rst_core_n``, ``rst_sw_n``, ``hresetn``, ``tick_1us``
      - asynchronous
-     - x from 14.7 to 158.8 um
+     - x from 28.0 to 163.6 um
    * - west
      - ``s_axis_*`` (AXI4-Stream from the switch)
      - ``clk_sw``
-     - y from 93.0 to 117.0 um, level with the ingress FIFO
+     - y from 93.0 to 118.4 um, level with the ingress FIFO
    * - east
      - ``ahb_*`` (AHB-Lite slave)
      - ``hclk``
-     - y from 0.8 to 157.0 um
+     - y from 0.8 to 141.0 um
    * - east
      - ``evt_*`` (event port)
      - ``clk_core``
-     - y from 67.0 to 84.1 um
+     - y from 69.8 to 77.9 um
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - static, ``scan_clk``
-     - x from 20.0 to 218.5 um
+     - x from 20.0 to 221.0 um
 
 The AHB-Lite slave takes no ``hburst``, ``hprot`` or ``hmastlock``. It does not decode
 ``ahb_haddr[2:0]`` or ``ahb_htrans[0]``, which have no timing arc in the models.
@@ -183,34 +182,33 @@ for.
      - mean for the budgets at SS, FF
    * - ``clk_core``
      - 1.0 ns
-     - 10,163
-     - 263.3 to 341.9 ps
-     - 166.9 to 220.8 ps
-     - 78.6 ps, 53.9 ps
-     - 269.6 ps, 172.1 ps
+     - 10,154
+     - 264.9 to 319.4 ps
+     - 165.9 to 218.1 ps
+     - 54.5 ps, 52.2 ps
+     - 263.2 ps, 167.5 ps
    * - ``clk_sw``
      - 3.2 ns
      - 29
-     - 110.9 to 112.3 ps
-     - 68.0 to 69.7 ps
-     - 1.4 ps, 1.7 ps
-     - 102.7 ps, 63.8 ps
+     - 113.7 to 134.8 ps
+     - 71.1 to 89.8 ps
+     - 21.1 ps, 18.7 ps
+     - 107.5 ps, 68.3 ps
    * - ``hclk``
      - 2.0 ns
-     - 158
-     - 182.1 to 210.0 ps
-     - 117.1 to 130.3 ps
-     - 27.9 ps, 13.2 ps
-     - 169.5 ps, 110.6 ps
+     - 155
+     - 168.0 to 184.3 ps
+     - 106.1 to 119.7 ps
+     - 16.3 ps, 13.6 ps
+     - 161.8 ps, 103.6 ps
 
 The insertion and skew columns are late arrivals with the 5% derate, a ``BUFx4_ASAP7_75t_R``
-at the clock pin and the flow's extracted parasitics, from run 05 (``make views``, the same
+at the clock pin and the flow's extracted parasitics, from run 08 (``make views``, the same
 figures as ``make check-targets`` on that run). The last column is the mean of early and late
-arrivals over all registers of the clock, as the port budgets use it. ``scan_clk`` reaches every
-register through the three muxes in the shift mode, at a mean of 336.7 ps at SS and 210.3 ps at
-FF by the shift SDC's reference, and it has no input buffer in run 05 (an open item below). The
-sign-off of run 05 reports 344.2 ps at SS for the same mean on the same parasitics, and the
-cause of the 7.5 ps between the two has not been looked into.
+arrivals over all registers of the clock, as the port budgets use it. ``scan_clk`` enters
+through its own input buffer (``scan_clk_root_buf``, a ``BUFx12f``) and reaches every register
+through the three muxes in the shift mode, at a mean of 310.9 ps at SS and 200.5 ps at FF by
+the shift SDC's reference.
 
 The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
 edge at the pin, with no driver, to every register and SRAM clock pin under the early and late
@@ -223,14 +221,14 @@ derates, so their range is wider than the table's and sits lower. For a rising e
      - SS model, min to max
      - FF model, min to max
    * - ``clk_core``
-     - 184.6 to 305.3 ps
-     - 118.8 to 202.5 ps
+     - 155.2 to 281.2 ps
+     - 106.1 to 198.1 ps
    * - ``clk_sw``
-     - 74.5 to 82.9 ps
-     - 52.3 to 57.9 ps
+     - 82.0 to 109.9 ps
+     - 56.7 to 78.8 ps
    * - ``hclk``
-     - 136.3 to 175.6 ps
-     - 95.7 to 115.5 ps
+     - 123.8 to 146.6 ps
+     - 86.2 to 103.5 ps
 
 Resets
 ------
@@ -278,34 +276,51 @@ Test mode
 ``test_mode`` selects ``scan_clk`` at all three clock roots. It is a static control: the muxes
 are plain AND-OR cells, so it may change only while the clocks are stopped. ``scan_en`` selects
 the scan inputs of every flop and opens every clock gate. Both are 0 in normal operation, and
-both are held by case analysis in the constraints. Every flop is a scan flop, and ``scan_clk``
-shifts them at 100 MHz.
+both are held by case analysis in the constraints. ``test_mode`` enters through one buffer
+(``test_mode_port_buf``), so the SoC's driver sees a single input load. Every flop is a scan
+flop, and ``scan_clk`` shifts them at 100 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - ``scan_in``, ``scan_out`` bit
-     - flops in run 05
+     - flops in run 08
      - ``scan_out`` against ``scan_in``
-   * - 0 to 2, 4 to 6
+   * - 0, 2, 5
      - the chain number
-     - 1,365 each
+     - 1,363 each
      - inverted
-   * - 3, 7
+   * - 1, 3, 4, 6, 7
      - the chain number
-     - 1,366 each
+     - 1,364 each
      - not inverted
 
-The 10,922 flops shift in 1,366 ``scan_clk`` cycles, 13.7 us a load at 100 MHz. A chain that
-passes from one clock tree to the next goes through a negative-level lockup latch. In run 05
-the chains visit the ``hclk``, ``clk_sw`` and ``clk_core`` trees in that order, with two lockup
-latches: ``scan_lockup_0`` from ``hclk`` into ``clk_sw`` and ``scan_lockup_1`` from ``clk_sw``
-into ``clk_core``. The next run puts the trees in the order ``hclk``, ``clk_core``, ``clk_sw``,
-so the chain lengths, their polarity and the latches' places will change. The scan flush of
-run 05 (``make check-targets``) shifted a pattern through all eight chains of the final netlist
-with no wrong bit, in a simulation without delays. Shift-mode hold is not met in run 05 (see
-the open items).
+The 10,909 flops shift in 1,364 ``scan_clk`` cycles, 13.6 us a load at 100 MHz. A chain that
+passes from one clock tree to the next goes through a negative-level lockup latch, clocked by
+the tree it leaves. In run 08 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
+and end on a ``clk_core`` flop, with three lockup latches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latch
+     - from
+     - into
+   * - ``scan_lockup_0``
+     - ``hclk``
+     - ``clk_core``
+   * - ``scan_lockup_1``
+     - ``clk_core``
+     - ``clk_sw``
+   * - ``scan_lockup_2``
+     - ``clk_sw``
+     - ``clk_core`` (the last 64 flops of chain 7)
+
+The scan flush of run 08 (``make check-targets``) shifted a pattern through all eight chains of
+the final netlist with no wrong bit, in a simulation without delays. Shift-mode timing is met in
+the sign-off of run 08, with a worst hold slack of +41.0 ps at SS and +12.2 ps at FF and a worst
+setup slack of +848.9 ps at SS.
 
 Power
 -----
@@ -324,28 +339,28 @@ pins on M9 over the whole height of the core, and the SoC grid must land its M9 
    * - ``VDD``
      - M9
      - 11
-     - 1.6 um by 160.1 um (y from 2.151 to 162.279 um)
+     - 1.6 um by 160.4 um (y from 2.151 to 162.549 um)
      - 7.152 um, then every 21.6 um
    * - ``VSS``
      - M9
      - 11
-     - 1.6 um by 160.1 um
+     - 1.6 um by 160.4 um
      - 3.952 um, then every 21.6 um
 
 Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um pitch, and each
-SRAM's M4 supply pins join the M5 straps. In run 05 M8 straps lie over the M6 straps and join
-them to M9. The next run moves M8 half a pitch away and feeds it from M5 through via stacks,
-because the M6 to M8 vias of run 05 drew the M7 shapes that break rule M7.W.2. The M9 pins keep
-their places. Signals use M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes
+SRAM's M4 supply pins join the M5 straps. The M8 straps lie half a pitch away from the M6
+straps and are fed from M5 through via stacks, and M8 joins M9. Vias from M6 straight up to M8
+would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's DRC windows
+on run 08 have no M7.W.2 marker. Signals use M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes
 no signal over the block and keeps its own M8 off it.
 
-Static IR drop in run 05 is 1.59% on ``VDD`` (11.1 mV at 0.7 V, worst at ``fifo_lo``) and 1.54%
-on ``VSS``, against the specification's 3% per rail, with the supplies fed over the M9 pins.
-This is an estimate. It rests on the workload's 81.7 mW at TT, of which 59.5 mW are in the SRAMs
-and come from their typical views and the specification's macro power (3 mW for each 256x64,
-5 mW for each 256x128 and the 64x256, 1.5 mW for each two-clock macro). The SoC's own drop up to
-the M9 pins adds to it, so the 3% has to be shared between the levels. The next run's grid
-will give a new figure.
+Static IR drop in run 08 is 2.31% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_lo`` and
+``fifo_hi`` macros) and 2.36% on ``VSS`` (16.5 mV), against the specification's 3% per rail,
+with the supplies fed over the M9 pins. This is an estimate. It rests on the workload's 81.8 mW
+at TT, of which 59.5 mW are in the SRAMs and come from their typical views and the
+specification's macro power (3 mW for each 256x64, 5 mW for each 256x128 and the 64x256, 1.5 mW
+for each two-clock macro). The SoC's own drop up to the M9 pins adds to it, so the 3% has to be
+shared between the levels.
 
 SRAM views
 ----------
@@ -358,65 +373,42 @@ offsets of the SRAM clock groups, the power and the IR drop.
 Open items
 ----------
 
-Run 05 is not signed off. The items below stand in ``signoff/pending`` or in the design review
-with their figures. They affect integration where the last column says so.
+The sign-off of run 08 leaves the two items of ``signoff/pending`` below, and the design review
+has one finding open in the RTL, whose failing case is kept in ``make bench-misses``. They
+affect integration where the last column says so.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run 05
+     - run 08
      - effect on integration
-   * - functional setup
-     - the scan path through ``scan_lockup_0`` misses by 125 ps at SS (``hclk`` into ``clk_sw``,
-       which nothing relates), and seven GHASH endpoints miss by 5 to 11.5 ps
-     - none at the ports, and the next run's chain order is meant to remove the lockup path
-   * - shift-mode hold
-     - 86 endpoints, worst -193 ps at SS, on the crossings' functional paths under ``scan_clk``,
-       and output hold at 61 to 66 of 108 ports against ``scan_clk``, worst -47 ps at FF
-     - the shift pattern and the tester's strobe of ``scan_out`` are at risk until fixed
-   * - slew on ``test_mode``
-     - 42 pins over the 320 ps limit, worst 845 ps, on the unbuffered net to the root muxes
-     - the SoC driver of ``test_mode`` sees that load
-   * - ``scan_clk`` input buffer
-     - none, the pin drives the three root muxes directly
-     - the SoC sees the muxes' input load on ``scan_clk``
-   * - DRC
-     - 54 markers of M7.W.2 in the windows drawn
-     - the GDS is not clean, and the next run's grid is meant to remove the markers
-   * - comparison with the RTL
-     - the AHB slave's state machine is recoded by synthesis, so unreachable states differ
-       from the RTL
-     - none in use, since the bench passes on both netlists
    * - skew schedule
-     - seven of 14 groups more than 20 ps off plan at SS (worst 33.8 ps, ``image0``)
+     - ``fifo_hi`` is 37.8 ps late against a plan of 0 at SS, over the 20 ps tolerance, because
+       its branch leaves ``clknet_1_1_0_core_clk_regs`` with no delay cell left. The other 13
+       groups are within tolerance
      - none at the ports
-   * - idle power
-     - 15.1% of full load at SS, against 15%
-     - the standby budget is 0.1 point short
-   * - commit bound on a stalled frame (V1 in the design review)
-     - a legal sign-only frame that stalls before its fifth beat flips its copy bit 15 cycles
-       after the tag's last byte is read, one over the interface's 14
-     - an event or a copy bit can come one cycle later than the interface states. The RTL
-       after run 05 fixes it for 128-bit keys, and the same frame with a 256-bit key still
-       flips at 22
-   * - error queue depth (V2 in the design review)
-     - with ``evt_ready`` low and only errors waiting, the RTL keeps 18 errors where the
-       interface states 16
-     - up to two more errors reach software than the interface allows, and the overflow count
-       is lower by as many. The RTL after run 05 fixes it
-   * - writer state after a core reset (M2 in the design review)
-     - write-backs do not complete through a core reset, so a message accepted within 16 cycles
-       before it can be accepted once more
-     - software should treat a core reset as a possible single replay
+   * - clock slew at TT
+     - 2 of 10,912 clock pins are over 60 ps at TT, worst ``scan_lockup_2/CLK`` at 64.0 ps. SS
+       and FF pass. The latch was placed 49 um from its ``clk_sw`` leaf buffer, which is
+       already the strongest flavor. The fix is to place the latch beside its launching flop
+       before the tree is built
+     - none at the ports, since the latch is used only when shifting
+   * - commit bound with a 256-bit key (V1 in the design review)
+     - a legal sign-only frame with a 256-bit key that stalls before its fifth beat flips its
+       copy bit 22 cycles after the tag's last byte is read, against the interface's 14. The
+       same frame with a 128-bit key meets the bound
+     - an event or a copy bit can come later than the interface states when a 256-bit key is
+       in use
 
-What was not run for these notes: the timing ECO stage, a second extraction corner (the kit has
-one set of rules), power-aware simulation, and any timing with SRAM views other than typical.
+What was not run for these notes: the ECO with new wires (``ECO_REROUTE=1``), which has no
+routed result, a second extraction corner (the kit has one set of rules), power-aware
+simulation, and any timing with SRAM views other than typical.
 
 Refreshing these notes
 ----------------------
 
-After the next full run, the figures come from these places:
+After a later full run, the figures come from these places:
 
 .. list-table::
    :header-rows: 1

@@ -402,11 +402,11 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets of run 05 are below, from its routed layout with the flow's extracted
-parasitics and against the schedule that run 05 was built with. ``make views`` writes this
-table (``scripts/views/skew_table.tcl``, from the clock check at SS and FF) into
-``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against the mean
-arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
+The realized offsets below are those of run 08 ("ECO pass on run 07's misses"), from its
+final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
+``make views`` writes this table (``scripts/views/skew_table.tcl``, from the clock check at SS
+and FF) into ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against
+the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
 
 .. list-table::
    :header-rows: 1
@@ -418,82 +418,80 @@ arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -56.9
-     - -37.3
-     - +23.1 (over 20)
+     - -60.9
+     - -38.1
+     - +19.1
    * - ``writer_state``
      - -80
-     - -65.7
-     - -46.1
-     - +14.3
+     - -78.9
+     - -49.0
+     - +1.1
    * - ``image0``
      - -80
-     - -46.2
-     - -27.1
-     - +33.8 (over 20)
+     - -75.1
+     - -45.8
+     - +4.9
    * - ``image1``
      - -80
-     - -48.4
-     - -29.2
-     - +31.6 (over 20)
+     - -83.5
+     - -53.3
+     - -3.5
    * - ``image2``
      - -80
-     - -53.0
-     - -33.8
-     - +27.0 (over 20)
+     - -67.1
+     - -45.4
+     - +12.9
    * - ``image3``
      - -80
-     - -58.9
-     - -39.3
-     - +21.1 (over 20)
+     - -66.0
+     - -44.6
+     - +14.0
    * - ``hash_way0``
-     - 0
-     - +26.5
-     - +8.2
-     - +26.5 (over 20)
+     - -40
+     - -35.4
+     - -20.9
+     - +4.6
    * - ``hash_way1``
-     - 0
-     - +25.4
-     - +6.8
-     - +25.4 (over 20)
+     - -40
+     - -35.3
+     - -20.2
+     - +4.7
    * - ``reader_cfg``
-     - 0
-     - +2.9
-     - -6.5
-     - +2.9
+     - -40
+     - -39.5
+     - -24.6
+     - +0.5
    * - ``fifo_lo``
      - 0
-     - -16.9
-     - -24.9
-     - -16.9
+     - +9.3
+     - +1.1
+     - +9.3
    * - ``fifo_hi``
      - 0
-     - -16.1
-     - -24.2
-     - -16.1
+     - +37.8
+     - +34.4
+     - +37.8 (over 20)
    * - ``aes_loop``
      - 0
-     - -5.4
-     - -2.8
-     - -5.4
+     - +2.7
+     - +1.5
+     - +2.7
    * - ``ghash_loop``
      - 0
-     - -8.6
-     - -6.0
-     - -8.6
+     - -2.9
+     - -1.7
+     - -2.9
    * - ``writer_loop``
      - 0
-     - +3.1
-     - +0.2
-     - +3.1
+     - -5.3
+     - -4.5
+     - -5.3
 
-In run 05 seven groups (the key window, the four image SRAMs and both hash ways) missed the
-20 ps tolerance at SS, by up to 13.8 ps beyond it. Run 07, whose SRAM clock pins each have a
-branch of their own, has 13 of 14 groups within tolerance at SS. Only ``fifo_hi`` misses, at
--31.5 ps, and ``fifo_lo`` sits at -20.0 ps (``make check-targets``, runs/07-closure-pass), so
-the schedule is still open. The flops outside the schedule see this
-insertion delay and skew in the same run, within the 350 ps for every clock and the 80 ps of
-skew for ``clk_core``:
+In run 08, 13 of 14 groups are within the 20 ps tolerance at SS. Only ``fifo_hi`` misses,
+37.8 ps late, because its branch leaves ``clknet_1_1_0_core_clk_regs`` with no delay cell left
+to remove, so the schedule is still open. The flops outside the schedule see this insertion delay
+and skew in the same run, within the 350 ps for every clock and the 80 ps of skew for
+``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -505,23 +503,23 @@ skew for ``clk_core``:
      - insertion at FF (ps)
      - skew at FF (ps)
    * - ``clk_core``
-     - 10163
-     - 263.3 to 341.9
-     - 78.6
-     - 166.9 to 220.8
-     - 53.9
+     - 10154
+     - 264.9 to 319.4
+     - 54.5
+     - 165.9 to 218.1
+     - 52.2
    * - ``clk_sw``
      - 29
-     - 110.9 to 112.3
-     - 1.4
-     - 68.0 to 69.7
-     - 1.7
+     - 113.7 to 134.8
+     - 21.1
+     - 71.1 to 89.8
+     - 18.7
    * - ``hclk``
-     - 158
-     - 182.1 to 210.0
-     - 27.9
-     - 117.1 to 130.3
-     - 13.2
+     - 155
+     - 168.0 to 184.3
+     - 16.3
+     - 106.1 to 119.7
+     - 13.6
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
