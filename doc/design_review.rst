@@ -343,9 +343,33 @@ open is listed here in the same way.
      - The ECO measures every ``clk_core`` SRAM branch with the extracted wires as
        ``check-clocks`` does and adds or removes delay cells in front of its head
        (``flow/eco_skew.tcl``).
-     - ``check-clocks`` on run 08
+     - ``check-clocks`` on run 08: still open, ``fifo_hi`` +37.8 ps late with no delay cell
+       left. The tuning needs new wires, which the ECO makes only with ``ECO_REROUTE=1`` (M5).
    * - M4
      - Idle power was 15.7% of full load, because run 07's final stage came from the routed
        database without the ECO's threshold-voltage recovery.
      - The ECO is in the chain to the GDS, and the final stage starts from its database.
      - ``check-idle-power`` on run 08
+   * - M5
+     - Given the routed block with 29 changed nets stripped of their wires, the ECO's detailed
+       route routed every net again on top of the old wires (2.7 million violations and 38 GB
+       at 80% of its first pass in run 08).
+     - Changes that need new wires run only with ``ECO_REROUTE=1``. By default the ECO changes
+       flavors only, which keeps every wire.
+     - run 08's ECO log; open for the mode with new wires
+   * - M6
+     - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
+       wires of the database that it extracts, and the database was written after an
+       extraction in memory. Sign-off's ``gds/wires`` found 13 M2 shapes missing at flops.
+     - The ECO extracts in a child session on the database file (``flow/eco_extract.tcl``).
+     - sign-off ``lvs`` and ``drc`` on run 08
+   * - M7
+     - The threshold-voltage recovery judges setup only, and its slower drivers left 11 pins
+       over the slew limit (340 ps).
+     - The slew and setup repairs by flavor run again after the recovery.
+     - sign-off ``electrical`` on run 08
+   * - M8
+     - ``scan_lockup_2``, the latch that chain 7 gained with the new order, was placed 49 um
+       from its ``clk_sw`` leaf buffer, and its clock pin's slew is 64.0 ps at TT against 60.
+     - To come: place the latch beside its launching flop before the tree.
+     - pending; sign-off ``clocks`` on run 08

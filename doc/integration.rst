@@ -350,9 +350,9 @@ pins on M9 over the whole height of the core, and the SoC grid must land its M9 
 Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um pitch, and each
 SRAM's M4 supply pins join the M5 straps. The M8 straps lie half a pitch away from the M6
 straps and are fed from M5 through via stacks, and M8 joins M9. Vias from M6 straight up to M8
-would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's DRC windows
-on run 08 have no M7.W.2 marker. Signals use M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes
-no signal over the block and keeps its own M8 off it.
+would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's ``drc``
+passes on run 08 (3 of 3 items). Signals use M1 to M7 only, and the abstract obstructs M1 to
+M8, so the SoC routes no signal over the block and keeps its own M8 off it.
 
 Static IR drop in run 08 is 2.31% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_lo`` and
 ``fifo_hi`` macros) and 2.36% on ``VSS`` (16.5 mV), against the specification's 3% per rail,
