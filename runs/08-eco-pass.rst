@@ -115,6 +115,15 @@ TT only::
 ``BUFx12f`` in SLVT, so no flavor change reaches it. Placing the latch beside its launching flop
 before the tree is the fix for the next placement; the item is pending.
 
+With the pending list updated, ``signoff run signoff/lassen_psr.toml -D flow=build/run08 --only
+crossings,slack,electrical,clocks --out build/run08/signoff_pending -j 8`` on the same database
+gave::
+
+    PASS  crossings    6 of 6 items passed, 86 s
+    PASS  electrical   13 of 13 items passed, 260 s
+    PASS  slack        36 of 36 items passed, 261 s
+    OPEN  clocks       14 of 16 items passed, 720 s
+
 Own checks
 ----------
 
