@@ -71,6 +71,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Global placement pulls each lockup latch towards the other tree's flop
+# that it feeds; flow/lockup_place.tcl puts it back beside its launching flop
+# (run 08: scan_lockup_2 49 um from its leaf buffer, 64 ps of clock slew at TT).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/lockup_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # Clock tree

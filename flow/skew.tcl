@@ -129,9 +129,12 @@ proc skew_cell {block master name x y} {
 }
 
 # Branch arrival before delay cells, from the source driver's arrival and the
-# Manhattan length to the end buffer
-set ::skew_branch_fixed 45.0
-set ::skew_branch_per_um 0.20
+# Manhattan length to the end buffer. On run 08's tree with global-route
+# parasitics, the fifo_hi read branch took 115.5 ps from the head's input to
+# the pin over 152 um and 94.6 ps over 117 um: 25 ps and 0.6 ps a micron.
+# The earlier 0.2 ps a micron made long branches look 50 ps early.
+set ::skew_branch_fixed 25.0
+set ::skew_branch_per_um 0.60
 proc skew_estimate {net x y correction} {
     lassign [skew_centre [[$net getFirstOutput] getInst]] source_x source_y
     set length [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($::skew_dbu)}]
@@ -191,6 +194,25 @@ proc skew_remove_delay {block branch} {
     $input connect $net
     dict set branch delays [lrange [dict get $branch delays] 0 end-1]
     return $branch
+}
+
+# The nets above a source on its way to the root of the pin's tree, the
+# source first. A branch only ever moves up this path: each step up is
+# earlier, so the tuning cannot wander between the tree's halves (run 08 left
+# the fifo_hi read clock, at the core's left edge, on a net of the right half,
+# 37.8 ps late, when the tree's own upper net was 4 ps from its target).
+proc skew_path {net sources} {
+    set path {}
+    set names [lmap source $sources {$source getName}]
+    while {$net ne "NULL" && [lsearch -exact $names [$net getName]] >= 0} {
+        lappend path [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [$input getNet]
+    }
+    return $path
 }
 
 proc skew_connect_head {block branch net} {
@@ -257,17 +279,16 @@ foreach entry $::sram_clock_pins {
                     head [$head getName] end [$end getName] delays {} measured {} sources [skew_sources $net] x $x y $y]
     set target [expr {[dict get $means [dict get $branch root],slow] + $offset}]
     set source [skew_source [dict get $branch sources] $x $y $target 0.0 {}]
+    dict set branch path [skew_path $source [dict get $branch sources]]
     lappend branches [skew_connect_head $block $branch $source]
 }
 
 # Tuning against measured arrival
-# One round measures every branch with the parasitics in place. While moves
-# are allowed, a branch that misses its target by more than 6 ps may move its
-# head to another source, with the model corrected by what the branch
-# measured; otherwise its delay cells are set to close the gap. Without the
-# memory of measured sources, run 07 left the fifo_hi read clock 42 ps late
-# when moves stopped.
-proc skew_tune {block schedule branches moves} {
+# One round measures every branch with the parasitics in place. A branch
+# whose arrival without delay cells is more than 6 ps late moves its head one
+# net up its path to the root; otherwise its delay cells are set to close the
+# gap. Moves only go up, so the tuning ends within the tree's depth.
+proc skew_tune {block schedule branches} {
     set means [skew_means $block $schedule]
     set cell_delays {}
     foreach cell [get_cells -quiet skew_sram_*_delay_*] {
@@ -282,24 +303,20 @@ proc skew_tune {block schedule branches moves} {
     foreach branch $branches {
         set target [expr {[dict get $means [dict get $branch root],slow] + [dict get $branch offset]}]
         set arrival [skew_arrival [dict get $branch name]/[dict get $branch pin] slow]
-        set error [expr {$arrival - $target}]
         set count [llength [dict get $branch delays]]
         set base [expr {$arrival - $count * $::skew_cell_delay}]
-        set source [$block findNet [dict get $branch source]]
-        dict set branch measured [dict get $branch source] $base
-        if {abs($error) > 6 && $moves} {
-            set x [dict get $branch x]
-            set y [dict get $branch y]
-            set correction [expr {$base - [skew_estimate $source $x $y 0.0]}]
-            set next [skew_source [dict get $branch sources] $x $y $target $correction [dict get $branch measured]]
-            if {$next ne $source} {
-                while {[llength [dict get $branch delays]]} {
-                    set branch [skew_remove_delay $block $branch]
-                }
-                lappend tuned [skew_connect_head $block $branch $next]
-                incr changed
-                continue
+        set path [dict get $branch path]
+        set level [lsearch -exact $path [dict get $branch source]]
+        if {$base - $target > 6 && $level + 1 < [llength $path]} {
+            set next [lindex $path [expr {$level + 1}]]
+            puts [format "skew: %s/%s %.1f ps late from %s without delay cells, up to %s" [dict get $branch name] \
+                      [dict get $branch pin] [expr {$base - $target}] [dict get $branch source] $next]
+            while {[llength [dict get $branch delays]]} {
+                set branch [skew_remove_delay $block $branch]
             }
+            lappend tuned [skew_connect_head $block $branch [$block findNet $next]]
+            incr changed
+            continue
         }
         set wanted [expr {max(0, round(($target - $base) / $::skew_cell_delay))}]
         while {[llength [dict get $branch delays]] < $wanted} {
@@ -317,9 +334,9 @@ proc skew_tune {block schedule branches moves} {
 }
 
 set ::skew_cell_delay 15.0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
-    lassign [skew_tune $block $schedule $branches [expr {$round < 6}]] branches changed
+    lassign [skew_tune $block $schedule $branches] branches changed
     puts [format "skew: placement round %d, %d branches changed, delay cell %.1f ps" $round $changed $::skew_cell_delay]
     if {!$changed} break
 }
@@ -333,10 +350,9 @@ detailed_placement
 # after timing repair still moved one branch by 13 ps.
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set branches [lmap branch $branches {dict set branch measured {}}]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     global_route -start_incremental
-    lassign [skew_tune $block $schedule $branches [expr {$round < 3}]] branches changed
+    lassign [skew_tune $block $schedule $branches] branches changed
     global_route -end_incremental
     estimate_parasitics -global_routing
     puts [format "skew: global route round %d, %d branches changed, delay cell %.1f ps" $round $changed $::skew_cell_delay]
