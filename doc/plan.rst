@@ -360,11 +360,18 @@ branch of its own: an SLVT BUFx12f beside the driver of a net in the pin's own g
 wire to the macro, and a second one beside the pin, which alone drives the pin's 25 fF. The
 branch leaves the latest net from which it can still arrive in time, so an SRAM planned 80 ps
 early leaves at the output of its clock gate, four or five buffer levels above the flops, and
-delay cells (BUFx4f) in front of the first buffer make up any time left over. The tree script
-tunes each branch against its measured arrival, moving its source or changing its delay cells
-until it is within 6 ps of target, first with placement parasitics and then again on a global
-route of the whole block, because the placement estimate gives every clock wire the resistance
-of M5 while the router spreads clock nets over M4 to M7. A branch cannot be faster than its two
+delay cells (BUFx4f) in front of the first buffer make up any time left over. The first source
+is chosen by an estimate of the branch's delay, 25 ps and 0.6 ps a micron of Manhattan length,
+fitted to run 08's branches with global-route parasitics. The tree script then tunes each
+branch against its measured arrival until it is within 6 ps of target, first with placement
+parasitics and then again on a global route of the whole block, because the placement estimate
+gives every clock wire the resistance of M5 while the router spreads clock nets over M4 to M7.
+A branch whose arrival without delay cells is late moves one net up its own path towards the
+root of its tree, and otherwise its delay cells are set. Since each step up is earlier, the
+tuning ends within the tree's depth. An earlier version let a late branch jump to any net of
+the tree by the estimate, which with 0.2 ps a micron left run 08's ``fifo_hi`` read clock, at
+the core's left edge, on a net of the tree's right half 37.8 ps late, while the tree's upper
+net measured 4 ps from its target. A branch cannot be faster than its two
 buffers and its wire, so an SRAM far from its clock gate cannot be made as early as one beside
 it. The loop groups are planned at 0 and need nothing beyond the tree.
 
@@ -536,8 +543,13 @@ synchronous path in the functional mode and missed setup by 125 ps. Inside the `
 tree a chain visits the scheduled groups from the latest clock to the earliest, so that the
 offsets do not eat shift hold, and no chain ends on a
 synchronizer's first stage, nor passes from one into a lockup latch, whose input is a data input
-in every mode. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are
-inserted.
+in every mode. A lockup latch is clocked from its launching flop's tree, and the stitch places
+it on that flop, but global placement then pulls it towards the other tree's flop that it
+feeds: run 08 left ``scan_lockup_2`` 49 um from its ``clk_sw`` leaf buffer, with 64 ps of clock
+slew at TT. Before detailed placement each latch therefore goes back beside its launching flop
+(``flow/lockup_place.tcl``), so that the tree builder clusters it with that flop, and the long
+wire is the latch's output, a data net. The scan ports stand in the RTL with ``scan_out`` tied
+low until the chains are inserted.
 
 The flow repairs against the functional constraints with ``scan_en`` and ``test_mode`` left
 free and ``scan_clk`` timed beside the functional clocks (``constraints/flow.sdc``). Each scan

@@ -142,6 +142,12 @@ if {$eco_reroute} {
 eco_slew_repair 0
 eco_setup_repair 0
 
+# SRAM clock branches by flavor, which needs no new wires either
+# (flow/eco_skew.tcl); the repairs after the recovery judge its effect on
+# the SRAMs' paths.
+source [file join [file dirname [info script]] eco_skew.tcl]
+eco_skew_flavor
+
 # Threshold-voltage recovery against the router's parasitics, for idle power.
 # The flavors share footprints, so no wire changes.
 source [file join [file dirname [info script]] vt_recovery.tcl]

@@ -220,3 +220,75 @@ proc eco_skew_tune {{tolerance 10.0}} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     return [lsort -unique $nets]
 }
+
+# Branch tuning by flavor, which keeps every wire
+# The delay cells, the head and the end buffer share their footprint and pins
+# across the kit's flavors, so a branch can be made earlier or later with
+# replace_cell and no new wire. Run 09's fifo_hi read branch measured +20.2 ps
+# against a tolerance of 20 with the router's wires, where global routing had
+# estimated +6.0. A branch further than the tolerance from its target swaps
+# one cell at a time and is measured again: a late branch takes its delay
+# cells to SLVT, then its head and end buffer where they are not SLVT yet; an
+# early one takes its delay cells to RVT. Each swap is printed.
+proc eco_skew_swap {name flavor} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current] || $current eq $flavor} {
+        return 0
+    }
+    set to ${stem}$flavor
+    set new [[ord::get_db] findMaster $to]
+    if {$new eq "NULL" || [eco_lib_cell $to] eq ""} {
+        return 0
+    }
+    if {[$new getWidth] != [[$inst getMaster] getWidth]} {
+        return 0
+    }
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name [eco_lib_cell $to]
+    $inst setDoNotTouch $keep
+    return 1
+}
+
+proc eco_skew_flavor {{tolerance 10.0}} {
+    set schedule [eco_skew_schedule]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set reference [eco_skew_reference $schedule]
+    set swaps 0
+    foreach branch [eco_skew_branches] {
+        lassign [dict get $branch pin] macro pin
+        if {$macro eq "" || "clk_core" ni [eco_skew_clocks $macro/$pin]} continue
+        set planned [eco_skew_offset $schedule $macro]
+        if {$planned eq ""} continue
+        set before [expr {[eco_skew_arrival $macro/$pin] - $reference - $planned}]
+        set difference $before
+        if {$difference > $tolerance} {
+            set candidates [concat [lmap cell [dict get $branch delays] {list $cell SL}] \
+                                [list [list [dict get $branch head] SL] [list [dict get $branch end] SL]]]
+        } elseif {$difference < -$tolerance} {
+            set candidates [lmap cell [dict get $branch delays] {list $cell R}]
+        } else {
+            continue
+        }
+        foreach candidate $candidates {
+            if {abs($difference) <= $tolerance} break
+            lassign $candidate cell flavor
+            set original [regsub {^.*_ASAP7_75t_} [[[[ord::get_db_block] findInst $cell] getMaster] getName] ""]
+            if {![eco_skew_swap $cell $flavor]} continue
+            incr swaps
+            set after [expr {[eco_skew_arrival $macro/$pin] - $reference - $planned}]
+            puts [format "eco: %s/%s %s to %s, %+.1f ps to %+.1f ps against plan" $macro $pin $cell $flavor $difference $after]
+            # A swap that overshoots the target by more than it gained is taken back
+            if {abs($after) > abs($difference)} {
+                eco_skew_swap $cell $original
+                puts [format "eco: %s back, %+.1f ps against plan" $cell $difference]
+                break
+            }
+            set difference $after
+        }
+        puts [format "eco: %s/%s %+.1f ps against plan before the flavor tuning, %+.1f ps after" $macro $pin $before $difference]
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    puts "eco: $swaps flavor swaps on the SRAM clock branches"
+}
