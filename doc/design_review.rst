@@ -309,8 +309,8 @@ here, with its cause, the fix in the next run, and the run or check that shows t
 Closure findings from run 07
 ----------------------------
 
-Run 07 took the fixes for the rows above to a GDS and ran the whole sign-off on it. What it left
-open is listed here in the same way.
+Run 07 took the fixes for the rows above to a GDS and ran the whole sign-off on it. What it and
+the later runs left open is listed here in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,7 @@ open is listed here in the same way.
        (``flow/eco_skew.tcl``).
      - ``check-clocks`` on run 08: still open, ``fifo_hi`` +37.8 ps late with no delay cell
        left. The tuning needs new wires, which the ECO makes only with ``ECO_REROUTE=1`` (M5).
+       See M9 for the fix.
    * - M4
      - Idle power was 15.7% of full load, because run 07's final stage came from the routed
        database without the ECO's threshold-voltage recovery.
@@ -371,5 +372,19 @@ open is listed here in the same way.
    * - M8
      - ``scan_lockup_2``, the latch that chain 7 gained with the new order, was placed 49 um
        from its ``clk_sw`` leaf buffer, and its clock pin's slew is 64.0 ps at TT against 60.
-     - To come: place the latch beside its launching flop before the tree.
-     - pending; sign-off ``clocks`` on run 08
+     - Each lockup latch goes back beside its launching flop before detailed placement
+       (``flow/lockup_place.tcl``). In run 09 the three latches sit 2.5 to 10.6 um from their
+       leaf buffers after the tree.
+     - sign-off ``clocks`` on run 09 (every clock pin within 60 ps at TT)
+   * - M9
+     - The SRAM branch tuning let a late branch jump to any net of its tree by an estimate of
+       0.2 ps a micron, which left run 08's ``fifo_hi`` read clock, at the core's left edge, on
+       a net of the tree's right half, 37.8 ps late. With the branches moving only up their own
+       path and a model of 0.6 ps a micron, run 09's global route put it at +6.0 ps, but the
+       router's wires made it +20.2 ps against the 20 ps tolerance.
+     - Branches move only up their own path to the root (``flow/skew.tcl``), and the ECO tunes
+       the branches again by flavor against the extracted wires (``eco_skew_flavor`` in
+       ``flow/eco_skew.tcl``): delay cells go to SLVT when late and to RVT when early, which
+       keeps every wire. On run 09's routed database it took ``fifo_hi`` from +20.2 to +7.4 ps
+       and ``image2`` and ``image3`` from +14.4 to +10.2 ps.
+     - ``check-clocks`` on run 09
