@@ -8,11 +8,11 @@ microsecond tick and the test controls. What it does at its ports is specified i
 document, and the plan explains how it is built. These notes give what the SoC team needs to
 place, connect, clock, power and test it.
 
-The figures below come from run 08, whose record is "ECO pass on run 07's misses" (RTL of
-commit 5df69c7, ECO and final stage with the flow of commit 1c3e864). Its sign-off still has
-two pending items, the ``fifo_hi`` clock offset and the clock slew at one lockup latch at TT,
-which are listed at the end with the one open RTL finding. Every figure here can be refreshed
-from ``make views`` and the record of a later run.
+The figures below come from run 09, the release candidate, whose record is "make signoff from
+a clean checkout". Its sign-off passes, with 28 checks passed and six that had nothing to
+judge, and ``signoff/pending`` is empty. The sign-off was run without its release option. The
+open items at the end are the one open RTL finding and the ECO mode that was not used. Every
+figure here can be refreshed from ``make views`` and the record of a later run.
 
 Views
 -----
@@ -20,10 +20,10 @@ Views
 ``make views`` writes the views into ``build/views`` from the final database and reads each one
 back with the tool that uses it. ``VIEWS_RESULTS`` names the flow results to take, so a finished
 run can be used as it stands, and ``VIEWS_SKEW_SCHEDULE`` the skew schedule that it was built
-with. Run 08 was built with the schedule in ``flow/skew_schedule.txt``, so its views were made
-with::
+with, and ``VIEWS_DIR`` the folder to write. Run 09 was built with the schedule in
+``flow/skew_schedule.txt``, so its views were made with::
 
-    make views VIEWS_RESULTS=$(pwd)/build/run08/results/asap7/lassen_psr/base
+    make views VIEWS_RESULTS=$(pwd)/build/run09/results/asap7/lassen_psr/base VIEWS_DIR=build/run09/views
 
 Nothing under ``build/`` is committed.
 
@@ -49,7 +49,7 @@ Nothing under ``build/`` is committed.
      - OpenSTA (both link, and every instance of the second is on both supplies)
    * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
      - parasitics extracted with the flow's RC rules, one session a corner
-     - OpenSTA on the netlist: every driver with a load is annotated (in run 08, 567 drivers
+     - OpenSTA on the netlist: every driver with a load is annotated (in run 09, 581 drivers
        have no load)
    * - ``lassen_psr_func.sdc``, ``lassen_psr_shift.sdc``
      - constraints of both modes as plain SDC, each exception with its reason above it
@@ -73,7 +73,7 @@ Pins
 
 The block is 228.97 um wide and 164.63 um high. Signal pins are on M4 on the east and west
 edges and on M5 on the north and south edges, in the order that the pin placer chose. The
-abstract has every coordinate. The ranges below are the pin centres of run 08 and move with
+abstract has every coordinate. The ranges below are the pin centres of run 09 and move with
 every run.
 
 .. list-table::
@@ -82,7 +82,7 @@ every run.
    * - edge
      - ports
      - clock
-     - position in run 08
+     - position in run 09
    * - north
      - ``clk_core``, ``clk_sw``, ``hclk``, ``scan_clk``
      - (clocks)
@@ -183,31 +183,31 @@ for.
    * - ``clk_core``
      - 1.0 ns
      - 10,154
-     - 264.9 to 319.4 ps
-     - 165.9 to 218.1 ps
-     - 54.5 ps, 52.2 ps
-     - 263.2 ps, 167.5 ps
+     - 264.9 to 327.9 ps
+     - 166.7 to 229.3 ps
+     - 63.0 ps, 62.6 ps
+     - 263.0 ps, 167.4 ps
    * - ``clk_sw``
      - 3.2 ns
      - 29
-     - 113.7 to 134.8 ps
-     - 71.1 to 89.8 ps
-     - 21.1 ps, 18.7 ps
-     - 107.5 ps, 68.3 ps
+     - 113.8 to 114.3 ps
+     - 69.7 to 70.3 ps
+     - 0.5 ps, 0.6 ps
+     - 105.1 ps, 64.9 ps
    * - ``hclk``
      - 2.0 ns
      - 155
-     - 168.0 to 184.3 ps
-     - 106.1 to 119.7 ps
-     - 16.3 ps, 13.6 ps
-     - 161.8 ps, 103.6 ps
+     - 176.2 to 192.5 ps
+     - 108.8 to 122.1 ps
+     - 16.3 ps, 13.3 ps
+     - 168.5 ps, 104.9 ps
 
 The insertion and skew columns are late arrivals with the 5% derate, a ``BUFx4_ASAP7_75t_R``
-at the clock pin and the flow's extracted parasitics, from run 08 (``make views``, the same
-figures as ``make check-targets`` on that run). The last column is the mean of early and late
+at the clock pin and the flow's extracted parasitics, from run 09 (``make views``, which runs
+the same clock check as ``make check-targets``). The last column is the mean of early and late
 arrivals over all registers of the clock, as the port budgets use it. ``scan_clk`` enters
 through its own input buffer (``scan_clk_root_buf``, a ``BUFx12f``) and reaches every register
-through the three muxes in the shift mode, at a mean of 310.9 ps at SS and 200.5 ps at FF by
+through the three muxes in the shift mode, at a mean of 315.5 ps at SS and 204.1 ps at FF by
 the shift SDC's reference.
 
 The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
@@ -221,14 +221,14 @@ derates, so their range is wider than the table's and sits lower. For a rising e
      - SS model, min to max
      - FF model, min to max
    * - ``clk_core``
-     - 155.2 to 281.2 ps
-     - 106.1 to 198.1 ps
+     - 157.8 to 285.7 ps
+     - 107.9 to 208.9 ps
    * - ``clk_sw``
-     - 82.0 to 109.9 ps
-     - 56.7 to 78.8 ps
+     - 79.6 to 87.6 ps
+     - 54.8 to 59.1 ps
    * - ``hclk``
-     - 123.8 to 146.6 ps
-     - 86.2 to 103.5 ps
+     - 130.3 to 152.8 ps
+     - 88.7 to 105.3 ps
 
 Resets
 ------
@@ -285,7 +285,7 @@ flop, and ``scan_clk`` shifts them at 100 MHz.
 
    * - chain
      - ``scan_in``, ``scan_out`` bit
-     - flops in run 08
+     - flops in run 09
      - ``scan_out`` against ``scan_in``
    * - 0, 2, 5
      - the chain number
@@ -298,7 +298,7 @@ flop, and ``scan_clk`` shifts them at 100 MHz.
 
 The 10,909 flops shift in 1,364 ``scan_clk`` cycles, 13.6 us a load at 100 MHz. A chain that
 passes from one clock tree to the next goes through a negative-level lockup latch, clocked by
-the tree it leaves. In run 08 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
+the tree it leaves. In run 09 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
 and end on a ``clk_core`` flop, with three lockup latches:
 
 .. list-table::
@@ -317,10 +317,16 @@ and end on a ``clk_core`` flop, with three lockup latches:
      - ``clk_sw``
      - ``clk_core`` (the last 64 flops of chain 7)
 
-The scan flush of run 08 (``make check-targets``) shifted a pattern through all eight chains of
+Each latch is placed beside the flop that launches into it before the clock tree is built, so
+the tree builder clusters it with that flop. In run 09 ``scan_lockup_2`` sits 2.5 um from its
+``clk_sw`` leaf buffer (``clkbuf_2_1__f_sw_clk``), where run 08 had left it 49 um away with
+64 ps of clock slew at TT. In run 09's sign-off no clock pin is over 60 ps at TT, and the worst
+is 54.4 ps at a flop of the host registers.
+
+The scan flush of run 09 (``make check-targets``) shifted a pattern through all eight chains of
 the final netlist with no wrong bit, in a simulation without delays. Shift-mode timing is met in
-the sign-off of run 08, with a worst hold slack of +41.0 ps at SS and +12.2 ps at FF and a worst
-setup slack of +848.9 ps at SS.
+the sign-off of run 09, with a worst hold slack of +34.9 ps at SS and +12.3 ps at FF and a worst
+setup slack of +824.1 ps at SS.
 
 Power
 -----
@@ -351,16 +357,17 @@ Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um p
 SRAM's M4 supply pins join the M5 straps. The M8 straps lie half a pitch away from the M6
 straps and are fed from M5 through via stacks, and M8 joins M9. Vias from M6 straight up to M8
 would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's ``drc``
-passes on run 08 (3 of 3 items). Signals use M1 to M7 only, and the abstract obstructs M1 to
-M8, so the SoC routes no signal over the block and keeps its own M8 off it.
+passes on run 09 (3 of 3 items), with its deck run on 79 of the die's 391 windows. Signals use
+M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes no signal over the block
+and keeps its own M8 off it.
 
-Static IR drop in run 08 is 2.31% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_lo`` and
-``fifo_hi`` macros) and 2.36% on ``VSS`` (16.5 mV), against the specification's 3% per rail,
-with the supplies fed over the M9 pins. This is an estimate. It rests on the workload's 81.8 mW
-at TT, of which 59.5 mW are in the SRAMs and come from their typical views and the
-specification's macro power (3 mW for each 256x64, 5 mW for each 256x128 and the 64x256, 1.5 mW
-for each two-clock macro). The SoC's own drop up to the M9 pins adds to it, so the 3% has to be
-shared between the levels.
+Static IR drop in run 09 is 2.31% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_lo`` and
+``fifo_hi`` macros) and 2.36% on ``VSS`` (16.5 mV, worst at ``fifo_lo``), against the
+specification's 3% per rail, with the supplies fed over the M9 pins. This is an estimate. It
+rests on the workload's 81.8 mW at TT, of which 59.5 mW are in the SRAMs and come from their
+typical views and the specification's macro power (3 mW for each 256x64, 5 mW for each 256x128
+and the 64x256, 1.5 mW for each two-clock macro). The SoC's own drop up to the M9 pins adds to
+it, so the 3% has to be shared between the levels.
 
 SRAM views
 ----------
@@ -373,37 +380,31 @@ offsets of the SRAM clock groups, the power and the IR drop.
 Open items
 ----------
 
-The sign-off of run 08 leaves the two items of ``signoff/pending`` below, and the design review
-has one finding open in the RTL, whose failing case is kept in ``make bench-misses``. They
+The sign-off of run 09 leaves ``signoff/pending`` empty. Two items stay open outside it: the
+one design review finding still open in the RTL, whose failing case is kept in
+``make bench-misses``, and the ECO mode that makes new wires, which run 09 did not use. They
 affect integration where the last column says so.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run 08
+     - state
      - effect on integration
-   * - skew schedule
-     - ``fifo_hi`` is 37.8 ps late against a plan of 0 at SS, over the 20 ps tolerance, because
-       its branch leaves ``clknet_1_1_0_core_clk_regs`` with no delay cell left. The other 13
-       groups are within tolerance
-     - none at the ports
-   * - clock slew at TT
-     - 2 of 10,912 clock pins are over 60 ps at TT, worst ``scan_lockup_2/CLK`` at 64.0 ps. SS
-       and FF pass. The latch was placed 49 um from its ``clk_sw`` leaf buffer, which is
-       already the strongest flavor. The fix is to place the latch beside its launching flop
-       before the tree is built
-     - none at the ports, since the latch is used only when shifting
    * - commit bound with a 256-bit key (V1 in the design review)
      - a legal sign-only frame with a 256-bit key that stalls before its fifth beat flips its
-       copy bit 22 cycles after the tag's last byte is read, against the interface's 14. The
-       same frame with a 128-bit key meets the bound
+       copy bit 22 cycles after the tag's last byte is read, against the interface's 14, and
+       ``make bench-misses`` still fails on it. The same frame with a 128-bit key meets the
+       bound
      - an event or a copy bit can come later than the interface states when a 256-bit key is
        in use
+   * - ECO with new wires (``ECO_REROUTE=1``, M5 in the design review)
+     - off. Run 09's ECO made flavor swaps only, which keep every wire, and the mode with new
+       wires has no routed result
+     - none, since the delivered layout does not depend on it
 
-What was not run for these notes: the ECO with new wires (``ECO_REROUTE=1``), which has no
-routed result, a second extraction corner (the kit has one set of rules), power-aware
-simulation, and any timing with SRAM views other than typical.
+Also not run for these notes: a second extraction corner (the kit has one set of rules),
+power-aware simulation, and any timing with SRAM views other than typical.
 
 Refreshing these notes
 ----------------------

@@ -409,8 +409,8 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 08 ("ECO pass on run 07's misses"), from its
-final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
+The realized offsets below are those of run 09 ("make signoff from a clean checkout"), from
+its final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
 ``make views`` writes this table (``scripts/views/skew_table.tcl``, from the clock check at SS
 and FF) into ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against
 the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
@@ -425,80 +425,79 @@ the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to t
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -60.9
-     - -38.1
-     - +19.1
+     - -60.2
+     - -37.3
+     - +19.8
    * - ``writer_state``
      - -80
-     - -78.9
-     - -49.0
-     - +1.1
+     - -79.4
+     - -49.8
+     - +0.6
    * - ``image0``
      - -80
-     - -75.1
-     - -45.8
-     - +4.9
+     - -75.0
+     - -46.2
+     - +5.0
    * - ``image1``
      - -80
-     - -83.5
-     - -53.3
-     - -3.5
+     - -80.9
+     - -51.4
+     - -0.9
    * - ``image2``
      - -80
-     - -67.1
-     - -45.4
-     - +12.9
+     - -69.8
+     - -46.1
+     - +10.2
    * - ``image3``
      - -80
-     - -66.0
-     - -44.6
-     - +14.0
+     - -69.8
+     - -46.2
+     - +10.2
    * - ``hash_way0``
      - -40
-     - -35.4
-     - -20.9
-     - +4.6
+     - -32.8
+     - -18.5
+     - +7.2
    * - ``hash_way1``
      - -40
-     - -35.3
-     - -20.2
-     - +4.7
+     - -43.5
+     - -27.6
+     - -3.5
    * - ``reader_cfg``
      - -40
-     - -39.5
-     - -24.6
-     - +0.5
+     - -39.6
+     - -24.1
+     - +0.4
    * - ``fifo_lo``
      - 0
-     - +9.3
-     - +1.1
-     - +9.3
+     - +8.1
+     - +0.1
+     - +8.1
    * - ``fifo_hi``
      - 0
-     - +37.8
-     - +34.4
-     - +37.8 (over 20)
+     - +7.3
+     - +16.8
+     - +7.3
    * - ``aes_loop``
      - 0
-     - +2.7
-     - +1.5
-     - +2.7
+     - +0.6
+     - -0.1
+     - +0.6
    * - ``ghash_loop``
      - 0
-     - -2.9
-     - -1.7
-     - -2.9
+     - -5.3
+     - -3.9
+     - -5.3
    * - ``writer_loop``
      - 0
-     - -5.3
-     - -4.5
-     - -5.3
+     - -4.1
+     - -3.9
+     - -4.1
 
-In run 08, 13 of 14 groups are within the 20 ps tolerance at SS. Only ``fifo_hi`` misses,
-37.8 ps late, because its branch leaves ``clknet_1_1_0_core_clk_regs`` with no delay cell left
-to remove, so the schedule is still open. The flops outside the schedule see this insertion delay
-and skew in the same run, within the 350 ps for every clock and the 80 ps of skew for
-``clk_core``:
+In run 09 all 14 groups are within the 20 ps tolerance at SS. The latest is ``key_window``
+at +19.8 ps, and ``fifo_hi``, 37.8 ps late in run 08, is at +7.3 ps once the ECO has tuned its
+branch by cell flavor. The flops outside the schedule see this insertion delay and skew in the
+same run, within the 350 ps for every clock and the 80 ps of skew for ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -511,22 +510,22 @@ and skew in the same run, within the 350 ps for every clock and the 80 ps of ske
      - skew at FF (ps)
    * - ``clk_core``
      - 10154
-     - 264.9 to 319.4
-     - 54.5
-     - 165.9 to 218.1
-     - 52.2
+     - 264.9 to 327.9
+     - 63.0
+     - 166.7 to 229.3
+     - 62.6
    * - ``clk_sw``
      - 29
-     - 113.7 to 134.8
-     - 21.1
-     - 71.1 to 89.8
-     - 18.7
+     - 113.8 to 114.3
+     - 0.5
+     - 69.7 to 70.3
+     - 0.6
    * - ``hclk``
      - 155
-     - 168.0 to 184.3
+     - 176.2 to 192.5
      - 16.3
-     - 106.1 to 119.7
-     - 13.6
+     - 108.8 to 122.1
+     - 13.3
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
