@@ -164,6 +164,21 @@ hand-off view and read each one back::
 
     views: every view written to build/run09/views and read back
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 4d3b588 (tag ``release-1.0``), whose README says so with this run's
+figures. The sign-off's release run, ``signoff run signoff/lassen_psr.toml --release -D
+flow=build/run09 -j 10``, ran on that commit against this run's database::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lassen_psr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first release run beside a CI run of the same commit was stopped by the kernel's
+out-of-memory killer before its verdict (the sign-off's process held 11 GB); the run above ran
+alone.
+
 What stays open or unchecked
 ----------------------------
 

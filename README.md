@@ -109,5 +109,8 @@ That is still over the 20 minutes that CI aims at, because synthesis (10 minutes
 and the global placer (5.5 minutes) are almost all of it. Placing without the timing-driven
 mode would bring CI to about 18 minutes, but CI would then judge another netlist than the full
 flow's. Reusing the synthesized netlist of an earlier run with the same RTL, tools and settings
-would save about 10 minutes, and needs a cache on the CI machine outside the checkout.
+would save about 10 minutes, and needs a cache on the CI machine outside the checkout. On a
+clean clone of the release commit, with 4 flow threads and 3 for the sign-off on a machine that
+ran another sign-off beside it, `.ci/run` passed all 10 steps in 27 min 42 s, of which the
+flow through placement took 24 min 19 s.
 Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
