@@ -15,7 +15,7 @@ checkout with an empty build folder, following main between stages, took the RTL
 5df69c7 to a GDS, ran the whole sign-off and the project's own checks, and ended in
 `SIGNOFF PASS lassen_psr: 28 passed` with every own check passing. `signoff/pending` is empty.
 The release run of the sign-off (`signoff run signoff/lassen_psr.toml --release`) on this
-commit is recorded in runs/09-make-signoff.
+commit ended in `SIGNOFF PASS lassen_psr: 29 passed` (runs/09-make-signoff).
 
 What is still open does not stop the sign-off, and is listed here and in the design review:
 
