@@ -9,12 +9,13 @@ and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 
 
 ![Run 09, the released layout](runs/09-make-signoff.png)
 
-**Release 1.0: signed off.** This commit is release 1.0 of lassen_psr. Its database is that of
+**Release 1.0: signed off.** Release 1.0 of lassen_psr is commit 4d3b588 (tag `release-1.0`),
+and the commits after it add only its records. Its database is that of
 run 09 (runs/09-make-signoff): `make FLOW_BUILD=build/run09 NUM_CORES=12 signoff` in a clean
 checkout with an empty build folder, following main between stages, took the RTL of commit
 5df69c7 to a GDS, ran the whole sign-off and the project's own checks, and ended in
 `SIGNOFF PASS lassen_psr: 28 passed` with every own check passing. `signoff/pending` is empty.
-The release run of the sign-off (`signoff run signoff/lassen_psr.toml --release`) on this
+The release run of the sign-off (`signoff run signoff/lassen_psr.toml --release`) on that
 commit ended in `SIGNOFF PASS lassen_psr: 29 passed` (runs/09-make-signoff).
 
 What is still open does not stop the sign-off, and is listed here and in the design review:
