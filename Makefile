@@ -5,13 +5,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lassen_psr.toml
 
-.PHONY: help test test-model check-vectors vectors bench bench-misses bench-% x-check model \
+.PHONY: help test test-model check-vectors vectors bench bench-% x-check model \
         signoff-function signoff check-targets
 
 help:
 	@echo "make test              what CI runs (model, vectors, sign-off of lock/design/bench, flow to placement, early sign-off)"
 	@echo "make bench             every testbench run under Verilator (build/bench)"
-	@echo "make bench-misses      the open finding's case (V1 with a 256-bit key), which fails until the RTL is fixed"
 	@echo "make model             the Murphi models (outside CI; installs rumur)"
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
 	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
@@ -35,9 +34,6 @@ check-vectors:
 # testbench
 bench:
 	$(MAKE) -f tb/bench.mk
-
-bench-misses:
-	$(MAKE) -f tb/bench.mk misses
 
 bench-%:
 	$(MAKE) -f tb/bench.mk run-$*

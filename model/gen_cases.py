@@ -1361,6 +1361,41 @@ def case_v1_commit_bound():
     return stalled_sign_only("v1_commit_bound", 13, 128)
 
 
+def case_v1_line_rate():
+    """Single-DataSetMessage frames at line rate into an idle block, whose tag word may reach the
+    head of the FIFO before their payload length is known. The commit-bound assertion in
+    message_control times each one."""
+    case = Case("v1_line_rate")
+    driver = Driver(case, 15)
+    driver.start()
+    driver.load_group(0, (0x90, 0x91, None), bits=128)
+    driver.load_group(1, (0x92, 0x93, None), bits=256)
+    reader = 0
+    for group in (0, 1):
+        publisher = driver.publisher(1, 0x4321 + group, 7, group=group)
+        for data_bytes in (1, 3, 8, 12, 17, 24):
+            writer = driver.add_reader(reader, publisher, 20 + reader, data_bytes, 2 * reader)
+            reader += 1
+            case.settle()
+            for encrypted in (False, True):
+                for fields in ({}, {"status": 1, "major_version": 2}):
+                    for wrap in (bytes, tagged):
+                        frame = driver.frame(publisher, [driver.key_frame(writer, **fields)], encrypted=encrypted)
+                        driver.commit(wrap(frame), [writer.reader])
+                        case.settle()
+
+            # back to back
+            for _ in range(3):
+                driver.commit(driver.frame(publisher, [driver.key_frame(writer)], encrypted=False),
+                              [writer.reader])
+            case.settle()
+
+    driver.read_bits()
+    case.check_counts()
+    case.finish()
+    return case
+
+
 def case_v2_error_queue():
     case = Case("v2_error_queue")
     driver = Driver(case, 14)
@@ -1391,16 +1426,8 @@ def case_v2_error_queue():
     return case
 
 
-# Open finding. This case fails on the present RTL and runs under make bench-misses, outside the
-# bench list, until the RTL meets the commit bound with 256-bit keys.
-
 def case_v1_commit_bound_256():
     return stalled_sign_only("v1_commit_bound_256", 13, 256)
-
-
-MISSES = {
-    "v1_commit_bound_256": case_v1_commit_bound_256,
-}
 
 
 CASES = {
@@ -1417,8 +1444,9 @@ CASES = {
     "reset_all": case_reset_all,
     "hash": case_hash,
     "v1_commit_bound": case_v1_commit_bound,
+    "v1_commit_bound_256": case_v1_commit_bound_256,
+    "v1_line_rate": case_v1_line_rate,
     "v2_error_queue": case_v2_error_queue,
-    **MISSES,
 }
 
 

@@ -39,6 +39,7 @@ module crypto #(
   input  logic [127:0] tag_data,
   output logic         tag_ready,
 
+  output logic         masks_ready,
   output logic         result_valid,
   output logic         result_pass,
 
@@ -390,6 +391,7 @@ module crypto #(
     .start       (compare_start),
     .digest      (digest),
     .masks_valid (masks_valid),
+    .masks_loaded(masks_ready),
     .result_valid(check_valid),
     .result_pass (check_pass)
   );

@@ -1,7 +1,7 @@
 // Streaming pass of one frame from its rewound start: the AAD, the payload and
 // the tag go to crypto in 8-byte beats from the frame aligner. The word that
-// holds the last tag byte is read only when the payload pass has finished, and
-// the tag goes out in the cycle after that read.
+// holds the last tag byte is read only when the payload pass has finished and
+// crypto has both E(K, J0), and the tag goes out in the cycle after that read.
 module frame_stream (
     input  logic         clk,
     input  logic         rst_n,

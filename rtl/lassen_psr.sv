@@ -197,6 +197,7 @@ module lassen_psr #(
   logic         tag_valid;
   logic [127:0] tag_data;
   logic         tag_ready;
+  logic         masks_ready;
   logic         result_valid;
   logic         result_pass;
   logic         msg_abort;
@@ -411,6 +412,7 @@ module lassen_psr #(
     .tag_valid         (tag_valid),
     .tag_data          (tag_data),
     .tag_ready         (tag_ready),
+    .masks_ready       (masks_ready),
     .result_valid      (result_valid),
     .result_pass       (result_pass),
     .msg_abort         (msg_abort),
@@ -498,6 +500,7 @@ module lassen_psr #(
     .tag_valid      (tag_valid),
     .tag_data       (tag_data),
     .tag_ready      (tag_ready),
+    .masks_ready    (masks_ready),
     .result_valid   (result_valid),
     .result_pass    (result_pass),
     .msg_abort      (msg_abort),

@@ -77,6 +77,7 @@ module message_control (
     output logic        msg_abort,
     input  logic        key_done,
     input  logic        key_hit,
+    input  logic        masks_ready,
     input  logic        result_valid,
     input  logic        result_pass,
 
@@ -139,16 +140,24 @@ module message_control (
     logic [12:0] word_next;
     logic [3:0]  keep_count;
 
+    // A frame's last word holds only tag bytes unless the frame is padded, so it
+    // waits in the FIFO until the tag may go, like the hold word.
     always_comb begin
         case (state)
             HEADER:  take_allowed = align_in_ready && word_index < LOOK_AHEAD_WORDS;
-            STREAM:  take_allowed = align_in_ready && !(hold_enable && hold_reached);
+            STREAM:  take_allowed = align_in_ready && !(hold_enable && hold_reached) && !(rd_last && !tag_go);
             DISCARD, DRAIN, DROP: take_allowed = 1'b1;
             default: take_allowed = 1'b0;
         endcase
     end
 
     assign rd_take = rd_valid && !rd_in_reset && !last_taken && take_allowed;
+
+    // The frame length is known once the last word is at the head of the FIFO, so
+    // that word can stay there until the tag may leave.
+    logic frame_end_seen;
+    assign frame_end_seen = rd_valid && rd_last && !rd_in_reset && !rd_rewind && !last_taken
+                         && (rd_take || state == HEADER || state == STREAM);
 
     // Words are taken in order up to the hold word, so reaching it is an equality,
     // registered from the next word index. It is used only while hold_valid says
@@ -248,7 +257,7 @@ module message_control (
     end
 
     assign tag_ok = !frame_bad && (rule_met || tag_word_ok);
-    assign tag_go = state == STREAM && payload_done && length_confirmed;
+    assign tag_go = state == STREAM && payload_done && length_confirmed && masks_ready;
 
     // The content length was confirmed long before the payload pass ends, so the tag
     // release reads a registered copy.
@@ -356,12 +365,15 @@ module message_control (
             count_frame <= 1'b0;
             perr_valid <= 1'b0;
 
+            if (frame_end_seen) begin
+                frame_length_known <= 1'b1;
+                frame_length <= {word_index, 3'd0} + {12'd0, keep_count};
+            end
+
             if (rd_take) begin
                 word_index <= word_index + 13'd1;
                 if (rd_last) begin
                     last_taken <= 1'b1;
-                    frame_length_known <= 1'b1;
-                    frame_length <= {word_index, 3'd0} + {12'd0, keep_count};
                 end
                 if (rd_perr || (rd_last && rd_user)) begin
                     frame_bad <= 1'b1;
@@ -602,29 +614,28 @@ module message_control (
     assign busy = state != IDLE || message_active || tag_error_pending || unmatched_pending != 6'd0
                 || count_unmatched || count_frame || perr_valid || msg_abort || !lookups_idle;
 
-    // Commit bound: crypto answers within 13 cycles of the read of the tag's last
-    // word, which leaves the flip inside the 14-cycle budget.
-    logic [4:0] tag_wait;
-    logic       tag_timing;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n || msg_abort) begin
-            tag_timing <= 1'b0;
-            tag_wait <= 5'd0;
-        end else if (tag_word_taken) begin
-            tag_timing <= 1'b1;
-            tag_wait <= 5'd1;
-        end else if (tag_timing) begin
-            tag_wait <= (tag_wait == 5'd31) ? tag_wait : tag_wait + 5'd1;
-            if (result_valid) begin
-                tag_timing <= 1'b0;
-            end
-        end
-    end
+    // Commit bound, simulation only. Crypto answers within 13 cycles of the last
+    // read of the word that holds the tag's last byte, which leaves the flip inside
+    // the 14-cycle budget. Each word's read is stamped, and the tag word is known
+    // from the hold word once the tag has gone to crypto.
+    logic [15:0] bound_cycle;
+    logic [15:0] bound_read [32];
+    logic [15:0] bound_tag_read;
+    logic       bound_timing;
 
     always @(posedge clk) begin
-        if (rst_n && tag_timing && result_valid) begin
-            assert (tag_wait <= 5'd13);
+        bound_cycle <= rst_n ? bound_cycle + 16'd1 : 16'd0;
+        if (rd_take) begin
+            bound_read[word_index[4:0]] <= bound_cycle;
+        end
+        if (!rst_n || msg_abort || msg_start) begin
+            bound_timing <= 1'b0;
+        end else if (tag_fire) begin
+            bound_timing <= 1'b1;
+            bound_tag_read <= bound_read[hold_word[4:0]];
+        end else if (bound_timing && result_valid) begin
+            bound_timing <= 1'b0;
+            assert (16'(bound_cycle - bound_tag_read) <= 16'd13);
         end
     end
 

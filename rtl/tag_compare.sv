@@ -15,6 +15,7 @@ module tag_compare (
   input  logic         start,
   input  logic [127:0] digest,
   output logic         masks_valid,
+  output logic         masks_loaded,
   output logic         result_valid,
   output logic         result_pass
 );
@@ -82,6 +83,7 @@ module tag_compare (
   // The compare may start in the cycle in which E(K, J0) B arrives, since its second stage is the
   // first to read ej0_b_q. This saves a cycle on a sign-only message, whose tag can wait for it.
   assign masks_valid = mask_a_valid_q && (mask_b_valid_q || mask_b_load);
+  assign masks_loaded = mask_a_valid_q && mask_b_valid_q;
   assign result_valid = result_valid_q;
   assign result_pass = result_pass_q;
 

@@ -1,13 +1,13 @@
-# Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>|misses])
+# Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>])
 
 BENCH_DIR := build/bench
 BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
 PERIOD_NS := 1.0
 
-# The first twelve are the runs that sign-off executes. v1_commit_bound and v2_error_queue run here
+# The first twelve are the runs that sign-off executes. The verification findings' cases run here
 # only, since sign-off takes at most twelve.
 TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
-         v1_commit_bound v2_error_queue
+         v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue
 
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
@@ -19,7 +19,7 @@ BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.js
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module lassen_psr_tb
 
-.PHONY: all build clean misses
+.PHONY: all build clean
 
 all: $(addprefix run-,$(TESTS))
 	@cat $(addprefix $(BENCH_DIR)/,$(addsuffix .result,$(TESTS)))
@@ -49,40 +49,5 @@ run-%: $(BINARY)
 	  'BEGIN { printf "%s %-12s %6.2f s\n", result, name, end - start }' | tee $(BENCH_DIR)/$*.result; \
 	grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/$*.log | head -n 12
 
-# Open findings
-# These cases fail on the present RTL and are not in the sign-off bench list. A run that fails
-# with its finding's symptom is a MISS, and the target exits non-zero while one is left, so that
-# nobody takes it for a pass. A case that passes means that its finding needs a second look.
-MISSES := v1_commit_bound_256
-SYMPTOM_v1_commit_bound_256 := message_control\.sv:[0-9]+: Assertion failed
-MISS_TIMEOUT_S := 600
-
-misses: $(addprefix miss-,$(MISSES))
-	@cat $(addprefix $(BENCH_DIR)/,$(addsuffix .miss,$(MISSES)))
-	@! grep -q -v '^PASS' $(addprefix $(BENCH_DIR)/,$(addsuffix .miss,$(MISSES)))
-
-miss-%: $(BINARY)
-	@rm -f $(BENCH_DIR)/$*.miss; \
-	log=$(BENCH_DIR)/$*.log; \
-	timeout $(MISS_TIMEOUT_S) $(BINARY) +test=$* $(PLUSARGS_$*) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	status=$$?; \
-	last=$$(grep -v '^- ' $$log | tail -n 1); \
-	symptom='$(SYMPTOM_$*)'; \
-	seen=$$( [ -n "$$symptom" ] && grep -m 1 -E "$$symptom" $$log); \
-	first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $$log); \
-	if [ ! -f tests/cases/$*.hex ]; then \
-	  echo "FAIL $*: there is no tests/cases/$*.hex"; \
-	elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	  echo "PASS $*: passes although its finding is open, so check the fix and move the case into the bench list"; \
-	elif [ $$status -eq 124 ]; then \
-	  echo "FAIL $*: no end within $(MISS_TIMEOUT_S) s, see $$log"; \
-	elif [ -z "$$symptom" ]; then \
-	  echo "FAIL $*: no symptom is listed for this case, see $$log"; \
-	elif [ -n "$$seen" ]; then \
-	  echo "MISS $*: fails as its finding describes: $$seen"; \
-	else \
-	  echo "FAIL $*: fails without its finding's symptom: $$first (see $$log)"; \
-	fi > $(BENCH_DIR)/$*.miss
-
 clean:
-	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result $(BENCH_DIR)/*.miss
+	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result

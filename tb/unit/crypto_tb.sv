@@ -127,6 +127,7 @@ module crypto_tb;
     .tag_valid     (tag_valid),
     .tag_data      (tag_data),
     .tag_ready     (tag_ready),
+    .masks_ready   (),
     .result_valid  (result_valid),
     .result_pass   (result_pass),
     .msg_abort     (msg_abort),

@@ -78,6 +78,7 @@ module parser_tb;
     logic         tag_valid;
     logic [127:0] tag_data;
     logic         tag_ready;
+    logic         masks_ready;
     logic         result_valid;
     logic         result_pass;
     logic         msg_abort;
@@ -204,6 +205,7 @@ module parser_tb;
     assign aad_ready = crypto_state == C_AAD && hash_timer == 0;
     assign pay_ready = crypto_state == C_PAY && stream_timer == 0;
     assign tag_ready = crypto_state == C_TAG;
+    assign masks_ready = 1'b1;
 
     always_ff @(posedge clk) begin
         key_done <= 1'b0;
