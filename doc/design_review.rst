@@ -173,8 +173,7 @@ Open findings from verification
 
 Work on the surviving mutants turned up two differences between the RTL and the interface
 document. Both were found after the RTL freeze and fixed with their failing bench cases as the
-reason. The case that still fails (V1 with a 256-bit key) is kept in ``make bench-misses``,
-outside the twelve runs that sign-off executes.
+reason. Their cases run in ``make bench``, outside the twelve runs that sign-off executes.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +194,21 @@ outside the twelve runs that sign-off executes.
        and seqcheck flips the copy bits in the cycle after.
      - Fixed in commit 1b5fd59: the tag compare may start in the cycle in which the second
        E(K, J0) arrives, since only its second stage reads that value. The frame flips at 14, and
-       every commit that waits for the masks gains a cycle. Covered by ``v1_commit_bound``, now
-       in ``make bench``. Still open: with a 256-bit key the same frame flips at 22
-       (``v1_commit_bound_256``, ``make bench-misses``), because three AES-256 blocks take 45
-       cycles after the restart and a short sign-only payload is not paced by the keystream.
-       Not checked: the assertion times only frames whose tag word waits in the FIFO for the end
-       of the payload pass. A single-DataSetMessage frame of 66 or 79 bytes sent at line rate
-       into an idle block has its tag word read before its length is known, and trial runs of
-       such frames on commit 1b5fd59 flipped 18 to 26 cycles after that read.
+       every commit that waits for the masks gains a cycle. Covered by ``v1_commit_bound``.
+       With a 256-bit key the same frame still flipped at 22 (``v1_commit_bound_256``), because
+       three AES-256 blocks take 45 cycles after the restart and a sign-only payload is not
+       paced by the keystream. The assertion then timed only frames whose tag word waited at
+       the hold word, and trial runs of single-DataSetMessage frames of 66 or 79 bytes at line
+       rate into an idle block, whose tag word was read before their length was known, flipped
+       18 to 26 cycles after that read.
+       Fixed in commit a429fce: the word that holds the tag's last byte stays in the FIFO until
+       crypto has both E(K, J0), and a frame's last word, whose length is now taken from the
+       head of the FIFO, stays there until the tag may go. The assertion times every frame from
+       the last read of the word that holds the tag's last byte. Covered by
+       ``v1_commit_bound_256`` and ``v1_line_rate`` (132 frames of 60 to 91 bytes, signed and
+       encrypted, with and without a VLAN tag, 128- and 256-bit keys, into an idle block and
+       back to back), both in ``make bench``. Each half of the fix, taken out alone, makes the
+       assertion fire. The smallest AES-256 frame's rate fell from 5.27 to 5.22 Gb/s.
    * - V2
      - With ``evt_ready`` low and only errors waiting, the RTL kept 18 errors where the interface
        and the reference model keep 16: two sat in the event port's port and skid registers in

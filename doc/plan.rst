@@ -197,7 +197,9 @@ The copy bits flip within 14 core cycles after the tag's last byte leaves the FI
 16. The last ciphertext block and the length block take 2 x 128 / 32 = 8 cycles in GHASH, the
 two tag compares 2, and the flip 1, which is 11 cycles and leaves 3 of margin. The sequence
 compares were made while the headers were decrypted, and both E(K, J0) values before the first
-counter block, so nothing else waits for the tag.
+counter block, so nothing else waits for the tag. A sign-only payload is not paced by the
+keystream, so the word that holds the tag's last byte stays in the FIFO until both E(K, J0) are
+in, and so does a frame's last word, whose length is read from the head of the FIFO.
 
 Throughput
 ~~~~~~~~~~

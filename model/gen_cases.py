@@ -468,6 +468,11 @@ def case_errors():
     good()
     driver.reject(driver.frame(publisher, [driver.key_frame(writer0)], trailer=b"\x00"), LENGTH)
     good()
+    # two DataSetMessages, whose length comes from the sizes ahead of the frame's end
+    for trailer in (bytes(1), bytes(9)):
+        frame = driver.frame(publisher, [driver.key_frame(writer0), driver.key_frame(writer1)], trailer=trailer)
+        driver.reject(frame, LENGTH)
+        good()
     frame = driver.frame(publisher, [driver.key_frame(writer0)])
     driver.reject(frame[:-1], LENGTH)
     good()
