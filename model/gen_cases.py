@@ -485,6 +485,13 @@ def case_errors():
     good()
     driver.reject(driver.frame(publisher, [driver.key_frame(writer0)]), BAD_FRAME, bad=True)
     good()
+    # a padded frame whose last beat, padding only, comes late with tuser set: its tag is complete
+    # before that beat arrives, and the frame must still be dropped whole
+    frame = driver.frame(small, [driver.key_frame(writer4, body=b"")])
+    if len(frame) != 60 or driver.layout["signature_end"] > 56:
+        raise GeneratorError("the padded frame does not end its tag ahead of its last word")
+    driver.reject(frame, BAD_FRAME, bad=True, gaps={7: 200})
+    good()
     frame = driver.frame(publisher, [driver.key_frame(writer0)], writer_ids=[1] + [300 + i for i in range(16)])
     driver.reject(frame, TOO_MANY)
     good()

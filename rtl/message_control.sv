@@ -365,9 +365,14 @@ module message_control (
             count_frame <= 1'b0;
             perr_valid <= 1'b0;
 
+            // The last word's flags count from the head of the FIFO, so a bad frame is
+            // known before its tag can leave.
             if (frame_end_seen) begin
                 frame_length_known <= 1'b1;
                 frame_length <= {word_index, 3'd0} + {12'd0, keep_count};
+                if (rd_perr || rd_user) begin
+                    frame_bad <= 1'b1;
+                end
             end
 
             if (rd_take) begin
@@ -375,7 +380,7 @@ module message_control (
                 if (rd_last) begin
                     last_taken <= 1'b1;
                 end
-                if (rd_perr || (rd_last && rd_user)) begin
+                if (rd_perr) begin
                     frame_bad <= 1'b1;
                 end
             end
