@@ -201,9 +201,11 @@ reason. Their cases run in ``make bench``, outside the twelve runs that sign-off
        the hold word, and trial runs of single-DataSetMessage frames of 66 or 79 bytes at line
        rate into an idle block, whose tag word was read before their length was known, flipped
        18 to 26 cycles after that read.
-       Fixed in commit a429fce: the word that holds the tag's last byte stays in the FIFO until
-       crypto has both E(K, J0), and a frame's last word, whose length is now taken from the
-       head of the FIFO, stays there until the tag may go. The assertion times every frame from
+       Fixed in commits a429fce and 027c97e: the word that holds the tag's last byte stays in
+       the FIFO until crypto has both E(K, J0), and a frame's last word, whose length and tuser
+       and parity flags are now taken from the head of the FIFO, stays there until the tag may
+       go. The flags came with 027c97e, after the parser unit testbench found a bad frame
+       compared in seqcheck before its drop on a429fce. The assertion times every frame from
        the last read of the word that holds the tag's last byte. Covered by
        ``v1_commit_bound_256`` and ``v1_line_rate`` (132 frames of 60 to 91 bytes, signed and
        encrypted, with and without a VLAN tag, 128- and 256-bit keys, into an idle block and
@@ -242,6 +244,13 @@ reason. Their cases run in ``make bench``, outside the twelve runs that sign-off
        differed in 34,000 to 38,000 cycles and neither broke a rule of the interface, while the
        same checker failed the comparison stuck at 0 and the old V2 fault. It stays a listed
        survivor that only an ordering or rate rule in the interface would make killable.
+       On commit 027c97e (CI's functional sign-off) the scores are 27 of 30 and 16 of 20 in
+       control. One survivor is new: mutant 13 (``!rd_rewind`` stuck at 1 in
+       ``frame_end_seen``) is equivalent, because ``rd_rewind`` is high only in the cycle after
+       the state has moved to KEY, where ``frame_end_seen`` is low anyway, and a run of the same
+       check on commit a429fce proved it so. Mutant 100 (``rule_broken`` stuck at 0 in
+       ``stream_error``), which survived on a429fce, is killed by the errors case's
+       two-DataSetMessage frames with a trailer since commit d6ae318.
 
 Closure findings from the first routed pass
 -------------------------------------------

@@ -199,7 +199,8 @@ two tag compares 2, and the flip 1, which is 11 cycles and leaves 3 of margin. T
 compares were made while the headers were decrypted, and both E(K, J0) values before the first
 counter block, so nothing else waits for the tag. A sign-only payload is not paced by the
 keystream, so the word that holds the tag's last byte stays in the FIFO until both E(K, J0) are
-in, and so does a frame's last word, whose length is read from the head of the FIFO.
+in, and so does a frame's last word, whose length and flags are read from the head of the
+FIFO.
 
 Throughput
 ~~~~~~~~~~

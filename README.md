@@ -89,7 +89,6 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 |---|---|
 | `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (bench, coverage, mutants) and, beside it, the flow through global placement in `build/ci` with its gate, floorplan check and early sign-off |
 | `make bench` | all testbench runs in Verilator |
-| `make bench-misses` | the bench case of the open finding (V1 with a 256-bit key), which fails until the RTL is fixed |
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
