@@ -60,6 +60,7 @@ module crypto_tb;
   logic         tag_valid;
   logic [127:0] tag_data;
   logic         tag_ready;
+  logic         masks_ready;
   logic         result_valid;
   logic         result_pass;
   logic         msg_abort;
@@ -127,7 +128,7 @@ module crypto_tb;
     .tag_valid     (tag_valid),
     .tag_data      (tag_data),
     .tag_ready     (tag_ready),
-    .masks_ready   (),
+    .masks_ready   (masks_ready),
     .result_valid  (result_valid),
     .result_pass   (result_pass),
     .msg_abort     (msg_abort),
@@ -425,7 +426,7 @@ module crypto_tb;
 
     // One flipped bit in a copy of E(K, J0), as a fault in one engine pass would leave it
     if (fault_copy != 0) begin
-      while (!dut.u_tag_compare.masks_valid) begin
+      while (!masks_ready) begin
         @(negedge clk);
       end
       if (fault_copy == 1) begin
