@@ -786,6 +786,13 @@ it changes flavors only, because the kit's three flavors share footprints and pi
 no wire has to move:
 
 * the driver of each net with a pin over the slew limit gets its SLVT flavor;
+* each ``clk_core`` SRAM branch more than 10 ps from its target swaps its delay cells, then its
+  head and end buffers, one at a time and measured again (``flow/eco_skew.tcl``). A branch
+  still late after that swaps the LVT buffers on its way up to the root, which the tree
+  builder puts ahead of a clock gate to balance its subtree, so the whole subtree moves with
+  it. Such a swap stays only while every other group and branch keeps within 20 ps of plan
+  (or gets no worse), the skew among the unscheduled flops within 75 ps and the worst hold
+  slack above 10 ps;
 * the worst path to each functional endpoint under the margin gives its three slowest stages
   the SLVT flavor, in rounds, leaving clock tree cells alone. ``scan_en`` and ``test_mode``
   are held at 0 for this, because with them free the flow's constraints also time scan paths

@@ -287,8 +287,137 @@ proc eco_skew_flavor {{tolerance 10.0}} {
             }
             set difference $after
         }
+        if {$difference > $tolerance} {
+            set difference [eco_skew_trunk $schedule $branch $difference $tolerance]
+        }
         puts [format "eco: %s/%s %+.1f ps against plan before the flavor tuning, %+.1f ps after" $macro $pin $before $difference]
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
     puts "eco: $swaps flavor swaps on the SRAM clock branches"
+}
+
+# Group of a flop or macro in the schedule, or nothing
+proc eco_skew_group {schedule name} {
+    foreach entry $schedule {
+        foreach pattern [split [lindex $entry 1] ,] {
+            if {[string match $pattern $name]} {
+                return [lindex $entry 0]
+            }
+        }
+    }
+    return ""
+}
+
+# Everything that a swap above a branch moves: the reference, the skew among
+# the unscheduled clk_core flops, each scheduled flop group's offset against
+# its plan and each clk_core SRAM branch's
+proc eco_skew_state {schedule} {
+    set arrivals {}
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set pin [$inst getName]/CLK
+        if {"clk_core" ni [eco_skew_clocks $pin]} continue
+        set group [eco_skew_group $schedule [$inst getName]]
+        if {$group eq ""} {
+            lappend arrivals [eco_skew_arrival $pin]
+        } else {
+            dict lappend groups $group [eco_skew_arrival $pin]
+        }
+    }
+    set reference [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set sorted [lsort -real $arrivals]
+    set state [dict create reference $reference skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    dict for {group values} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set plan [lindex [lsearch -inline -index 0 $schedule $group] 2]
+        dict set state group $group [expr {$mean - $reference - $plan}]
+    }
+    foreach branch [eco_skew_branches] {
+        lassign [dict get $branch pin] macro pin
+        if {$macro eq "" || "clk_core" ni [eco_skew_clocks $macro/$pin]} continue
+        set plan [eco_skew_offset $schedule $macro]
+        if {$plan eq ""} continue
+        dict set state group $macro/$pin [expr {[eco_skew_arrival $macro/$pin] - $reference - $plan}]
+    }
+    return $state
+}
+
+# A branch still late once its own cells are SLVT can gain only above its
+# head. The tree builder balances each clock gate's subtree with delay
+# buffers ahead of the gate, in LVT. In run 10 the crypto gate had two of
+# them (46 ps at SS), and the key window's branch, which leaves that gate's
+# output, was 27.8 ps late at global route with nothing left to swap. Each
+# buffer on the way up from the head's source goes to SLVT, one at a time,
+# and stays only if the branch comes nearer its target while every other
+# group and SRAM branch keeps within the clock check's 20 ps (or gets no
+# worse), the unscheduled flops' skew stays within 75 ps of the 80 ps
+# allowed (or gets no worse), and the worst hold slack, with the scan ports
+# free, stays above 10 ps (or gets no worse). The whole subtree moves with
+# the buffer, so its flops launch earlier into their neighbours.
+proc eco_skew_hold {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $slack
+}
+
+proc eco_skew_trunk {schedule branch difference tolerance} {
+    lassign [dict get $branch pin] macro pin
+    set block [ord::get_db_block]
+    set net [[[$block findInst [dict get $branch head]] findITerm A] getNet]
+    set candidates {}
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && ![string match *_SL $master]} {
+            lappend candidates [$inst getName]
+        }
+        set input ""
+        foreach name {A CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq "" || ![regexp {^(BUF|ICG)} $master]} break
+        set net [$input getNet]
+    }
+    set before [eco_skew_state $schedule]
+    set hold [eco_skew_hold]
+    foreach cell $candidates {
+        if {$difference <= $tolerance} break
+        set original [regsub {^.*_ASAP7_75t_} [[[$block findInst $cell] getMaster] getName] ""]
+        if {![eco_skew_swap $cell SL]} continue
+        set after [eco_skew_state $schedule]
+        set moved [dict get $after group $macro/$pin]
+        set worst ""
+        dict for {group offset} [dict get $after group] {
+            if {$group eq "$macro/$pin"} continue
+            set old [dict get $before group $group]
+            if {abs($offset) > 20.0 && abs($offset) > abs($old)} {
+                set worst [format "%s %+.1f ps" $group $offset]
+            }
+        }
+        set skew [dict get $after skew]
+        if {$skew > 75.0 && $skew > [dict get $before skew]} {
+            set worst [format "skew %.1f ps" $skew]
+        }
+        set hold_after [eco_skew_hold]
+        if {$hold_after < 10.0 && $hold_after < $hold} {
+            set worst [format "hold %+.1f ps" $hold_after]
+        }
+        puts [format "eco: %s/%s %s to SL above the branch, %+.1f ps to %+.1f ps against plan, skew %.1f ps, hold %+.1f ps" \
+            $macro $pin $cell $difference $moved $skew $hold_after]
+        if {abs($moved) >= abs($difference) || $worst ne ""} {
+            eco_skew_swap $cell $original
+            puts "eco: $cell back ([expr {$worst eq {} ? {no gain} : $worst}])"
+            continue
+        }
+        set difference $moved
+        set before $after
+        set hold $hold_after
+    }
+    return $difference
 }
