@@ -412,7 +412,7 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 09 ("make signoff from a clean checkout"), from
+The realized offsets below are those of run 10 ("The commit bound with 256-bit keys"), from
 its final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
 ``make views`` writes this table (``scripts/views/skew_table.tcl``, from the clock check at SS
 and FF) into ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against
@@ -428,79 +428,82 @@ the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to t
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -60.2
-     - -37.3
-     - +19.8
+     - -55.3
+     - -33.8
+     - +24.7 (over 20)
    * - ``writer_state``
      - -80
-     - -79.4
-     - -49.8
-     - +0.6
+     - -86.3
+     - -55.2
+     - -6.3
    * - ``image0``
      - -80
-     - -75.0
-     - -46.2
-     - +5.0
+     - -80.6
+     - -50.6
+     - -0.6
    * - ``image1``
      - -80
-     - -80.9
-     - -51.4
-     - -0.9
+     - -79.3
+     - -49.1
+     - +0.7
    * - ``image2``
      - -80
-     - -69.8
-     - -46.1
-     - +10.2
+     - -71.0
+     - -46.5
+     - +9.0
    * - ``image3``
      - -80
-     - -69.8
-     - -46.2
-     - +10.2
+     - -71.2
+     - -46.7
+     - +8.8
    * - ``hash_way0``
      - -40
-     - -32.8
-     - -18.5
-     - +7.2
+     - -36.8
+     - -21.5
+     - +3.2
    * - ``hash_way1``
      - -40
-     - -43.5
-     - -27.6
-     - -3.5
+     - -42.0
+     - -26.2
+     - -2.0
    * - ``reader_cfg``
      - -40
-     - -39.6
-     - -24.1
-     - +0.4
+     - -37.6
+     - -21.5
+     - +2.4
    * - ``fifo_lo``
      - 0
-     - +8.1
-     - +0.1
-     - +8.1
+     - +9.5
+     - +3.3
+     - +9.5
    * - ``fifo_hi``
      - 0
-     - +7.3
-     - +16.8
-     - +7.3
+     - -1.7
+     - +0.2
+     - -1.7
    * - ``aes_loop``
      - 0
-     - +0.6
-     - -0.1
-     - +0.6
+     - +5.8
+     - +4.8
+     - +5.8
    * - ``ghash_loop``
      - 0
-     - -5.3
-     - -3.9
-     - -5.3
+     - +3.7
+     - +2.0
+     - +3.7
    * - ``writer_loop``
      - 0
-     - -4.1
-     - -3.9
-     - -4.1
+     - -6.2
+     - -5.0
+     - -6.2
 
-In run 09 all 14 groups are within the 20 ps tolerance at SS. The latest is ``key_window``
-at +19.8 ps, and ``fifo_hi``, 37.8 ps late in run 08, is at +7.3 ps once the ECO has tuned its
-branch by cell flavor. The flops outside the schedule see this insertion delay and skew in the
-same run, within the 350 ps for every clock and the 80 ps of skew for ``clk_core``:
+In run 10, 13 of the 14 groups are within the 20 ps tolerance at SS, the largest of them
+``fifo_lo`` at +9.5 ps. ``key_window`` is 24.7 ps late, so the clock check fails it. Its branch
+leaves the output of the crypto clock gate and has no cell of its own left to swap. The ECO
+therefore swapped the two LVT balancing buffers above that gate to SLVT, which took the branch
+from +30.3 to +24.8 ps by the ECO's own measure, and it stays late. The flops outside the
+schedule see this insertion delay and skew in the same run, within the 350 ps for every clock
+and the 80 ps of skew for ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -513,22 +516,22 @@ same run, within the 350 ps for every clock and the 80 ps of skew for ``clk_core
      - skew at FF (ps)
    * - ``clk_core``
      - 10154
-     - 264.9 to 327.9
-     - 63.0
-     - 166.7 to 229.3
-     - 62.6
+     - 267.2 to 326.3
+     - 59.1
+     - 168.7 to 215.0
+     - 46.3
    * - ``clk_sw``
      - 29
-     - 113.8 to 114.3
-     - 0.5
-     - 69.7 to 70.3
-     - 0.6
+     - 114.6 to 115.5
+     - 0.9
+     - 69.9 to 71.0
+     - 1.1
    * - ``hclk``
      - 155
-     - 176.2 to 192.5
-     - 16.3
-     - 108.8 to 122.1
-     - 13.3
+     - 160.4 to 170.9
+     - 10.5
+     - 102.2 to 113.8
+     - 11.6
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
