@@ -403,3 +403,14 @@ the later runs left open is listed here in the same way.
        keeps every wire. On run 09's routed database it took ``fifo_hi`` from +20.2 to +7.4 ps
        and ``image2`` and ``image3`` from +14.4 to +10.2 ps.
      - ``check-clocks`` on run 09
+   * - M10
+     - The key window's clock branch leaves the crypto clock gate's output with SLVT head and end
+       buffers and no delay cell, so nothing on the branch can make it earlier. In run 10 the
+       tree builder had put the gate behind two LVT buffers that balance its subtree (46 ps at
+       SS), and the branch measured +30.3 ps against plan with the router's wires.
+     - The ECO swaps the LVT buffers above such a branch's gate to SLVT, guarded by every other
+       group, the flop skew and hold (``eco_skew_trunk``, commit 0c120ff). In run 10 it gained
+       5.5 ps, which left ``key_window`` at +24.7 ps against 20. Open: the branch must leave the
+       gate ahead of the balancing delay, or the delay must move below the gate on the flops'
+       side, which needs a new tree.
+     - ``check-clocks`` on run 10 (fails on this group)

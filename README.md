@@ -7,61 +7,62 @@ into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with 11 SRAMs.
 
-![Run 09, the released layout](runs/09-make-signoff.png)
+![Run 10, the layout of the present RTL](runs/10-commit-bound.png)
 
-**Release 1.0: signed off.** Release 1.0 of lassen_psr is commit 4d3b588 (tag `release-1.0`),
-and the commits after it add only its records. Its database is that of
-run 09 (runs/09-make-signoff): `make FLOW_BUILD=build/run09 NUM_CORES=12 signoff` in a clean
-checkout with an empty build folder, following main between stages, took the RTL of commit
-5df69c7 to a GDS, ran the whole sign-off and the project's own checks, and ended in
-`SIGNOFF PASS lassen_psr: 28 passed` with every own check passing. `signoff/pending` is empty.
-The release run of the sign-off (`signoff run signoff/lassen_psr.toml --release`) on that
-commit ended in `SIGNOFF PASS lassen_psr: 29 passed` (runs/09-make-signoff).
+**Release 1.0: signed off.** Release 1.0 of lassen_psr is commit 4d3b588 (tag `release-1.0`).
+Its database is that of run 09 (runs/09-make-signoff), built from the RTL of commit 5df69c7 with
+`make FLOW_BUILD=build/run09 NUM_CORES=12 signoff` in a clean checkout, which ended in
+`SIGNOFF PASS lassen_psr: 28 passed` with every own check passing. The release run of the
+sign-off (`signoff run signoff/lassen_psr.toml --release`) on that commit ended in
+`SIGNOFF PASS lassen_psr: 29 passed`.
 
-What is still open does not stop the sign-off, and is listed here and in the design review:
+**Main since the release: signed off, one own check missed.** The RTL of main (commit 027c97e)
+fixes finding V1 of the design review: the commit bound now holds with 256-bit keys and for
+frames at line rate into an idle block. Run 10 (runs/10-commit-bound) built it with
+`make FLOW_BUILD=build/run10 NUM_CORES=12 signoff` in a clean checkout with an empty build
+folder, with the flow of commit 0c120ff, and ended in `SIGNOFF PASS lassen_psr: 28 passed`.
+`signoff/pending` is empty. The project's own checks pass except one scheduled clock offset:
 
-* the commit bound with a 256-bit key: the stalled frame of finding V1 commits 22 cycles after
-  its tag against 14 (`make bench-misses`, outside the regular runs);
-* `key_window`'s clock offset is 19.8 ps from plan against a tolerance of 20, with no tuning
-  left that keeps the router's wires;
+* `key_window`'s clock is 24.7 ps from its plan against a tolerance of 20 (`check-clocks`). Its
+  branch leaves the crypto clock gate's output, which the tree builder put behind two balancing
+  buffers, so it needs a new tree (runs/10-commit-bound);
 * the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router
   routed the whole block again when given a few changed nets (design review M5).
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
-a reason from a report, a review or a failing test. Four changes have gone in since, each with
-its reason in the design review (L1, L3, V1, V2). One case still fails and is kept out of the
-regular runs (`make bench-misses`: V1 with a 256-bit key).
+a reason from a report, a review or a failing test. Six changes have gone in since, each with
+its reason in the design review (L1, L3, V1 in three commits, V2). No bench case is left
+failing.
 
 ## Targets
 
-Figures at SS unless stated, from run 09 (RTL of commit 5df69c7; flow, ECO and sign-off of the
-commits named in its record, the last being d14c0a3) where no other run is named. Timing, power
-and IR come from sign-off, clock, SLVT, hold-cell and idle-power figures from the project's
-checks on sign-off's parasitics.
+Figures at SS unless stated, from run 10 (RTL of commit 027c97e; flow, ECO and sign-off of
+commit 0c120ff) where no other run is named. Timing, power and IR come from sign-off, clock,
+SLVT, hold-cell and idle-power figures from the project's checks on sign-off's parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +8.3 ps at SS in func (`op_addr_q[10]` to `staging_q[125]`) | runs/09-make-signoff |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | runs/09-make-signoff |
-| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench`, run 09 |
-| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench`, run 09 |
-| smallest AES-256 frame | at least 5 Gb/s | 5.27 Gb/s | bench `workload`, sign-off `bench`, run 09 |
-| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles from `tlast` at the ports in the bench runs; the stalled frame of V1 meets 14, and with a 256-bit key it takes 22 (`make bench-misses`) | bench `workload`, `v1_commit_bound` |
-| size | about 50,000 cells (estimate) | 86,220 after synthesis (sign-off's count), 100,000 allowed by the locked limit; 93,472 placed cells in the final database | runs/09-make-signoff |
-| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 228.97 x 164.63 um, 37,695 um2 | runs/09-make-signoff, sign-off `goals` |
-| SLVT share | at most 28% of cells | 5.7% | runs/09-make-signoff, `check-vt` |
-| hold | closed at SS and FF | met in both modes at every corner, worst +12.3 ps at FF (shift) | runs/09-make-signoff |
-| core skew, insertion | 80 ps, 350 ps | 63.0 ps and 327.9 ps at SS; 62.5 ps and 229.3 ps at FF | runs/09-make-signoff, `check-clocks` |
-| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS; the widest is `key_window` at 19.8 ps | runs/09-make-signoff, `check-clocks` |
-| clock slew | sign-off's limits | passes at SS, TT and FF; worst 54.4 ps at TT against 60 | runs/09-make-signoff, sign-off `clocks` |
-| hold buffers | under 10% of cell area | 9,323 cells, 5.53% | runs/09-make-signoff, `check-hold-buffers` |
-| idle power | at most 15% of full load | 13.3% at SS (3.033 mW against 22.735 mW) | runs/09-make-signoff, `check-idle-power` |
-| static IR drop | 3% per rail | 2.36% on VSS (16.5 mV) and 2.31% on VDD (16.1 mV), worst at `fifo_lo`, on the workload's 81.8 mW at TT, fed over the M9 pins | runs/09-make-signoff, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | pass | runs/09-make-signoff, sign-off `drc`, `lvs` |
-| scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops, three lockup latches beside their launching flops; flush passes | runs/09-make-signoff, `check-scan-flush` |
-| four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` on the release commit |
-| testbench coverage | 90% of lines and branches | 97.2% of lines, 96.5% of branches | sign-off `coverage`, run 09 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 09 |
+| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +10.7 ps at SS in func (`key_256` to `aes_key_q[112]`) | runs/10-commit-bound |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | runs/10-commit-bound |
+| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench`, run 10 |
+| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench`, run 10 |
+| smallest AES-256 frame | at least 5 Gb/s | 5.22 Gb/s | bench `workload`, sign-off `bench`, run 10 |
+| image commit | 14 cycles after the tag leaves the FIFO | met by every frame of every bench run, timed by the assertion in `message_control` from the last read of the tag's last word, with 128- and 256-bit keys (`v1_commit_bound`, `v1_commit_bound_256`, `v1_line_rate`); 13 cycles from `tlast` at the ports in `workload` | `make bench` on commit 027c97e |
+| size | about 50,000 cells (estimate) | 86,292 after synthesis (sign-off's count), 100,000 allowed by the locked limit; 93,364 placed cells in the final database | runs/10-commit-bound |
+| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 229.24 x 164.82 um, 37,782 um2 | runs/10-commit-bound, sign-off `goals` |
+| SLVT share | at most 28% of cells | 4.6% | runs/10-commit-bound, `check-vt` |
+| hold | closed at SS and FF | met in both modes at every corner, worst +8.5 ps at FF (shift) | runs/10-commit-bound |
+| core skew, insertion | 80 ps, 350 ps | 59.2 ps and 326.3 ps at SS; 46.3 ps and 215.0 ps at FF | runs/10-commit-bound, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | 13 of 14 groups within 20 ps at SS (the widest `fifo_lo` at 9.5 ps); missed: `key_window` at 24.7 ps | runs/10-commit-bound, `check-clocks` |
+| clock slew | sign-off's limits | passes at SS, TT and FF; worst 42.8 ps at TT against 60 | runs/10-commit-bound, sign-off `clocks` |
+| hold buffers | under 10% of cell area | 9,194 cells, 5.45% | runs/10-commit-bound, `check-hold-buffers` |
+| idle power | at most 15% of full load | 12.8% at SS (2.896 mW against 22.646 mW) | runs/10-commit-bound, `check-idle-power` |
+| static IR drop | 3% per rail | 2.35% on VSS (16.5 mV, worst at `fifo_lo`) and 2.30% on VDD (16.1 mV, worst at `fifo_hi`), on the workload's 81.8 mW at TT, fed over the M9 pins | runs/10-commit-bound, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | pass | runs/10-commit-bound, sign-off `drc`, `lvs` |
+| scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops (10,909 flops), three lockup latches beside their launching flops; flush passes | runs/10-commit-bound, `check-scan-flush` |
+| four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` on commit 027c97e |
+| testbench coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage`, run 10 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 10 |
 
 ## Layout of the repository
 
@@ -112,5 +113,7 @@ flow's. Reusing the synthesized netlist of an earlier run with the same RTL, too
 would save about 10 minutes, and needs a cache on the CI machine outside the checkout. On a
 clean clone of the release commit, with 4 flow threads and 3 for the sign-off on a machine that
 ran another sign-off beside it, `.ci/run` passed all 10 steps in 27 min 42 s, of which the
-flow through placement took 24 min 19 s.
+flow through placement took 24 min 19 s. On a clean clone of commit 027c97e, the same way beside
+run 10's synthesis and placement, it passed all 10 steps in 29 min 23 s (the flow through
+placement 25 min 52 s).
 Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
