@@ -22,17 +22,16 @@ frames at line rate into an idle block. Run 10 (runs/10-commit-bound) built it w
 `make FLOW_BUILD=build/run10 NUM_CORES=12 signoff` in a clean checkout with an empty build
 folder, with the flow of commit 0c120ff, and ended in `SIGNOFF PASS lassen_psr: 28 passed`.
 `signoff/pending` is empty. The project's own checks pass except one scheduled clock offset:
-
-* `key_window`'s clock is 24.7 ps from its plan against a tolerance of 20 (`check-clocks`). Its
-  branch leaves the crypto clock gate's output, which the tree builder put behind two balancing
-  buffers, so it needs a new tree (runs/10-commit-bound);
-* the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router
-  routed the whole block again when given a few changed nets (design review M5).
+`key_window`'s clock is 24.7 ps from its plan against a tolerance of 20 (`check-clocks`). Its
+branch leaves the crypto clock gate's output, which the tree builder put behind two balancing
+buffers, so it needs a new tree (runs/10-commit-bound, design review M10). Also open: the ECO's
+mode with new wires (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the
+whole block again when given a few changed nets (design review M5).
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
-a reason from a report, a review or a failing test. Six changes have gone in since, each with
-its reason in the design review (L1, L3, V1 in three commits, V2). No bench case is left
-failing.
+a reason from a report, a review or a failing test. The changes since, each with its reason in
+the design review, are L1, L3, V1 and V2 (commit 1b5fd59), and V1 with 256-bit keys and at line
+rate (commits a429fce and 027c97e). No bench case is left failing.
 
 ## Targets
 
@@ -95,7 +94,7 @@ KLayout and Python 3. `make model` installs the Debian package `rumur` for the M
 | `make flow-place` | synthesis, floorplan and placement into `build/lassen_psr/` |
 | `make ci-place` | the full flow through placement and every CI check on its placed database (CI itself stops after global placement, `scripts/ci.mk`) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own target checks |
-| `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), which the final stage starts from: slew and setup by flavor against the extracted wires, the SRAM clock branches by flavor, then threshold-voltage recovery; `ECO_REROUTE=1` adds changes that need new wires, which this OpenROAD's detailed router handles only by routing the whole block again |
+| `make flow-eco` | the timing ECO on the routed database (`5_4_eco.odb`), which the final stage starts from: slew and setup by flavor against the extracted wires, the SRAM clock branches by flavor (and the balancing buffers above the clock gate of a branch still late), then threshold-voltage recovery; `ECO_REROUTE=1` adds changes that need new wires, which this OpenROAD's detailed router handles only by routing the whole block again |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
 | `make views` | the hand-off views (GDS, database, abstract LEF, Liberty at SS and FF, netlists, SPEF, SDC, skew schedule) into `build/views`, each read back |
 
