@@ -94,8 +94,18 @@ sign-off's parasitics, fails this one group and passes the other 13::
 A branch cannot be earlier than the gate's output, so the fix is in the tree: the branch should
 leave the gate ahead of the balancing delay, or the delay should sit below the gate on the
 flops' side only. Either needs a new tree, that is, a new run from the clock-tree stage. The
-planned offset of -80 ps is the read paths' reason (a 240 ps access). Whether the sign-off's
-slack on the key window's read paths allows a later plan was not read in this run.
+planned offset of -80 ps has the read paths as its reason (a 240 ps access). OpenSTA on run
+10's views (``lassen_psr.v`` with the SS and FF SPEF and the ``func`` SDC, one corner a session)
+gives the key window at its realized offset this much slack::
+
+    read paths, setup at SS      u_crypto.u_key_store.key[226]/D          +708.3 ps
+    inputs, setup at SS          key_window.u_macro/addr_in[5]            +112.4 ps
+    inputs, hold at SS           key_window.u_macro/wd_in[36]             +86.2 ps
+    inputs, hold at FF           key_window.u_macro/wd_in[36]             +23.5 ps
+
+So the read paths do not need -80 ps here, and the inputs' hold at FF is what an earlier clock
+protects. A plan moved to the realized offset would rest on these slacks, but the schedule is
+an input of the tree, so it too needs a new run from the clock-tree stage.
 
 Sign-off of the final database
 ------------------------------
