@@ -112,7 +112,7 @@ flow's. Reusing the synthesized netlist of an earlier run with the same RTL, too
 would save about 10 minutes, and needs a cache on the CI machine outside the checkout. On a
 clean clone of the release commit, with 4 flow threads and 3 for the sign-off on a machine that
 ran another sign-off beside it, `.ci/run` passed all 10 steps in 27 min 42 s, of which the
-flow through placement took 24 min 19 s. On a clean clone of commit 027c97e, the same way beside
-run 10's synthesis and placement, it passed all 10 steps in 29 min 23 s (the flow through
-placement 25 min 52 s).
+flow through placement took 24 min 19 s. On a clean clone of commit f891c8c (run 10's RTL and
+flow), the same way on an otherwise idle machine, it passed all 10 steps in 29 min 29 s (the flow
+through placement 25 min 45 s).
 Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
