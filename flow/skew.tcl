@@ -283,6 +283,68 @@ foreach entry $::sram_clock_pins {
     lappend branches [skew_connect_head $block $branch $source]
 }
 
+# Balancing delay above a clock gate, moved below it
+# The tree builder balances a gated tree as one sink of the tree above it,
+# so the delay that brings the gate's flops level with the rest sits in
+# front of the gate's clock input. A branch that leaves the gate's output
+# sees that delay too, and cannot get earlier by moving up: in run 10 the key
+# window's branch left the crypto gate's output 27.4 ps late with the router's
+# wires, behind two BUFx12f balancing buffers (42 ps at SS). The chain of
+# single-sink buffers in front of the gate's clock input therefore moves
+# below the gate, in front of everything on the gate's output but the SRAM
+# branches: the gate's flops keep their arrival, the branch gains the chain's
+# delay, and the gate's enable loses it from its setup slack (65.0 ps at SS
+# in run 10's sign-off views, with the chain in SLVT at 32.7 ps).
+proc skew_lift_gate {block net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        return {}
+    }
+    set clock [$gate findITerm CLK]
+    set above [$clock getNet]
+    set chain {}
+    while {$above ne "NULL"} {
+        set sinks 0
+        foreach iterm [$above getITerms] {
+            incr sinks [$iterm isInputSignal]
+        }
+        set source [$above getFirstOutput]
+        if {$sinks != 1 || $source eq "NULL"} break
+        set inst [$source getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match skew_* [$inst getName]]} break
+        lappend chain $inst
+        set above [[$inst findITerm A] getNet]
+    }
+    if {![llength $chain] || $above eq "NULL"} {
+        return {}
+    }
+    set below [[[lindex $chain 0] findITerm Y] getNet]
+    set top [lindex $chain end]
+    $clock disconnect
+    $clock connect $above
+    set input [$top findITerm A]
+    $input disconnect
+    $input connect $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $top || [string match skew_sram_* [$inst getName]]} continue
+        $iterm disconnect
+        $iterm connect $below
+    }
+    set names [lmap inst $chain {$inst getName}]
+    set location [$gate getLocation]
+    foreach inst $chain {
+        $inst setLocation {*}$location
+        $inst setDoNotTouch 1
+    }
+    puts "skew: [llength $chain] buffers ([join $names {, }]) moved from above [$gate getName] to below it, on [$below getName]"
+    return $names
+}
+
 # Tuning against measured arrival
 # One round measures every branch with the parasitics in place. A branch
 # whose arrival without delay cells is more than 6 ps late moves its head one
@@ -307,6 +369,19 @@ proc skew_tune {block schedule branches} {
         set base [expr {$arrival - $count * $::skew_cell_delay}]
         set path [dict get $branch path]
         set level [lsearch -exact $path [dict get $branch source]]
+        if {$base - $target > 6 && $level + 1 == [llength $path] && ![dict exists $branch lifted]} {
+            puts [format "skew: %s/%s %.1f ps late from %s, the top of its path, without delay cells" [dict get $branch name] \
+                      [dict get $branch pin] [expr {$base - $target}] [dict get $branch source]]
+            dict set branch lifted [skew_lift_gate $block [$block findNet [lindex $path end]]]
+            if {[llength [dict get $branch lifted]]} {
+                while {[llength [dict get $branch delays]]} {
+                    set branch [skew_remove_delay $block $branch]
+                }
+                lappend tuned $branch
+                incr changed
+                continue
+            }
+        }
         if {$base - $target > 6 && $level + 1 < [llength $path]} {
             set next [lindex $path [expr {$level + 1}]]
             puts [format "skew: %s/%s %.1f ps late from %s without delay cells, up to %s" [dict get $branch name] \
