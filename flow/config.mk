@@ -92,6 +92,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # spent over 12 minutes in the checker, most likely on the unbuffered scan_en.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing made some nets' slew up to 14% worse than the global
+# route's estimate (run 11), so the global-route stage repairs slew once more
+# with a margin before the guides go to the detailed router.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_slew.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

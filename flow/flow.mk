@@ -32,6 +32,7 @@ FLOW_TOOLS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
 FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl
 FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/lockup_place.tcl flow/skew_schedule.txt
 FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl flow/test_nets.tcl
+FLOW_GRT_INPUTS = flow/grt_slew.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl
 
 # Each make writes its own temporary file, so that two makes in one build
@@ -71,10 +72,14 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(FLOW_ORFS) do-place
 
-# The tree stage also reads the constraints again and repairs timing, and
-# the final stage writes the SPEF.
+# The tree stage also reads the constraints again and repairs timing, the
+# global-route stage repairs slew with a margin (flow/grt_slew.tcl), and the
+# final stage writes the SPEF.
 $(FLOW_STAMPS)/cts.sum: flow-force
-	$(call flow_stamp,$(FLOW_CTS_INPUTS) $(FLOW_SDC),Final report)
+	$(call flow_stamp,$(FLOW_CTS_INPUTS) $(FLOW_SDC),Routing)
+
+$(FLOW_STAMPS)/grt.sum: flow-force
+	$(call flow_stamp,$(FLOW_GRT_INPUTS),Final report)
 
 $(FLOW_STAMPS)/final.sum: flow-force
 	$(call flow_stamp,$(FLOW_FINAL_INPUTS),no heading)
@@ -82,7 +87,7 @@ $(FLOW_STAMPS)/final.sum: flow-force
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 	$(FLOW_ORFS) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
 	$(FLOW_ORFS) do-grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
