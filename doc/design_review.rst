@@ -410,7 +410,20 @@ the later runs left open is listed here in the same way.
        SS), and the branch measured +30.3 ps against plan with the router's wires.
      - The ECO swaps the LVT buffers above such a branch's gate to SLVT, guarded by every other
        group, the flop skew and hold (``eco_skew_trunk``, commit 0c120ff). In run 10 it gained
-       5.5 ps, which left ``key_window`` at +24.7 ps against 20. Open: the branch must leave the
-       gate ahead of the balancing delay, or the delay must move below the gate on the flops'
-       side, which needs a new tree.
-     - ``check-clocks`` on run 10 (fails on this group)
+       5.5 ps, which left ``key_window`` at +24.7 ps against 20. The tree script now moves the
+       chain of single-sink buffers in front of the gate below it, on the flops' side, when a
+       branch is still late at the gate's output (``skew_lift_gate`` in ``flow/skew.tcl``,
+       commit 64f5541). In run 11 it moved the two buffers, and ``key_window`` measured -7.5 ps
+       against plan at SS; the gate's enable check kept 43.6 ps of setup slack at SS.
+     - ``check-clocks`` on run 11 (all 14 groups within 14.3 ps at SS); OpenSTA on run 11's
+       views for the enable check
+   * - M11
+     - Run 11's detailed routes left 48 pins over the 320 ps slew limit at SS, the loads of
+       three nets beside the key window whose SLVT drivers the ECO could not make faster. With
+       global-route parasitics the same pins were 283.4 to 312.7 ps; the routed wires made them
+       up to 14.2% worse, and the slew at FF equals that at SS, so the wires' resistance sets
+       it. Sign-off failed ``electrical`` on run 11.
+     - The global-route stage repairs slew once more against a limit 15% below Liberty's, then
+       setup and hold, and writes the route guides again (``flow/grt_slew.tcl``, commit
+       fbdae0c). On run 11's tree it buffered 12 nets with 20 buffers.
+     - not yet shown: sign-off ``electrical`` on run 12, which carries the fix

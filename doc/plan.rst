@@ -378,6 +378,23 @@ net measured 4 ps from its target. A branch cannot be faster than its two
 buffers and its wire, so an SRAM far from its clock gate cannot be made as early as one beside
 it. The loop groups are planned at 0 and need nothing beyond the tree.
 
+A branch at the top of its path, the output of its clock gate, can still be late, because the
+tree builder balances each gated tree as one sink of the tree above it and puts the delay that
+brings the gate's flops level with the rest in front of the gate. In run 10 the key window's
+branch left the crypto gate's output 27.4 ps late at global route, behind two BUFx12f
+balancing buffers. Such a branch therefore moves that delay below the gate
+(``skew_lift_gate`` in ``flow/skew.tcl``): the chain of single-sink buffers in front of the
+gate's clock input is taken out of the gate's input, placed at the gate and put between the gate's
+output and everything it drove but the SRAM branches. The gate's flops see the same buffers
+and keep their arrival, the branch gains the chain's delay and its delay cells are set again,
+and the gate's enable check loses the chain's delay from its setup slack. On run 10's tree
+with placement parasitics the move took the branch 30.0 ps earlier, made the 2330 crypto
+clock pins 3.8 ps later on average and the enable check 32.1 ps tighter; in run 10's
+sign-off views that check had 65.0 ps of setup slack at SS. In run 11 the script moved the two
+buffers in its first placement round, the key window's clock came out 7.5 ps early against
+plan at SS with sign-off's parasitics (24.7 ps late in run 10), and the enable check kept
+43.6 ps of setup slack at SS.
+
 The schedule is kept in ``flow/skew_schedule.txt``, which the tree script applies and the clock
 check measures against. The placed timing of the trial run set the first schedule: no SRAM read
 path was short of time (285 ps of slack or more), while SRAM inputs missed hold by up to 13 ps,
@@ -782,7 +799,14 @@ extraction agree) gave 41 pins and -51.9 ps. The resizer also estimates the wire
 that it changes, so its repair_timing judged its own moves too kindly: on run 07 it reported
 +0.03 ps after 13 resizes while nothing had been checked against real wires.
 
-The ECO stage (``flow/eco.tcl``) therefore starts from the routed database with its wires
+The global-route stage therefore ends with one more slew repair, against a limit 15% below
+Liberty's, followed by setup and hold repair with the stage's margins and new route guides
+(``flow/grt_slew.tcl``). Run 11's routed wires left 48 pins over the limit, the loads of three
+nets with SLVT drivers beside the key window that measured 283.4 to 312.7 ps with global-route
+parasitics and up to 357.0 ps extracted, 14.2% more; no flavor swap could repair them. On run
+11's tree the margin buffered 12 nets with 20 buffers and needed 3 more hold buffers.
+
+The ECO stage (``flow/eco.tcl``) starts from the routed database with its wires
 extracted, and repairs slew and setup by procedures of its own (``flow/eco_sizing.tcl``) that
 only swap cells with ``replace_cell``, which keeps every net's extracted parasitics. By default
 it changes flavors only, because the kit's three flavors share footprints and pin shapes and

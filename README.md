@@ -16,17 +16,20 @@ Its database is that of run 09 (runs/09-make-signoff), built from the RTL of com
 sign-off (`signoff run signoff/lassen_psr.toml --release`) on that commit ended in
 `SIGNOFF PASS lassen_psr: 29 passed`.
 
-**Main since the release: signed off, one own check missed.** The RTL of main (commit 027c97e)
-fixes finding V1 of the design review: the commit bound now holds with 256-bit keys and for
-frames at line rate into an idle block. Run 10 (runs/10-commit-bound) built it with
-`make FLOW_BUILD=build/run10 NUM_CORES=12 signoff` in a clean checkout with an empty build
-folder, with the flow of commit 0c120ff, and ended in `SIGNOFF PASS lassen_psr: 28 passed`.
-`signoff/pending` is empty. The project's own checks pass except one scheduled clock offset:
-`key_window`'s clock is 24.7 ps from its plan against a tolerance of 20 (`check-clocks`). Its
-branch leaves the crypto clock gate's output, which the tree builder put behind two balancing
-buffers, so it needs a new tree (runs/10-commit-bound, design review M10). Also open: the ECO's
-mode with new wires (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the
-whole block again when given a few changed nets (design review M5).
+**Main since the release: not signed off yet.** The RTL of main (commit 027c97e) fixes finding
+V1 of the design review: the commit bound now holds with 256-bit keys and for frames at line
+rate into an idle block. Run 10 (runs/10-commit-bound) built it with the flow of commit 0c120ff
+and ended in `SIGNOFF PASS lassen_psr: 28 passed`, but missed one own check: `key_window`'s
+clock was 24.7 ps from its plan against a tolerance of 20 (design review M10). Run 11
+(runs/11-gate-delay) built the same RTL with the tree script of commit 64f5541, which moves the
+balancing delay in front of a clock gate below it when an SRAM branch leaving that gate is still
+late, in a clean checkout with an empty build folder: `key_window` came out 7.5 ps early and
+every own check passed, but sign-off failed `electrical` on 48 pins over the 320 ps slew limit
+whose routed wires were up to 14.2% slower than the global route's estimate (design review M11).
+The flow of commit fbdae0c repairs slew with a 15% margin at the end of global routing; run 12
+carries it. `signoff/pending` is empty. Also open: the ECO's mode with new wires
+(`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the whole block again
+when given a few changed nets (design review M5).
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
 a reason from a report, a review or a failing test. The changes since, each with its reason in
