@@ -426,4 +426,6 @@ the later runs left open is listed here in the same way.
      - The global-route stage repairs slew once more against a limit 15% below Liberty's, then
        setup and hold, and writes the route guides again (``flow/grt_slew.tcl``, commit
        fbdae0c). On run 11's tree it buffered 12 nets with 20 buffers.
-     - not yet shown: sign-off ``electrical`` on run 12, which carries the fix
+     - the ECO's slew check on run 12's routed database with extracted parasitics (0 pins over
+       the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12 had not run
+       at this commit

@@ -804,7 +804,9 @@ Liberty's, followed by setup and hold repair with the stage's margins and new ro
 (``flow/grt_slew.tcl``). Run 11's routed wires left 48 pins over the limit, the loads of three
 nets with SLVT drivers beside the key window that measured 283.4 to 312.7 ps with global-route
 parasitics and up to 357.0 ps extracted, 14.2% more; no flavor swap could repair them. On run
-11's tree the margin buffered 12 nets with 20 buffers and needed 3 more hold buffers.
+11's tree the margin buffered 12 nets with 20 buffers and needed 3 more hold buffers, and
+after the detailed route of run 12 the ECO's check with the extracted wires found no pin over
+the limit.
 
 The ECO stage (``flow/eco.tcl``) starts from the routed database with its wires
 extracted, and repairs slew and setup by procedures of its own (``flow/eco_sizing.tcl``) that

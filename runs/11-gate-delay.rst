@@ -112,7 +112,11 @@ review M5), and these drivers were SLVT already, so it could not repair them.
 The fix is in the global-route stage (commit fbdae0c): ``flow/grt_slew.tcl`` repairs slew once
 more against a limit 15% below Liberty's, then setup and hold with the stage's margins, and
 writes the route guides again; global route gets a stamp of its own. Run 12 runs it from run
-11's tree database.
+11's tree database (``make FLOW_BUILD=build/run12 NUM_CORES=12 signoff`` at commit fbdae0c, with
+run 11's results up to the tree stage copied in, whose inputs are unchanged): the hook found 12
+nets over the reduced limit and buffered them with 20 buffers, the detailed route ended with 0
+violations, and the ECO's slew check with the extracted wires found no pin over the limit
+before any repair. Run 12's record follows its sign-off.
 
 The project's own checks
 ------------------------

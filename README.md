@@ -26,8 +26,11 @@ balancing delay in front of a clock gate below it when an SRAM branch leaving th
 late, in a clean checkout with an empty build folder: `key_window` came out 7.5 ps early and
 every own check passed, but sign-off failed `electrical` on 48 pins over the 320 ps slew limit
 whose routed wires were up to 14.2% slower than the global route's estimate (design review M11).
-The flow of commit fbdae0c repairs slew with a 15% margin at the end of global routing; run 12
-carries it. `signoff/pending` is empty. Also open: the ECO's mode with new wires
+The flow of commit fbdae0c repairs slew with a 15% margin at the end of global routing. Run 12
+takes run 11's tree database through that global route and a new detailed route; the ECO's
+check with the extracted wires found no pin over the slew limit, against 48 in run 11. Run 12's
+sign-off had not run when this was written, so main is not signed off. `signoff/pending` is
+empty. Also open: the ECO's mode with new wires
 (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the whole block again
 when given a few changed nets (design review M5).
 
