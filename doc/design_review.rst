@@ -427,5 +427,6 @@ the later runs left open is listed here in the same way.
        setup and hold, and writes the route guides again (``flow/grt_slew.tcl``, commit
        fbdae0c). On run 11's tree it buffered 12 nets with 20 buffers.
      - the ECO's slew check on run 12's routed database with extracted parasitics (0 pins over
-       the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12 had not run
-       at this commit
+       the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12's final
+       database (13 of 13 items passed; that sign-off was stopped before its end, as the README's
+       status says)

@@ -116,7 +116,10 @@ writes the route guides again; global route gets a stamp of its own. Run 12 runs
 run 11's results up to the tree stage copied in, whose inputs are unchanged): the hook found 12
 nets over the reduced limit and buffered them with 20 buffers, the detailed route ended with 0
 violations, and the ECO's slew check with the extracted wires found no pin over the limit
-before any repair. Run 12's record follows its sign-off.
+before any repair. Its sign-off passed the 15 checks that had reported, ``electrical`` (13 of
+13 items), ``slack`` (36 of 36) and ``lvs`` among them, and was stopped unfinished at the
+session's end; ``check-clocks`` on it put ``key_window`` at -7.4 ps and every group within
+14.0 ps at SS. Run 12's record follows a whole sign-off.
 
 The project's own checks
 ------------------------

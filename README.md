@@ -29,8 +29,13 @@ whose routed wires were up to 14.2% slower than the global route's estimate (des
 The flow of commit fbdae0c repairs slew with a 15% margin at the end of global routing. Run 12
 takes run 11's tree database through that global route and a new detailed route; the ECO's
 check with the extracted wires found no pin over the slew limit, against 48 in run 11. Run 12's
-sign-off had not run when this was written, so main is not signed off. `signoff/pending` is
-empty. Also open: the ECO's mode with new wires
+sign-off passed the 15 checks that had reported, `electrical` (13 of 13 items), `slack` (36 of
+36) and `lvs` among them, and was then stopped unfinished at the session's end, before
+`macros`, `gatesim`, `exceptions`, `clocks`, `constrained`, `sdc`, `power`, `ir`, `routing`,
+`drc`, `mutants`, `rtl` and `goals` had reported. Of the project's own checks on run 12,
+`check-vt` (5.0%), `check-hold-buffers` (5.42%) and `check-clocks` (every group within 14.0 ps
+at SS, `key_window` at -7.4 ps) passed; `check-idle-power` and `check-scan-flush` were stopped
+with it. So main is not signed off. `signoff/pending` is empty. Also open: the ECO's mode with new wires
 (`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the whole block again
 when given a few changed nets (design review M5).
 
