@@ -415,8 +415,8 @@ the later runs left open is listed here in the same way.
        branch is still late at the gate's output (``skew_lift_gate`` in ``flow/skew.tcl``,
        commit 64f5541). In run 11 it moved the two buffers, and ``key_window`` measured -7.5 ps
        against plan at SS; the gate's enable check kept 43.6 ps of setup slack at SS.
-     - ``check-clocks`` on run 11 (all 14 groups within 14.3 ps at SS); OpenSTA on run 11's
-       views for the enable check
+     - ``check-clocks`` on run 11 (all 14 groups within 14.3 ps at SS) and on run 12 (within
+       14.0 ps, ``key_window`` at -7.4 ps); OpenSTA on run 11's views for the enable check
    * - M11
      - Run 11's detailed routes left 48 pins over the 320 ps slew limit at SS, the loads of
        three nets beside the key window whose SLVT drivers the ECO could not make faster. With
@@ -428,5 +428,4 @@ the later runs left open is listed here in the same way.
        fbdae0c). On run 11's tree it buffered 12 nets with 20 buffers.
      - the ECO's slew check on run 12's routed database with extracted parasitics (0 pins over
        the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12's final
-       database (13 of 13 items passed; that sign-off was stopped before its end, as the README's
-       status says)
+       database (13 of 13 items passed, in the whole sign-off that ended in SIGNOFF PASS)

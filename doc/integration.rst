@@ -8,13 +8,14 @@ microsecond tick and the test controls. What it does at its ports is specified i
 document, and the plan explains how it is built. These notes give what the SoC team needs to
 place, connect, clock, power and test it.
 
-The figures below come from run 10, whose record is "The commit bound with 256-bit keys". It
-built the RTL of commit 027c97e with ``make signoff`` from a clean checkout. Its sign-off
+The figures below come from run 12, whose record is "The slew margin at global route". It
+built the RTL of commit 027c97e with the flow of commit fbdae0c. Run 11's databases up to the
+clock tree were reused, because the inputs of those stages had not changed, and ``make
+signoff`` ran global route, detailed route, the ECO, the GDS and the sign-off. The sign-off
 passes, with 28 checks passed and six that had nothing to judge, and ``signoff/pending`` is
-empty. The sign-off was run without its release option. The project's own clock check fails
-one skew group at SS (``key_window``, 24.7 ps late against a 20 ps tolerance), which is the
-first open item at the end. Every figure here can be refreshed from ``make views`` and the
-record of a later run.
+empty. It was run without its release option. The project's own checks pass on the final
+database as well, with sign-off's parasitics. Every figure here can be refreshed from ``make
+views`` and the record of a later run.
 
 Views
 -----
@@ -22,10 +23,10 @@ Views
 ``make views`` writes the views into ``build/views`` from the final database and reads each one
 back with the tool that uses it. ``VIEWS_RESULTS`` names the flow results to take, so a finished
 run can be used as it stands, and ``VIEWS_SKEW_SCHEDULE`` the skew schedule that it was built
-with, and ``VIEWS_DIR`` the folder to write. Run 10 was built with the schedule in
+with, and ``VIEWS_DIR`` the folder to write. Run 12 was built with the schedule in
 ``flow/skew_schedule.txt``, so its views were made with::
 
-    make views VIEWS_RESULTS=$(pwd)/build/run10/results/asap7/lassen_psr/base VIEWS_DIR=build/run10/views
+    make views VIEWS_RESULTS=$(pwd)/build/run12/results/asap7/lassen_psr/base VIEWS_DIR=build/run12/views
 
 Nothing under ``build/`` is committed.
 
@@ -51,7 +52,7 @@ Nothing under ``build/`` is committed.
      - OpenSTA (both link, and every instance of the second is on both supplies)
    * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
      - parasitics extracted with the flow's RC rules, one session a corner
-     - OpenSTA on the netlist: every driver with a load is annotated (in run 10, 586 drivers
+     - OpenSTA on the netlist: every driver with a load is annotated (in run 12, 586 drivers
        have no load)
    * - ``lassen_psr_func.sdc``, ``lassen_psr_shift.sdc``
      - constraints of both modes as plain SDC, each exception with its reason above it
@@ -75,8 +76,8 @@ Pins
 
 The block is 229.235 um wide and 164.818 um high. Signal pins are on M4 on the east and west
 edges and on M5 on the north and south edges, in the order that the pin placer chose. The
-abstract has every coordinate. The ranges below are the pin centres of run 10 and move with
-every run.
+abstract has every coordinate. The ranges below are the pin centres of run 12, and they move
+whenever the placement changes.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ every run.
    * - edge
      - ports
      - clock
-     - position in run 10
+     - position in run 12
    * - north
      - ``clk_core``, ``clk_sw``, ``hclk``, ``scan_clk``
      - (clocks)
@@ -185,33 +186,40 @@ for.
    * - ``clk_core``
      - 1.0 ns
      - 10,154
-     - 267.2 to 326.3 ps
-     - 168.7 to 215.0 ps
-     - 59.1 ps, 46.3 ps
-     - 266.6 ps, 170.1 ps
+     - 263.1 to 322.6 ps
+     - 164.7 to 212.3 ps
+     - 59.5 ps, 47.6 ps
+     - 264.8 ps, 168.6 ps
    * - ``clk_sw``
      - 3.2 ns
      - 29
-     - 114.6 to 115.5 ps
-     - 69.9 to 71.0 ps
-     - 0.9 ps, 1.1 ps
-     - 106.0 ps, 65.4 ps
+     - 114.7 to 115.7 ps
+     - 70.0 to 71.1 ps
+     - 1.0 ps, 1.1 ps
+     - 106.1 ps, 65.5 ps
    * - ``hclk``
      - 2.0 ns
      - 155
-     - 160.4 to 170.9 ps
-     - 102.2 to 113.8 ps
-     - 10.5 ps, 11.6 ps
-     - 154.0 ps, 100.7 ps
+     - 161.0 to 171.0 ps
+     - 102.4 to 113.4 ps
+     - 10.0 ps, 11.0 ps
+     - 154.3 ps, 100.6 ps
 
 The insertion and skew columns are late arrivals with the 5% derate, a ``BUFx4_ASAP7_75t_R``
-at the clock pin and the flow's extracted parasitics, from run 10 (``make views``, which runs
+at the clock pin and the flow's extracted parasitics, from run 12 (``make views``, which runs
 the same clock check as ``make check-targets``). The last column is the mean of early and late
-arrivals over all registers of the clock, as the port budgets use it. For ``hclk`` the
-register nearest that mean is the lockup latch ``scan_lockup_0``, so the AHB-Lite budgets
-count from its clock pin. ``scan_clk`` enters through its own input buffer
-(``scan_clk_root_buf``, a ``BUFx12f``) and reaches every register through the three muxes in
-the shift mode, at a mean of 309.0 ps at SS and 199.2 ps at FF by the shift SDC's reference.
+arrivals over all registers of the clock, as the port budgets use it. In run 12 the registers
+nearest those means are ``u_seqcheck.u_commit_queue.entry_state_q[850]`` for ``clk_core``,
+``u_ingress.u_write.write_gray[2]`` for ``clk_sw`` and ``u_hostif.u_ahb_slave.req_wdata[60]``
+for ``hclk``. ``scan_clk`` enters through its own input buffer (``scan_clk_root_buf``, a
+``BUFx12f``) and reaches every register through the three muxes in the shift mode, at a mean
+of 308.0 ps at SS and 198.4 ps at FF by the shift SDC's reference.
+
+Every scheduled group is realized within 14.0 ps of its plan at SS in run 12, against the
+20 ps tolerance, and ``skew_schedule.rst`` gives each offset at SS and FF. The furthest from
+plan is ``hash_way0``, 14.0 ps early. ``key_window`` is 7.4 ps early (-87.4 ps against a plan
+of -80 ps). Its branch leaves the crypto clock gate ahead of the buffers that balance the
+gate's subtree, because those buffers now sit below the gate on the flops' side.
 
 The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
 edge at the pin, with no driver, to every register and SRAM clock pin under the early and late
@@ -224,14 +232,14 @@ derates, so their range is wider than the table's and sits lower. For a rising e
      - SS model, min to max
      - FF model, min to max
    * - ``clk_core``
-     - 154.9 to 283.1 ps
-     - 106.3 to 195.0 ps
+     - 153.0 to 280.0 ps
+     - 105.3 to 192.5 ps
    * - ``clk_sw``
-     - 80.0 to 88.3 ps
+     - 80.1 to 88.4 ps
      - 55.1 to 59.8 ps
    * - ``hclk``
-     - 122.7 to 140.3 ps
-     - 85.2 to 100.3 ps
+     - 123.1 to 140.2 ps
+     - 85.3 to 99.9 ps
 
 Resets
 ------
@@ -288,7 +296,7 @@ flop, and ``scan_clk`` shifts them at 100 MHz.
 
    * - chain
      - ``scan_in``, ``scan_out`` bit
-     - flops in run 10
+     - flops in run 12
      - ``scan_out`` against ``scan_in``
    * - 0, 2, 5
      - the chain number
@@ -301,7 +309,7 @@ flop, and ``scan_clk`` shifts them at 100 MHz.
 
 The 10,909 flops shift in 1,364 ``scan_clk`` cycles, 13.6 us a load at 100 MHz. A chain that
 passes from one clock tree to the next goes through a negative-level lockup latch, clocked by
-the tree it leaves. In run 10 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
+the tree it leaves. In run 12 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
 and end on a ``clk_core`` flop, with three lockup latches:
 
 .. list-table::
@@ -321,17 +329,17 @@ and end on a ``clk_core`` flop, with three lockup latches:
      - ``clk_core`` (the last 64 flops of chain 7)
 
 Each latch is placed beside the flop that launches into it before the clock tree is built, so
-the tree builder clusters it with that flop. In run 10 ``scan_lockup_2`` sits in the same row
+the tree builder clusters it with that flop. In run 12 ``scan_lockup_2`` sits in the same row
 as its ``clk_sw`` leaf buffer (``clkbuf_2_1__f_sw_clk``), 3.2 um from it, where run 08 had left
-it 49 um away with 64 ps of clock slew at TT. In run 10's sign-off no clock pin is over 60 ps
-at TT, and the worst is 42.8 ps at a flop of the sequence checker
+it 49 um away with 64 ps of clock slew at TT. In run 12's sign-off no clock pin is over 60 ps
+at TT, and the worst is 42.4 ps at a flop of the sequence checker
 (``u_seqcheck.data_seq_q[4]``).
 
-The scan flush of run 10 (``make check-targets``) shifted a pattern through all eight chains of
+The scan flush of run 12 (``make check-targets``) shifted a pattern through all eight chains of
 the final netlist with no wrong bit, in a simulation without delays, and found the chain lengths
 and polarities above. The lockup latches and their clocks are those of the final netlist.
-Shift-mode timing is met in the sign-off of run 10, with a worst hold slack of +27.5 ps at SS
-and +8.5 ps at FF and a worst setup slack of +871.4 ps at SS.
+Shift-mode timing is met in the sign-off of run 12, with a worst hold slack of +32.3 ps at SS
+and +7.6 ps at FF and a worst setup slack of +861.2 ps at SS.
 
 Power
 -----
@@ -362,11 +370,11 @@ Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um p
 SRAM's M4 supply pins join the M5 straps. The M8 straps lie half a pitch away from the M6
 straps and are fed from M5 through via stacks, and M8 joins M9. Vias from M6 straight up to M8
 would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's ``drc``
-passes on run 10 (3 of 3 items), with its deck run on 79 of the die's 391 windows. Signals use
+passes on run 12 (3 of 3 items), with its deck run on 79 of the die's 391 windows. Signals use
 M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes no signal over the block
 and keeps its own M8 off it.
 
-Static IR drop in run 10 is 2.30% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_hi``
+Static IR drop in run 12 is 2.30% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_hi``
 macro) and 2.35% on ``VSS`` (16.5 mV, worst at ``fifo_lo``), against the
 specification's 3% per rail, with the supplies fed over the M9 pins. This is an estimate. It
 rests on the workload's 81.8 mW at TT, of which 59.5 mW are in the SRAMs and come from their
@@ -385,10 +393,9 @@ offsets of the SRAM clock groups, the power and the IR drop.
 Open items
 ----------
 
-The sign-off of run 10 leaves ``signoff/pending`` empty. Two items stay open outside it: the
-``key_window`` clock offset, which the project's own clock check fails at SS, and the ECO mode
-that makes new wires, which run 10 did not use. They affect integration where the last column
-says so.
+The sign-off of run 12 leaves ``signoff/pending`` empty, and the project's own checks pass on
+its final database. One item stays open outside them, the ECO mode that makes new wires, which
+run 12 did not use.
 
 .. list-table::
    :header-rows: 1
@@ -396,26 +403,19 @@ says so.
    * - item
      - state
      - effect on integration
-   * - ``key_window`` clock offset
-     - 24.7 ps late at SS against its plan of -80 ps (realized -55.3 ps), over the 20 ps
-       tolerance, so the clock check of run 10 fails this group. Its branch leaves the crypto
-       clock gate's output. The ECO swapped the two LVT balancing buffers above that gate to
-       SLVT, which took the branch from +30.3 to +24.8 ps by the ECO's own measure, and it
-       stays late
-     - none at the ports. The sign-off's setup and hold pass with this offset, with a worst
-       setup slack of +10.7 ps at SS
    * - ECO with new wires (``ECO_REROUTE=1``, M5 in the design review)
-     - off. Run 10's ECO made flavor swaps only, which keep every wire, and the mode with new
+     - off. Run 12's ECO made flavor swaps only, which keep every wire, and the mode with new
        wires has no routed result
      - none, since the delivered layout does not depend on it
 
 The commit bound of V1 in the design review is closed by the RTL of commit 027c97e, which run
-10 built. The word that holds the tag's last byte waits in the FIFO until crypto has both
+12 built. The word that holds the tag's last byte waits in the FIFO until crypto has both
 E(K, J0), and a frame's last word, whose length and flags are taken from the head of the FIFO,
 waits until the tag may go. The bound now holds for 128- and 256-bit keys in every bench case.
-The twelve bench runs of run 10's sign-off pass, and so do the four cases that only
-``make bench`` runs (``v1_commit_bound``, ``v1_commit_bound_256``, ``v1_line_rate`` and
-``v2_error_queue``) on the same RTL. There is no ``make bench-misses`` target any more.
+The twelve bench runs of run 12's sign-off pass. The four cases that only ``make bench`` runs
+(``v1_commit_bound``, ``v1_commit_bound_256``, ``v1_line_rate`` and ``v2_error_queue``) passed
+on the same RTL in run 10 and were not run again for run 12. There is no ``make bench-misses``
+target any more.
 
 Also not run for these notes: a second extraction corner (the kit has one set of rules),
 power-aware simulation, and any timing with SRAM views other than typical.

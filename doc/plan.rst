@@ -429,7 +429,7 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 10 ("The commit bound with 256-bit keys"), from
+The realized offsets below are those of run 12 ("The slew margin at global route"), from
 its final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
 ``make views`` writes this table (``scripts/views/skew_table.tcl``, from the clock check at SS
 and FF) into ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against
@@ -445,82 +445,82 @@ the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to t
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -55.3
-     - -33.8
-     - +24.7 (over 20)
+     - -87.4
+     - -54.4
+     - -7.4
    * - ``writer_state``
      - -80
-     - -86.3
-     - -55.2
-     - -6.3
+     - -73.7
+     - -48.1
+     - +6.3
    * - ``image0``
      - -80
-     - -80.6
-     - -50.6
-     - -0.6
+     - -76.8
+     - -46.2
+     - +3.2
    * - ``image1``
      - -80
-     - -79.3
-     - -49.1
-     - +0.7
+     - -82.6
+     - -51.6
+     - -2.6
    * - ``image2``
      - -80
-     - -71.0
-     - -46.5
-     - +9.0
+     - -73.4
+     - -48.1
+     - +6.6
    * - ``image3``
      - -80
-     - -71.2
-     - -46.7
-     - +8.8
+     - -71.4
+     - -48.4
+     - +8.6
    * - ``hash_way0``
      - -40
-     - -36.8
-     - -21.5
-     - +3.2
+     - -54.0
+     - -30.1
+     - -14.0
    * - ``hash_way1``
      - -40
-     - -42.0
-     - -26.2
-     - -2.0
+     - -39.7
+     - -24.1
+     - +0.3
    * - ``reader_cfg``
      - -40
-     - -37.6
-     - -21.5
-     - +2.4
+     - -33.3
+     - -17.8
+     - +6.7
    * - ``fifo_lo``
      - 0
      - +9.5
-     - +3.3
+     - +3.5
      - +9.5
    * - ``fifo_hi``
      - 0
-     - -1.7
-     - +0.2
-     - -1.7
+     - +7.6
+     - +9.1
+     - +7.6
    * - ``aes_loop``
      - 0
-     - +5.8
-     - +4.8
-     - +5.8
+     - +8.1
+     - +5.6
+     - +8.1
    * - ``ghash_loop``
      - 0
+     - +6.8
      - +3.7
-     - +2.0
-     - +3.7
+     - +6.8
    * - ``writer_loop``
      - 0
-     - -6.2
-     - -5.0
-     - -6.2
+     - -10.9
+     - -8.5
+     - -10.9
 
-In run 10, 13 of the 14 groups are within the 20 ps tolerance at SS, the largest of them
-``fifo_lo`` at +9.5 ps. ``key_window`` is 24.7 ps late, so the clock check fails it. Its branch
-leaves the output of the crypto clock gate and has no cell of its own left to swap. The ECO
-therefore swapped the two LVT balancing buffers above that gate to SLVT, which took the branch
-from +30.3 to +24.8 ps by the ECO's own measure, and it stays late. The flops outside the
-schedule see this insertion delay and skew in the same run, within the 350 ps for every clock
-and the 80 ps of skew for ``clk_core``:
+In run 12 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
+``hash_way0`` at -14.0 ps. ``key_window`` is 7.4 ps early, against 24.7 ps late in run 10,
+because its branch no longer sees the balancing delay in front of the crypto gate. The ECO
+swapped the delay cells of three branches (``image2``, ``fifo_lo``, ``writer_state``) to SLVT,
+which took each about 4 ps earlier by its own measure. The flops outside the schedule see this
+insertion delay and skew in the same run, within the 350 ps for every clock and the 80 ps of
+skew for ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -533,22 +533,22 @@ and the 80 ps of skew for ``clk_core``:
      - skew at FF (ps)
    * - ``clk_core``
      - 10154
-     - 267.2 to 326.3
-     - 59.1
-     - 168.7 to 215.0
-     - 46.3
+     - 263.1 to 322.6
+     - 59.5
+     - 164.7 to 212.3
+     - 47.6
    * - ``clk_sw``
      - 29
-     - 114.6 to 115.5
-     - 0.9
-     - 69.9 to 71.0
+     - 114.7 to 115.7
+     - 1.0
+     - 70.0 to 71.1
      - 1.1
    * - ``hclk``
      - 155
-     - 160.4 to 170.9
-     - 10.5
-     - 102.2 to 113.8
-     - 11.6
+     - 161.0 to 171.0
+     - 10.0
+     - 102.4 to 113.4
+     - 11.0
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
@@ -806,7 +806,7 @@ nets with SLVT drivers beside the key window that measured 283.4 to 312.7 ps wit
 parasitics and up to 357.0 ps extracted, 14.2% more; no flavor swap could repair them. On run
 11's tree the margin buffered 12 nets with 20 buffers and needed 3 more hold buffers, and
 after the detailed route of run 12 the ECO's check with the extracted wires found no pin over
-the limit.
+the limit. Sign-off's ``electrical`` check passed on run 12's final database at SS, TT and FF.
 
 The ECO stage (``flow/eco.tcl``) starts from the routed database with its wires
 extracted, and repairs slew and setup by procedures of its own (``flow/eco_sizing.tcl``) that

@@ -7,7 +7,7 @@ into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with 11 SRAMs.
 
-![Run 10, the layout of the present RTL](runs/10-commit-bound.png)
+![Run 12, the layout of main](runs/12-slew-margin.png)
 
 **Release 1.0: signed off.** Release 1.0 of lassen_psr is commit 4d3b588 (tag `release-1.0`).
 Its database is that of run 09 (runs/09-make-signoff), built from the RTL of commit 5df69c7 with
@@ -16,28 +16,20 @@ Its database is that of run 09 (runs/09-make-signoff), built from the RTL of com
 sign-off (`signoff run signoff/lassen_psr.toml --release`) on that commit ended in
 `SIGNOFF PASS lassen_psr: 29 passed`.
 
-**Main since the release: not signed off yet.** The RTL of main (commit 027c97e) fixes finding
-V1 of the design review: the commit bound now holds with 256-bit keys and for frames at line
-rate into an idle block. Run 10 (runs/10-commit-bound) built it with the flow of commit 0c120ff
-and ended in `SIGNOFF PASS lassen_psr: 28 passed`, but missed one own check: `key_window`'s
-clock was 24.7 ps from its plan against a tolerance of 20 (design review M10). Run 11
-(runs/11-gate-delay) built the same RTL with the tree script of commit 64f5541, which moves the
-balancing delay in front of a clock gate below it when an SRAM branch leaving that gate is still
-late, in a clean checkout with an empty build folder: `key_window` came out 7.5 ps early and
-every own check passed, but sign-off failed `electrical` on 48 pins over the 320 ps slew limit
-whose routed wires were up to 14.2% slower than the global route's estimate (design review M11).
-The flow of commit fbdae0c repairs slew with a 15% margin at the end of global routing. Run 12
-takes run 11's tree database through that global route and a new detailed route; the ECO's
-check with the extracted wires found no pin over the slew limit, against 48 in run 11. Run 12's
-sign-off passed the 15 checks that had reported, `electrical` (13 of 13 items), `slack` (36 of
-36) and `lvs` among them, and was then stopped unfinished at the session's end, before
-`macros`, `gatesim`, `exceptions`, `clocks`, `constrained`, `sdc`, `power`, `ir`, `routing`,
-`drc`, `mutants`, `rtl` and `goals` had reported. Of the project's own checks on run 12,
-`check-vt` (5.0%), `check-hold-buffers` (5.42%) and `check-clocks` (every group within 14.0 ps
-at SS, `key_window` at -7.4 ps) passed; `check-idle-power` and `check-scan-flush` were stopped
-with it. So main is not signed off. `signoff/pending` is empty. Also open: the ECO's mode with new wires
-(`ECO_REROUTE=1`) is off, because this OpenROAD's detailed router routed the whole block again
-when given a few changed nets (design review M5).
+**Main: signed off in run 12.** The RTL of main (commit 027c97e) fixes finding V1 of the
+design review: the commit bound now holds with 256-bit keys and for frames at line rate into an
+idle block. Run 12 (runs/12-slew-margin) built it with the flow of commit fbdae0c, which moves
+the balancing delay in front of a clock gate below it when an SRAM branch leaving that gate is
+still late (design review M10) and repairs slew with a 15% margin at the end of global routing
+(design review M11). It ended in `SIGNOFF PASS lassen_psr: 28 passed`, and every project check
+passed on its final database (`make check-targets` with sign-off's parasitics). Run 12 took
+run 11's databases up to the clock tree, whose inputs are unchanged, and built global route,
+detailed route, the ECO, the GDS and the sign-off in its own folder. Run 13 builds the same RTL
+and flow again from a clean checkout with an empty build folder; its synthesis and placement
+databases are byte for byte run 12's, and it had not reached the GDS when this was written.
+`signoff/pending` is empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off,
+because this OpenROAD's detailed router routed the whole block again when given a few changed
+nets (design review M5).
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
 a reason from a report, a review or a failing test. The changes since, each with its reason in
@@ -46,33 +38,33 @@ rate (commits a429fce and 027c97e). No bench case is left failing.
 
 ## Targets
 
-Figures at SS unless stated, from run 10 (RTL of commit 027c97e; flow, ECO and sign-off of
-commit 0c120ff) where no other run is named. Timing, power and IR come from sign-off, clock,
+Figures at SS unless stated, from run 12 (RTL of commit 027c97e; flow, ECO and sign-off of
+commit fbdae0c) where no other run is named. Timing, power and IR come from sign-off, clock,
 SLVT, hold-cell and idle-power figures from the project's checks on sign-off's parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +10.7 ps at SS in func (`key_256` to `aes_key_q[112]`) | runs/10-commit-bound |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | runs/10-commit-bound |
-| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench`, run 10 |
-| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench`, run 10 |
-| smallest AES-256 frame | at least 5 Gb/s | 5.22 Gb/s | bench `workload`, sign-off `bench`, run 10 |
+| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +10.6 ps at SS in func (`u_parser.u_control.state[1]` to `u_parser.u_frame_aligner.win_data[45]`) | runs/12-slew-margin |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | runs/12-slew-margin |
+| AES-128 rate | at most 11 core cycles per block | 11.00 | bench `workload`, sign-off `bench`, run 12 |
+| AES-256 rate | at most 15 core cycles per block | 15.00 | bench `workload`, sign-off `bench`, run 12 |
+| smallest AES-256 frame | at least 5 Gb/s | 5.22 Gb/s | bench `workload`, sign-off `bench`, run 12 |
 | image commit | 14 cycles after the tag leaves the FIFO | met by every frame of every bench run, timed by the assertion in `message_control` from the last read of the tag's last word, with 128- and 256-bit keys (`v1_commit_bound`, `v1_commit_bound_256`, `v1_line_rate`); 13 cycles from `tlast` at the ports in `workload` | `make bench` on commit 027c97e |
-| size | about 50,000 cells (estimate) | 86,292 after synthesis (sign-off's count), 100,000 allowed by the locked limit; 93,364 placed cells in the final database | runs/10-commit-bound |
-| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 229.24 x 164.82 um, 37,782 um2 | runs/10-commit-bound, sign-off `goals` |
-| SLVT share | at most 28% of cells | 4.6% | runs/10-commit-bound, `check-vt` |
-| hold | closed at SS and FF | met in both modes at every corner, worst +8.5 ps at FF (shift) | runs/10-commit-bound |
-| core skew, insertion | 80 ps, 350 ps | 59.2 ps and 326.3 ps at SS; 46.3 ps and 215.0 ps at FF | runs/10-commit-bound, `check-clocks` |
-| scheduled offsets | within 120 ps, realized within 20 ps | 13 of 14 groups within 20 ps at SS (the widest `fifo_lo` at 9.5 ps); missed: `key_window` at 24.7 ps | runs/10-commit-bound, `check-clocks` |
-| clock slew | sign-off's limits | passes at SS, TT and FF; worst 42.8 ps at TT against 60 | runs/10-commit-bound, sign-off `clocks` |
-| hold buffers | under 10% of cell area | 9,194 cells, 5.45% | runs/10-commit-bound, `check-hold-buffers` |
-| idle power | at most 15% of full load | 12.8% at SS (2.896 mW against 22.646 mW) | runs/10-commit-bound, `check-idle-power` |
-| static IR drop | 3% per rail | 2.35% on VSS (16.5 mV, worst at `fifo_lo`) and 2.30% on VDD (16.1 mV, worst at `fifo_hi`), on the workload's 81.8 mW at TT, fed over the M9 pins | runs/10-commit-bound, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | pass | runs/10-commit-bound, sign-off `drc`, `lvs` |
-| scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops (10,909 flops), three lockup latches beside their launching flops; flush passes | runs/10-commit-bound, `check-scan-flush` |
+| size | about 50,000 cells (estimate) | 86,292 after synthesis (sign-off's count), 100,000 allowed by the locked limit; 93,350 standard cells in the final netlist | runs/12-slew-margin |
+| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 229.24 x 164.82 um, 37,782 um2 | runs/12-slew-margin, sign-off `goals` |
+| SLVT share | at most 28% of cells | 5.0% | runs/12-slew-margin, `check-vt` |
+| hold | closed at SS and FF | met in both modes at every corner, worst +7.6 ps at FF (shift) | runs/12-slew-margin |
+| core skew, insertion | 80 ps, 350 ps | 59.5 ps and 322.6 ps at SS; 47.7 ps and 212.3 ps at FF | runs/12-slew-margin, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS, the widest `hash_way0` at -14.0 ps (`key_window` -7.4 ps) | runs/12-slew-margin, `check-clocks` |
+| clock slew | sign-off's limits | passes at SS, TT and FF; worst 42.4 ps at TT against 60 | runs/12-slew-margin, sign-off `clocks` |
+| hold buffers | under 10% of cell area | 9,154 cells, 5.42% | runs/12-slew-margin, `check-hold-buffers` |
+| idle power | at most 15% of full load | 12.9% at SS (2.929 mW against 22.707 mW) | runs/12-slew-margin, `check-idle-power` |
+| static IR drop | 3% per rail | 2.35% on VSS (16.5 mV, worst at `fifo_lo`) and 2.30% on VDD (16.1 mV, worst at `fifo_hi`), on the workload's 81.8 mW at TT, fed over the M9 pins | runs/12-slew-margin, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | pass | runs/12-slew-margin, sign-off `drc`, `lvs` |
+| scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops (10,909 flops), three lockup latches beside their launching flops; flush passes | runs/12-slew-margin, `check-scan-flush` |
 | four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` on commit 027c97e |
-| testbench coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage`, run 10 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 10 |
+| testbench coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage`, run 12 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 12 |
 
 ## Layout of the repository
 
