@@ -134,12 +134,24 @@ chains (1,363 and 1,364 flops, 200 or 201 bits compared on each, none wrong). Bo
 
     views: every view written to /var/cache/lassen_psr/build/run12/views and read back
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 1f6d532 (tag ``release-1.1``), which records this run. The sign-off's
+release run, ``signoff run signoff/lassen_psr.toml --release -D flow=build/run12 -j 10``, ran
+on that commit against this run's database, beside run 13's global route, whose detailed route
+was held for its last four minutes::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lassen_psr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What stays open or unchecked
 ----------------------------
 
 * Synthesis, floorplan, placement and the clock tree were not run in this run's folder but
   taken from run 11. Run 13 rebuilds the same flow from a clean checkout with an empty build
-  folder; its synthesis and placement databases have the same MD5 sums as run 12's
-  (``1_2_yosys.v``, ``3_3_place_gp.odb``, ``3_place.odb``), and it had not reached the GDS when
+  folder; its synthesis, placement and clock tree databases have the same MD5 sums as run
+  12's (``1_2_yosys.v``, ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``), and it had not reached the GDS when
   this record was written.
 * The ECO mode with new wires (``ECO_REROUTE=1``) stays off (design review M5).

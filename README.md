@@ -7,29 +7,29 @@ into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with 11 SRAMs.
 
-![Run 12, the layout of main](runs/12-slew-margin.png)
+![Run 12, the layout of release 1.1](runs/12-slew-margin.png)
 
-**Release 1.0: signed off.** Release 1.0 of lassen_psr is commit 4d3b588 (tag `release-1.0`).
-Its database is that of run 09 (runs/09-make-signoff), built from the RTL of commit 5df69c7 with
-`make FLOW_BUILD=build/run09 NUM_CORES=12 signoff` in a clean checkout, which ended in
-`SIGNOFF PASS lassen_psr: 28 passed` with every own check passing. The release run of the
-sign-off (`signoff run signoff/lassen_psr.toml --release`) on that commit ended in
-`SIGNOFF PASS lassen_psr: 29 passed`.
+**Release 1.1: signed off.** Release 1.1 of lassen_psr is commit 1f6d532 (tag `release-1.1`).
+Its RTL (commit 027c97e) fixes finding V1 of the design review: the commit bound now holds with
+256-bit keys and for frames at line rate into an idle block. Its database is that of run 12
+(runs/12-slew-margin), built with the flow of commit fbdae0c, which moves the balancing delay in
+front of a clock gate below it when an SRAM branch leaving that gate is still late (design
+review M10) and repairs slew with a 15% margin at the end of global routing (design review
+M11). `make FLOW_BUILD=build/run12 NUM_CORES=12 signoff` ended in
+`SIGNOFF PASS lassen_psr: 28 passed`, and every project check passed on the final database
+(`make check-targets` with sign-off's parasitics). The release run of the sign-off
+(`signoff run signoff/lassen_psr.toml --release -D flow=build/run12`) on commit 1f6d532 ended
+in `SIGNOFF PASS lassen_psr: 29 passed`. Run 12 took run 11's databases up to the clock tree,
+whose inputs are unchanged, and built global route, detailed route, the ECO, the GDS and the
+sign-off in its own folder. Run 13 builds the same RTL and flow again from a clean checkout
+with an empty build folder; its synthesis, placement and clock tree databases are byte for
+byte run 12's, and it had not reached the GDS when this was written. `signoff/pending` is
+empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this
+OpenROAD's detailed router routed the whole block again when given a few changed nets (design
+review M5).
 
-**Main: signed off in run 12.** The RTL of main (commit 027c97e) fixes finding V1 of the
-design review: the commit bound now holds with 256-bit keys and for frames at line rate into an
-idle block. Run 12 (runs/12-slew-margin) built it with the flow of commit fbdae0c, which moves
-the balancing delay in front of a clock gate below it when an SRAM branch leaving that gate is
-still late (design review M10) and repairs slew with a 15% margin at the end of global routing
-(design review M11). It ended in `SIGNOFF PASS lassen_psr: 28 passed`, and every project check
-passed on its final database (`make check-targets` with sign-off's parasitics). Run 12 took
-run 11's databases up to the clock tree, whose inputs are unchanged, and built global route,
-detailed route, the ECO, the GDS and the sign-off in its own folder. Run 13 builds the same RTL
-and flow again from a clean checkout with an empty build folder; its synthesis and placement
-databases are byte for byte run 12's, and it had not reached the GDS when this was written.
-`signoff/pending` is empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off,
-because this OpenROAD's detailed router routed the whole block again when given a few changed
-nets (design review M5).
+Release 1.0 (commit 4d3b588, tag `release-1.0`) is run 09's database (runs/09-make-signoff),
+from the RTL of commit 5df69c7, whose commit bound failed with 256-bit keys.
 
 **RTL freeze:** declared at commit d216790, the RTL of run 05. From here on an RTL change needs
 a reason from a report, a review or a failing test. The changes since, each with its reason in
@@ -113,7 +113,7 @@ and the global placer (5.5 minutes) are almost all of it. Placing without the ti
 mode would bring CI to about 18 minutes, but CI would then judge another netlist than the full
 flow's. Reusing the synthesized netlist of an earlier run with the same RTL, tools and settings
 would save about 10 minutes, and needs a cache on the CI machine outside the checkout. On a
-clean clone of the release commit, with 4 flow threads and 3 for the sign-off on a machine that
+clean clone of release 1.0's commit, with 4 flow threads and 3 for the sign-off on a machine that
 ran another sign-off beside it, `.ci/run` passed all 10 steps in 27 min 42 s, of which the
 flow through placement took 24 min 19 s. On a clean clone of commit f891c8c (run 10's RTL and
 flow), the same way on an otherwise idle machine, it passed all 10 steps in 29 min 29 s (the flow
