@@ -413,8 +413,8 @@ The commit bound of V1 in the design review is closed by the RTL of commit 027c9
 E(K, J0), and a frame's last word, whose length and flags are taken from the head of the FIFO,
 waits until the tag may go. The bound now holds for 128- and 256-bit keys in every bench case.
 The twelve bench runs of run 12's sign-off pass. The four cases that only ``make bench`` runs
-(``v1_commit_bound``, ``v1_commit_bound_256``, ``v1_line_rate`` and ``v2_error_queue``) passed
-on the same RTL in run 10 and were not run again for run 12. There is no ``make bench-misses``
+(``v1_commit_bound``, ``v1_commit_bound_256``, ``v1_line_rate`` and ``v2_error_queue``) pass
+on the same RTL as well (``make bench`` in run 13's checkout). There is no ``make bench-misses``
 target any more.
 
 Also not run for these notes: a second extraction corner (the kit has one set of rules),

@@ -139,8 +139,8 @@ Release 1.1
 
 Release 1.1 is commit 1f6d532 (tag ``release-1.1``), which records this run. The sign-off's
 release run, ``signoff run signoff/lassen_psr.toml --release -D flow=build/run12 -j 10``, ran
-on that commit against this run's database, beside run 13's global route, whose detailed route
-was held for its last four minutes::
+on that commit against this run's database, beside run 13's clock tree and global route. Run
+13's detailed route was held while the release run finished, for four minutes::
 
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
@@ -150,8 +150,7 @@ What stays open or unchecked
 ----------------------------
 
 * Synthesis, floorplan, placement and the clock tree were not run in this run's folder but
-  taken from run 11. Run 13 rebuilds the same flow from a clean checkout with an empty build
-  folder; its synthesis, placement and clock tree databases have the same MD5 sums as run
-  12's (``1_2_yosys.v``, ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``), and it had not reached the GDS when
-  this record was written.
+  taken from run 11. Run 13 ("The clean rebuild of release 1.1") built the same RTL and flow
+  from a clean checkout with an empty build folder and wrote the same databases as this run,
+  byte for byte, with the same sign-off figures.
 * The ECO mode with new wires (``ECO_REROUTE=1``) stays off (design review M5).

@@ -7,5 +7,6 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 08-eco-pass,2026-12-26,5df69c7 (RTL); b0c31b7 to 1c3e864 (flow),GDS and the whole sign-off (ECO by flavor in the chain),+9.75 (sign-off),0.0 (sign-off),func +12.2; shift +12.2,0,"0 routing; sign-off drc and lvs pass",12275,86220 after synthesis,08-eco-pass.rst
 09-make-signoff,2026-12-26,5df69c7 (RTL); 5b9c6fb to d14c0a3 (flow),GDS and the whole sign-off by make signoff (SIGNOFF PASS),+8.3 (sign-off),0.0 (sign-off),func +13.2; shift +12.3,0,"0 routing; sign-off drc and lvs pass",12293,86220 after synthesis,09-make-signoff.rst
 10-commit-bound,2026-12-27,027c97e (RTL); 0c120ff (flow),GDS and the whole sign-off by make signoff (SIGNOFF PASS; check-clocks fails key_window at +24.7 ps),+10.7 (sign-off),0.0 (sign-off),func +14.6; shift +8.5,0,"0 routing; sign-off drc and lvs pass",12308,86292 after synthesis,10-commit-bound.rst
-11-gate-delay,2026-12-27,027c97e (RTL); 64f5541 (flow),GDS and the whole sign-off by make signoff (SIGNOFF FAIL: electrical, 48 pins over the slew limit; every own check passes),+10.3 (sign-off),0.0 (sign-off),func +13.3; shift +7.4,0,"0 routing; sign-off drc and lvs pass",12306,86292 after synthesis,11-gate-delay.rst
+11-gate-delay,2026-12-27,027c97e (RTL); 64f5541 (flow),"GDS and the whole sign-off by make signoff (SIGNOFF FAIL: electrical, 48 pins over the slew limit; every own check passes)",+10.3 (sign-off),0.0 (sign-off),func +13.3; shift +7.4,0,"0 routing; sign-off drc and lvs pass",12306,86292 after synthesis,11-gate-delay.rst
 12-slew-margin,2026-12-27,027c97e (RTL); fbdae0c (flow; synthesis to clock tree from run 11),GDS and the whole sign-off by make signoff (SIGNOFF PASS; every own check passes),+10.6 (sign-off),0.0 (sign-off),func +13.9; shift +7.6,0,"0 routing; sign-off drc and lvs pass",12311,86292 after synthesis,12-slew-margin.rst
+13-clean-rebuild,2026-12-27,027c97e (RTL); fbdae0c (flow) at eb21ea5,GDS and the whole sign-off by make signoff from a clean checkout (SIGNOFF PASS; every own check passes; every database byte for byte run 12's),+10.6 (sign-off),0.0 (sign-off),func +13.9; shift +7.6,0,"0 routing; sign-off drc and lvs pass",12311,86292 after synthesis,13-clean-rebuild.rst

@@ -21,10 +21,11 @@ M11). `make FLOW_BUILD=build/run12 NUM_CORES=12 signoff` ended in
 (`signoff run signoff/lassen_psr.toml --release -D flow=build/run12`) on commit 1f6d532 ended
 in `SIGNOFF PASS lassen_psr: 29 passed`. Run 12 took run 11's databases up to the clock tree,
 whose inputs are unchanged, and built global route, detailed route, the ECO, the GDS and the
-sign-off in its own folder. Run 13 builds the same RTL and flow again from a clean checkout
-with an empty build folder; its synthesis, placement and clock tree databases are byte for
-byte run 12's, and it had not reached the GDS when this was written. `signoff/pending` is
-empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this
+sign-off in its own folder. Run 13 (runs/13-clean-rebuild) built the same RTL and flow again
+with `make FLOW_BUILD=build/run13 NUM_CORES=12 signoff` in a clean checkout with an empty build
+folder. Every database it wrote is run 12's byte for byte (the GDS differs only in its time
+stamps), its sign-off ended in `SIGNOFF PASS lassen_psr: 28 passed` with run 12's figures, and
+every project check passed on it. `signoff/pending` is empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this
 OpenROAD's detailed router routed the whole block again when given a few changed nets (design
 review M5).
 
@@ -62,7 +63,7 @@ SLVT, hold-cell and idle-power figures from the project's checks on sign-off's p
 | static IR drop | 3% per rail | 2.35% on VSS (16.5 mV, worst at `fifo_lo`) and 2.30% on VDD (16.1 mV, worst at `fifo_hi`), on the workload's 81.8 mW at TT, fed over the M9 pins | runs/12-slew-margin, sign-off `ir` |
 | DRC, LVS | no class of error beyond a stock block's | pass | runs/12-slew-margin, sign-off `drc`, `lvs` |
 | scan | eight chains, every flop | eight chains of 1,363 and 1,364 flops (10,909 flops), three lockup latches beside their launching flops; flush passes | runs/12-slew-margin, `check-scan-flush` |
-| four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` on commit 027c97e |
+| four-state check | no control output unknown after reset | passes (Icarus) | `make x-check` in run 13's checkout (commit eb21ea5, RTL of 027c97e) |
 | testbench coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage`, run 12 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 12 |
 
@@ -117,5 +118,7 @@ clean clone of release 1.0's commit, with 4 flow threads and 3 for the sign-off 
 ran another sign-off beside it, `.ci/run` passed all 10 steps in 27 min 42 s, of which the
 flow through placement took 24 min 19 s. On a clean clone of commit f891c8c (run 10's RTL and
 flow), the same way on an otherwise idle machine, it passed all 10 steps in 29 min 29 s (the flow
-through placement 25 min 45 s).
+through placement 25 min 45 s). On a clean clone of commit 20c5348 (release 1.1's RTL and flow),
+with 2 flow threads and 2 for the sign-off beside a detailed route on 12 threads, it passed all
+10 steps in 31 min 49 s (the flow through placement 25 min 50 s).
 Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs the design off.
