@@ -372,7 +372,13 @@ the later runs left open is listed here in the same way.
        at 80% of its first pass in run 08).
      - Changes that need new wires run only with ``ECO_REROUTE=1``. By default the ECO changes
        flavors only, which keeps every wire.
-     - run 08's ECO log; open for the mode with new wires
+     - run 08's ECO log; open for the mode with new wires. A probe with ``ECO_REROUTE=1`` on
+       run 12's routed database (commit 4ba76dd, 8 threads) stripped 11 nets, and the router
+       kept the other wires (149 violations at 70% of its first pass, against 12,199 in run
+       12's full route) but still worked through the whole block (32 GB). It then stopped on
+       ``DRT-1231``, no access point for ``u_crypto.text_length_q[0]/SE``, and the script's
+       fallback stripped every signal net, so the probe was stopped. Stripping only the nets
+       that the error names and routing again is the next attempt.
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an

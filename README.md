@@ -25,9 +25,10 @@ sign-off in its own folder. Run 13 (runs/13-clean-rebuild) built the same RTL an
 with `make FLOW_BUILD=build/run13 NUM_CORES=12 signoff` in a clean checkout with an empty build
 folder. Every database it wrote is run 12's byte for byte (the GDS differs only in its time
 stamps), its sign-off ended in `SIGNOFF PASS lassen_psr: 28 passed` with run 12's figures, and
-every project check passed on it. `signoff/pending` is empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off, because this
-OpenROAD's detailed router routed the whole block again when given a few changed nets (design
-review M5).
+every project check passed on it. `signoff/pending` is empty. Still open: the ECO's mode with new wires (`ECO_REROUTE=1`) is off. In run 08 this
+OpenROAD's detailed router routed the whole block again when given a few changed nets, and in a
+probe on run 12's database it stopped on a pin without an access point (`DRT-1231`),
+after which the ECO strips every wire (design review M5).
 
 Release 1.0 (commit 4d3b588, tag `release-1.0`) is run 09's database (runs/09-make-signoff),
 from the RTL of commit 5df69c7, whose commit bound failed with 256-bit keys.
