@@ -435,3 +435,95 @@ the later runs left open is listed here in the same way.
      - the ECO's slew check on run 12's routed database with extracted parasitics (0 pins over
        the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12's final
        database (13 of 13 items passed, in the whole sign-off that ended in SIGNOFF PASS)
+
+Change 1 review: error event mask
+---------------------------------
+
+The error event mask (EVENT_MASK, release 1.2) is the first change after release 1.1 and is made
+as an ECO on release 1.1's routed database. Its change plan was reviewed in the same way as the
+plan, against the requirements and the released interface and plan, for faults in operation, at
+limits and resets, against the budgets and in the ECO's method. Each finding was checked against
+release 1.1's RTL and run records before the change plan was fixed. Rows that a physical run
+covers name the sign-off items of the ECO's own configuration. Their figures come with the ECO
+run, see runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The 15 new flops were to take the nearest leaf net. Next to the host registers lie leaves
+       of the events unit, behind a clock gate that is closed while the block is idle, and
+       ``hclk`` leaves. With the block idle, a write of 0x8 to EVENT_MASK reaches no flop, the
+       transfer completes OKAY and a read returns 0. On an ``hclk`` leaf the one-cycle write
+       pulse is missed in about half of the phases, through a crossing that no constraint lists,
+       and an ungated leaf chosen by distance can still miss hold at FF.
+     - serious
+     - The new flops take the clock net of the host registers' control flops, found by query
+       from the ``rx_enable`` flop of CTRL. Every new endpoint gets hold repair in func and in
+       shift.
+     - ``event_mask`` (the mask written and read back with the block idle) on RTL, and in
+       sign-off ``gatesim`` on the ECO netlist; sign-off ``equiv`` and ``crossings`` on the
+       ECO database (ECO run, see runs/)
+   * - E2
+     - About 100 nets change: the 15 D and Q nets, 16 chain nets, clock and ``scan_en``
+       leaves, the reset, ``op_wdata_q[15:1]``, both error valids and codes, the read-back and
+       the decode. Run 08 rerouted the whole block for 29 stripped nets, and the probe on run
+       12 stopped on ``DRT-1231`` at a net that was not touched, after which the ECO strips
+       every signal net. Either the reroute bound fails, or every wire is new and release 1.1's
+       timing no longer describes the layout.
+     - serious
+     - Only the changed nets are stripped. On ``DRT-1231`` the nets that the error names are
+       stripped too and routing runs again. No step strips every wire, and the ECO fails when
+       more nets are rerouted than its bound allows.
+     - sign-off ``frozen`` and ``slack`` on the ECO database, with ``nets_rerouted`` against
+       its goal (ECO run, see runs/)
+   * - E3
+     - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
+       compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error
+       queue's ``arriving``, ``stored`` and ``store_a``. Sign-off's ``frozen`` check reports
+       every removed cell, and only the new flops were to be excepted. Matching by name finds
+       only registers, so every combinational cell looks new.
+     - serious
+     - The change is spliced into the database. New gates go on existing nets and only their
+       loads move, so no release 1.1 cell is removed. A cell that must go is excepted with its
+       reason, and ``cells_removed`` is bounded.
+     - sign-off ``frozen`` (placement and clock tree), with ``cells_added`` and
+       ``cells_removed`` against their goals (ECO run, see runs/)
+   * - E4
+     - The change plan said that an AHB reset leaves EVENT_MASK unchanged. A write captured on
+       ``clk_core`` before the synchronized ``hresetn`` falls is still performed while its
+       answer is dropped, so after the reset the register can hold a value whose write never
+       completed on the bus.
+     - minor
+     - A write cut off by an AHB reset may or may not take effect, as for every register. The
+       interface gives the outcome for each address, and the reference model accepts both
+       values of EVENT_MASK until it is written again.
+     - ``reset_mask`` (``hresetn`` at 24 points across an EVENT_MASK write, each read back as
+       either value, and both values are seen); hostif unit testbench
+   * - E5
+     - The timing budget counted one gate level against release 1.1's worst setup slack of
+       +10.6 ps. That slack belongs to a parser path, one level takes about 20 ps at SS, and the
+       mask is a decode of a 4-bit code against 15 bits and an AND, three or four levels ahead
+       of the error queue's count.
+     - minor
+     - Release 1.1's slack at the queue's endpoints (``count_q``, ``tail_q``, ``entry_q``) is
+       read from its sign-off before the mask's place is chosen. The ECO's own setup repair
+       covers the new paths.
+     - sign-off ``slack`` on the ECO database at SS and FF in both modes (ECO run, see runs/)
+
+The review also checked and found sound: 0x2060 decodes clear of every other register, COUNTk
+still counts a masked error because it counts at the source, COUNT19 counts only unmasked errors
+that find the queue full, with one of two errors masked the other takes the first free place,
+errors already queued or presented are untouched, and the core reset clears the mask with CTRL.
+It estimated that idle power rises by about 15 uW (about 13.0% of full load against the 15%
+limit) and that the longest scan chain grows to about 1,379 flops.
+
+Sign-off's bench takes twelve runs, which release 1.1 already uses, so the two new cases run
+behind two of them in the same simulation: ``event_mask`` after ``errors`` and ``reset_mask``
+after ``reset_ahb``. Each also runs alone in ``make eco-bench``.

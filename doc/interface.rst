@@ -440,6 +440,24 @@ Codes 1 to 8 drop the whole frame and are raised when found. Codes 9 to 15 conce
 DataSetMessage; they are raised only after the tag has passed, since until then the content
 is not authenticated, and the other DataSetMessages of the frame are still committed.
 
+Error mask
+~~~~~~~~~~
+
+Release 1.2 adds the EVENT_MASK register at 0x2060, with bit *k* for error code *k* (1 to 15).
+An error whose bit is set is counted in COUNTk as before, but it takes no place in the error
+queue, is never sent, and is not counted in COUNT19. The reset value 0 sends every error, as
+release 1.1 does. Release 1.1 has no mask, and 0x2060 is unmapped there.
+
+The mask is applied when an error is raised. An error that already waits in the queue or on
+``evt_data`` when its code becomes masked is still sent, and after a write that clears a bit,
+only errors raised after that write are sent. An error raised in the same cycle as the write
+that changes its bit follows either the old or the new value, and which one is free. Up to two
+errors can be raised in one cycle (one that drops a frame and one of a single
+DataSetMessage), and each is masked by its own code. When one of the two is masked, the other
+takes the first free place in the queue. For example, with 15 errors waiting and NO_READER
+masked, a NO_READER and a SEQ_REPLAY raised together leave the SEQ_REPLAY in the sixteenth
+place, and nothing is lost. Commit and timeout events are never masked.
+
 Timeouts
 --------
 
@@ -465,62 +483,83 @@ address get the two-cycle ERROR response and change nothing. Write-only addresse
      - name
      - access
      - contents
+     - after a write cut off by ``hresetn``
    * - 0x0000 to 0x0FFF
      - IMAGE0
      - R
      - copy 0, word *w* at 0x0000 + 8w
+     - no change
    * - 0x1000 to 0x1FFF
      - IMAGE1
      - R
      - copy 1, word *w* at 0x1000 + 8w
+     - no change
    * - 0x2000 to 0x2018
      - COPY0 to COPY3
      - R
      - copy bit of reader *r* in word r / 64, bit r mod 64
+     - no change
    * - 0x2020 to 0x2038
      - COMMITTED0 to COMMITTED3
      - R
      - committed bit of reader *r*, same layout
+     - no change
    * - 0x2040
      - HOLD
      - RW
      - bit 8 valid, bits 7:0 reader; reset 0
+     - cleared, since the reset clears HOLD
    * - 0x2048
      - CTRL
      - RW
      - bit 0 ``rx_enable``: 0 discards every frame at the FIFO output without events; reset 0
+     - old or new value
    * - 0x2050
      - SWEEP_TICKS
      - RW
      - bits 15:0 ``sweep_ticks``; reset 1000
+     - old or new value
    * - 0x2058
      - HASH_SEED
      - RW
      - bits 15:0 seed of way 0, bits 31:16 seed of way 1; reset 0
+     - old or new value
+   * - 0x2060
+     - EVENT_MASK
+     - RW
+     - bit *k* masks error code *k*, k = 1 to 15 (see Error mask), bits 0 and 63:16 read 0;
+       reset 0, by the core reset only. Release 1.2 only
+     - old or new value
    * - 0x2080 + 8k
      - COUNTk, k = 0 to 19
      - R
      - 32-bit counters in bits 31:0, wrapping, cleared by the core reset
+     - no change
    * - 0x4000 to 0x4FFF
      - HASH0
      - RW
      - way 0, entry *e*: bits 63:0 at 0x4000 + 16e, bits 127:64 at 0x4008 + 16e
+     - old or new entry, or staging register
    * - 0x5000 to 0x5FFF
      - HASH1
      - RW
      - way 1, same layout
+     - old or new entry, or staging register
    * - 0x6000 to 0x67FF
      - READER_CFG
      - RW
      - reader configuration of reader *r* at 0x6000 + 8r
+     - old or new value
    * - 0x6800 to 0x6FFF
      - WRITER_STATE
      - RW
      - writer state of reader *r* at 0x6800 + 8r
+     - old or new value
    * - 0x8000 to 0x87FF
      - KEY_WINDOW
      - W
      - entry *e*, bits 64p+63:64p at 0x8000 + 32e + 8p, p = 0 to 3
+     - old or new entry, or staging register
 
 Wide entries are written through a staging register. A write to HASH0 or HASH1 bits 63:0 is held
 in the staging register; the write of bits 127:64 writes the whole entry. A write to parts 0, 1
@@ -528,6 +567,13 @@ and 2 of a KEY_WINDOW entry is held; the write of part 3 writes the whole entry.
 register is shared, so software writes the parts of one entry in order before the next entry.
 Table writes take effect between two lookups: a frame being matched or decrypted sees the
 entry either before or after the write, and which one is free.
+
+A write is cut off by ``hresetn`` when the reset is asserted after the write's address phase
+and before its response completes. The core half may already have performed it, so the last
+column gives what such a write leaves behind. "Old or new" means that the register or entry
+holds either the value before the write or the written value, and which one is free. A write of
+a low hash half or of key parts 0 to 2 may or may not reach the staging register. Software that
+resets the bus in the middle of a write therefore writes the register again.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -537,7 +583,7 @@ entry either before or after the write, and which one is free.
    * - 0
      - frames taken from the FIFO
    * - 1 to 15
-     - errors of code k, including those lost from a full queue
+     - errors of code k, including those lost from a full queue and those that EVENT_MASK masks
    * - 16
      - messages whose tag passed
    * - 17
@@ -545,7 +591,7 @@ entry either before or after the write, and which one is free.
    * - 18
      - DataSetMessages without a reader, counted at the lookup, whatever becomes of the frame
    * - 19
-     - error events lost to a full queue
+     - error events lost to a full queue. A masked error is never counted here
 
 Table formats
 ~~~~~~~~~~~~~
@@ -686,7 +732,8 @@ handshakes (the plan derives it). They may be asserted alone or together, in any
        SRAM contents are kept
      - ``s_axis_tready`` low, AHB transfers get ERROR, ``evt_valid`` low
    * - ``hresetn``
-     - the AHB slave, both halves of the AHB handshake, and the HOLD register
+     - the AHB slave, both halves of the AHB handshake, and the HOLD register. CTRL,
+       SWEEP_TICKS, HASH_SEED and EVENT_MASK are kept
      - AHB transfers are not accepted (``ahb_hreadyout`` high, no response)
 
 After each reset ends, the first transfer on the reset port (an AXI4-Stream beat or an AHB

@@ -898,3 +898,89 @@ area; the first arrangement is:
 
 Clock pins enter in the middle of the north edge, AHB-Lite and the event port on the east
 edge, and the scan pins other than ``scan_clk`` on the south edge.
+
+Change 1: error event mask
+--------------------------
+
+Release 1.2 adds the EVENT_MASK register as a functional ECO on release 1.1's final database.
+Release 1.1's RTL, flow scripts and sign-off configuration stay as they are, so ``make`` still
+rebuilds release 1.1's database, and the ECO starts from that database each time. The RTL and
+test changes are patches in ``eco/`` that make applies to a copy of the sources in
+``build/eco1/src``.
+
+Build
+~~~~~
+
+``eco/flow.mk`` runs the steps in order, each only when the content of its inputs has changed
+(the same kind of stamps as the main flow, kept in ``build/eco1/stamps``):
+
+* ``make eco-synth`` synthesizes the patched copy with the flow's own synthesis settings into
+  ``build/eco1/synth``. Sign-off's equivalence check compares the ECO's netlist with it.
+* ``make eco-flow`` runs the ECO script (``eco/event_mask.tcl``) on release 1.1's final
+  database and constraints, then the main flow's final stage and GDS, in ``build/eco1/flow``.
+  It runs again when the ECO script, the RTL patch, the patched synthesis or release 1.1's
+  database changes. We hash the start database whole, so a rebuild of release 1.1 that writes
+  the same bytes (as run 13 did) leaves the ECO alone.
+* ``make eco-signoff`` runs the sign-off of the ECO's own configuration, the project's checks on
+  the ECO's database and the four-state check of the patched RTL. ``make eco-views`` writes the
+  hand-off views into ``build/eco1/views``.
+
+The final stage and the GDS take about 8 minutes with 4 threads and 3.7 GB. On a copy of run 12's
+filled database, they wrote run 12's final database, netlist and DEF byte for byte.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own configuration, ``signoff/lassen_psr_eco1.toml``, with the same locked
+limits, and with the patched copy's design description, the patched synthesis and the ECO's
+database. Its ``[frozen]`` table compares the final layout with release 1.1's final database and
+keeps the placement, the pins, their order, the outline and the clock tree. The 15 EVENT_MASK
+flops are excepted, since they are new sinks on the leaf net of the host registers' control
+flops, which the clock tree item reports as added cells.
+
+Sign-off compares placement over the cells of the start's netlist, which holds no fill, tap or
+decap cell, so the fill that gives way to new cells needs no exception. An exception that matches
+no change fails on its own, so the table passes only on a database that holds the new flops.
+With run 12's filled database as the start and its final database as the result, every kept
+item passed with all figures at 0. In a copy of run 12's database with one cell moved by two
+sites and one flop named like the mask added on the control flops' leaf net, placement failed
+on the moved cell, ``cells_moved`` failed its goal at 1, and the clock tree item let the new
+flop pass under the exception.
+
+The goals bound the splice. Sign-off counts cells in the netlist only, and a net as rerouted
+when any of its wires differs on any layer, new nets included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 200
+     - The splice adds about 125 logic cells: the 15 flops with their next-state gates, the
+       address decode, the read-back and response terms, and a 16-to-1 mask select for each of
+       the two error sources. That leaves about 75 for gates cloned where a load is shared
+       between the error queue and other logic, and for hold buffers on the new and moved
+       endpoints.
+   * - ``cells_removed``
+     - 0
+     - New gates go on existing nets and only loads move, so no release 1.1 cell goes. Fill is
+       not counted.
+   * - ``cells_moved``
+     - 0
+     - Release 1.1's cells are locked while the new cells are legalized.
+   * - ``nets_rerouted``
+     - 300
+     - Each new cell drives a new net (up to 200), and about 70 existing nets gain or lose a
+       pin: 13 address bits, 15 write-data bits, the 15 read-back and the response inputs, both
+       error valids and codes, the operation state, the core reset, the clock leaf, scan enable
+       and the chain. The rest covers neighbours that the detailed router rips up. The ECO
+       script stops at the same bound. A full reroute would touch about 94,000 nets.
+
+``cells_resized`` is reported but not bounded, because the slack check covers any resized cell.
+The project's checks (SLVT share, hold cells, clocks and scheduled offsets, idle power, scan
+flush) run on the ECO's database with sign-off's parasitics. The scan flush traces the chains
+from the ECO's netlist, so it fails if a new flop is left off a chain. The hold-cell check counts
+the ECO's hold buffers (``eco1_hold_<N>``) with those of release 1.1, and idle power drives the
+ECO's netlist with the bench of the patched copy.

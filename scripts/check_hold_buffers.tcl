@@ -20,8 +20,9 @@ proc area {master} {
 
 # Hold cells
 # repair_timing -hold names every cell it adds hold<N>, buffers and delay
-# cells alike. A delay cell by another name (an ECO's insert_buffer) counts
-# too, unless it drives a clock net, where the skew schedule puts its own.
+# cells alike, and a functional ECO names its own eco<K>_hold_<N>. A delay
+# cell by another name (an ECO's insert_buffer) counts too, unless it drives
+# a clock net, where the skew schedule puts its own.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set cell_area [expr {$cell_area + [area $master]}]
-    set hold [regexp {^hold[0-9]+$} [$inst getName]]
+    set hold [regexp {^(hold|eco[0-9]+_hold_)[0-9]+$} [$inst getName]]
     if {!$hold && [string match HB* [$master getName]]} {
         set hold 1
         foreach iterm [$inst getITerms] {

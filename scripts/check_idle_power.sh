@@ -16,13 +16,15 @@ scripts/cell_models.sh "$work/cells.v" || fail "no cell models"
 
 # Gate-level testbench
 # Signals whose names begin with an underscore are most of the netlist's nets,
-# and Verilator traces them only when asked.
-bench=$(python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])') || fail "no bench in design.json"
+# and Verilator traces them only when asked. An ECO's database is driven by
+# the bench of its own patched sources (CHECK_DESIGN).
+design=${CHECK_DESIGN:-design.json}
+bench=$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' "$design") || fail "no bench in $design"
 models=(tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_32x46.sv)
 bench_files=()
 for file in $bench; do
     case $file in
-        tb/models/*) ;;
+        *tb/models/*) ;;
         *) bench_files+=("$file") ;;
     esac
 done

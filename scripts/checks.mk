@@ -15,6 +15,7 @@ CHECK_SPEF_SS ?= $(call check_spef,SS)
 CHECK_SPEF_FF ?= $(call check_spef,FF)
 CHECK_SPEF_TT ?= $(call check_spef,TT)
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_DESIGN ?= design.json
 SKEW_SCHEDULE ?= flow/skew_schedule.txt
 CLOCK_TABLE ?= $(CHECKS_DIR)/clock_offsets.csv
 
@@ -111,7 +112,7 @@ POWER_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHEC
 	CHECK_CORNER=$(POWER_CORNER) CHECK_LIBS="$(CHECK_LIBS_$(POWER_CORNER))" CHECK_RC_SCRIPT=$(CHECK_PLATFORM)/setRC.tcl
 
 check-idle-power:
-	@$(call check_run,idle_power,$(POWER_ENV) CHECK_NETLIST=$(CHECK_NETLIST) POWER_DIR=$(POWER_DIR) scripts/check_idle_power.sh)
+	@$(call check_run,idle_power,$(POWER_ENV) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DESIGN=$(CHECK_DESIGN) POWER_DIR=$(POWER_DIR) scripts/check_idle_power.sh)
 
 # The workload's activity stands in for idle as well, from the last check-idle-power run.
 power_workload_window = "$$(sed -n 's/^WINDOW_PS //p' $(POWER_DIR)/workload.log)"
