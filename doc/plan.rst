@@ -899,6 +899,49 @@ area; the first arrangement is:
 Clock pins enter in the middle of the north edge, AHB-Lite and the event port on the east
 edge, and the scan pins other than ``scan_clk`` on the south edge.
 
+Continuous integration
+----------------------
+
+``make test`` runs the functional sign-off beside the flow, and the flow decides the total. The
+flow stops after global placement in ``build/ci`` (``scripts/ci.mk``), where the cells are
+legalized for the checks but not resized, and its six checks then run side by side. Up to global
+placement it builds the same databases as ``make flow-place``. The flow has 8 threads
+(``NUM_CORES``) and the sign-off every core but two (``SIGNOFF_CORES``). From release 1.2 on, CI
+also makes the patched copy of the sources and runs the ECO configuration's lock, design and
+bench on it with two cores (``ECO_SIGNOFF_CORES``), beside the rest.
+
+Timed step by step with 2 threads on a loaded machine, the flow's branch fell from 53 to 32
+minutes (run 06, commit 4b97eb6), which with run 05's stage times on 8 threads makes about 23
+minutes. That is over the 20 minutes that CI aims at, because synthesis (10 minutes on one core)
+and the global placer (5.5 minutes) are almost all of it. Placing without the timing-driven mode
+would bring CI to about 18 minutes, but CI would then judge another netlist than the full
+flow's. Reusing the synthesized netlist of an earlier run with the same RTL, tools and settings
+would save about 10 minutes, and needs a cache on the CI machine outside the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clean clone of
+     - threads (flow, sign-off)
+     - machine
+     - ``.ci/run``
+     - flow through placement
+   * - 4d3b588 (release 1.0)
+     - 4, 3
+     - another sign-off beside it
+     - 10 steps passed, 27 min 42 s
+     - 24 min 19 s
+   * - f891c8c (run 10)
+     - 4, 3
+     - otherwise idle
+     - 10 steps passed, 29 min 29 s
+     - 25 min 45 s
+   * - 20c5348 (release 1.1)
+     - 2, 2
+     - beside a detailed route on 12 threads
+     - 10 steps passed, 31 min 49 s
+     - 25 min 50 s
+
 Change 1: error event mask
 --------------------------
 
@@ -927,6 +970,57 @@ Build
 
 The final stage and the GDS take about 8 minutes with 4 threads and 3.7 GB. On a copy of run 12's
 filled database, they wrote run 12's final database, netlist and DEF byte for byte.
+
+Splice
+~~~~~~
+
+Flat synthesis keeps only register names, so the ECO does not take gates from the patched
+netlist. The script builds the change from library cells on release 1.1's nets, found by query
+from register names, and moves only the loads that must see the new logic. Every new gate keeps
+the RTL's function exactly, for every state of the registers, so that sign-off's equivalence
+check proves it against the patched synthesis.
+
+* The 15 mask flops (``event_mask[k]``, SDFHx2) hang on the clock net of CTRL's ``rx_enable``
+  flop, which the script reads from that flop (design review E1). Each one's next state is one
+  OAI22 of the load and hold terms, with the core reset folded in.
+* The address decode of 0x2060 is four gates on the ``op_addr_q`` flops' outputs. The load term
+  is the decode with ``op_valid_q``, ``op_wait_q``, the 64-bit write and the reset.
+* The read-back ORs the mask into bits 15:1 of ``resp_rdata``'s next state, and ``resp_error``'s
+  next state loses the ERROR of a 64-bit write or a read of the mask. Both terms hold only
+  while the answer is taken, so no other register sees a change.
+* At the error queue, each error's valid is masked by its own code: a 4-to-16 decode of the
+  code (OR4), the mask joined in by OA22, two AND4 and a NAND3 with the valid, three gate levels
+  after the mask. A load of the valid moves to the masked valid when everything it reaches is
+  the queue or its lost count, and a gate that reaches both is cloned. Counters and the events
+  clock gate keep the valid as it was.
+* The mask flops follow CTRL in its scan chain, and the new flops' scan enable comes from a net
+  of six pins up CTRL's scan-enable tree, through a buffer of our own, so that no leaf of that
+  tree loses its wires.
+
+Release 1.1's sign-off gave the queue's endpoints the least setup slack of the design, +10.6 ps
+at ``entry_q[96]`` (from the held count in the event port's skid register), +75.4 ps at
+``count_q``, +236.0 ps at ``tail_q`` and +255.0 ps at ``lost_q``, and +172.8 ps on the path from
+``perr_valid`` to ``entry_q`` (design review E5). A decode of the code by a mux tree put the
+mask five levels ahead of the queue and missed by 68 ps at placement, so the decode runs on the
+code first and the mask joins three levels from the end. The script then moves the data cells
+of the queue's and the read-back's worst paths to SLVT, which keeps their footprint and wires,
+until each endpoint has 25 ps by the placement estimate. On release 1.1's database that
+estimate gave ``entry_q[96]`` 21.8 ps, 11 ps more than sign-off.
+
+Only new cells are placed, with release 1.1's cells locked. Each aims at the mean of the cells it
+connects to and takes the nearest run of fill cells that is wide enough. Hold on every new
+endpoint (mask D and SI, the chain's next flop, ``resp_rdata[15:1]`` and ``resp_error``) is
+repaired at the fast corner in both modes by BUFx2 cells ahead of the pin, to 15 ps by the
+estimate.
+
+Routing strips the wires of the changed nets only and routes them with the detailed router,
+which keeps every other wire unless a violation needs it. On ``DRT-1231`` the net of the pin
+named is stripped as well and the router runs again, at most three times, and the ECO fails
+once more nets would be routed than the bound of 300 (the sign-off goal). On release 1.1's
+database the router stopped on ``u_crypto.text_length_q[0]/SE`` (net ``net12995``, untouched by
+the change), as the earlier probe of the timing ECO had, and passed that point once the net was
+stripped. The script strips it before the first route, since each attempt takes half an hour
+to reach it.
 
 Sign-off
 ~~~~~~~~

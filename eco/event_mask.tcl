@@ -619,11 +619,10 @@ dict for {name net} $changed_nets {
 # The router stopped on this pin in the ECO's first route on release 1.1's database, as in the
 # earlier probe of the timing ECO, with none of its nets touched. Its net goes up front, since
 # a detailed route takes half an hour to reach it.
-foreach pin {u_crypto.text_length_q\[0\]$_SDFFE_PP0P_/SE} {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
-    puts "eco: [[$iterm getNet] getName] at $pin is stripped up front"
-    strip [$iterm getNet]
+foreach {pattern pin} [list "u_crypto.text_length_q\\\[0\\\]\$*" SE] {
+    set net [pin_net [one_inst $pattern] $pin]
+    puts "eco: [$net getName] at $pattern/$pin is stripped up front"
+    strip $net
 }
 puts "eco: [dict size $rerouted] nets to route"
 if {[dict size $rerouted] > $reroute_bound} {
