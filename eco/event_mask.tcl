@@ -102,9 +102,9 @@ proc add_cell {master name connections} {
     return $inst
 }
 
-# A gate whose output is a new net of the same name
+# A gate and its output net. Verilog gives cells and nets one namespace, so the net takes a suffix.
 proc gate {master name connections {output Y}} {
-    set net [new_net $name]
+    set net [new_net ${name}_net]
     add_cell $master $name [concat $connections [list $output $net]]
     return $net
 }
@@ -228,7 +228,7 @@ for {set bit 1} {$bit <= 15} {incr bit} {
     set data [$flop findITerm D]
     set old [$data getNet]
     set term [gate NOR2x1$R "eco1_mask_read_$bit" [list A $read_n B $mask_n($bit)]]
-    set merged [new_net "eco1_resp_rdata_next_$bit"]
+    set merged [new_net "eco1_resp_rdata_next_${bit}_net"]
     add_cell OR2x2$SL "eco1_resp_rdata_next_$bit" [list A $old B $term Y $merged]
     move_load $data $merged
 }
@@ -246,7 +246,7 @@ set okay_case [gate AND3x1$R eco1_mask_okay_case [list A $reset_low B $in_mask C
 set okay_n [gate NAND2x1$R eco1_mask_okay_n [list A $okay_case B $finish]]
 set data [$error_flop findITerm D]
 set old [$data getNet]
-set merged [new_net eco1_resp_error_next]
+set merged [new_net eco1_resp_error_next_net]
 add_cell AND2x2$SL eco1_resp_error_next [list A $old B $okay_n Y $merged]
 move_load $data $merged
 
@@ -286,7 +286,7 @@ proc split_loads {net masked} {
             }
         }
         set out [output_net $inst]
-        set clone_net [new_net "eco1_clone_[string trim [$inst getName] _]"]
+        set clone_net [new_net "eco1_clone_[string trim [$inst getName] _]_net"]
         foreach pin [$inst getITerms] {
             if {[$pin isOutputSignal]} { lappend connections [[$pin getMTerm] getName] $clone_net }
         }
