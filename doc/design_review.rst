@@ -378,7 +378,10 @@ the later runs left open is listed here in the same way.
        12's full route) but still worked through the whole block (32 GB). It then stopped on
        ``DRT-1231``, no access point for ``u_crypto.text_length_q[0]/SE``, and the script's
        fallback stripped every signal net, so the probe was stopped. Stripping only the nets
-       that the error names and routing again is the next attempt.
+       that the error names and routing again is the next attempt. Run 14, the ECO of change
+       1, did that: two untouched nets named by ``DRT-1231`` were stripped, the router kept
+       every other wire and routed 245 nets, but left 348 violations where new wires cross old
+       ones, which 60 more passes did not reduce. Still open.
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -469,7 +472,9 @@ run, see runs/.
        shift.
      - ``event_mask`` (the mask written and read back with the block idle) on RTL, and in
        sign-off ``gatesim`` on the ECO netlist; sign-off ``equiv`` and ``crossings`` on the
-       ECO database (ECO run, see runs/)
+       ECO database. Run 14 put the flops on ``clknet_leaf_40_core_clk_regs``, read from
+       ``rx_enable``'s flop, and gave three of them hold buffers; the RTL case passes, the
+       netlist checks are open (run 14's netlist could not be read)
    * - E2
      - About 100 nets change: the 15 D and Q nets, 16 chain nets, clock and ``scan_en``
        leaves, the reset, ``op_wdata_q[15:1]``, both error valids and codes, the read-back and
@@ -482,7 +487,9 @@ run, see runs/.
        stripped too and routing runs again. No step strips every wire, and the ECO fails when
        more nets are rerouted than its bound allows.
      - sign-off ``frozen`` and ``slack`` on the ECO database, with ``nets_rerouted`` against
-       its goal (ECO run, see runs/)
+       its goal. Run 14 (runs/14-event-mask-eco) stripped 244 nets, stripped one more on
+       ``DRT-1231`` and routed 245, with every other wire kept, but ended with 348 violations;
+       open
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error
@@ -494,7 +501,9 @@ run, see runs/.
        loads move, so no release 1.1 cell is removed. A cell that must go is excepted with its
        reason, and ``cells_removed`` is bounded.
      - sign-off ``frozen`` (placement and clock tree), with ``cells_added`` and
-       ``cells_removed`` against their goals (ECO run, see runs/)
+       ``cells_removed`` against their goals. Run 14 added 173 cells and removed none of
+       release 1.1's (281 fill cells gave way); sign-off's ``frozen`` is open, since it could not
+       read run 14's netlist
    * - E4
      - The change plan said that an AHB reset leaves EVENT_MASK unchanged. A write captured on
        ``clk_core`` before the synchronized ``hresetn`` falls is still performed while its
@@ -508,14 +517,18 @@ run, see runs/.
        either value, and both values are seen); hostif unit testbench
    * - E5
      - The timing budget counted one gate level against release 1.1's worst setup slack of
-       +10.6 ps. That slack belongs to a parser path, one level takes about 20 ps at SS, and the
+       +10.6 ps. That slack was put down to a parser path, one level takes about 20 ps at SS, and the
        mask is a decode of a 4-bit code against 15 bits and an AND, three or four levels ahead
        of the error queue's count.
      - minor
      - Release 1.1's slack at the queue's endpoints (``count_q``, ``tail_q``, ``entry_q``) is
        read from its sign-off before the mask's place is chosen. The ECO's own setup repair
        covers the new paths.
-     - sign-off ``slack`` on the ECO database at SS and FF in both modes (ECO run, see runs/)
+     - Read from release 1.1's sign-off (plan, section "Change 1: error event mask"): the
+       queue's ``entry_q[96]`` is the design's worst endpoint at +10.6 ps, from the held count
+       in the skid register, and the parser path has +11.0 ps; ``perr_valid`` to ``entry_q``
+       has +172.8 ps. Run 14's script repairs the new paths to 25 ps by its estimate. Open:
+       sign-off ``slack`` on a routed ECO database at SS and FF in both modes
 
 The review also checked and found sound: 0x2060 decodes clear of every other register, COUNTk
 still counts a masked error because it counts at the source, COUNT19 counts only unmasked errors

@@ -10,3 +10,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 11-gate-delay,2026-12-27,027c97e (RTL); 64f5541 (flow),"GDS and the whole sign-off by make signoff (SIGNOFF FAIL: electrical, 48 pins over the slew limit; every own check passes)",+10.3 (sign-off),0.0 (sign-off),func +13.3; shift +7.4,0,"0 routing; sign-off drc and lvs pass",12306,86292 after synthesis,11-gate-delay.rst
 12-slew-margin,2026-12-27,027c97e (RTL); fbdae0c (flow; synthesis to clock tree from run 11),GDS and the whole sign-off by make signoff (SIGNOFF PASS; every own check passes),+10.6 (sign-off),0.0 (sign-off),func +13.9; shift +7.6,0,"0 routing; sign-off drc and lvs pass",12311,86292 after synthesis,12-slew-margin.rst
 13-clean-rebuild,2026-12-27,027c97e (RTL); fbdae0c (flow) at eb21ea5,GDS and the whole sign-off by make signoff from a clean checkout (SIGNOFF PASS; every own check passes; every database byte for byte run 12's),+10.6 (sign-off),0.0 (sign-off),func +13.9; shift +7.6,0,"0 routing; sign-off drc and lvs pass",12311,86292 after synthesis,13-clean-rebuild.rst
+14-event-mask-eco,2026-12-28,a3604db (ECO script) on run 12's database,"ECO spliced, placed and routed, final stage and GDS (not signed off: 348 routing violations left; sign-off could not read the netlist)","+47.2 at the queue (placement estimate, not sign-off)",not timed,"hold repair to 15 ps on new endpoints (estimate)",not reported,348 routing,not measured,"93,350 + 173 standard cells",14-event-mask-eco.rst
