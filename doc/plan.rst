@@ -1014,13 +1014,19 @@ repaired at the fast corner in both modes by BUFx2 cells ahead of the pin, to 15
 estimate.
 
 Routing strips the wires of the changed nets only and routes them with the detailed router,
-which keeps every other wire unless a violation needs it. On ``DRT-1231`` the net of the pin
-named is stripped as well and the router runs again, at most three times, and the ECO fails
-once more nets would be routed than the bound of 300 (the sign-off goal). On release 1.1's
-database the router stopped on ``u_crypto.text_length_q[0]/SE`` (net ``net12995``, untouched by
-the change), as the earlier probe of the timing ECO had, and passed that point once the net was
-stripped. The script strips it before the first route, since each attempt takes half an hour
-to reach it.
+which keeps every other wire. On ``DRT-1231`` the net of the pin named is stripped as well and
+the router runs again, at most four times. The router does not move the old wires that the new
+ones cross, so the signal nets named in the violations that it leaves are stripped too and the
+router runs once more, at most twice. No step strips every wire, and the ECO fails once more
+nets would be routed than the bound of 600 (the sign-off goal).
+
+Run 14 showed each of these steps on release 1.1's database. The router stopped on
+``u_crypto.text_length_q[0]/SE`` and on ``u_seqcheck.u_sweep_timer.tick_count_q[15]/SE``, two
+scan-enable pins on nets that the change does not touch, and passed each once its net was
+stripped. The script strips both before the first route, since each stop costs half an hour.
+The route then kept 348 violations through 60 passes. A trial on run 14's database stripped the
+239 signal nets named in them and routed again, and the violations fell to 0 in six passes
+(1,732, 66, 32, 12, 1, 0; 44 minutes on 10 threads).
 
 Sign-off
 ~~~~~~~~
@@ -1065,12 +1071,14 @@ when any of its wires differs on any layer, new nets included.
      - 0
      - Release 1.1's cells are locked while the new cells are legalized.
    * - ``nets_rerouted``
-     - 300
-     - Each new cell drives a new net (up to 200), and about 70 existing nets gain or lose a
+     - 600
+     - Each new cell drives a new net (about 175), and about 70 existing nets gain or lose a
        pin: 13 address bits, 15 write-data bits, the 15 read-back and the response inputs, both
        error valids and codes, the operation state, the core reset, the clock leaf, scan enable
-       and the chain. The rest covers neighbours that the detailed router rips up. The ECO
-       script stops at the same bound. A full reroute would touch about 94,000 nets.
+       and the chain. The router leaves violations where new wires cross old ones, and the
+       signal nets named in them are routed again too (239 in run 14's trial). The rest covers
+       nets stripped on ``DRT-1231``. The ECO script stops at the same bound. A full reroute
+       would touch about 94,000 nets.
 
 ``cells_resized`` is reported but not bounded, because the slack check covers any resized cell.
 The project's checks (SLVT share, hold cells, clocks and scheduled offsets, idle power, scan

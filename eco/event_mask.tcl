@@ -616,10 +616,10 @@ set rerouted [dict create]
 dict for {name net} $changed_nets {
     if {![$net isSpecial]} { strip $net }
 }
-# The router stopped on this pin in the ECO's first route on release 1.1's database, as in the
-# earlier probe of the timing ECO, with none of its nets touched. Its net goes up front, since
-# a detailed route takes half an hour to reach it.
-foreach {pattern pin} [list "u_crypto.text_length_q\\\[0\\\]\$*" SE] {
+# The router stopped on these pins in run 14's routes on release 1.1's database (the first also
+# in the earlier probe of the timing ECO), with none of their nets touched. Their nets go up
+# front, since a detailed route takes half an hour to reach them.
+foreach {pattern pin} [list "u_crypto.text_length_q\\\[0\\\]\$*" SE "u_seqcheck.u_sweep_timer.tick_count_q\\\[15\\\]\$*" SE] {
     set net [pin_net [one_inst $pattern] $pin]
     puts "eco: [$net getName] at $pattern/$pin is stripped up front"
     strip $net
@@ -636,22 +636,54 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend route_args -db_process_node $::env(dbProcessNode)
 }
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $attempt == 3} { error "eco: detailed route stopped: $message" }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
-        puts "eco: route attempt $attempt stopped at $pin, its net [[$iterm getNet] getName] is stripped too"
-        strip [$iterm getNet]
+
+proc check_bound {} {
+    if {[dict size $::rerouted] > $::reroute_bound} {
+        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
     }
-    if {[dict size $rerouted] > $reroute_bound} {
-        error "eco: [dict size $rerouted] nets to route, over the bound of $reroute_bound"
+}
+
+proc route {} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} { return $attempt }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $pins] || $attempt == 4} { error "eco: detailed route stopped: $message" }
+        foreach {line pin} $pins {
+            set iterm [$::block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+            puts "eco: route attempt $attempt stopped at $pin, its net [[$iterm getNet] getName] is stripped too"
+            strip [$iterm getNet]
+        }
+        check_bound
     }
+}
+
+set attempt [route]
+
+# In run 14 the router kept every wire that it was not asked to route, and left 348 violations
+# where new wires crossed them. The signal nets named in what is left lose their wires as well,
+# and the router runs once more.
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    set named {}
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
+    foreach line [split [read $report] \n] {
+        if {![regexp {srcs: (.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+            if {$net eq "NULL"} { error "eco: no net $name in the violations" }
+            dict set named [$net getName] $net
+        }
+    }
+    close $report
+    puts "eco: [drt::detailed_route_num_drvs] violations left, [dict size $named] nets named in them are stripped"
+    dict for {name net} $named { strip $net }
+    check_bound
+    incr attempt [route]
 }
 puts "eco: routed after $attempt attempts, [dict size $rerouted] nets routed again"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

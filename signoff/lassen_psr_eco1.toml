@@ -69,7 +69,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 600
 
 # Scan chains
 [[inserted]]
