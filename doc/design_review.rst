@@ -381,7 +381,9 @@ the later runs left open is listed here in the same way.
        that the error names and routing again is the next attempt. Run 14, the ECO of change
        1, did that: two untouched nets named by ``DRT-1231`` were stripped, the router kept
        every other wire and routed 245 nets, but left 348 violations where new wires cross old
-       ones, which 60 more passes did not reduce. Still open.
+       ones, which 60 more passes did not reduce. A trial that stripped the 239 signal nets
+       named in those violations routed to 0 violations in six passes, and the ECO script does
+       the same from commit d914e98. Open until an ECO database with new wires is signed off.
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -488,8 +490,9 @@ run, see runs/.
        more nets are rerouted than its bound allows.
      - sign-off ``frozen`` and ``slack`` on the ECO database, with ``nets_rerouted`` against
        its goal. Run 14 (runs/14-event-mask-eco) stripped 244 nets, stripped one more on
-       ``DRT-1231`` and routed 245, with every other wire kept, but ended with 348 violations;
-       open
+       ``DRT-1231`` and routed 245, with every other wire kept, but ended with 348 violations.
+       A trial that stripped the 239 nets named in them routed to 0 violations; the script
+       does so from commit d914e98, with the bound at 600. Open until the ECO runs again
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error

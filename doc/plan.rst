@@ -941,6 +941,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a detailed route on 12 threads
      - 10 steps passed, 31 min 49 s
      - 25 min 50 s
+   * - c181d4c (with change 1's patched copy)
+     - 2, 2 (1 for the ECO configuration)
+     - beside a detailed route on 10 threads
+     - 12 steps passed, about 33 min
+     - 26 min 39 s
 
 Change 1: error event mask
 --------------------------

@@ -131,12 +131,35 @@ sign-off was not run on run 14, since its routing fails.
 What is open
 ------------
 
-* The ECO runs again with the renamed nets. Ahead of that, a scratch route on run 14's database
-  strips the 239 signal nets named in the remaining violations and routes again (see below).
+* The ECO runs again with the renamed nets and the violation step below, which is in the
+  script from commit d914e98 on.
 * Two pins without an access point have stopped the router so far, each on a scan-enable pin of
   an SDFHx1 far from any change, each costing half an hour. The script strips the first up
   front; the second is found again by the loop.
 * Not run on run 14: the whole sign-off, the project's checks, the views.
 
-@@REPAIR@@
+Routing the violations' nets again
+-----------------------------------
+
+A trial in a scratch folder loaded run 14's filled database, stripped every signal net named in
+the 348 remaining violations (239 found; three names written without the database's escapes
+were missed) and ran the detailed router on 10 threads, with the same stop-and-strip loop for
+``DRT-1231``. It did not stop, and the violations fell to zero::
+
+    repair: 239 nets stripped
+    [INFO DRT-0199]   Number of violations = 1732.
+    [INFO DRT-0199]   Number of violations = 66.
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:06:40, elapsed time = 00:44:11, memory = 29704.06 (MB), peak = 33137.01 (MB)
+    repair: violations 0
+
+With the 245 nets of the run, that is about 484 nets routed again, over the bound of 300 that run
+14 had. The script now strips the nets named in the violations that the router leaves and routes
+once more (at most twice), with the bound and the ``nets_rerouted`` goal at 600; the plan gives
+the reason. The trial's database is not a result: it carries run 14's netlist names, and it was
+made outside make.
+
 

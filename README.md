@@ -27,7 +27,8 @@ lock, design, bench, coverage and mutants passes with 97.58% of lines, 96.75% of
 27 of 30 mutants (16 of 20 in control). Its database is not: run 14 spliced the change into
 run 12's database as planned, but the detailed router left 348 violations where the new wires
 meet old ones, and sign-off's Yosys could not read run 14's netlist (a new cell and its net
-shared a name, fixed since). Release 1.2 is not tagged.
+shared a name). Both are fixed in the script since, and a trial routed the violations away, but
+the ECO has not run again. Release 1.2 is not tagged.
 
 ## Targets
 
@@ -69,11 +70,13 @@ That path has +11.0 ps. Sign-off's worst endpoint is the error queue's `entry_q[
 - Release 1.2's database. Run 14 (commit a3604db) spliced the change into run 12's database:
   173 cells added, 44 of release 1.1's cells moved to SLVT in place, 245 nets routed again and
   every other wire kept. The detailed router ended with 348 violations (shorts and spacing on M2
-  and M3 where new wires meet old ones) that 60 further iterations did not reduce. The next step
-  strips the signal nets named in those violations and routes again (design review M5 and E2).
+  and M3 where new wires meet old ones) that 60 further passes did not reduce. A trial on run
+  14's database that stripped the 239 signal nets named in them routed to 0 violations, and the
+  script does the same from commit d914e98 (design review M5 and E2). The ECO has to run again.
 - The router stops on pins without an access point (`DRT-1231`) on nets that the change does not
-  touch, twice so far (`u_crypto.text_length_q[0]/SE`, `u_seqcheck.u_sweep_timer.tick_count_q[15]/SE`).
-  Stripping the named net gets past each, at about half an hour a time.
+  touch, twice in run 14 (`u_crypto.text_length_q[0]/SE`, `u_seqcheck.u_sweep_timer.tick_count_q[15]/SE`).
+  Stripping the named net gets past each, at about half an hour a time, and the script now
+  strips both up front.
 - Run 14's netlist could not be read by sign-off's Yosys, because each new cell shared its name
   with its output net. Commit c181d4c renames the nets; the ECO must run again.
 - Release 1.1's configuration was not run again after the interface document gained EVENT_MASK.
