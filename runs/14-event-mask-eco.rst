@@ -125,7 +125,11 @@ Sign-off of run 14
     figures: synth_cells=85206
 
 Every new gate had been given the name of its output net, which Verilog does not allow, so no
-check that reads the netlist could run. Commit c181d4c gives the nets a suffix. The whole
+check that reads the netlist could run. Commit c181d4c gives the nets a suffix. The script of
+commit d914e98, stopped after placement on release 1.1's database (``ECO_STOP=place``), made the
+same 173 cells and 243 changed nets, and Yosys read the Verilog written from its database
+(``read_verilog``, exit 0); the same file with one net given its cell's name again failed as
+sign-off did. The whole
 sign-off was not run on run 14, since its routing fails.
 
 What is open
