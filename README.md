@@ -21,7 +21,9 @@ ECO on release 1.1's routed database.
 Release 1.1 is signed off: `make FLOW_BUILD=build/run12 NUM_CORES=12 signoff` ended in
 `SIGNOFF PASS lassen_psr: 28 passed` with every project check passing, and the release run of
 the sign-off on commit 1f6d532 in `SIGNOFF PASS lassen_psr: 29 passed`. Run 13 rebuilt it from a
-clean checkout, byte for byte. Release 1.2's function passes its tests on RTL: the patched
+clean checkout, byte for byte, and the same configuration on run 12's database still ended in
+`SIGNOFF PASS lassen_psr: 29 passed` at commit e814e98, after the interface document gained
+EVENT_MASK. Release 1.2's function passes its tests on RTL: the patched
 copy passes all 18 bench cases, the unit tests and the four-state check, and its sign-off of
 lock, design, bench, coverage and mutants passes with 97.58% of lines, 96.75% of branches and
 27 of 30 mutants (16 of 20 in control). Its database is not: run 14 spliced the change into
@@ -79,7 +81,6 @@ That path has +11.0 ps. Sign-off's worst endpoint is the error queue's `entry_q[
   strips both up front.
 - Run 14's netlist could not be read by sign-off's Yosys, because each new cell shared its name
   with its output net. Commit c181d4c renames the nets; the ECO must run again.
-- Release 1.1's configuration was not run again after the interface document gained EVENT_MASK.
 - `signoff/pending` is empty, and no check of the command is in doubt.
 
 ## Tools
