@@ -1,4 +1,6 @@
-# Placement picture of PICTURE_DEF as PICTURE_PNG, with the LEF files in PICTURE_LEFS
+# Placement picture of PICTURE_DEF as PICTURE_PNG, with the LEF files in PICTURE_LEFS.
+# Optional: PICTURE_HIGHLIGHT, a prefix of instance names drawn in red (an ECO's
+# new cells), and PICTURE_WINDOW, "x0 y0 x1 y1" in um, the part of the die shown.
 import os
 
 import pya
@@ -13,6 +15,8 @@ config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE"
 config.produce_special_routing = False
 config.produce_routing = False
+config.instance_property_name = "name"
+highlight = os.environ.get("PICTURE_HIGHLIGHT", "")
 
 design = pya.Layout()
 design.read(os.environ["PICTURE_DEF"], options)
@@ -37,6 +41,7 @@ taps = layer("taps", 0x303030, 0x303030, 0)
 macros = layer("macros", 0x6a8cc0, 0x1c3660, 0)
 blockages = layer("blockages", 0xf09030, 0xc06010, 5)
 pins = layer("pins", 0xd02020, 0xd02020, 0)
+new = layer("new", 0xe01010, 0x800000, 0)
 
 # The SRAM LEFs name a foreign cell, which KLayout would leave empty without
 # resolution mode 1. Supply vias are instances too and are left out.
@@ -48,9 +53,13 @@ for instance in top.each_inst():
         target = macros
     elif name.startswith("TAPCELL"):
         target = taps
+    elif highlight and str(instance.property("name")).startswith(highlight):
+        target = new
     else:
         target = cells
     canvas.shapes(target).insert(instance.bbox())
+if highlight and not canvas.shapes(new).size():
+    raise RuntimeError("picture: no instance named " + highlight + "*")
 
 for index in design.layer_indexes():
     name = design.get_info(index).name
@@ -78,5 +87,10 @@ for index, (fill, frame, pattern) in styles.items():
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_fit()
+window = os.environ.get("PICTURE_WINDOW", "")
+if window:
+    x0, y0, x1, y1 = (float(value) for value in window.split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], 1600, 1200)
