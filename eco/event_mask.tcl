@@ -392,11 +392,37 @@ foreach inst $new_insts {
     }
 }
 
+# Two kinds of cell have a fixed aim. The mask flops sit among the release 1.1 sinks of their
+# clock leaf: drawn to the mean of their nets, they went 33 um up towards the write data and
+# spread over 60 um, and their clock pins saw 86 ps of slew at TT against 60. Each read-back OR
+# sits at its resp_rdata flop, since it ends a path that had 23 ps in release 1.1.
+set pinned [dict create]
+set sum_x 0
+set sum_y 0
+set sinks 0
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $is_new [[$iterm getInst] getName]]} continue
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+}
+set clock_home [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+foreach flop $scan_order { dict set pinned [$flop getName] $clock_home }
+for {set bit 1} {$bit <= 15} {incr bit} {
+    dict set pinned "eco1_resp_rdata_next_$bit" [center [one_inst "$regs.resp_rdata\\\[$bit\\\]\$*"]]
+}
+puts "eco: mask flops aimed at ([expr {[lindex $clock_home 0] / 1000.0}], [expr {[lindex $clock_home 1] / 1000.0}]) um, the mean of $sinks sinks of [$clock_net getName]"
+
 set target [dict create]
-foreach inst $new_insts { dict set target [$inst getName] [center $ctrl] }
+foreach inst $new_insts {
+    set name [$inst getName]
+    dict set target $name [expr {[dict exists $pinned $name] ? [dict get $pinned $name] : [center $ctrl]}]
+}
 for {set pass 0} {$pass < 30} {incr pass} {
     foreach inst $new_insts {
         set name [$inst getName]
+        if {[dict exists $pinned $name]} continue
         set points [dict get $anchors $name]
         foreach peer [dict get $neighbours $name] { lappend points [dict get $target $peer] }
         if {![llength $points]} continue
@@ -432,9 +458,11 @@ set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set removed_fill 0
 
-proc make_room {x y width} {
+# A mask flop searches 12 rows each way with rows counted at their height, so that the 15 flops
+# gather round their clock leaf rather than along one row.
+proc make_room {x y width {span 4} {row_weight 3}} {
     set best {}
-    for {set step -4} {$step <= 4} {incr step} {
+    for {set step -$span} {$step <= $span} {incr step} {
         set row_y [expr {($y / $::row_height + $step) * $::row_height}]
         if {![dict exists $::rows $row_y]} continue
         set row [dict get $::rows $row_y]
@@ -446,7 +474,7 @@ proc make_room {x y width} {
             set right [lindex $row $end 1]
             if {$right - $left >= $width} {
                 set gap_x [expr {max($left, min($x - $width / 2, $right - $width))}]
-                set distance [expr {abs($gap_x + $width / 2 - $x) + 3 * abs($row_y - $y)}]
+                set distance [expr {abs($gap_x + $width / 2 - $x) + $row_weight * abs($row_y - $y)}]
                 if {![llength $best] || $distance < [lindex $best 0]} {
                     set best [list $distance $row_y $gap_x]
                 }
@@ -472,9 +500,22 @@ proc make_room {x y width} {
     return [list [tcl::mathfunc::min {*}$freed] $row_y]
 }
 
+# Cells with a fixed aim take their room first.
+set placing $scan_order
 foreach inst $new_insts {
+    if {[dict exists $pinned [$inst getName]] && $inst ni $scan_order} { lappend placing $inst }
+}
+foreach inst $new_insts {
+    if {![dict exists $pinned [$inst getName]]} { lappend placing $inst }
+}
+foreach inst $placing {
     lassign [dict get $target [$inst getName]] x y
-    lassign [make_room $x $y [expr {[[$inst getMaster] getWidth] + 2 * [[lindex [$block getRows] 0] getSpacing]}]] x y
+    set width [expr {[[$inst getMaster] getWidth] + 2 * [[lindex [$block getRows] 0] getSpacing]}]
+    if {$inst in $scan_order} {
+        lassign [make_room $x $y $width 12 1] x y
+    } else {
+        lassign [make_room $x $y $width] x y
+    }
     $inst setLocation $x $y
     $inst setOrient R0
     $inst setPlacementStatus PLACED
@@ -540,6 +581,14 @@ puts "eco: $hold_cells hold buffers"
 # their wires.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set swapped [dict create]
+set hold_before [dict create]
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [sta::find_pin [$iterm getName]] }
+    }
+    error "eco: [$inst getName] has no output"
+}
 
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
@@ -554,7 +603,7 @@ proc drives_clock {inst} {
 for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     set setup_ends [concat [queue_ends] [lmap iterm $endpoints { sta::find_pin [$iterm getName] }]]
-    set path_ends [find_timing_paths -path_delay max -to $setup_ends -slack_max [sta::time_ui_sta $setup_margin] \
+    set path_ends [find_timing_paths -path_delay max -to $setup_ends -slack_max $setup_margin \
         -group_path_count 200 -endpoint_path_count 1]
     if {![llength $path_ends]} break
     # the path objects go stale with any further timing query, so their cells are read first
@@ -574,7 +623,13 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     dict for {name pick} $picks {
         lassign $pick inst faster
-        if {![dict exists $swapped $name]} { dict set swapped $name [[$inst getMaster] getName] }
+        if {![dict exists $swapped $name]} {
+            dict set swapped $name [[$inst getMaster] getName]
+            dict set hold_before $name [get_property [output_pin $inst] slack_min]
+        }
+    }
+    dict for {name pick} $picks {
+        lassign $pick inst faster
         replace_cell $name [lindex [get_lib_cells */$faster] 0]
     }
     set picks [dict size $picks]
@@ -582,6 +637,20 @@ for {set round 1} {$round <= 8} {incr round} {
         $round [llength $path_ends] $setup_margin $picks]
     if {!$picks} break
 }
+# A faster cell also shortens the hold paths through it. A swap goes back where it leaves a path
+# through the cell under the hold margin and worse than before.
+estimate_parasitics -placement
+set reverted 0
+dict for {name original} $swapped {
+    set inst [$block findInst $name]
+    set after [get_property [output_pin $inst] slack_min]
+    if {$after < $hold_margin && $after < [dict get $hold_before $name]} {
+        replace_cell $name [lindex [get_lib_cells */$original] 0]
+        dict unset swapped $name
+        incr reverted
+    }
+}
+puts "eco: $reverted swaps taken back for hold"
 puts "eco: [dict size $swapped] release 1.1 cells to SLVT in place"
 
 # Timing of the new paths after placement

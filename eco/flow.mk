@@ -26,7 +26,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the ECO stops where the sign-off would fail.
 ECO_REROUTE_BOUND ?= 600
 ECO_HOLD_MARGIN ?= 15
-ECO_SETUP_MARGIN ?= 25
+ECO_SETUP_MARGIN ?= 50
 ECO_SETTINGS = ECO_REROUTE_BOUND=$(ECO_REROUTE_BOUND) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # Stage inputs

@@ -1,5 +1,5 @@
 # Placement picture of PICTURE_DEF as PICTURE_PNG, with the LEF files in PICTURE_LEFS.
-# Optional: PICTURE_HIGHLIGHT, a prefix of instance names drawn in red (an ECO's
+# Optional: PICTURE_HIGHLIGHT, prefixes of instance names drawn in red (an ECO's
 # new cells), and PICTURE_WINDOW, "x0 y0 x1 y1" in um, the part of the die shown.
 import os
 
@@ -16,7 +16,7 @@ config.placement_blockage_layer = "BLOCKAGE"
 config.produce_special_routing = False
 config.produce_routing = False
 config.instance_property_name = "name"
-highlight = os.environ.get("PICTURE_HIGHLIGHT", "")
+highlight = tuple(os.environ.get("PICTURE_HIGHLIGHT", "").split())
 
 design = pya.Layout()
 design.read(os.environ["PICTURE_DEF"], options)
@@ -59,7 +59,7 @@ for instance in top.each_inst():
         target = cells
     canvas.shapes(target).insert(instance.bbox())
 if highlight and not canvas.shapes(new).size():
-    raise RuntimeError("picture: no instance named " + highlight + "*")
+    raise RuntimeError("picture: no instance named " + " or ".join(highlight) + "*")
 
 for index in design.layer_indexes():
     name = design.get_info(index).name
