@@ -1009,11 +1009,19 @@ at ``entry_q[96]`` (from the held count in the event port's skid register), +75.
 mask five levels ahead of the queue and missed by 68 ps at placement, so the decode runs on the
 code first and the mask joins three levels from the end. The script then moves the data cells
 of the queue's and the read-back's worst paths to SLVT, which keeps their footprint and wires,
-until each endpoint has 25 ps by the placement estimate. On release 1.1's database that
-estimate gave ``entry_q[96]`` 21.8 ps, 11 ps more than sign-off.
+until each endpoint has 50 ps by the placement estimate. A swap is taken back where it leaves a
+path through the cell under the hold margin and worse than before. The margin covers the
+estimate's error on routed paths. On release 1.1's database the estimate gave ``entry_q[96]``
+21.8 ps, 11 ps more than sign-off, and on run 15 it gave ``resp_rdata[8]`` +23.3 ps where
+sign-off found -9.6 ps (runs/15-event-mask-eco). Runs 14 and 15 repaired to 0 ps, not 25 ps as
+intended, because the margin reached ``find_timing_paths`` in seconds where it takes ps.
 
 Only new cells are placed, with release 1.1's cells locked. Each aims at the mean of the cells it
-connects to and takes the nearest run of fill cells that is wide enough. Hold on every new
+connects to and takes the nearest run of fill cells that is wide enough. Two kinds have a fixed
+aim. The mask flops aim at the mean of their clock leaf's release 1.1 sinks and may take room
+12 rows away, because in run 15 the mean of their nets put them 33 um from the leaf and their
+clock pins saw 86 ps of slew at TT against 60. Each read-back OR aims at its ``resp_rdata``
+flop, since it ends one of the read paths with the least slack. Hold on every new
 endpoint (mask D and SI, the chain's next flop, ``resp_rdata[15:1]`` and ``resp_error``) is
 repaired at the fast corner in both modes by BUFx2 cells ahead of the pin, to 15 ps by the
 estimate.
@@ -1031,7 +1039,10 @@ scan-enable pins on nets that the change does not touch, and passed each once it
 stripped. The script strips both before the first route, since each stop costs half an hour.
 The route then kept 348 violations through 60 passes. A trial on run 14's database stripped the
 239 signal nets named in them and routed again, and the violations fell to 0 in six passes
-(1,732, 66, 32, 12, 1, 0; 44 minutes on 10 threads).
+(1,732, 66, 32, 12, 1, 0; 44 minutes on 10 threads). With both nets stripped up front, run 15's
+route ran in one attempt and reached 0 violations in five passes (44 minutes on 12 threads), so
+the violation step had nothing to do. Sign-off counted 513 nets rerouted there, since it also
+counts the untouched nets whose wires the router moved.
 
 Sign-off
 ~~~~~~~~

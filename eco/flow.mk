@@ -82,6 +82,23 @@ eco-signoff: eco-flow eco-synth
 	$(MAKE) -f scripts/checks.mk check-targets CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_CHECKS) \
 		SIGNOFF_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics CHECK_DESIGN=$(ECO_SRC)/design.json
 	$(MAKE) eco-x-check
+	$(MAKE) eco-equiv-cones
+
+# Sign-off's equiv leaves the GHASH accumulator's next states undecided (signoff/pending), so
+# our own proof takes exactly the registers that it names, and must fail on a netlist with two
+# of their D nets swapped.
+ECO_EQUIV_POINTS := $(ECO_SIGNOFF)/equiv/points.txt
+ECO_EQUIV_DIR := build/eco1/equiv_cones
+
+.PHONY: eco-equiv-cones
+eco-equiv-cones:
+	@test -f $(ECO_EQUIV_POINTS) || { echo "equiv-cones: FAIL no $(ECO_EQUIV_POINTS), run make eco-signoff first"; exit 1; }
+	@if grep -q '^undecided' $(ECO_EQUIV_POINTS); then \
+		python3 scripts/equiv_cones.py --gold $(ECO_SYNTH_NETLIST) --gate $(ECO_RESULTS)/6_final.v \
+			--registers $(ECO_EQUIV_POINTS) --work $(ECO_EQUIV_DIR) --libs $(VIEWS_LIBS_ss) && \
+		tests/cases/checks/equiv_cones_fault.sh $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v \
+			$(ECO_EQUIV_POINTS) $(ECO_EQUIV_DIR)/fault $(VIEWS_LIBS_ss); \
+	else echo "equiv-cones: N/A, sign-off's equiv left no point undecided"; fi
 
 # The views take the finished ECO as it stands: its results folder is named
 # by its absolute path, which no flow rule matches.
