@@ -16,3 +16,20 @@ lassen_psr,setup_slack_ns,0.010581
 lassen_psr,synth_cells,86292
 lassen_psr,timed_endpoints,46034
 lassen_psr,wire_length_um,596144
+lassen_psr_eco1,bench_commit_latency_cycles,13
+lassen_psr_eco1,bench_core_cycles_per_block,11
+lassen_psr_eco1,bench_core_cycles_per_block_256,15
+lassen_psr_eco1,bench_min_frame_gbps,5.22
+lassen_psr_eco1,cell_area_um2,12332.8
+lassen_psr_eco1,core_area_um2,36175.2
+lassen_psr_eco1,die_area_um2,37782.1
+lassen_psr_eco1,excepted_endpoints,356
+lassen_psr_eco1,exceptions,14
+lassen_psr_eco1,hold_slack_ns,0.007055
+lassen_psr_eco1,max_delays_ns,1
+lassen_psr_eco1,period_ns,1
+lassen_psr_eco1,power_mw,81.8622
+lassen_psr_eco1,setup_slack_ns,0.010762
+lassen_psr_eco1,synth_cells,85206
+lassen_psr_eco1,timed_endpoints,46094
+lassen_psr_eco1,wire_length_um,600390
