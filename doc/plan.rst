@@ -1096,6 +1096,19 @@ when any of its wires differs on any layer, new nets included.
        nets stripped on ``DRT-1231``. The ECO script stops at the same bound. A full reroute
        would touch about 94,000 nets.
 
+Sign-off's equivalence check compares the ECO's netlist with the patched RTL's synthesis. The
+ECO keeps release 1.1's gates for all logic that the change does not touch, and flat synthesis
+of the patched RTL maps some of that logic differently. On run 15 the check proved every
+register but 25 bits of the GHASH accumulator, whose next states are wide XOR networks built
+differently on the two sides, and reported those undecided at its conflict limit, which no
+setting raises. That item is listed against the command in ``signoff/pending``. Our own proof
+stands in for it (``make eco-equiv-cones``, part of ``make eco-signoff``). It takes exactly the
+registers that sign-off names undecided, cuts both netlists at their registers with
+``scan_en`` held at 0, and writes each register's next state as a polynomial over GF(2) of the
+cut points, which is unique, so two equal polynomials are a proof. It must then fail on a copy of
+the ECO's netlist with the D nets of two of those registers swapped. The proof assumes matching
+start states and registers matched by name, as sign-off's own check does.
+
 ``cells_resized`` is reported but not bounded, because the slack check covers any resized cell.
 The project's checks (SLVT share, hold cells, clocks and scheduled offsets, idle power, scan
 flush) run on the ECO's database with sign-off's parasitics. The scan flush traces the chains

@@ -669,6 +669,16 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
     exit
 }
 
+# The router takes a cell whose master changed as a new one and moves the wires at its pins: in
+# run 16, 298 of the 503 untouched nets whose wires moved touched a swapped cell. The release 1.1
+# cells therefore route with their old flavor and take SLVT after routing, which keeps every wire.
+set faster_masters [dict create]
+dict for {name original} $swapped {
+    set inst [$block findInst $name]
+    dict set faster_masters $name [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $original]
+}
+
 # Fill the gaps that the new cells left
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -755,6 +765,10 @@ for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr roun
     incr attempt [route]
 }
 puts "eco: routed after $attempt attempts, [dict size $rerouted] nets routed again"
+dict for {name master} $faster_masters {
+    [$block findInst $name] swapMaster [$db findMaster $master]
+}
+puts "eco: [dict size $faster_masters] release 1.1 cells to SLVT after routing"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 global_connect
 
