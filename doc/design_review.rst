@@ -383,7 +383,10 @@ the later runs left open is listed here in the same way.
        every other wire and routed 245 nets, but left 348 violations where new wires cross old
        ones, which 60 more passes did not reduce. A trial that stripped the 239 signal nets
        named in those violations routed to 0 violations in six passes, and the ECO script does
-       the same from commit d914e98. Open until an ECO database with new wires is signed off.
+       the same from commit d914e98. Runs 15 and 16 routed only the changed nets (245 and 242)
+       to 0 violations in one attempt, with DRC and LVS passing in sign-off. Open for the bound:
+       sign-off counted 717 nets rerouted in run 16 against the ECO's goal of 600, since the
+       router also moved wires at cells swapped to SLVT (runs/16-event-mask-eco).
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -475,8 +478,10 @@ run, see runs/.
      - ``event_mask`` (the mask written and read back with the block idle) on RTL, and in
        sign-off ``gatesim`` on the ECO netlist; sign-off ``equiv`` and ``crossings`` on the
        ECO database. Run 14 put the flops on ``clknet_leaf_40_core_clk_regs``, read from
-       ``rx_enable``'s flop, and gave three of them hold buffers; the RTL case passes, the
-       netlist checks are open (run 14's netlist could not be read)
+       ``rx_enable``'s flop, and gave three of them hold buffers. Run 16 placed them beside
+       that leaf's other sinks (run 15's 33 um away broke the clock slew limit), and sign-off
+       ``gatesim``, ``crossings``, ``clocks`` and ``slack`` in both modes pass on it. ``equiv``
+       is open on GHASH bits that the change does not touch (see ``signoff/pending``)
    * - E2
      - About 100 nets change: the 15 D and Q nets, 16 chain nets, clock and ``scan_en``
        leaves, the reset, ``op_wdata_q[15:1]``, both error valids and codes, the read-back and
@@ -492,7 +497,9 @@ run, see runs/.
        its goal. Run 14 (runs/14-event-mask-eco) stripped 244 nets, stripped one more on
        ``DRT-1231`` and routed 245, with every other wire kept, but ended with 348 violations.
        A trial that stripped the 239 nets named in them routed to 0 violations; the script
-       does so from commit d914e98, with the bound at 600. Open until the ECO runs again
+       does so from commit d914e98, with the bound at 600. Run 16 routed 242 nets to 0
+       violations, frozen and slack pass, but sign-off counts 717 rerouted nets against the goal
+       of 600, most of them moved by the router at cells swapped to SLVT. Open
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error
@@ -505,8 +512,8 @@ run, see runs/.
        reason, and ``cells_removed`` is bounded.
      - sign-off ``frozen`` (placement and clock tree), with ``cells_added`` and
        ``cells_removed`` against their goals. Run 14 added 173 cells and removed none of
-       release 1.1's (281 fill cells gave way); sign-off's ``frozen`` is open, since it could not
-       read run 14's netlist
+       release 1.1's (281 fill cells gave way). In runs 15 and 16 sign-off ``frozen`` passed
+       with 173 and 170 cells added and none removed or moved
    * - E4
      - The change plan said that an AHB reset leaves EVENT_MASK unchanged. A write captured on
        ``clk_core`` before the synchronized ``hresetn`` falls is still performed while its
@@ -530,8 +537,11 @@ run, see runs/.
      - Read from release 1.1's sign-off (plan, section "Change 1: error event mask"): the
        queue's ``entry_q[96]`` is the design's worst endpoint at +10.6 ps, from the held count
        in the skid register, and the parser path has +11.0 ps; ``perr_valid`` to ``entry_q``
-       has +172.8 ps. Run 14's script repairs the new paths to 25 ps by its estimate. Open:
-       sign-off ``slack`` on a routed ECO database at SS and FF in both modes
+       has +172.8 ps. Sign-off ``slack`` on run 16 passes at every corner in both modes: the
+       queue's worst endpoint has +66.1 ps (``entry_q[19]``), the read-back's +14.8 ps
+       (``resp_rdata[48]``, not a mask bit), and the design's worst is the untouched parser
+       path at +10.8 ps. Run 15 missed by 9.6 ps at ``resp_rdata[8]``, because the script's
+       margin reached the timer as 0 ps
 
 The review also checked and found sound: 0x2060 decodes clear of every other register, COUNTk
 still counts a masked error because it counts at the source, COUNT19 counts only unmasked errors
