@@ -13,3 +13,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 14-event-mask-eco,2026-12-28,a3604db (ECO script) on run 12's database,"ECO spliced, placed and routed, final stage and GDS (not signed off: 348 routing violations left; sign-off could not read the netlist)","+47.2 at the queue (placement estimate, not sign-off)",not timed,"hold repair to 15 ps on new endpoints (estimate)",not reported,348 routing,not measured,"93,350 + 173 standard cells",14-event-mask-eco.rst
 15-event-mask-eco,2026-12-28,c85cc23 (ECO script) on run 12's database,"ECO to GDS and the whole sign-off (SIGNOFF FAIL: slack, clocks, equiv)",-9.6 (sign-off; resp_rdata[8]),-9.6 (sign-off; one endpoint),func +11.1; shift +7.4,0,"0 routing; sign-off drc and lvs pass",12333,"85,206 after synthesis; 93,350 + 173 standard cells",15-event-mask-eco.rst
 16-event-mask-eco,2026-12-28,cc30007 (ECO script) on run 12's database,"ECO to GDS, the whole sign-off (SIGNOFF FAIL on nets_rerouted 717 > 600; equiv open, tool row), every project check passes, views",+10.8 (sign-off),0.0 (sign-off),func +11.4; shift +7.1,0,"0 routing; sign-off drc and lvs pass",12333,"85,206 after synthesis; 93,350 + 170 standard cells",16-event-mask-eco.rst
+17-event-mask-eco,2026-12-28,faca27e (ECO script) on run 12's database,"ECO to GDS with the SLVT swaps after routing; only sign-off's frozen and goals (nets_rerouted 717 > 600, as run 16: the final DEF is byte for byte run 16's)",not timed,not timed,not timed,0,0 routing,12333,"85,206 after synthesis; 93,350 + 170 standard cells",17-event-mask-eco.rst
