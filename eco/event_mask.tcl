@@ -684,14 +684,41 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # Routing
-# Only the changed nets lose their wires. A pin without an access point (DRT-1231) takes its
-# net's wires as well, and the router runs again. Nothing strips every wire: the ECO fails
-# instead once more nets would be routed again than the bound allows.
+# Only the changed nets lose their wires. The detailed router also rips up and moves the wires
+# of neighbouring nets while it repairs around new ones (717 nets differed in runs 16 and 17, of
+# 242 routed), so every other routed net is held: for the route it becomes a special net whose
+# wires are copied as fixed shapes, and its own wire object is set aside untouched and put back
+# afterwards. A held net that the router cannot route around (named in a violation that is
+# left, or at a pin without an access point, DRT-1231) is let go, loses its wires and is routed
+# as well. Nothing strips every wire: the ECO fails instead once more nets would be routed again
+# than the bound allows.
+set rerouted [dict create]
+set held [dict create]
+
+proc restore {item} {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+}
+
+proc release {name} {
+    restore [dict get $::held $name]
+    dict unset ::held $name
+}
+
 proc strip {net} {
+    if {[dict exists $::held [$net getName]]} { release [$net getName] }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set ::rerouted [$net getName] 1
 }
-set rerouted [dict create]
+
+proc check_bound {} {
+    if {[dict size $::rerouted] > $::reroute_bound} {
+        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
+    }
+}
+
 dict for {name net} $changed_nets {
     if {![$net isSpecial]} { strip $net }
 }
@@ -704,28 +731,79 @@ foreach {pattern pin} [list "u_crypto.text_length_q\\\[0\\\]\$*" SE "u_seqcheck.
     strip $net
 }
 puts "eco: [dict size $rerouted] nets to route"
-if {[dict size $rerouted] > $reroute_bound} {
-    error "eco: [dict size $rerouted] nets to route, over the bound of $reroute_bound"
-}
+check_bound
 
+# The global router, which has followed every change since the start, gives the guides of the
+# stripped nets with the whole design's wires counted.
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set path_itr [odb::new_dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr held_shapes
+        }
+    }
+    # with guides, a special net stops the router (DRT-0218); release 1.1's guides are not kept
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $swire]
+}
+puts "eco: [dict size $held] nets held, $held_shapes shapes"
+
+# With the access points that release 1.1's route stored, the router's write-back crashed in
+# dbITerm::setAccessPoint once nets were special; it computes them again from none.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            set count [llength [$mpin getPinAccess]]
+            for {set i 0} {$i < $count} {incr i} { $mpin clearPinAccess $i }
+        }
+    }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend route_args -db_process_node $::env(dbProcessNode)
 }
 
-proc check_bound {} {
-    if {[dict size $::rerouted] > $::reroute_bound} {
-        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
-    }
+# A net that was held had no guides. Put back, release 1.1's guides stopped the router
+# (DRT-0218, guide not connected to the design), so the global router runs again on every net
+# that is not held: the ones to route, and those already routed, which keep their wires.
+proc reguide {} {
+    global_route -allow_congestion -verbose
 }
 
-proc route {} {
+# One route, run again without the nets whose pins have no access point (DRT-1231).
+proc route {extra} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route {*}$::route_args} message]
+        set failed [catch {detailed_route {*}$::route_args {*}$extra} message]
         set output [utl::teeStringEnd]
         if {!$failed} { return $attempt }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
@@ -737,16 +815,23 @@ proc route {} {
             strip [$iterm getNet]
         }
         check_bound
+        reguide
     }
 }
 
-set attempt [route]
-
-# In run 14 the router kept every wire that it was not asked to route, and left 348 violations
-# where new wires crossed them. The signal nets named in what is left lose their wires as well,
-# and the router runs once more.
-for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-    set named {}
+# Round 1 stops after a few passes: in the probe of this method the violations left after the
+# fifth pass (92 of 1,209) were all against held wires at the new cells' pins, which no further
+# pass can move. The held nets named in them are let go and the router runs again, to the end.
+set rounds 3
+set attempt 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set extra [expr {$round == 1 ? [list -droute_end_iter 4] : {}}]
+    incr attempt [route $extra]
+    set left [drt::detailed_route_num_drvs]
+    puts "eco: route round $round, $left violations left"
+    if {!$left} break
+    if {$round == $rounds} { error "eco: $left routing violations left after $rounds rounds" }
+    set named [dict create]
     set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
     foreach line [split [read $report] \n] {
         if {![regexp {srcs: (.*)$} $line -> sources]} continue
@@ -755,15 +840,19 @@ for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr roun
             set net [$block findNet $name]
             if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
             if {$net eq "NULL"} { error "eco: no net $name in the violations" }
-            dict set named [$net getName] $net
+            if {[dict exists $held [$net getName]]} { dict set named [$net getName] $net }
         }
     }
     close $report
-    puts "eco: [drt::detailed_route_num_drvs] violations left, [dict size $named] nets named in them are stripped"
+    puts "eco: [dict size $named] held nets named in the violations are let go and routed"
     dict for {name net} $named { strip $net }
     check_bound
-    incr attempt [route]
+    reguide
 }
+
+# The held nets get their own wires back, as they were.
+dict for {name item} $held { restore $item }
+puts "eco: [dict size $held] held nets have their wires back"
 puts "eco: routed after $attempt attempts, [dict size $rerouted] nets routed again"
 dict for {name master} $faster_masters {
     [$block findInst $name] swapMaster [$db findMaster $master]
