@@ -686,10 +686,11 @@ check_placement -verbose
 # Routing
 # Only the changed nets lose their wires. The detailed router also rips up and moves the wires
 # of neighbouring nets while it repairs around new ones (717 nets differed in runs 16 and 17, of
-# 242 routed), so every other routed net away from the new cells is held: for the route it
-# becomes a special net whose wires are copied as fixed shapes, and its own wire object is set
-# aside untouched and put back afterwards. A held net at a pin without an access point
-# (DRT-1231) is let go, loses its wires and is routed as well. Nothing strips every wire: the
+# 242 routed), so every other routed net is held: for the route it becomes a special net whose
+# wires are copied as fixed shapes, and its own wire object is set aside untouched and put back
+# afterwards. A held net that the router cannot route around (named in a violation left after
+# the first round, or at a pin without an access point, DRT-1231) is let go, loses its wires
+# and is routed as well. Nothing strips every wire: the
 # ECO fails instead once more nets would be routed again than the bound allows.
 set rerouted [dict create]
 set held [dict create]
@@ -737,85 +738,30 @@ check_bound
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Nets with a wire or via on M1 or M2 within 0.1 um of a new cell stay free: held, they left the
-# router 92 violations (67 shorts on M2) at the new cells' pins in a probe of this method, which
-# no pass could move. Letting the 53 nets named in them go after five passes failed, since the
-# router found their new guides not connected (DRT-0218). Bins of 5 um find the new cells' boxes.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set margin [expr {round(0.1 * $dbu)}]
-set near_bins [dict create]
-foreach inst $new_insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-            dict lappend near_bins "$i $j" [list $x0 $y0 $x1 $y1]
-        }
-    }
-}
-set low_layers {M1 M2}
-proc near_new {layer x0 y0 x1 y1} {
-    if {$layer ni $::low_layers} { return 0 }
-    for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
-        for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
-            if {![dict exists $::near_bins "$i $j"]} continue
-            foreach box [dict get $::near_bins "$i $j"] {
-                lassign $box a b c d
-                if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} { return 1 }
-            }
-        }
-    }
-    return 0
-}
-
 set path_itr [odb::new_dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set held_shapes 0
-set free_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes {}
-    set near 0
+    set swire [odb::dbSWire_create $net ROUTED]
     $path_itr begin $wire
-    while {!$near && [$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextPath $wire_path]} {
         while {[$path_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
-                set layer [[$via getBottomLayer] getName]
-                lappend shapes [list via $via {*}[$shape getViaXY]]
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
             } else {
-                set layer [[$shape getTechLayer] getName]
-                lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
-            if {[near_new $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                set near 1
-                break
-            }
+            incr held_shapes
         }
-    }
-    if {$near} {
-        incr free_nets
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-        if {[lindex $item 0] eq "via"} {
-            lassign $item kind via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            lassign $item kind layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-        }
-        incr held_shapes
     }
     # with guides, a special net stops the router (DRT-0218); release 1.1's guides are not kept
     $net clearGuides
@@ -823,22 +769,35 @@ foreach net [$block getNets] {
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire]
 }
-puts "eco: [dict size $held] nets held, $held_shapes shapes; $free_nets nets near new cells left free"
+puts "eco: [dict size $held] nets held, $held_shapes shapes"
 
 # With the access points that release 1.1's route stored, the router's write-back crashed in
 # dbITerm::setAccessPoint once nets were special; it computes them again from none.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-}
-dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            set count [llength [$mpin getPinAccess]]
-            for {set i 0} {$i < $count} {incr i} { $mpin clearPinAccess $i }
+proc clear_access_points {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                set count [llength [$mpin getPinAccess]]
+                for {set i 0} {$i < $count} {incr i} { $mpin clearPinAccess $i }
+            }
         }
     }
+}
+clear_access_points
+
+# A net that was held has no guides. With release 1.1's guides put back, and again with guides
+# from a global route after the router had written its access points, the router stopped on
+# such nets (DRT-0218, guide not connected to the design, at pins that the guides missed). The
+# access points are cleared again, and the global router runs on every net that is not held:
+# the ones to route, and those already routed, which keep their wires.
+proc reguide {} {
+    clear_access_points
+    global_route -allow_congestion -verbose
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
@@ -862,13 +821,42 @@ proc route {extra} {
             strip [$iterm getNet]
         }
         check_bound
+        reguide
     }
 }
 
-# One route to the end, capped at 20 passes (runs 15 to 17 took five). What it leaves fails the ECO.
-set attempt [route [list -droute_end_iter 20]]
-set left [drt::detailed_route_num_drvs]
-if {$left} { error "eco: $left routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt" }
+# Round 1 stops after five passes: in a probe of this method the violations left then (92 of
+# 1,209, 67 of them shorts on M2) were all against held wires at the new cells' pins, which no
+# further pass can move. The held nets named in them are let go and routed, and the router runs
+# again, to the end (at most 20 passes). Leaving every net within 0.1 um of a new cell free
+# instead (run 18) let the router move 500 of those 592 nets.
+set rounds 3
+set attempt 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set passes [expr {$round == 1 ? 4 : 20}]
+    incr attempt [route [list -droute_end_iter $passes]]
+    set left [drt::detailed_route_num_drvs]
+    puts "eco: route round $round, $left violations left"
+    if {!$left} break
+    if {$round == $rounds} { error "eco: $left routing violations left after $rounds rounds" }
+    set named [dict create]
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
+    foreach line [split [read $report] \n] {
+        if {![regexp {srcs: (.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+            if {$net eq "NULL"} { error "eco: no net $name in the violations" }
+            if {[dict exists $held [$net getName]]} { dict set named [$net getName] $net }
+        }
+    }
+    close $report
+    puts "eco: [dict size $named] held nets named in the violations are let go and routed"
+    dict for {name net} $named { strip $net }
+    check_bound
+    reguide
+}
 
 # The held nets get their own wires back, as they were.
 dict for {name item} $held { restore $item }
