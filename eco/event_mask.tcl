@@ -741,16 +741,16 @@ global_route -end_incremental -allow_congestion -verbose \
 set path_itr [odb::new_dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set held_shapes 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+
+# Holds one net; returns the number of shapes copied.
+proc hold {net} {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $wire_path]} {
-        while {[$path_itr getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
+    set count 0
+    $::path_itr begin $wire
+    while {[$::path_itr getNextPath $::wire_path]} {
+        while {[$::path_itr getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
@@ -760,14 +760,21 @@ foreach net [$block getNets] {
                 odb::dbSBox_create $swire [$shape getTechLayer] \
                     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
-            incr held_shapes
+            incr count
         }
     }
     # with guides, a special net stops the router (DRT-0218); release 1.1's guides are not kept
     $net clearGuides
     $wire detach
     $net setSpecial
-    dict set held [$net getName] [list $net $wire $swire]
+    dict set ::held [$net getName] [list $net $wire $swire]
+    return $count
+}
+
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+    incr held_shapes [hold $net]
 }
 puts "eco: [dict size $held] nets held, $held_shapes shapes"
 
@@ -791,13 +798,19 @@ proc clear_access_points {} {
 clear_access_points
 
 # A net that was held has no guides. With release 1.1's guides put back, and again with guides
-# from a global route after the router had written its access points, the router stopped on
-# such nets (DRT-0218, guide not connected to the design, at pins that the guides missed). The
-# access points are cleared again, and the global router runs on every net that is not held:
-# the ones to route, and those already routed, which keep their wires.
+# from a global route with the other nets held (twice in run 19, the second time with the access
+# points cleared again), the router stopped on such nets (DRT-0218, guide not connected to the
+# design, at pins that the guides missed). The guides of the first round, which route, came
+# from a global route with no net held. So every held net gets its wires back for the global
+# route of the nets let go, and is held again after it.
 proc reguide {} {
-    clear_access_points
+    dict for {name item} $::held { restore $item }
+    set names [dict keys $::held]
+    set ::held [dict create]
     global_route -allow_congestion -verbose
+    foreach name $names { hold [$::block findNet $name] }
+    puts "eco: [dict size $::held] nets held again"
+    clear_access_points
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
