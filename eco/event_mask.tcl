@@ -684,41 +684,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # Routing
-# Only the changed nets lose their wires. The detailed router also rips up and moves the wires
-# of neighbouring nets while it repairs around new ones (717 nets differed in runs 16 and 17, of
-# 242 routed), so every other routed net is held: for the route it becomes a special net whose
-# wires are copied as fixed shapes, and its own wire object is set aside untouched and put back
-# afterwards. A held net that the router cannot route around (named in a violation left after
-# the first round, or at a pin without an access point, DRT-1231) is let go, loses its wires
-# and is routed as well. Nothing strips every wire: the
-# ECO fails instead once more nets would be routed again than the bound allows.
-set rerouted [dict create]
-set held [dict create]
-
-proc restore {item} {
-    lassign $item net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-}
-
-proc release {name} {
-    restore [dict get $::held $name]
-    dict unset ::held $name
-}
-
+# Only the changed nets lose their wires. A pin without an access point (DRT-1231) takes its
+# net's wires as well, and the router runs again. Nothing strips every wire: the ECO fails
+# instead once more nets would be routed again than the bound allows.
 proc strip {net} {
-    if {[dict exists $::held [$net getName]]} { release [$net getName] }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set ::rerouted [$net getName] 1
 }
-
-proc check_bound {} {
-    if {[dict size $::rerouted] > $::reroute_bound} {
-        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
-    }
-}
-
+set rerouted [dict create]
 dict for {name net} $changed_nets {
     if {![$net isSpecial]} { strip $net }
 }
@@ -731,98 +704,28 @@ foreach {pattern pin} [list "u_crypto.text_length_q\\\[0\\\]\$*" SE "u_seqcheck.
     strip $net
 }
 puts "eco: [dict size $rerouted] nets to route"
-check_bound
+if {[dict size $rerouted] > $reroute_bound} {
+    error "eco: [dict size $rerouted] nets to route, over the bound of $reroute_bound"
+}
 
-# The global router, which has followed every change since the start, gives the guides of the
-# stripped nets with the whole design's wires counted.
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set path_itr [odb::new_dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-
-# Holds one net; returns the number of shapes copied.
-proc hold {net} {
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set count 0
-    $::path_itr begin $wire
-    while {[$::path_itr getNextPath $::wire_path]} {
-        while {[$::path_itr getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-            incr count
-        }
-    }
-    # with guides, a special net stops the router (DRT-0218); release 1.1's guides are not kept
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set ::held [$net getName] [list $net $wire $swire]
-    return $count
-}
-
-set held_shapes 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
-    incr held_shapes [hold $net]
-}
-puts "eco: [dict size $held] nets held, $held_shapes shapes"
-
-# With the access points that release 1.1's route stored, the router's write-back crashed in
-# dbITerm::setAccessPoint once nets were special; it computes them again from none.
-proc clear_access_points {} {
-    set masters [dict create]
-    foreach inst [$::block getInsts] {
-        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-        dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    }
-    dict for {name master} $masters {
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                set count [llength [$mpin getPinAccess]]
-                for {set i 0} {$i < $count} {incr i} { $mpin clearPinAccess $i }
-            }
-        }
-    }
-}
-clear_access_points
-
-# A net that was held has no guides. With release 1.1's guides put back, and again with guides
-# from a global route with the other nets held (twice in run 19, the second time with the access
-# points cleared again), the router stopped on such nets (DRT-0218, guide not connected to the
-# design, at pins that the guides missed). The guides of the first round, which route, came
-# from a global route with no net held. So every held net gets its wires back for the global
-# route of the nets let go, and is held again after it.
-proc reguide {} {
-    dict for {name item} $::held { restore $item }
-    set names [dict keys $::held]
-    set ::held [dict create]
-    global_route -allow_congestion -verbose
-    foreach name $names { hold [$::block findNet $name] }
-    puts "eco: [dict size $::held] nets held again"
-    clear_access_points
-}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend route_args -db_process_node $::env(dbProcessNode)
 }
 
-# One route, run again without the nets whose pins have no access point (DRT-1231).
-proc route {extra} {
+proc check_bound {} {
+    if {[dict size $::rerouted] > $::reroute_bound} {
+        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
+    }
+}
+
+proc route {} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route {*}$::route_args {*}$extra} message]
+        set failed [catch {detailed_route {*}$::route_args} message]
         set output [utl::teeStringEnd]
         if {!$failed} { return $attempt }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
@@ -834,25 +737,16 @@ proc route {extra} {
             strip [$iterm getNet]
         }
         check_bound
-        reguide
     }
 }
 
-# Round 1 stops after five passes: in a probe of this method the violations left then (92 of
-# 1,209, 67 of them shorts on M2) were all against held wires at the new cells' pins, which no
-# further pass can move. The held nets named in them are let go and routed, and the router runs
-# again, to the end (at most 20 passes). Leaving every net within 0.1 um of a new cell free
-# instead (run 18) let the router move 500 of those 592 nets.
-set rounds 3
-set attempt 0
-for {set round 1} {$round <= $rounds} {incr round} {
-    set passes [expr {$round == 1 ? 4 : 20}]
-    incr attempt [route [list -droute_end_iter $passes]]
-    set left [drt::detailed_route_num_drvs]
-    puts "eco: route round $round, $left violations left"
-    if {!$left} break
-    if {$round == $rounds} { error "eco: $left routing violations left after $rounds rounds" }
-    set named [dict create]
+set attempt [route]
+
+# In run 14 the router kept every wire that it was not asked to route, and left 348 violations
+# where new wires crossed them. The signal nets named in what is left lose their wires as well,
+# and the router runs once more.
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    set named {}
     set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
     foreach line [split [read $report] \n] {
         if {![regexp {srcs: (.*)$} $line -> sources]} continue
@@ -861,19 +755,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set net [$block findNet $name]
             if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
             if {$net eq "NULL"} { error "eco: no net $name in the violations" }
-            if {[dict exists $held [$net getName]]} { dict set named [$net getName] $net }
+            dict set named [$net getName] $net
         }
     }
     close $report
-    puts "eco: [dict size $named] held nets named in the violations are let go and routed"
+    puts "eco: [drt::detailed_route_num_drvs] violations left, [dict size $named] nets named in them are stripped"
     dict for {name net} $named { strip $net }
     check_bound
-    reguide
+    incr attempt [route]
 }
-
-# The held nets get their own wires back, as they were.
-dict for {name item} $held { restore $item }
-puts "eco: [dict size $held] held nets have their wires back"
 puts "eco: routed after $attempt attempts, [dict size $rerouted] nets routed again"
 dict for {name master} $faster_masters {
     [$block findInst $name] swapMaster [$db findMaster $master]
