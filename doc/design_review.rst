@@ -385,8 +385,11 @@ the later runs left open is listed here in the same way.
        named in those violations routed to 0 violations in six passes, and the ECO script does
        the same from commit d914e98. Runs 15 and 16 routed only the changed nets (245 and 242)
        to 0 violations in one attempt, with DRC and LVS passing in sign-off. Open for the bound:
-       sign-off counted 717 nets rerouted in run 16 against the ECO's goal of 600, since the
-       router also moved wires at cells swapped to SLVT (runs/16-event-mask-eco).
+       sign-off counted 717 nets rerouted in runs 16 and 17 against the ECO's goal of 600,
+       since the router also moves untouched wires around the new ones; holding those wires
+       as fixed shapes kept them (run 18) but left conflicts at the new pins that the router
+       could not clear without moving other nets (runs 18 to 20). Listed in
+       ``signoff/pending`` with its best figure.
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -499,7 +502,10 @@ run, see runs/.
        A trial that stripped the 239 nets named in them routed to 0 violations; the script
        does so from commit d914e98, with the bound at 600. Run 16 routed 242 nets to 0
        violations, frozen and slack pass, but sign-off counts 717 rerouted nets against the goal
-       of 600, most of them moved by the router at cells swapped to SLVT. Open
+       of 600. Three attempts missed it: the SLVT swaps after routing (run 17, 717), the
+       untouched wires held with the nets near the new cells free (run 18, 741), and every
+       wire held with the nets in the conflicts let go after a first round (runs 19 and 20,
+       the router stopped on ``DRT-0218``). Open, listed in ``signoff/pending`` with 717
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error

@@ -1044,6 +1044,16 @@ route ran in one attempt and reached 0 violations in five passes (44 minutes on 
 the violation step had nothing to do. Sign-off counted 513 nets rerouted there, since it also
 counts the untouched nets whose wires the router moved.
 
+Runs 16 and 17 counted 717 against the goal of 600: 242 routed and 475 untouched nets whose
+wires the router moved while it repaired around the new ones, not the nets at the cells swapped
+to SLVT (run 17 swapped them after routing and its DEF was run 16's). Holding the untouched
+wires during the route, as special nets whose wires are copied as fixed shapes and put back
+afterwards, keeps them, but the router then leaves about 90 violations against held wires at
+the new cells' pins. Leaving the 592 nets near the new cells free let it move 500 of them (run
+18, 741), and letting the nets in the conflicts go after a first round stopped the router on
+``DRT-0218`` (runs 19 and 20). The script is back at run 17's method, and ``nets_rerouted``
+stands in ``signoff/pending`` with its best figure, 717 (runs/17 to runs/20).
+
 Sign-off
 ~~~~~~~~
 

@@ -16,3 +16,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 17-event-mask-eco,2026-12-28,faca27e (ECO script) on run 12's database,"ECO to GDS with the SLVT swaps after routing; only sign-off's frozen and goals (nets_rerouted 717 > 600, as run 16: the final DEF is byte for byte run 16's)",not timed,not timed,not timed,0,0 routing,12333,"85,206 after synthesis; 93,350 + 170 standard cells",17-event-mask-eco.rst
 18-event-mask-eco,2026-12-28,85384c5 (ECO script) on run 12's database,"ECO to GDS with 92,878 untouched nets held during the route and 592 near the new cells free; only sign-off's frozen and goals (nets_rerouted 741 > 600: the router moved 500 of the free nets)",not timed,not timed,not timed,0,0 routing,12333,"85,206 after synthesis; 93,350 + 170 standard cells",18-event-mask-eco.rst
 19-event-mask-eco,2026-12-28,2e6c5dc (ECO script) on run 12's database,"ECO stopped in its second route round: the router found the guides of the 53 nets let go not connected (DRT-0218); no database",not reached,not reached,not reached,not reached,"123 routing after the first round",not reached,"93,350 + 170 standard cells placed",19-event-mask-eco.rst
+20-event-mask-eco,2026-12-28,5a0dabf (ECO script) on run 12's database,"ECO stopped in its second route round: DRT-0218 on 35 of the 53 nets let go, also with every held net put back for their global route; no database",not reached,not reached,not reached,not reached,"123 routing after the first round",not reached,"93,350 + 170 standard cells placed",20-event-mask-eco.rst

@@ -5,7 +5,7 @@ the frames that the switch forwards on a 64-bit AXI4-Stream port, authenticates 
 with AES-GCM (128- and 256-bit keys), rejects replayed DataSetMessages, and writes their contents
 into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with commit, timeout
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with 11 SRAMs. Release 1.2 is to add the error event mask (EVENT_MASK), made as an
+0.63 V, 100 C) with 11 SRAMs. Release 1.2 adds the error event mask (EVENT_MASK), made as an
 ECO on release 1.1's routed database.
 
 <img src="runs/16-event-mask-eco.png" width="360" alt="Run 16, the ECO of release 1.2 on release 1.1's layout, new cells in red">
@@ -16,7 +16,7 @@ ECO on release 1.1's routed database.
 |---|---|---|---|---|
 | 1.0 | 4d3b588 | `release-1.0` | run 09 (runs/09-make-signoff) | signed off; its commit bound fails with 256-bit keys |
 | 1.1 | 1f6d532 | `release-1.1` | run 12 (runs/12-slew-margin), rebuilt byte for byte as run 13 | signed off |
-| 1.2 | not tagged | | run 16 (runs/16-event-mask-eco), the ECO on run 12's database at commit cc30007 | not signed off: `nets_rerouted` 717 against its goal of 600, and `equiv` open on a tool row |
+| 1.2 | the tag | `release-1.2` | run 16 (runs/16-event-mask-eco), the ECO on run 12's database; rebuilt with the same DEF as run 17 by the script of commit faca27e | not signed off: `nets_rerouted` 717 against its goal of 600 after three attempts, and `equiv` open on a tool row |
 
 Release 1.1 is signed off: its configuration on run 12's database ends in
 `SIGNOFF PASS lassen_psr: 29 passed` (last run at commit e814e98), and every project check passes.
@@ -28,9 +28,12 @@ the RTL comparison, the bench, coverage and mutants pass, and so does every proj
 items stand in `signoff/pending`:
 
 - `goals:nets_rerouted`: 717 nets differ from release 1.1's wires, against the ECO's own goal of
-  600. The script routed 242, and the router moved the wires of most of the others at the 209
-  release 1.1 cells that the ECO had turned to SLVT before routing. The script now swaps them
-  after routing (commit faca27e), which has not run.
+  600. The script routes 242, and the detailed router moves about 475 untouched nets while it
+  repairs around the new wires. Three attempts missed the goal (runs 17 to 20): swapping cells
+  to SLVT after routing changed nothing (717), holding the untouched wires as fixed shapes kept
+  them but the router moved 500 of the nets left free near the new cells (741), and letting go
+  only the nets in the conflicts stopped the router (`DRT-0218`). The release goes on from the
+  best database, run 16's.
 - `equiv:registers`, a fault of the command: sign-off's equivalence check leaves 23 bits of the
   GHASH accumulator undecided at its fixed proof limit, in logic that the change does not touch.
   Our own proof (`make eco-equiv-cones`) stands in and proves all 23.
@@ -68,11 +71,13 @@ run 12.
 
 ## Open
 
-- Release 1.2's sign-off: `nets_rerouted` (above). The next ECO run, with the SLVT swaps made
-  after routing, is the next attempt, then `make eco-signoff`, the release run and the tag.
+- Release 1.2's sign-off: `nets_rerouted` (above, runs/20-event-mask-eco says what is left to
+  try), then `make eco-signoff` and the release run on a database that meets it.
 - Sign-off's `equiv` on the ECO cannot decide the GHASH accumulator's bits against the patched
   RTL's new synthesis; our own proof stands in (`signoff/pending`, row with `tool:`).
-- Not run on run 16: the release run of the sign-off (it fails while an item is open).
+- Not run on run 16: the release run of the sign-off (it fails while an item is open). The
+  `equiv` tool row was last tried in run 16's sign-off, with sign-off 1.6d, the version on this
+  machine now; runs 17 to 20 were not signed off beyond `frozen` and `goals`.
 
 ## Tools
 
