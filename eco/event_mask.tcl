@@ -709,9 +709,40 @@ if {[dict size $rerouted] > $reroute_bound} {
 }
 
 # The global router, which has followed every change since the start, gives the guides of the
-# stripped nets with the whole design's wires counted.
+# stripped nets with the whole design's wires counted. Its incremental end also destroys the
+# wires of every net that it finds changed: in run 21 the 392 nets at the cells swapped to SLVT
+# and back lost theirs and the detailed router routed them anew, unasked (and so in runs 16 to
+# 20). Every other routed net's wire is therefore set aside for it and put back after it, and the
+# ECO fails if one is lost all the same.
+set kept [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    $wire detach
+    dict set kept [$net getName] [list $net $wire]
+}
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set lost 0
+dict for {name item} $kept {
+    lassign $item net wire
+    if {[$net getWire] ne "NULL"} {
+        puts "eco: $name has a new wire from the global route"
+        incr lost
+        continue
+    }
+    $wire attach $net
+}
+if {$lost} { error "eco: $lost nets not stripped have wires from the global route" }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "eco: [$net getName] has no wire and is not stripped"
+        incr lost
+    }
+}
+if {$lost} { error "eco: $lost nets that the ECO does not route have no wire" }
+puts "eco: [dict size $kept] wires kept through the global route"
 
 # The route's session reads the stripped nets and the swaps to make after it from these files.
 set report [open $::env(RESULTS_DIR)/eco_stripped.txt w]

@@ -30,7 +30,7 @@ ECO_SETUP_MARGIN ?= 50
 # A held route reached 0 violations after eight passes (run 18) and stood still after five where
 # held wires crossed the new pins (run 19).
 ECO_ROUTE_PASSES ?= 15
-ECO_ROUTE_SESSIONS ?= 3
+ECO_ROUTE_SESSIONS ?= 4
 ECO_SETTINGS = ECO_REROUTE_BOUND=$(ECO_REROUTE_BOUND) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
