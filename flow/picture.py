@@ -1,6 +1,8 @@
 # Placement picture of PICTURE_DEF as PICTURE_PNG, with the LEF files in PICTURE_LEFS.
 # Optional: PICTURE_HIGHLIGHT, prefixes of instance names drawn in red (an ECO's
-# new cells), and PICTURE_WINDOW, "x0 y0 x1 y1" in um, the part of the die shown.
+# new cells), PICTURE_WINDOW, "x0 y0 x1 y1" in um, the part of the die shown, and
+# PICTURE_NETS, a file of net names (one a line) whose wires are drawn in blue (an ECO's
+# rerouted nets).
 import os
 
 import pya
@@ -14,9 +16,17 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE"
 config.produce_special_routing = False
-config.produce_routing = False
 config.instance_property_name = "name"
 highlight = tuple(os.environ.get("PICTURE_HIGHLIGHT", "").split())
+net_file = os.environ.get("PICTURE_NETS", "")
+chosen = set()
+if net_file:
+    with open(net_file) as names:
+        chosen = {line.strip().replace("\\", "") for line in names if line.strip()}
+    config.produce_routing = True
+    config.net_property_name = "net"
+else:
+    config.produce_routing = False
 
 design = pya.Layout()
 design.read(os.environ["PICTURE_DEF"], options)
@@ -42,6 +52,7 @@ macros = layer("macros", 0x6a8cc0, 0x1c3660, 0)
 blockages = layer("blockages", 0xf09030, 0xc06010, 5)
 pins = layer("pins", 0xd02020, 0xd02020, 0)
 new = layer("new", 0xe01010, 0x800000, 0)
+wires = layer("wires", 0x1040e0, 0x1040e0, 0)
 
 # The SRAM LEFs name a foreign cell, which KLayout would leave empty without
 # resolution mode 1. Supply vias are instances too and are left out.
@@ -69,6 +80,15 @@ for index in design.layer_indexes():
         canvas.shapes(blockages).insert(top.shapes(index))
     elif name.endswith(".PIN") and not name.startswith("M9"):
         canvas.shapes(pins).insert(top.shapes(index))
+    elif chosen and name.startswith("M") and "." not in name:
+        for shape in top.shapes(index).each():
+            if not shape.prop_id:
+                continue
+            values = dict(design.properties(shape.prop_id))
+            if str(values.get("net", "")).replace("\\", "") in chosen:
+                canvas.shapes(wires).insert(shape.bbox())
+if chosen and not canvas.shapes(wires).size():
+    raise RuntimeError("picture: no wire of the nets in " + net_file)
 
 view = pya.LayoutView()
 shown = view.create_layout(True)
