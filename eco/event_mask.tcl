@@ -744,9 +744,13 @@ foreach net [$block getNets] {
 if {$lost} { error "eco: $lost nets that the ECO does not route have no wire" }
 puts "eco: [dict size $kept] wires kept through the global route"
 
-# The route's session reads the stripped nets and the swaps to make after it from these files.
+# The route's session reads the stripped nets and the swaps to make after it from these files,
+# and its check the new cells.
 set report [open $::env(RESULTS_DIR)/eco_stripped.txt w]
 puts $report [join [lsort [dict keys $rerouted]] \n]
+close $report
+set report [open $::env(RESULTS_DIR)/eco_new_cells.txt w]
+puts $report [join [lsort [lmap inst $new_insts { $inst getName }]] \n]
 close $report
 set report [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 dict for {name master} $faster_masters { puts $report "$name $master" }

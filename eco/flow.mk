@@ -49,7 +49,7 @@ $(ECO_STAMPS)/synth.sum: eco-src flow-force
 	$(call eco_stamp,$(ECO_RTL),Timing repair)
 
 $(ECO_STAMPS)/eco.sum: $(ECO_START) $(ECO_SYNTH_NETLIST) flow-force
-	$(call eco_stamp,eco/event_mask.tcl eco/route.tcl eco/free_nets.txt eco/rtl.patch $(ECO_START) $(ECO_START_SDC) $(ECO_SYNTH_NETLIST),no heading,$(ECO_SETTINGS))
+	$(call eco_stamp,eco/event_mask.tcl eco/route.tcl eco/check_route.tcl eco/free_nets.txt eco/rtl.patch $(ECO_START) $(ECO_START_SDC) $(ECO_SYNTH_NETLIST),no heading,$(ECO_SETTINGS))
 
 $(ECO_STAMPS)/final.sum: flow-force
 	$(call eco_stamp,$(FLOW_FINAL_INPUTS),no heading)
@@ -59,12 +59,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sum
 	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH) do-yosys-canonicalize do-yosys
 
 # The ECO on release 1.1's database: the edits and the global route (eco/event_mask.tcl), then
-# the held route (eco/route.tcl). A route that ends with violations against held wires lists
+# the held route (eco/route.tcl) and its design rule check with every wire back
+# (eco/check_route.tcl). A route or check that ends with violations against held wires lists
 # the held nets named in them, and the route runs again in a new session with them free, at
 # most ECO_ROUTE_SESSIONS times. eco/free_nets.txt is the list that the last such run ended
 # with; the list used is copied into the results as eco_free_nets.used.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sum
-	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_routable.odb $(ECO_RESULTS)/eco_free_nets.*
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_routable.odb $(ECO_RESULTS)/eco_free_nets.* $(ECO_RESULTS)/eco_check.ok
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/6_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
@@ -76,8 +77,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sum
 		rm -f $(ECO_RESULTS)/eco_free_nets.next; \
 		ECO_FREE_NETS=$(abspath $(ECO_RESULTS))/eco_free_nets.txt $(ECO_SETTINGS) \
 			$(ECO_ORFS) WORK_HOME=$(ECO_BUILD) run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_1_route_$$session; \
-		test -f $@ && break; \
-		test -f $(ECO_RESULTS)/eco_free_nets.next || { echo "eco: route session $$session wrote neither a database nor a list (see its log 6_1_route_$$session.log)"; exit 1; }; \
+		if test -f $@; then \
+			rm -f $(ECO_RESULTS)/eco_check.ok; \
+			$(ECO_ORFS) WORK_HOME=$(ECO_BUILD) run RUN_SCRIPT=eco/check_route.tcl RUN_LOG_NAME_STEM=6_1_check_$$session; \
+			test -f $(ECO_RESULTS)/eco_check.ok && break; \
+			rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc; \
+		fi; \
+		test -f $(ECO_RESULTS)/eco_free_nets.next || { echo "eco: route session $$session wrote no checked database and no list (see its logs 6_1_route_$$session.log, 6_1_check_$$session.log)"; exit 1; }; \
 		mv -f $(ECO_RESULTS)/eco_free_nets.next $(ECO_RESULTS)/eco_free_nets.txt; \
 	done
 	test -f $@ -a -f $(ECO_RESULTS)/6_1_fill.sdc || { echo "eco: no routed database after $(ECO_ROUTE_SESSIONS) route sessions"; exit 1; }
