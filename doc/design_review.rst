@@ -385,11 +385,15 @@ the later runs left open is listed here in the same way.
        named in those violations routed to 0 violations in six passes, and the ECO script does
        the same from commit d914e98. Runs 15 and 16 routed only the changed nets (245 and 242)
        to 0 violations in one attempt, with DRC and LVS passing in sign-off. Open for the bound:
-       sign-off counted 717 nets rerouted in runs 16 and 17 against the ECO's goal of 600,
-       since the router also moves untouched wires around the new ones; holding those wires
-       as fixed shapes kept them (run 18) but left conflicts at the new pins that the router
-       could not clear without moving other nets (runs 18 to 20). Listed in
-       ``signoff/pending`` with its best figure.
+       sign-off counted 717 nets rerouted in runs 16 and 17 against the ECO's goal of 600:
+       274 were nets whose wires the global route's incremental end had destroyed at the
+       cells swapped to SLVT and back (found in run 21), 202 neighbours that the router moved.
+       Holding the untouched wires as fixed shapes kept them (runs 18 to 23, 294 in run 22),
+       but the router then broke spacing rules against the held wires (run 22's sign-off:
+       routing 146, DRC 42, LVS 12 shorts), and freeing the nets named, session by session,
+       had not ended after four (run 23). Run 24 keeps the wires through the global route's
+       end and routes with no net held. Listed in ``signoff/pending`` with its best signed
+       figure, 717.
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -505,7 +509,13 @@ run, see runs/.
        of 600. Three attempts missed it: the SLVT swaps after routing (run 17, 717), the
        untouched wires held with the nets near the new cells free (run 18, 741), and every
        wire held with the nets in the conflicts let go after a first round (runs 19 and 20,
-       the router stopped on ``DRT-0218``). Open, listed in ``signoff/pending`` with 717
+       the router stopped on ``DRT-0218``). Run 21 found the cause of most of the 717: the
+       global route's incremental end destroyed the wires of 392 nets at the cells swapped to
+       SLVT and back (274 of the 717). With those wires kept, a held route counted 294 (run
+       22) but broke spacing rules against held wires in sign-off's routing, DRC and LVS
+       checks, and freeing the held nets named in new sessions had not converged after four
+       (run 23). Run 24 keeps the wires and routes with no net held. Open, listed in
+       ``signoff/pending`` with 717.
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error

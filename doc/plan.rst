@@ -1026,12 +1026,16 @@ endpoint (mask D and SI, the chain's next flop, ``resp_rdata[15:1]`` and ``resp_
 repaired at the fast corner in both modes by BUFx2 cells ahead of the pin, to 15 ps by the
 estimate.
 
-Routing strips the wires of the changed nets only and routes them with the detailed router,
-which keeps every other wire. On ``DRT-1231`` the net of the pin named is stripped as well and
-the router runs again, at most four times. The router does not move the old wires that the new
-ones cross, so the signal nets named in the violations that it leaves are stripped too and the
-router runs once more, at most twice. No step strips every wire, and the ECO fails once more
-nets would be routed than the bound of 600 (the sign-off goal).
+Routing strips the wires of the changed nets only. Every other wire is set aside while the
+global router ends its incremental mode and put back after it, since that step destroys the
+wires of every net that it finds changed, the nets at the cells swapped to SLVT and back among
+them (392 nets, found in run 21), and the ECO fails if a net that it does not route is left
+without a wire. The detailed router then routes the stripped nets in the ECO's session with
+every other wire in place, which it may move. On ``DRT-1231`` the net of the pin named is
+stripped as well and the router runs again, at most four times. The signal nets named in
+violations that the router leaves are stripped too and the router runs once more, at most
+twice. No step strips every wire, and the ECO fails once more nets would be routed than the
+bound of 600 (the sign-off goal).
 
 Run 14 showed each of these steps on release 1.1's database. The router stopped on
 ``u_crypto.text_length_q[0]/SE`` and on ``u_seqcheck.u_sweep_timer.tick_count_q[15]/SE``, two
@@ -1044,15 +1048,17 @@ route ran in one attempt and reached 0 violations in five passes (44 minutes on 
 the violation step had nothing to do. Sign-off counted 513 nets rerouted there, since it also
 counts the untouched nets whose wires the router moved.
 
-Runs 16 and 17 counted 717 against the goal of 600: 242 routed and 475 untouched nets whose
-wires the router moved while it repaired around the new ones, not the nets at the cells swapped
-to SLVT (run 17 swapped them after routing and its DEF was run 16's). Holding the untouched
-wires during the route, as special nets whose wires are copied as fixed shapes and put back
-afterwards, keeps them, but the router then leaves about 90 violations against held wires at
-the new cells' pins. Leaving the 592 nets near the new cells free let it move 500 of them (run
-18, 741), and letting the nets in the conflicts go after a first round stopped the router on
-``DRT-0218`` (runs 19 and 20). The script is back at run 17's method, and ``nets_rerouted``
-stands in ``signoff/pending`` with its best figure, 717 (runs/17 to runs/20).
+Runs 16 and 17 counted 717 against the goal of 600. Run 21 found the main cause: 274 of them
+were nets whose wires the global router's incremental end had destroyed, at the cells that the
+ECO swaps to SLVT and back, and which the detailed router then routed anew; the other 202 were
+neighbours that it moved while it repaired around the new wires. Runs 18 to 23 held every
+untouched wire as a fixed special shape during the route, with a list of nets left free. That
+keeps the held wires, and run 22 counted 294, but the router does not judge every rule between
+its new wires and the held shapes: sign-off found 146 routing violations, 42 DRC errors and 12
+LVS shorts there. Run 23 checked each route with every wire back and freed the held nets named,
+in new route sessions, and still had 12 after four (runs/21 to runs/23). Run 24 routes with no
+net held again, with the wires kept through the global route's end; its figures are not in
+yet.
 
 Sign-off
 ~~~~~~~~
@@ -1101,9 +1107,10 @@ when any of its wires differs on any layer, new nets included.
      - Each new cell drives a new net (about 175), and about 70 existing nets gain or lose a
        pin: 13 address bits, 15 write-data bits, the 15 read-back and the response inputs, both
        error valids and codes, the operation state, the core reset, the clock leaf, scan enable
-       and the chain. The router leaves violations where new wires cross old ones, and the
-       signal nets named in them are routed again too (239 in run 14's trial). The rest covers
-       nets stripped on ``DRT-1231``. The ECO script stops at the same bound. A full reroute
+       and the chain. The router moves neighbouring wires where it repairs around new ones
+       (202 nets in runs 16 and 17), and the signal nets named in violations that it leaves
+       are routed again too (239 in run 14's trial). The rest covers nets stripped on
+       ``DRT-1231``. The ECO script stops at the same bound. A full reroute
        would touch about 94,000 nets.
 
 Sign-off's equivalence check compares the ECO's netlist with the patched RTL's synthesis. The

@@ -683,10 +683,10 @@ dict for {name original} $swapped {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Routing, first part
-# Only the changed nets lose their wires; eco/route.tcl routes them in a session of its own,
-# with every other routed wire held. Nothing strips every wire: the ECO fails instead once
-# more nets would be routed again than the bound allows.
+# Routing
+# Only the changed nets lose their wires. A pin without an access point (DRT-1231) takes its
+# net's wires as well, and the router runs again. Nothing strips every wire: the ECO fails
+# instead once more nets would be routed again than the bound allows.
 proc strip {net} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set ::rerouted [$net getName] 1
@@ -744,16 +744,69 @@ foreach net [$block getNets] {
 if {$lost} { error "eco: $lost nets that the ECO does not route have no wire" }
 puts "eco: [dict size $kept] wires kept through the global route"
 
-# The route's session reads the stripped nets and the swaps to make after it from these files,
-# and its check the new cells.
-set report [open $::env(RESULTS_DIR)/eco_stripped.txt w]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+}
+
+proc check_bound {} {
+    if {[dict size $::rerouted] > $::reroute_bound} {
+        error "eco: [dict size $::rerouted] nets to route, over the bound of $::reroute_bound"
+    }
+}
+
+proc route {} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} { return $attempt }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $pins] || $attempt == 4} { error "eco: detailed route stopped: $message" }
+        foreach {line pin} $pins {
+            set iterm [$::block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+            puts "eco: route attempt $attempt stopped at $pin, its net [[$iterm getNet] getName] is stripped too"
+            strip [$iterm getNet]
+        }
+        check_bound
+    }
+}
+
+set attempt [route]
+
+# In run 14 the router kept every wire that it was not asked to route, and left 348 violations
+# where new wires crossed them. The signal nets named in what is left lose their wires as well,
+# and the router runs once more.
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    set named {}
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
+    foreach line [split [read $report] \n] {
+        if {![regexp {srcs: (.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+            if {$net eq "NULL"} { error "eco: no net $name in the violations" }
+            dict set named [$net getName] $net
+        }
+    }
+    close $report
+    puts "eco: [drt::detailed_route_num_drvs] violations left, [dict size $named] nets named in them are stripped"
+    dict for {name net} $named { strip $net }
+    check_bound
+    incr attempt [route]
+}
+puts "eco: routed after $attempt attempts, [dict size $rerouted] nets routed again"
+dict for {name master} $faster_masters {
+    [$block findInst $name] swapMaster [$db findMaster $master]
+}
+puts "eco: [dict size $faster_masters] release 1.1 cells to SLVT after routing"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set report [open $::env(RESULTS_DIR)/eco_nets.txt w]
 puts $report [join [lsort [dict keys $rerouted]] \n]
 close $report
-set report [open $::env(RESULTS_DIR)/eco_new_cells.txt w]
-puts $report [join [lsort [lmap inst $new_insts { $inst getName }]] \n]
-close $report
-set report [open $::env(RESULTS_DIR)/eco_swaps.txt w]
-dict for {name master} $faster_masters { puts $report "$name $master" }
-close $report
-orfs_write_db $::env(RESULTS_DIR)/6_eco_routable.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco_routable.sdc

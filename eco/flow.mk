@@ -27,12 +27,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_REROUTE_BOUND ?= 600
 ECO_HOLD_MARGIN ?= 15
 ECO_SETUP_MARGIN ?= 50
-# A held route reached 0 violations after eight passes (run 18) and stood still after five where
-# held wires crossed the new pins (run 19).
-ECO_ROUTE_PASSES ?= 15
-ECO_ROUTE_SESSIONS ?= 4
-ECO_SETTINGS = ECO_REROUTE_BOUND=$(ECO_REROUTE_BOUND) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
+ECO_SETTINGS = ECO_REROUTE_BOUND=$(ECO_REROUTE_BOUND) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # Stage inputs
 # As in the main flow, a stamp changes only with the content of its inputs.
@@ -49,7 +44,7 @@ $(ECO_STAMPS)/synth.sum: eco-src flow-force
 	$(call eco_stamp,$(ECO_RTL),Timing repair)
 
 $(ECO_STAMPS)/eco.sum: $(ECO_START) $(ECO_SYNTH_NETLIST) flow-force
-	$(call eco_stamp,eco/event_mask.tcl eco/route.tcl eco/check_route.tcl eco/free_nets.txt eco/rtl.patch $(ECO_START) $(ECO_START_SDC) $(ECO_SYNTH_NETLIST),no heading,$(ECO_SETTINGS))
+	$(call eco_stamp,eco/event_mask.tcl eco/rtl.patch $(ECO_START) $(ECO_START_SDC) $(ECO_SYNTH_NETLIST),no heading,$(ECO_SETTINGS))
 
 $(ECO_STAMPS)/final.sum: flow-force
 	$(call eco_stamp,$(FLOW_FINAL_INPUTS),no heading)
@@ -58,37 +53,15 @@ $(ECO_STAMPS)/final.sum: flow-force
 $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sum
 	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH) do-yosys-canonicalize do-yosys
 
-# The ECO on release 1.1's database: the edits and the global route (eco/event_mask.tcl), then
-# the held route (eco/route.tcl) and its design rule check with every wire back
-# (eco/check_route.tcl). A route or check that ends with violations against held wires lists
-# the held nets named in them, and the route runs again in a new session with them free, at
-# most ECO_ROUTE_SESSIONS times. eco/free_nets.txt is the list that the last such run ended
-# with; the list used is copied into the results as eco_free_nets.used.
+# The ECO on release 1.1's database, then the main flow's final stage and GDS
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sum
-	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_routable.odb $(ECO_RESULTS)/eco_free_nets.* $(ECO_RESULTS)/eco_check.ok
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/6_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
 	ECO_START_ODB=$(ECO_START) ECO_START_SDC=$(ECO_START_SDC) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) $(ECO_SETTINGS) \
 		$(ECO_ORFS) WORK_HOME=$(ECO_BUILD) run RUN_SCRIPT=eco/event_mask.tcl RUN_LOG_NAME_STEM=6_1_eco
-	test -f $(ECO_RESULTS)/6_eco_routable.odb || { echo "eco: the ECO wrote no database to route (see $(ECO_BUILD)/logs/asap7/lassen_psr/base/6_1_eco.log)"; exit 1; }
-	grep -v '^#' eco/free_nets.txt > $(ECO_RESULTS)/eco_free_nets.txt
-	for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
-		rm -f $(ECO_RESULTS)/eco_free_nets.next; \
-		ECO_FREE_NETS=$(abspath $(ECO_RESULTS))/eco_free_nets.txt $(ECO_SETTINGS) \
-			$(ECO_ORFS) WORK_HOME=$(ECO_BUILD) run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_1_route_$$session; \
-		if test -f $@; then \
-			rm -f $(ECO_RESULTS)/eco_check.ok; \
-			$(ECO_ORFS) WORK_HOME=$(ECO_BUILD) run RUN_SCRIPT=eco/check_route.tcl RUN_LOG_NAME_STEM=6_1_check_$$session; \
-			test -f $(ECO_RESULTS)/eco_check.ok && break; \
-			rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc; \
-		fi; \
-		test -f $(ECO_RESULTS)/eco_free_nets.next || { echo "eco: route session $$session wrote no checked database and no list (see its logs 6_1_route_$$session.log, 6_1_check_$$session.log)"; exit 1; }; \
-		mv -f $(ECO_RESULTS)/eco_free_nets.next $(ECO_RESULTS)/eco_free_nets.txt; \
-	done
-	test -f $@ -a -f $(ECO_RESULTS)/6_1_fill.sdc || { echo "eco: no routed database after $(ECO_ROUTE_SESSIONS) route sessions"; exit 1; }
-	grep -v '^#' eco/free_nets.txt | sort | comm -13 - <(sort $(ECO_RESULTS)/eco_free_nets.used) | grep -q . && \
-		echo "eco: NOTE the route needed more free nets than eco/free_nets.txt lists; $(ECO_RESULTS)/eco_free_nets.used is the new list" || true
+	test -f $@ -a -f $(ECO_RESULTS)/6_1_fill.sdc || { echo "eco: the ECO wrote no filled database (see $(ECO_BUILD)/logs/asap7/lassen_psr/base/6_1_eco.log)"; exit 1; }
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_STAMPS)/final.sum
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

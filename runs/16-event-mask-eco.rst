@@ -141,3 +141,10 @@ parasitics and the patched design description, then ``make eco-x-check`` and
 The views were written by ``make views`` on run 16's results into ``build/eco1/views`` and each
 was read back (``eco-views`` itself would have run the ECO again, since the script changed after
 run 16). The release run of the sign-off was not run, since it fails while any item is open.
+
+Later finding (run 21)
+----------------------
+
+The global router's incremental update is the cause: ``global_route -end_incremental``
+destroyed the wires of the 392 nets at the swapped cells, and the detailed router routed them
+anew. See runs/21-event-mask-eco.

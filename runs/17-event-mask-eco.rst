@@ -38,3 +38,11 @@ put in, whatever their cells' flavor.
 
 This was the first of the attempts at ``nets_rerouted`` after run 16. The next holds every wire
 that the ECO does not route as a fixed shape during the route (run 18).
+
+Later finding (run 21)
+----------------------
+
+The reading above is wrong. The swap back to the old flavor before routing also happens inside
+the global router's incremental window, and ``global_route -end_incremental`` destroyed the
+wires of the 392 nets at the swapped cells whatever flavor they routed with; 274 of run 17's
+717 were such nets. See runs/21-event-mask-eco.

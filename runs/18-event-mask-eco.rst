@@ -65,3 +65,10 @@ Next: hold every net again, let go after the first round only the held nets name
 violations left, and clear the access points once more before their global route, since the
 router's write-back after a route with special nets is the likely source of the pins that
 their guides missed (commit 2e6c5dc, run 19).
+
+Later finding (run 21)
+----------------------
+
+Of the 500 nets counted above as moved among the free ones, 296 were nets whose wires the
+global route's incremental end had destroyed before the route; the script neither held them
+nor counted them as free, and the router routed them anew. See runs/21-event-mask-eco.

@@ -28,12 +28,13 @@ the RTL comparison, the bench, coverage and mutants pass, and so does every proj
 items stand in `signoff/pending`:
 
 - `goals:nets_rerouted`: 717 nets differ from release 1.1's wires, against the ECO's own goal of
-  600. The script routes 242, and the detailed router moves about 475 untouched nets while it
-  repairs around the new wires. Three attempts missed the goal (runs 17 to 20): swapping cells
-  to SLVT after routing changed nothing (717), holding the untouched wires as fixed shapes kept
-  them but the router moved 500 of the nets left free near the new cells (741), and letting go
-  only the nets in the conflicts stopped the router (`DRT-0218`). The release goes on from the
-  best database, run 16's.
+  600. Run 21 found the main cause: the global route's incremental end destroyed the wires of
+  the 392 nets at the cells that the ECO swaps to SLVT and back, and the detailed router routed
+  them anew (274 of the 717). Holding every untouched wire during the route gave 294 (run 22)
+  but broke spacing rules against the held wires (sign-off's routing, DRC and LVS failed), and
+  freeing the nets named in new sessions had not converged after four (run 23). The ECO
+  script now keeps the wires through that step and routes with no net held (run 24, not yet
+  signed off). The release goes on from the best signed database, run 16's.
 - `equiv:registers`, a fault of the command: sign-off's equivalence check leaves 23 bits of the
   GHASH accumulator undecided at its fixed proof limit, in logic that the change does not touch.
   Our own proof (`make eco-equiv-cones`) stands in and proves all 23.
@@ -71,13 +72,18 @@ run 12.
 
 ## Open
 
-- Release 1.2's sign-off: `nets_rerouted` (above, runs/20-event-mask-eco says what is left to
-  try), then `make eco-signoff` and the release run on a database that meets it.
+- Release 1.2's sign-off: `nets_rerouted` (above; runs/21 to runs/23 say what was found), then
+  `make eco-signoff` and the release run on a database that meets it.
+- The ECO script at this commit (run 17's route, with the wires kept through the global route's
+  end) is run 24, which had not finished when this was committed; its result is in runs/ once
+  it has. The last script that ran to the end with 0 routing violations is commit a8b66a8's
+  (run 17's method, 717).
 - Sign-off's `equiv` on the ECO cannot decide the GHASH accumulator's bits against the patched
   RTL's new synthesis; our own proof stands in (`signoff/pending`, row with `tool:`).
 - Not run on run 16: the release run of the sign-off (it fails while an item is open). The
-  `equiv` tool row was last tried in run 16's sign-off, with sign-off 1.6d, the version on this
-  machine now; runs 17 to 20 were not signed off beyond `frozen` and `goals`.
+  `equiv` tool row was tried again in run 22's sign-off, with sign-off 1.6d, the version on this
+  machine now: 23 bits undecided, as in run 16. Runs 17, 18 and 21 were signed off only for
+  `frozen` and `goals`; runs 19, 20 and 23 made no database.
 
 ## Tools
 
@@ -96,7 +102,7 @@ ECO's.
 | `make` or `make signoff` | release 1.1's flow to GDS, its sign-off and the project's checks, then the ECO on that database, its sign-off and the project's checks on it (hours; run without `-j`) |
 | `make bench`, `make eco-bench` | every testbench run under Verilator, on release 1.1's sources and on the patched copy |
 | `make eco-src`, `make eco-unit`, `make eco-x-check` | the patched copy of the sources in `build/eco1/src`, its unit tests and its four-state check |
-| `make eco-flow` | the ECO (`eco/event_mask.tcl`) on release 1.1's final database, then the final stage and GDS in `build/eco1/flow` (`ECO_START=...` names a finished database) |
+| `make eco-flow` | the ECO (`eco/event_mask.tcl`) on release 1.1's final database, then the final stage and GDS in `build/eco1/flow` (`ECO_START=...` names a finished database; the script at this commit has not yet run to the end, see Open) |
 | `make eco-signoff` | the ECO configuration's sign-off and the project's checks on the ECO database |
 | `make eco-equiv-cones` | our own proof of the registers that sign-off's `equiv` leaves undecided on the ECO, and its fault case (part of `make eco-signoff`) |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
