@@ -384,7 +384,7 @@ the later runs left open is listed here in the same way.
        ones, which 60 more passes did not reduce. A trial that stripped the 239 signal nets
        named in those violations routed to 0 violations in six passes, and the ECO script does
        the same from commit d914e98. Runs 15 and 16 routed only the changed nets (245 and 242)
-       to 0 violations in one attempt, with DRC and LVS passing in sign-off. Open for the bound:
+       to 0 violations in one attempt, with DRC and LVS passing in sign-off. The bound:
        sign-off counted 717 nets rerouted in runs 16 and 17 against the ECO's goal of 600:
        274 were nets whose wires the global route's incremental end had destroyed at the
        cells swapped to SLVT and back (found in run 21), 202 neighbours that the router moved.
@@ -392,8 +392,9 @@ the later runs left open is listed here in the same way.
        but the router then broke spacing rules against the held wires (run 22's sign-off:
        routing 146, DRC 42, LVS 12 shorts), and freeing the nets named, session by session,
        had not ended after four (run 23). Run 24 keeps the wires through the global route's
-       end and routes with no net held. Listed in ``signoff/pending`` with its best signed
-       figure, 717.
+       end and routes with no net held: 242 nets routed to 0 violations, sign-off counts 400
+       rerouted (159 of them moved neighbours) and its routing, DRC and LVS pass. Closed by
+       run 24 (runs/24-event-mask-eco).
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an
@@ -514,8 +515,9 @@ run, see runs/.
        SLVT and back (274 of the 717). With those wires kept, a held route counted 294 (run
        22) but broke spacing rules against held wires in sign-off's routing, DRC and LVS
        checks, and freeing the held nets named in new sessions had not converged after four
-       (run 23). Run 24 keeps the wires and routes with no net held. Open, listed in
-       ``signoff/pending`` with 717.
+       (run 23). Run 24 keeps the wires and routes with no net held: sign-off counts 400
+       against the goal of 600, with frozen, slack, routing, DRC and LVS passing. Closed by
+       run 24 (runs/24-event-mask-eco).
    * - E3
      - Taking the changed logic from a flat resynthesis deletes release 1.1's cells that
        compute ``mapped``, ``op_error``, the read-back of ``resp_rdata[15:1]`` and the error

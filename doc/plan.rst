@@ -1057,8 +1057,10 @@ keeps the held wires, and run 22 counted 294, but the router does not judge ever
 its new wires and the held shapes: sign-off found 146 routing violations, 42 DRC errors and 12
 LVS shorts there. Run 23 checked each route with every wire back and freed the held nets named,
 in new route sessions, and still had 12 after four (runs/21 to runs/23). Run 24 routes with no
-net held again, with the wires kept through the global route's end; its figures are not in
-yet.
+net held again, with the wires kept through the global route's end: the router routed the 242
+nets to 0 violations in five passes (35 minutes on 12 threads), and sign-off counts 400
+rerouted nets, the 241 stripped ones that changed and 159 neighbours that the router moved,
+with routing, DRC and LVS passing (runs/24).
 
 Sign-off
 ~~~~~~~~
@@ -1108,10 +1110,10 @@ when any of its wires differs on any layer, new nets included.
        pin: 13 address bits, 15 write-data bits, the 15 read-back and the response inputs, both
        error valids and codes, the operation state, the core reset, the clock leaf, scan enable
        and the chain. The router moves neighbouring wires where it repairs around new ones
-       (202 nets in runs 16 and 17), and the signal nets named in violations that it leaves
-       are routed again too (239 in run 14's trial). The rest covers nets stripped on
-       ``DRT-1231``. The ECO script stops at the same bound. A full reroute
-       would touch about 94,000 nets.
+       (202 nets in runs 16 and 17, 159 in run 24), and the signal nets named in violations
+       that it leaves are routed again too (239 in run 14's trial). The rest covers nets
+       stripped on ``DRT-1231``. The ECO script stops at the same bound. A full reroute would
+       touch about 94,000 nets.
 
 Sign-off's equivalence check compares the ECO's netlist with the patched RTL's synthesis. The
 ECO keeps release 1.1's gates for all logic that the change does not touch, and flat synthesis

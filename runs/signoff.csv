@@ -25,11 +25,11 @@ lassen_psr_eco1,core_area_um2,36175.2
 lassen_psr_eco1,die_area_um2,37782.1
 lassen_psr_eco1,excepted_endpoints,356
 lassen_psr_eco1,exceptions,14
-lassen_psr_eco1,hold_slack_ns,0.007055
+lassen_psr_eco1,hold_slack_ns,0.007057
 lassen_psr_eco1,max_delays_ns,1
 lassen_psr_eco1,period_ns,1
-lassen_psr_eco1,power_mw,81.8622
-lassen_psr_eco1,setup_slack_ns,0.010762
+lassen_psr_eco1,power_mw,81.863
+lassen_psr_eco1,setup_slack_ns,0.01075
 lassen_psr_eco1,synth_cells,85206
 lassen_psr_eco1,timed_endpoints,46094
-lassen_psr_eco1,wire_length_um,600390
+lassen_psr_eco1,wire_length_um,600425
