@@ -393,8 +393,8 @@ the later runs left open is listed here in the same way.
        routing 146, DRC 42, LVS 12 shorts), and freeing the nets named, session by session,
        had not ended after four (run 23). Run 24 keeps the wires through the global route's
        end and routes with no net held: 242 nets routed to 0 violations, sign-off counts 400
-       rerouted (159 of them moved neighbours) and its routing, DRC and LVS pass. Closed by
-       run 24 (runs/24-event-mask-eco).
+       rerouted (159 of them untouched nets that the router moved) and its routing, DRC and
+       LVS pass. Closed by run 24 (runs/24-event-mask-eco).
    * - M6
      - Run 08's first flavor-only ECO database lost the router's patches: OpenRCX reorders the
        wires of the database that it extracts, and the database was written after an

@@ -105,11 +105,15 @@ Sign-off
 Rerouted nets
 -------------
 
-A comparison of the nets' wires in sign-off's start and final DEF (``build/eco1/signoff/frozen``,
-each net's segments sorted) finds 400 nets whose geometry differs: 241 of the 242 that the script
-stripped (one kept its old route) and 159 untouched neighbours that the detailed router moved
-while it repaired around the new wires (202 in runs 16 and 17). No net lost its wire to the
-global route: the 274 of runs 16 and 17 are gone.
+A comparison of the nets' wires in sign-off's start and final DEF
+(``build/eco1/signoff/frozen``, each net's segments sorted) finds 400 nets whose geometry
+differs: 241 of the 242 that the script stripped (the other was routed again on its old path)
+and 159 untouched nets whose wires the detailed router changed (202 in runs 16 and 17). The
+script kept the wires of the 93,862 untouched routed nets through the global route's end (it
+fails if one is left without a wire). Only 3 of the 159 connect to a cell whose master differs
+between the two DEFs, where 274 of runs 16 and 17's nets were at the cells swapped to SLVT and
+back. Where the 159 lie relative to the new wires was not measured; the picture shows most of
+the changed wires around the new cells.
 
 Equivalence
 -----------
@@ -156,3 +160,12 @@ passed:
 ``make eco-views`` wrote the hand-off views from this database into ``build/eco1/views`` and read
 each back. The release run of the sign-off was not run: it admits no open item, and ``equiv``
 stays open on its tool row.
+
+Rebuild
+-------
+
+The same command, run again at commit 1694ab4 with the same start and 12 threads into an empty
+``build/eco1/flow`` (run 25), gave the same router lines and a final database, DEF, netlist and
+list of routed nets byte for byte equal to run 24's. The SPEF differs only in its ``*DATE`` line.
+The GDS has the same size with 1,482 bytes different; those bytes were not read further, so the
+GDS is not shown to be equal. Sign-off was not run again on run 25's database.

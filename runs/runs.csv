@@ -21,3 +21,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 22-event-mask-eco,2026-12-28,107854a (ECO scripts) on run 12's database,"ECO to GDS with the wires kept through the global route and 58 nets free; the whole sign-off (SIGNOFF FAIL: routing 146, drc 42, lvs 12 shorts between held and new wires; nets_rerouted 294 <= 600; equiv open, tool row); project checks not run",+10.9 (sign-off),0.0 (sign-off),func +10.8; shift +7.4,0,"0 routing by the router; sign-off routing 146, drc 42, lvs 12 shorts",12333,"85,206 after synthesis; 93,350 + 170 standard cells",22-event-mask-eco.rst
 23-event-mask-eco,2026-12-29,5041f12 (ECO scripts) on run 12's database,"ECO stopped after four held route sessions, each followed by a design rule check with every wire back; the checks named 52, 19, 9 and 12 held nets; no database",not reached,not reached,not reached,0,"0 routing by the router in each session; 12 held nets named by the last check",not reached,"93,350 + 170 standard cells placed",23-event-mask-eco.rst
 24-event-mask-eco,2026-12-29,3b98681 (ECO scripts) on run 12's database,"ECO to GDS with the wires kept through the global route and no net held; the whole sign-off (SIGNOFF OPEN: 28 passed, equiv open on its tool row; nets_rerouted 400 <= 600) and every project check pass; release 1.2.1",+10.75 (sign-off),0.0 (sign-off),func +11.4; shift +7.1,0,"0 routing by the router; sign-off routing, drc and lvs pass",12333,"85,206 after synthesis; 93,350 + 170 standard cells",24-event-mask-eco.rst
+25-event-mask-eco-rebuild,2026-12-29,1694ab4 (ECO scripts) on run 12's database,"make eco-flow again into an empty folder: final database, DEF, netlist and routed-net list byte for byte equal to run 24's; SPEF differs in its date line, GDS in 1,482 bytes not read further; not signed off again",not timed,not timed,not timed,0,0 routing by the router,12333,"93,350 + 170 standard cells",24-event-mask-eco.rst

@@ -77,9 +77,10 @@ run 12.
   it stands, the ECO's sign-off ends in `SIGNOFF OPEN`, not `SIGNOFF PASS`.
 - The release run of the sign-off (`--release`) has not been run on the ECO: it admits no open
   item.
-- The `nets_rerouted` goal is met with 400 of 600; 159 of them are untouched neighbours that the
-  detailed router moved while it routed the new wires (runs/24). Holding those wires made the
-  router break spacing rules against them (runs 22 and 23), so they are left free.
+- The `nets_rerouted` goal is met with 400 of 600 (run 24, rebuilt with the same database and
+  DEF as run 25); 159 of them are untouched nets whose wires the detailed router changed
+  (runs/24). Holding untouched wires made the router break spacing rules against them (runs 22
+  and 23), so they are left free.
 
 ## Tools
 
