@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/lassen_psr.toml
 .PHONY: all help test test-model check-vectors vectors bench bench-% x-check model \
         signoff-function signoff check-targets
 
-# Release 1.1's database and change 1 on it, each through its sign-off
+# The flow to GDS, its sign-off and the project's checks
 all: signoff
 
 help:
@@ -16,14 +16,11 @@ help:
 	@echo "make bench             every testbench run under Verilator (build/bench)"
 	@echo "make model             the Murphi models (outside CI; installs rumur)"
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
-	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks, change 1 included"
-	@echo "make eco-signoff       change 1 (EVENT_MASK) on release 1.1's database, its sign-off and the project's checks on it"
+	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
 	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
 	@echo "make views             hand-off views into build/views, each read back (VIEWS_RESULTS=... for a finished run)"
 
 include flow/flow.mk
-include eco/source.mk
-include eco/flow.mk
 include scripts/views.mk
 include scripts/ci.mk
 
@@ -59,7 +56,7 @@ signoff-function:
 test:
 	bash scripts/run_tests.sh
 
-signoff: flow-signoff eco-signoff
+signoff: flow-signoff
 
 check-targets:
 	$(MAKE) -f scripts/checks.mk check-targets

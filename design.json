@@ -104,14 +104,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=errors",
+      "+test=errors +then=event_mask",
       "+test=replay",
       "+test=timeout",
       "+test=hold",
       "+test=multi",
       "+test=reset_sw",
       "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=reset_ahb +then=reset_mask",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=hash"
     ]

@@ -2,8 +2,8 @@
 
 import copy
 
-from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_HASH,
-                            ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
+from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_EVENT_MASK,
+                            ADDRESS_HASH, ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
                             ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, MASK64, Receiver,
                             error_event)
 from model.uadp import beats, hash_slot
@@ -12,6 +12,8 @@ OP_END = 0x00
 OP_AHB_WRITE = 0x01
 OP_AHB_READ = 0x02
 OP_AHB_WRITE_SIZED = 0x03
+# b and c: the two values that a read may return, compared on all 64 bits
+OP_AHB_READ_EITHER = 0x04
 OP_BEAT = 0x10
 OP_GAP = 0x11
 OP_EXPECT_EVENT = 0x20
@@ -65,6 +67,7 @@ class Flight:
         self.slots = set()
         self.groups = set()
         self.last_committed = False
+        self.waited = False
 
     def clear(self):
         self.__init__()
@@ -81,9 +84,18 @@ class Case:
         self.sweeps_started = False
         self.uncertain = None
         self.test_clocks = False
+        self.cut_write = False
+        self.bus_queued = 0
         self.cycles = 0.0
 
     def record(self, op, aux=0, a=0, b=0, c=0):
+        if self.cut_write and op != OP_RESET:
+            raise GeneratorError("a write to be cut by hresetn must be followed by the reset")
+        # transfers that the bench may still have queued; every other record but a reset waits
+        if op in (OP_AHB_WRITE, OP_AHB_READ, OP_AHB_WRITE_SIZED, OP_AHB_READ_EITHER):
+            self.bus_queued += 1
+        elif op != OP_RESET or aux & 4:
+            self.bus_queued = 0
         self.records.append((op, aux, a, b, c))
 
     # Events
@@ -119,6 +131,7 @@ class Case:
         self._need_functional_clocks("a wait")
         self.record(OP_WAIT, c=cycles)
         self.cycles += cycles
+        self.flight.waited = bool(self.flight.frames)
 
     def check_counts(self, indexes=range(20)):
         self.settle()
@@ -145,6 +158,7 @@ class Case:
         self._beats(frame, bad, gaps)
         self._track(frame, result)
         self.flight.last_committed = any(word >> 28 == 1 for word in events)
+        self.flight.waited = False
         return result
 
     def _beats(self, frame, bad, gaps=None):
@@ -235,7 +249,13 @@ class Case:
         if self.ticking:
             raise GeneratorError("a reset while ticks are sent")
         self._need_functional_clocks("a reset")
-        if self.flight.frames and (self.uncertain is None or self.uncertain[0] != "traffic"):
+        if self.cut_write and not bus:
+            raise GeneratorError("a cut write needs hresetn")
+        # The bench lets the frame on the wire finish at hresetn alone and drops the rest, so
+        # one frame that a wait has put on the wire goes on through the reset.
+        through_bus_reset = bus and not core and not switch and self.flight.frames == 1 and self.flight.waited
+        if self.flight.frames and not through_bus_reset and (self.uncertain is None or
+                                                             self.uncertain[0] != "traffic"):
             raise GeneratorError("a reset with frames in flight that are not declared cut or uncertain")
         if self.ready != READY_HIGH:
             raise GeneratorError("a reset while evt_ready is not held high")
@@ -264,8 +284,10 @@ class Case:
         self.model.reset(core=core, switch=switch, bus=bus)
         aux = int(core) | int(switch) << 1 | int(bus) << 2
         self.record(OP_RESET, aux=aux, b=delay_ps, c=length_ns)
+        self.cut_write = False
         self.cycles += length_ns + delay_ps / 1000
-        self.flight.clear()
+        if not through_bus_reset:
+            self.flight.clear()
 
     def test_mode(self, on):
         """Enters or leaves test mode inside a reset of all three domains.
@@ -331,12 +353,26 @@ class Case:
         self.cycles += 20
         return okay
 
+    def write_cut(self, address, data):
+        """A write that the next record, a reset with hresetn, cuts off at a chosen delay."""
+        if self.bus_queued:
+            raise GeneratorError("a cut write behind other transfers; the reset would cut those instead")
+        self._guard_write(address)
+        self.model.ahb_write_cut(address, data)
+        self._expect_events()
+        self.record(OP_AHB_WRITE, a=address, c=data)
+        self.cut_write = True
+        self.cycles += 20
+
     def read(self, address, mask=MASK64):
         okay, value = self.model.ahb_read(address)
         self.cycles += 20
         if not okay:
             self.record(OP_AHB_READ, aux=1, a=address)
             return None
+        if address & ~7 == ADDRESS_EVENT_MASK and self.model.event_mask_other is not None:
+            self.record(OP_AHB_READ_EITHER, a=address, b=value, c=self.model.event_mask_other)
+            return value
         if value is None:
             mask = 0
         mask &= self._stable_mask(address)
@@ -347,7 +383,7 @@ class Case:
         if not self.flight.frames and not self.ticking:
             return
         a = address & ~7
-        if a in (ADDRESS_HOLD, ADDRESS_CTRL, ADDRESS_SWEEP_TICKS, ADDRESS_HASH_SEED):
+        if a in (ADDRESS_HOLD, ADDRESS_CTRL, ADDRESS_SWEEP_TICKS, ADDRESS_HASH_SEED, ADDRESS_EVENT_MASK):
             raise GeneratorError(f"register write 0x{a:04x} while frames or ticks are in flight")
         if ADDRESS_WRITER_STATE <= a < ADDRESS_WRITER_STATE + 0x800:
             reader = (a - ADDRESS_WRITER_STATE) >> 3

@@ -12,12 +12,12 @@ if __package__ in (None, ""):
 
 from model.bench import (FIGURE_CYCLES_PER_BLOCK, FIGURE_CYCLES_PER_BLOCK_256, FIGURE_MIN_FRAME_GBPS,
                          OP_EXPECT_EVENT, READY_HIGH, READY_LOW, READY_RANDOM, Case, GeneratorError)
-from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_HASH,
-                            ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
+from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_EVENT_MASK,
+                            ADDRESS_HASH, ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
                             ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, COUNT_LOST, DSM_LENGTH,
                             ERROR_QUEUE_DEPTH, FORMAT, GROUP,
                             HEADER_LIMIT, HOLD_DROP, LENGTH, NO_KEY, NO_READER, NONCE_REPLAY, SECURITY_MODE,
-                            SEQ_REPLAY, TAG, TOO_MANY, UNSUPPORTED, ERROR_NAMES, ReaderConfig)
+                            SEQ_REPLAY, TAG, TOO_MANY, UNSUPPORTED, ERROR_NAMES, ReaderConfig, WriterState)
 from model.uadp import (ETHERTYPE_VLAN, KEEP_ALIVE, DataSetMessage, NetworkMessage, SecurityKey, group_entry,
                         hash_entry, hash_slot, key_entry, reader_config)
 
@@ -29,6 +29,9 @@ ROOT = Path(__file__).resolve().parent.parent
 COMMIT_LATENCY = 14 + 4 + 3 + 1 + 2
 
 ALL_RESETS = dict(core=True, switch=True, bus=True)
+
+# EVENT_MASK bits 15:1, one per error code
+MASK_ALL = 0xFFFE
 
 
 @dataclass
@@ -1442,6 +1445,285 @@ def case_v1_commit_bound_256():
     return stalled_sign_only("v1_commit_bound_256", 13, 256)
 
 
+class ErrorSource:
+    """Readers, keys and a frame for each error code, raised on demand."""
+
+    def __init__(self, case, driver, publisher_id):
+        self.case = case
+        self.driver = driver
+        driver.load_group(0, (0x14, 0x15, 0x16), bits=128)
+        driver.load_group(1, (0x24, 0x25, None), bits=256)
+        self.publisher = driver.publisher(2, publisher_id, 100, group=0)
+        self.small = driver.publisher(0, publisher_id & 0xFF, 9, group=0)
+        self.first = driver.add_reader(0, self.publisher, 1, 20, 0)
+        self.second = driver.add_reader(1, self.publisher, 2, 12, 8)
+        self.other_group = driver.add_reader(2, self.publisher, 3, 16, 16, group=1)
+        self.encrypted = driver.add_reader(3, self.publisher, 4, 8, 24, encrypt_required=True)
+
+    def state(self, writer):
+        return WriterState.decode(self.case.model.writer_state[writer.reader])
+
+    def good(self):
+        driver = self.driver
+        return driver.commit(driver.frame(self.publisher, [driver.key_frame(self.first)]), [0])
+
+    def raise_error(self, code, **send):
+        driver = self.driver
+        publisher = self.publisher
+        first = self.first
+        second = self.second
+        if code == FORMAT:
+            driver.reject(driver.frame(publisher, [driver.key_frame(first)], ethertype=0x0800), FORMAT, **send)
+        elif code == HEADER_LIMIT:
+            frame = driver.frame(publisher, [driver.key_frame(first)])
+            driver.reject(frame[:driver.layout["security_end"] - 4], HEADER_LIMIT, **send)
+        elif code == NO_READER:
+            frame = driver.frame(publisher, [(99, DataSetMessage(sequence=1, body=driver.body(20)))])
+            driver.reject(frame, NO_READER, **send)
+        elif code == NO_KEY:
+            driver.reject(driver.frame(publisher, [driver.key_frame(first)], token=0x999), NO_KEY, **send)
+        elif code == TAG:
+            driver.reject(driver.frame(publisher, [driver.key_frame(first)], corrupt_tag=True), TAG, **send)
+        elif code == LENGTH:
+            driver.reject(driver.frame(publisher, [driver.key_frame(first)], trailer=b"\x00"), LENGTH, **send)
+        elif code == BAD_FRAME:
+            driver.reject(driver.frame(publisher, [driver.key_frame(first)]), BAD_FRAME, bad=True, **send)
+        elif code == TOO_MANY:
+            frame = driver.frame(publisher, [driver.key_frame(first)], writer_ids=[1] + [300 + i for i in range(16)])
+            driver.reject(frame, TOO_MANY, **send)
+        elif code == SEQ_REPLAY:
+            frame = driver.frame(publisher, [driver.key_frame(first, sequence=self.state(first).sequence)])
+            driver.partly(frame, [], [(SEQ_REPLAY, 0)], **send)
+        elif code == NONCE_REPLAY:
+            frame = driver.frame(publisher, [driver.key_frame(first)], nonce=self.state(first).nonce_sequence)
+            driver.partly(frame, [], [(NONCE_REPLAY, 0)], **send)
+        elif code == GROUP:
+            frame = driver.frame(publisher, [driver.key_frame(first), driver.key_frame(self.other_group)])
+            driver.partly(frame, [0], [(GROUP, 2)], **send)
+        elif code == HOLD_DROP:
+            # the held reader's flip waits, the next message for it is dropped, the release flips
+            self.case.settle()
+            self.case.write(ADDRESS_HOLD, 0x100 | 1)
+            driver.commit(driver.frame(publisher, [driver.key_frame(second)]), [1])
+            driver.partly(driver.frame(publisher, [driver.key_frame(second)]), [], [(HOLD_DROP, 1)], **send)
+            self.case.settle()
+            self.case.write(ADDRESS_HOLD, 0)
+        elif code == UNSUPPORTED:
+            frame = driver.frame(publisher, [driver.key_frame(first), driver.key_frame(second, message_type=1)])
+            driver.partly(frame, [0], [(UNSUPPORTED, 1)], **send)
+        elif code == DSM_LENGTH:
+            frame = driver.frame(publisher, [driver.key_frame(first), driver.key_frame(second, body=driver.body(11))])
+            driver.partly(frame, [0], [(DSM_LENGTH, 1)], **send)
+        elif code == SECURITY_MODE:
+            frame = driver.frame(publisher, [driver.key_frame(self.encrypted)], encrypted=False)
+            driver.partly(frame, [], [(SECURITY_MODE, 3)], **send)
+        else:
+            raise GeneratorError(f"no frame raises error code {code}")
+
+
+def case_event_mask():
+    case = Case("event_mask")
+    driver = Driver(case, 16)
+    driver.start()
+    driver.clear_states()
+    source = ErrorSource(case, driver, 0x3E3E0001)
+    source.good()
+    case.settle()
+
+    # written and read back with the block idle, its events clock gate closed
+    case.read(ADDRESS_EVENT_MASK)
+    case.wait(200)
+    case.write(ADDRESS_EVENT_MASK, 1 << NO_READER)
+    case.read(ADDRESS_EVENT_MASK)
+    case.wait(200)
+    case.write(ADDRESS_EVENT_MASK, MASK_ALL)
+    case.read(ADDRESS_EVENT_MASK)
+    case.write(ADDRESS_EVENT_MASK, 0x5555, size=2)
+    case.write(ADDRESS_EVENT_MASK + 4, 0x5555, size=2)
+    case.read(ADDRESS_EVENT_MASK + 4)
+    case.write(ADDRESS_EVENT_MASK, 0xA5A5_0000_0000_AAAA)
+    case.read(ADDRESS_EVENT_MASK)
+
+    # Each code masked alone, then all but that code, with its neighbour raised beside it. A
+    # masked code is raised twice, since the bench excuses one stray BAD_FRAME after a reset.
+    codes = sorted(ERROR_NAMES)
+    for index, code in enumerate(codes):
+        neighbour = codes[(index + 1) % len(codes)]
+        for mask in (1 << code, MASK_ALL & ~(1 << code)):
+            case.write(ADDRESS_EVENT_MASK, mask)
+            for raised in (code, code, neighbour):
+                source.raise_error(raised)
+            case.settle()
+    case.write(ADDRESS_EVENT_MASK, 0)
+    source.good()
+    case.check_counts()
+
+    # errors that wait in the queue when their code is masked are still sent
+    case.set_ready(READY_LOW)
+    for _ in range(2):
+        source.raise_error(TAG)
+    case.settle()
+    case.write(ADDRESS_EVENT_MASK, 1 << TAG)
+    source.raise_error(TAG)
+    case.settle()
+    case.set_ready(READY_HIGH)
+    case.sync()
+    case.write(ADDRESS_EVENT_MASK, 0)
+
+    # With a full queue, 18 FORMAT errors leave two lost, and the masked NO_READER and SEQ_REPLAY
+    # errors among them neither take a place nor count as lost. The last error, a TAG, is lost.
+    before = case.model.counters[COUNT_LOST]
+    case.write(ADDRESS_EVENT_MASK, 1 << NO_READER | 1 << SEQ_REPLAY)
+    case.set_ready(READY_LOW)
+    for code in [FORMAT] * 10 + [NO_READER] * 5 + [FORMAT] * 8 + [NO_READER] * 3 + [SEQ_REPLAY] * 2 + [TAG]:
+        source.raise_error(code)
+    case.settle()
+    case.set_ready(READY_HIGH)
+    case.settle()
+    if case.model.counters[COUNT_LOST] - before != 3:
+        raise GeneratorError("event_mask: the full queue did not lose exactly three errors")
+    case.check_counts((FORMAT, NO_READER, TAG, SEQ_REPLAY, COUNT_LOST))
+
+    # Two errors in one cycle. The SEQ_REPLAY errors of a 16-reader message leave seqcheck one a
+    # cycle, and the drop error of the frame right behind it is raised while they drain (with
+    # release 1.2's RTL, in the same cycle as the fifteenth). Either of the two codes is masked.
+    burst_publisher = driver.publisher(1, 0x3E3E, 200, group=0)
+    burst = [driver.add_reader(32 + index, burst_publisher, 1 + index, 8, 32 + index) for index in range(16)]
+    driver.commit_all(burst_publisher, burst)
+    case.settle()
+    for second, mask in ((NO_READER, 1 << NO_READER), (NO_READER, 1 << SEQ_REPLAY), (FORMAT, 1 << FORMAT),
+                         (FORMAT, 1 << SEQ_REPLAY), (HEADER_LIMIT, 0)):
+        case.write(ADDRESS_EVENT_MASK, mask)
+        items = [driver.key_frame(writer, sequence=writer.sequence) for writer in burst]
+        frame = driver.frame(burst_publisher, items)
+        driver.partly(frame, [], [(SEQ_REPLAY, writer.reader) for writer in burst])
+        source.raise_error(second)
+        case.settle()
+    case.write(ADDRESS_EVENT_MASK, 0)
+
+    # commit and timeout events are not masked
+    case.write(ADDRESS_SWEEP_TICKS, 10)
+    case.write(ADDRESS_EVENT_MASK, MASK_ALL)
+    late = driver.add_reader(60, burst_publisher, 60, 8, 60, timeout=2)
+    driver.commit_all(burst_publisher, [late])
+    case.settle()
+    case.ticks(20, 100)
+    case.tick_wait()
+    case.sync()
+    source.raise_error(TAG)
+    case.settle()
+    case.read(ADDRESS_EVENT_MASK)
+
+    for reader in (0, 1, 32):
+        driver.held_read(reader)
+    case.check_counts()
+    case.finish()
+    return case
+
+
+def case_reset_mask():
+    case = Case("reset_mask")
+    driver = Driver(case, 17)
+    driver.start()
+    source = ErrorSource(case, driver, 0x3E3E0002)
+    long_writer = driver.add_reader(4, source.publisher, 5, 100, 32)
+    masked = 1 << NO_READER | 1 << BAD_FRAME | 1 << FORMAT
+
+    def probe():
+        for code in (NO_READER, FORMAT, TAG):
+            source.raise_error(code)
+        case.settle()
+
+    source.good()
+    case.settle()
+    case.write(ADDRESS_EVENT_MASK, masked)
+    probe()
+
+    # rst_sw_n alone in mid-frame keeps the mask, and the cut frame's BAD_FRAME stays masked
+    case.send_cut(driver.frame(source.publisher, [driver.key_frame(long_writer)]), sent_beats=8, readers=[4],
+                  started=True)
+    case.wait(300)
+    case.reset(switch=True, delay_ps=1234)
+    case.read(ADDRESS_EVENT_MASK)
+    probe()
+
+    # rst_sw_n during a mask write, which completes
+    case.write(ADDRESS_EVENT_MASK, masked | 1 << TAG)
+    case.reset(switch=True, delay_ps=300)
+    case.read(ADDRESS_EVENT_MASK)
+    probe()
+    case.write(ADDRESS_EVENT_MASK, masked)
+
+    # hresetn alone while a long frame is on the wire keeps the mask
+    driver.commit(driver.frame(source.publisher, [driver.key_frame(long_writer)]), [4])
+    case.wait(20)
+    case.reset(bus=True, delay_ps=2500)
+    case.read(ADDRESS_EVENT_MASK)
+    case.settle()
+    case.read(ADDRESS_COPY)
+    probe()
+
+    # the first access after hresetn alone is a write of the mask
+    case.reset(bus=True, delay_ps=1700)
+    case.write(ADDRESS_EVENT_MASK, masked | 1 << TAG)
+    case.read(ADDRESS_EVENT_MASK)
+    probe()
+
+    # A mask write cut off by hresetn may or may not take effect. The delays and the waits ahead
+    # of it put the reset before, during and after the write's crossing, at several
+    # phases of hclk against clk_core.
+    values = [masked, 1 << TAG, masked | 1 << NO_KEY, 0x8000, 1 << TAG | 1 << FORMAT]
+    step = 0
+    for cycles in (1, 2, 3):
+        for delay in range(0, 10000, 1250):
+            case.wait(cycles)
+            case.write_cut(ADDRESS_EVENT_MASK, values[step % len(values)])
+            case.reset(bus=True, delay_ps=delay)
+            case.read(ADDRESS_EVENT_MASK)
+            case.write(ADDRESS_EVENT_MASK, values[(step + 2) % len(values)])
+            case.read(ADDRESS_EVENT_MASK)
+            step += 1
+    case.write(ADDRESS_EVENT_MASK, masked)
+    probe()
+
+    # rst_core_n alone in mid-traffic clears the mask, and the first access reads it
+    for index in range(4):
+        writer = (source.second, long_writer)[index % 2]
+        case.send_uncertain(driver.frame(source.publisher, [driver.key_frame(writer)]))
+    case.wait(150)
+    case.reset(core=True, delay_ps=500)
+    case.read(ADDRESS_EVENT_MASK)
+    case.write(ADDRESS_CTRL, 1)
+    for writer in (source.second, long_writer):
+        case.write(ADDRESS_WRITER_STATE + 8 * writer.reader, 0)
+    probe()
+
+    # rst_core_n during a mask write clears it too, and the first access writes it again
+    case.write(ADDRESS_EVENT_MASK, masked)
+    case.reset(core=True, delay_ps=700)
+    case.write(ADDRESS_EVENT_MASK, 1 << TAG)
+    case.read(ADDRESS_EVENT_MASK)
+    case.write(ADDRESS_CTRL, 1)
+    probe()
+
+    # a later core reset lands in the second of two queued mask writes
+    case.write(ADDRESS_EVENT_MASK, masked)
+    case.write(ADDRESS_EVENT_MASK, 1 << NO_KEY)
+    case.reset(core=True, delay_ps=4100)
+    case.read(ADDRESS_EVENT_MASK)
+    case.write(ADDRESS_CTRL, 1)
+    probe()
+
+    source.good()
+    driver.commit(driver.frame(source.publisher, [driver.key_frame(long_writer)]), [4])
+    case.settle()
+    for reader in (0, 4):
+        driver.held_read(reader)
+    case.check_counts()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1459,6 +1741,8 @@ CASES = {
     "v1_commit_bound_256": case_v1_commit_bound_256,
     "v1_line_rate": case_v1_line_rate,
     "v2_error_queue": case_v2_error_queue,
+    "event_mask": case_event_mask,
+    "reset_mask": case_reset_mask,
 }
 
 

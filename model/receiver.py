@@ -1,5 +1,6 @@
 """Reference model of Lassen-PSR at its ports and registers."""
 
+import copy
 from dataclasses import dataclass
 
 from model.gcm import Gcm
@@ -49,6 +50,7 @@ ADDRESS_HOLD = 0x2040
 ADDRESS_CTRL = 0x2048
 ADDRESS_SWEEP_TICKS = 0x2050
 ADDRESS_HASH_SEED = 0x2058
+ADDRESS_EVENT_MASK = 0x2060
 ADDRESS_COUNT = 0x2080
 ADDRESS_HASH = (0x4000, 0x5000)
 ADDRESS_READER_CFG = 0x6000
@@ -210,6 +212,8 @@ class Receiver:
             self.rx_enable = 0
             self.sweep_ticks = 1000
             self.hash_seed = 0
+            self.event_mask = 0
+            self.event_mask_other = None
             self.tick_count = 0
             self.hold = None
             self.waiting = None
@@ -240,6 +244,10 @@ class Receiver:
 
     def _raise_error(self, code, reader=None):
         self._count(code)
+        if self.event_mask_other is not None and (self.event_mask ^ self.event_mask_other) >> code & 1:
+            raise ModelError(f"error {ERROR_NAMES[code]} meets an EVENT_MASK that a cut write left unknown")
+        if self.event_mask >> code & 1:
+            return
         if len(self.error_queue) >= ERROR_QUEUE_DEPTH:
             self._count(COUNT_LOST)
         else:
@@ -647,6 +655,8 @@ class Receiver:
             return True, self.sweep_ticks
         if a == ADDRESS_HASH_SEED:
             return True, self.hash_seed
+        if a == ADDRESS_EVENT_MASK:
+            return True, self.event_mask
         if ADDRESS_COUNT <= a < ADDRESS_COUNT + 8 * 20:
             return True, self.counters[(a - ADDRESS_COUNT) >> 3]
         for way, base in enumerate(ADDRESS_HASH):
@@ -682,6 +692,9 @@ class Receiver:
             self.tick_count = 0
         elif a == ADDRESS_HASH_SEED:
             self.hash_seed = data & 0xFFFFFFFF
+        elif a == ADDRESS_EVENT_MASK:
+            self.event_mask = data & 0xFFFE
+            self.event_mask_other = None
         elif ADDRESS_HASH[0] <= a < ADDRESS_HASH[1] + 0x1000:
             way = (a - ADDRESS_HASH[0]) >> 12
             entry = (a & 0xFFF) >> 4
@@ -704,3 +717,16 @@ class Receiver:
         else:
             return False
         return True
+
+    def ahb_write_cut(self, address, data):
+        """A write that an AHB reset cuts off. It may or may not take effect, so EVENT_MASK keeps
+        both values until the next write; any other register must be left as it is."""
+        if address == ADDRESS_EVENT_MASK:
+            value = data & 0xFFFE
+            if value != self.event_mask:
+                self.event_mask_other = value
+            return
+        before = copy.deepcopy(self.__dict__)
+        self.ahb_write(address, data)
+        if self.__dict__ != before:
+            raise ModelError(f"a cut write of 0x{address:04x} would leave that register unknown")

@@ -19,6 +19,7 @@ module events (
   input  logic [3:0]   serr_code,
   input  logic         serr_reader_valid,
   input  logic [7:0]   serr_reader,
+  input  logic [15:1]  event_mask,
 
   // count pulses
   input  logic         count_frame,
@@ -60,6 +61,9 @@ module events (
   logic [1:0]   error_lost;
   logic [1:0]   error_held;
   logic         error_active;
+  logic [15:0]  code_mask;
+  logic         perr_report;
+  logic         serr_report;
 
   // port, skid and taken registers
   logic        source_ready;
@@ -136,13 +140,18 @@ module events (
   assign error_held = {1'b0, evt_valid_q & (evt_data_q[31:28] == KIND_ERROR)}
                     + {1'b0, skid_valid_q & (skid_data_q[31:28] == KIND_ERROR)};
 
+  // A masked error is counted at its source but takes no place in the queue (release 1.2)
+  assign code_mask = {event_mask, 1'b0};
+  assign perr_report = perr_valid & ~code_mask[perr_code];
+  assign serr_report = serr_valid & ~code_mask[serr_code];
+
   // error entries: code, reader named, reader
   error_queue u_error_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .first_valid  (perr_valid),
+    .first_valid  (perr_report),
     .first_entry  ({perr_code, perr_reader_valid, perr_reader_valid ? perr_reader : 8'd0}),
-    .second_valid (serr_valid),
+    .second_valid (serr_report),
     .second_entry ({serr_code, serr_reader_valid, serr_reader_valid ? serr_reader : 8'd0}),
     .take         (source_ready & pick_error),
     .held         (error_held),

@@ -22,6 +22,7 @@ module host_regs (
   // control registers
   output logic         rx_enable,
   output logic [15:0]  sweep_ticks,
+  output logic [15:1]  event_mask,
   output logic [31:0]  hash_seed,
   output logic         hold_valid,
   output logic [7:0]   hold_reader,
@@ -75,6 +76,7 @@ module host_regs (
   localparam logic [15:3] CTRL_WORD = 13'h409;
   localparam logic [15:3] SWEEP_WORD = 13'h40A;
   localparam logic [15:3] SEED_WORD = 13'h40B;
+  localparam logic [15:3] MASK_WORD = 13'h40C;
   localparam logic [15:3] COUNT_FIRST = 13'h410;
   localparam logic [15:3] COUNT_LAST = 13'h423;
   localparam logic [15:0] SWEEP_TICKS_RESET = 16'd1000;
@@ -104,6 +106,7 @@ module host_regs (
   logic in_ctrl;
   logic in_sweep;
   logic in_seed;
+  logic in_mask;
   logic in_count;
   logic in_hash;
   logic in_cfg;
@@ -146,6 +149,7 @@ module host_regs (
   assign in_ctrl = (op_addr_q == CTRL_WORD);
   assign in_sweep = (op_addr_q == SWEEP_WORD);
   assign in_seed = (op_addr_q == SEED_WORD);
+  assign in_mask = (op_addr_q == MASK_WORD);
   assign in_count = (op_addr_q >= COUNT_FIRST) && (op_addr_q <= COUNT_LAST);
   assign in_hash = (op_addr_q[15:13] == 3'b010);
   assign in_cfg = (op_addr_q[15:11] == 5'b01100);
@@ -153,7 +157,7 @@ module host_regs (
   assign in_key = (op_addr_q[15:11] == 5'b10000);
 
   assign mapped = in_image | in_copy | in_committed | in_hold | in_ctrl | in_sweep | in_seed
-                | in_count | in_hash | in_cfg | in_state | in_key;
+                | in_mask | in_count | in_hash | in_cfg | in_state | in_key;
   assign read_only = in_image | in_copy | in_committed | in_count;
   assign op_error = ~mapped | (op_write_q & (~op_wide_q | read_only));
 
@@ -192,6 +196,9 @@ module host_regs (
     end
     if (in_seed) begin
       local_rdata[31:0] = hash_seed;
+    end
+    if (in_mask) begin
+      local_rdata[15:1] = event_mask;
     end
     if (in_count) begin
       local_rdata[31:0] = cnt_value;
@@ -324,6 +331,15 @@ module host_regs (
       if (in_seed) begin
         hash_seed <= op_wdata_q[31:0];
       end
+    end
+  end
+
+  // Error event mask (release 1.2): cleared by the core reset like CTRL, not by a bus reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_mask <= '0;
+    end else if (finish_local && op_write_q && !op_error && in_mask) begin
+      event_mask <= op_wdata_q[15:1];
     end
   end
 

@@ -251,6 +251,7 @@ module lassen_psr #(
   // host interface
   logic         rx_enable;
   logic [15:0]  sweep_ticks;
+  logic [15:1]  event_mask;
   logic [31:0]  hash_seed;
   logic         hold_valid;
   logic [7:0]   hold_reader;
@@ -588,6 +589,7 @@ module lassen_psr #(
     .serr_code         (serr_code),
     .serr_reader_valid (serr_reader_valid),
     .serr_reader       (serr_reader),
+    .event_mask        (event_mask),
     .count_frame       (count_frame),
     .count_unmatched   (count_unmatched),
     .count_message     (count_message),
@@ -618,6 +620,7 @@ module lassen_psr #(
     .bus_rst_n        (core_rst_bus_n),
     .rx_enable        (rx_enable),
     .sweep_ticks      (sweep_ticks),
+    .event_mask       (event_mask),
     .hash_seed        (hash_seed),
     .hold_valid       (hold_valid),
     .hold_reader      (hold_reader),

@@ -70,19 +70,6 @@ collect() {
 launch signoff-function signoff run signoff/lassen_psr.toml --only lock,design,bench,coverage,mutants \
   -j "$signoff_cores" --out build/signoff/function
 
-# Change 1 on its patched copy of the sources
-# Its bench build overlaps the mutants, so it keeps to two cores.
-eco_cores=${ECO_SIGNOFF_CORES:-2}
-eco_function=(signoff-eco1-function)
-if step eco-src make eco-src; then
-  launch signoff-eco1-function signoff run signoff/lassen_psr_eco1.toml --only lock,design,bench \
-    -j "$eco_cores" --out build/signoff/eco1_function
-else
-  echo "not run: the patched sources were not made" > build/test/signoff-eco1-function.log
-  record signoff-eco1-function 1 0
-  eco_function=()
-fi
-
 step model-tests python3 tests/test_model.py
 step vectors make -f model/model.mk check-vectors
 
@@ -106,7 +93,7 @@ else
   done
 fi
 
-collect signoff-function "${eco_function[@]}"
+collect signoff-function
 
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "tests: $passed passed, $failed failed"

@@ -1,20 +1,26 @@
 # Verilator build and runs of the top-level testbench (make -f tb/bench.mk [run-<test>])
+# A copy of the project built from the root sets DESIGN, BENCH_DIR and CASES to its own.
 
-BENCH_DIR := build/bench
+DESIGN ?= design.json
+BENCH_DIR ?= build/bench
+CASES ?= tests/cases
 BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
 PERIOD_NS := 1.0
 
-# The first twelve are the runs that sign-off executes. The verification findings' cases run here
-# only, since sign-off takes at most twelve.
+# The first twelve are the runs that sign-off executes. The verification findings' cases and the
+# EVENT_MASK cases also run alone here. Sign-off plays the EVENT_MASK cases after errors and
+# reset_ahb, since it takes at most twelve runs.
 TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
-         v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue
+         v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue event_mask reset_mask
 
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
+PLUSARGS_errors := +then=event_mask
+PLUSARGS_reset_ahb := +then=reset_mask
 
 # File lists as signoff reads them
-RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module lassen_psr_tb
@@ -27,7 +33,7 @@ all: $(addprefix run-,$(TESTS))
 
 build: $(BINARY)
 
-$(BINARY): $(BENCH_FILES) $(RTL_FILES) design.json
+$(BINARY): $(BENCH_FILES) $(RTL_FILES) $(DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o lassen_psr_tb \
 	  $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
@@ -37,7 +43,7 @@ $(BINARY): $(BENCH_FILES) $(RTL_FILES) design.json
 # is BENCH PASS, and no BENCH FAIL appears anywhere.
 run-%: $(BINARY)
 	@start=$$(date +%s.%N); \
-	$(BINARY) +test=$* $(PLUSARGS_$*) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	$(BINARY) +test=$* $(PLUSARGS_$*) +cases=$(CASES) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1); \
@@ -47,7 +53,7 @@ run-%: $(BINARY)
 	fi; \
 	awk -v name=$* -v result=$$result -v start=$$start -v end=$$end \
 	  'BEGIN { printf "%s %-12s %6.2f s\n", result, name, end - start }' | tee $(BENCH_DIR)/$*.result; \
-	grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/$*.log | head -n 12
+	grep -E '^(FIGURE|BENCH FAIL|SUMMARY reads)' $(BENCH_DIR)/$*.log | head -n 12
 
 clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log $(BENCH_DIR)/*.result

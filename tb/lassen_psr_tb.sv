@@ -10,6 +10,8 @@ module lassen_psr_tb;
   localparam bit [7:0] OP_AHB_WRITE = 8'h01;
   localparam bit [7:0] OP_AHB_READ = 8'h02;
   localparam bit [7:0] OP_AHB_WRITE_SIZED = 8'h03;
+  // b and c are the two values the read may return, compared on all 64 bits
+  localparam bit [7:0] OP_AHB_READ_EITHER = 8'h04;
   localparam bit [7:0] OP_BEAT = 8'h10;
   localparam bit [7:0] OP_GAP = 8'h11;
   localparam bit [7:0] OP_EXPECT_EVENT = 8'h20;
@@ -123,7 +125,11 @@ module lassen_psr_tb;
   // Run state
   logic [159:0] cmd [0:CMD_MAX-1];
   string test_name = "";
+  string then_name = "";
+  string case_folder = "tests/cases";
   string case_path = "";
+  bit case_done = 1'b0;
+  int cases_loaded = 0;
   int current_command = -1;
   int commands_run = 0;
   int errors = 0;
@@ -156,6 +162,8 @@ module lassen_psr_tb;
   int ahb_cut_by_reset = 0;
   int ahb_during_reset = 0;
   int ahb_abandoned = 0;
+  int either_first = 0;
+  int either_second = 0;
   int events_seen = 0;
   int commit_events = 0;
   int timeout_events = 0;
@@ -181,6 +189,10 @@ module lassen_psr_tb;
              $realtime / 1000.0);
     $display("SUMMARY AHB: %0d transfers, %0d ERROR, %0d inside a core reset, %0d across a core reset edge, %0d abandoned by hresetn",
              ahb_done, ahb_error_responses, ahb_during_reset, ahb_cut_by_reset, ahb_abandoned);
+    if (either_first + either_second > 0) begin
+      $display("SUMMARY reads with two outcomes: %0d returned the first value, %0d the second",
+               either_first, either_second);
+    end
     $display("SUMMARY events: %0d seen (%0d commit, %0d timeout, %0d error), %0d left over from before a reset, %0d errors found",
              events_seen, commit_events, timeout_events, error_events, events_excused, errors);
   endfunction
@@ -437,6 +449,7 @@ module lassen_psr_tb;
       OP_AHB_WRITE: return $sformatf("AHB_WRITE 0x%04x", transfer.address);
       OP_AHB_READ: return $sformatf("AHB_READ 0x%04x", transfer.address);
       OP_AHB_WRITE_SIZED: return $sformatf("AHB_WRITE_SIZED 0x%04x hsize %0d", transfer.address, transfer.size);
+      OP_AHB_READ_EITHER: return $sformatf("AHB_READ_EITHER 0x%04x", transfer.address);
       default: return $sformatf("EXPECT_COUNT %0d (AHB_READ 0x%04x)", transfer.count_index, transfer.address);
     endcase
   endfunction
@@ -489,6 +502,16 @@ module lassen_psr_tb;
     end else if (error != transfer.expect_error) begin
       fail(transfer.command, $sformatf("%s: %s response, expected %s", ahb_name(transfer), response_name(error),
                                        response_name(transfer.expect_error)));
+    end else if (transfer.op == OP_AHB_READ_EITHER) begin
+      // the first value travels in the mask field
+      if (!error && read_data === transfer.mask) begin
+        either_first++;
+      end else if (!error && read_data === transfer.data) begin
+        either_second++;
+      end else if (!error) begin
+        fail(transfer.command, $sformatf("%s: read 0x%016x, expected 0x%016x or 0x%016x", ahb_name(transfer),
+                                         read_data, transfer.mask, transfer.data));
+      end
     end else if (!transfer.write && !error && ((read_data & transfer.mask) != (transfer.data & transfer.mask))) begin
       fail(transfer.command, $sformatf("%s: read 0x%016x, expected 0x%016x under mask 0x%016x", ahb_name(transfer),
                                        read_data, transfer.data, transfer.mask));
@@ -1087,6 +1110,10 @@ module lassen_psr_tb;
     end
     check_unmatched(index, "END");
     check_counts();
+    if (then_name != "") begin
+      case_done = 1'b1;
+      return;
+    end
     report_figures();
     finish_run();
   endtask
@@ -1116,7 +1143,8 @@ module lassen_psr_tb;
 
     // AHB transfers follow one another on the bus, and every other command waits until they
     // end. A reset does not wait, so that it can land in the middle of a transfer.
-    if (op != OP_AHB_WRITE && op != OP_AHB_READ && op != OP_AHB_WRITE_SIZED && op != OP_RESET) begin
+    if (op != OP_AHB_WRITE && op != OP_AHB_READ && op != OP_AHB_WRITE_SIZED && op != OP_AHB_READ_EITHER &&
+        op != OP_RESET) begin
       wait_ahb_idle();
     end
 
@@ -1132,7 +1160,7 @@ module lassen_psr_tb;
         ahb_post(transfer);
       end
 
-      OP_AHB_READ: begin
+      OP_AHB_READ, OP_AHB_READ_EITHER: begin
         transfer = '{op: op, write: 1'b0, address: a, data: c, mask: b, size: 3'd3, expect_error: aux[0],
                      count_index: -1, command: index, address_time: 0.0};
         ahb_post(transfer);
@@ -1214,7 +1242,7 @@ module lassen_psr_tb;
       end
 
       OP_RANDOM_START: begin
-        if (index != 0 && aux[0]) begin
+        if ((index != 0 || cases_loaded > 1) && aux[0]) begin
           fail(index, "RANDOM_START: only the first record can start from random inputs");
         end
       end
@@ -1265,15 +1293,9 @@ module lassen_psr_tb;
     endcase
   endtask
 
-  initial begin : player
+  task automatic load_case(string name);
     int file;
-    void'($value$plusargs("max_errors=%d", max_errors));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail(-1, "no +test=<name> given");
-      finish_run();
-    end
-    case_path = {"tests/cases/", test_name, ".hex"};
+    case_path = {case_folder, "/", name, ".hex"};
     file = $fopen(case_path, "r");
     if (file == 0) begin
       fail(-1, $sformatf("cannot open %s", case_path));
@@ -1284,7 +1306,27 @@ module lassen_psr_tb;
       cmd[i] = '1;
     end
     $readmemh(case_path, cmd);
+    cases_loaded++;
     $display("lassen_psr_tb: case %s, clk_core period %0.3f ns", case_path, core_period_ns);
+    if (cases_loaded > 1 && (cmd[0][159:152] != OP_RESET || cmd[0][151:144] != 8'h07)) begin
+      fail(0, "a case played after another must start with a reset of all three domains");
+      finish_run();
+    end
+  endtask
+
+  // A second case given by +then=NAME runs after the first in the same simulation, so that
+  // sign-off's twelve runs can carry more cases. It starts with a reset of all three domains.
+  // The SRAMs keep the first case's tables, so a chained case uses keys of its own.
+  initial begin : player
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("then=%s", then_name));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail(-1, "no +test=<name> given");
+      finish_run();
+    end
+    load_case(test_name);
 
     random_start = cmd[0][159:152] == OP_RANDOM_START && cmd[0][144];
     if (random_start) begin
@@ -1293,11 +1335,19 @@ module lassen_psr_tb;
       power_on_reset();
     end
 
-    for (int index = 0; index < CMD_MAX && !finishing; index++) begin
-      run_command(index);
+    while (!finishing) begin
+      case_done = 1'b0;
+      for (int index = 0; index < CMD_MAX && !finishing && !case_done; index++) begin
+        run_command(index);
+      end
+      if (!case_done) begin
+        fail(CMD_MAX - 1, "the case ends without an END record");
+        finish_run();
+      end else begin
+        load_case(then_name);
+        then_name = "";
+      end
     end
-    fail(CMD_MAX - 1, "the case ends without an END record");
-    finish_run();
   end
 
 endmodule

@@ -10,13 +10,13 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import gen_cases  # noqa: E402
-from model.bench import OP_TEST_MODE, Case, GeneratorError  # noqa: E402
+from model.bench import OP_AHB_READ_EITHER, OP_RESET, OP_TEST_MODE, Case, GeneratorError  # noqa: E402
 from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
 from model.receiver import (  # noqa: E402
-    ADDRESS_COPY, ADDRESS_CTRL, ADDRESS_HASH, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
+    ADDRESS_COPY, ADDRESS_CTRL, ADDRESS_EVENT_MASK, ADDRESS_HASH, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
     ADDRESS_WRITER_STATE, COUNT_LOST, ERROR_QUEUE_DEPTH, FORMAT, HEADER_LIMIT, HOLD_DROP, LENGTH, NONCE_REPLAY,
-    SEQ_REPLAY, TAG, Receiver, WriterState, commit_event, error_event, timeout_event)
+    SEQ_REPLAY, TAG, ModelError, Receiver, WriterState, commit_event, error_event, timeout_event)
 from model.uadp import (  # noqa: E402
     DataSetMessage, NetworkMessage, SecurityKey, group_entry, hash_entry, hash_slot, key_entry, reader_config)
 
@@ -279,6 +279,77 @@ def test_full_error_queue_loses_and_counts():
     assert receiver.counters[COUNT_LOST] == 1
 
 
+def test_masked_error_is_counted_and_never_sent():
+    receiver = configured()
+    assert receiver.ahb_write(ADDRESS_EVENT_MASK, 1 << FORMAT | 1)
+    assert receiver.ahb_read(ADDRESS_EVENT_MASK) == (True, 1 << FORMAT)
+    for nonce in range(1, ERROR_QUEUE_DEPTH + 4):
+        assert receiver.receive(message(nonce, nonce, ethertype=0x0800)).error == FORMAT
+    receiver.receive(message(1, 1, corrupt_tag=True))
+    assert receiver.take_events() == [error_event(TAG, 0)]
+    assert receiver.counters[FORMAT] == ERROR_QUEUE_DEPTH + 3
+    assert receiver.counters[COUNT_LOST] == 0
+
+
+def test_queued_error_is_sent_after_its_code_is_masked():
+    receiver = configured()
+    receiver.receive(message(1, 1, ethertype=0x0800))
+    receiver.ahb_write(ADDRESS_EVENT_MASK, 1 << FORMAT)
+    receiver.receive(message(2, 2, ethertype=0x0800))
+    assert receiver.take_events() == [error_event(FORMAT)]
+
+
+def test_core_reset_clears_the_mask_and_bus_reset_keeps_it():
+    receiver = configured()
+    receiver.ahb_write(ADDRESS_EVENT_MASK, 0xFFFE)
+    receiver.reset(bus=True)
+    assert receiver.ahb_read(ADDRESS_EVENT_MASK) == (True, 0xFFFE)
+    receiver.reset(switch=True)
+    assert receiver.ahb_read(ADDRESS_EVENT_MASK) == (True, 0xFFFE)
+    receiver.reset(core=True)
+    assert receiver.ahb_read(ADDRESS_EVENT_MASK) == (True, 0)
+
+
+def test_cut_mask_write_reads_back_either_value():
+    case = Case("cut")
+    case.reset(core=True, switch=True, bus=True)
+    case.write(ADDRESS_EVENT_MASK, 1 << TAG)
+    case.sync()
+    case.write_cut(ADDRESS_EVENT_MASK, 1 << FORMAT)
+    try:
+        case.read(ADDRESS_EVENT_MASK)
+    except GeneratorError:
+        pass
+    else:
+        raise AssertionError("a cut write was accepted without the reset behind it")
+    case.reset(bus=True, delay_ps=500)
+    case.read(ADDRESS_EVENT_MASK)
+    assert case.records[-2][0] == OP_RESET
+    assert case.records[-1][0] == OP_AHB_READ_EITHER
+    assert case.records[-1][3:] == (1 << TAG, 1 << FORMAT)
+    case.model.ahb_write(ADDRESS_CTRL, 1)
+    try:
+        case.model.receive(message(1, 1, ethertype=0x0800))
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("an error met a mask bit that the model does not know")
+    case.write(ADDRESS_EVENT_MASK, 0)
+    case.read(ADDRESS_EVENT_MASK)
+    assert case.records[-1][0] != OP_AHB_READ_EITHER
+
+
+def test_cut_write_behind_queued_transfers_is_refused():
+    case = Case("cut")
+    case.reset(core=True, switch=True, bus=True)
+    case.write(ADDRESS_EVENT_MASK, 1 << TAG)
+    try:
+        case.write_cut(ADDRESS_EVENT_MASK, 0)
+    except GeneratorError:
+        return
+    raise AssertionError("the reset would have cut the earlier write instead")
+
+
 # Generated cases
 
 def test_cases_regenerate_unchanged():
@@ -288,7 +359,7 @@ def test_cases_regenerate_unchanged():
 
 
 def test_case_files_follow_the_command_format():
-    known = {0x00, 0x01, 0x02, 0x03, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x52,
+    known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x52,
              0x60, 0x70, 0x80}
     names = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.hex"))
     assert names == sorted(gen_cases.CASES)

@@ -1,4 +1,4 @@
-// Unit testbench of events: back-pressure, 256 pending readers, merging, error overflow, counters
+// Unit testbench of events: back-pressure, 256 pending readers, merging, error overflow, error mask, counters
 module events_tb;
 
   logic clk = 1'b0;
@@ -19,6 +19,7 @@ module events_tb;
   logic [3:0]   serr_code;
   logic         serr_reader_valid;
   logic [7:0]   serr_reader;
+  logic [15:1]  event_mask;
   logic         count_frame;
   logic         count_unmatched;
   logic         count_message;
@@ -56,6 +57,7 @@ module events_tb;
     .serr_code         (serr_code),
     .serr_reader_valid (serr_reader_valid),
     .serr_reader       (serr_reader),
+    .event_mask        (event_mask),
     .count_frame       (count_frame),
     .count_unmatched   (count_unmatched),
     .count_message     (count_message),
@@ -105,6 +107,10 @@ module events_tb;
     return {code, named, named ? reader : 8'd0};
   endfunction
 
+  function automatic bit masked(input logic [3:0] code);
+    return code != 4'd0 && event_mask[code];
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -136,20 +142,25 @@ module events_tb;
         held += int'(sent[index][31:28] == 4'd3);
       end
       held += int'(last_valid && !last_ready && last_data[31:28] == 4'd3);
-      if (perr_valid) begin
+      // a masked error is counted and nothing else
+      if (perr_valid && !masked(perr_code)) begin
         if (error_fifo.size() + held < 16) begin
           error_fifo.push_back(error_entry(perr_code, perr_reader_valid, perr_reader));
         end else begin
           lost++;
         end
-        counters[perr_code]++;
       end
-      if (serr_valid) begin
+      if (serr_valid && !masked(serr_code)) begin
         if (error_fifo.size() + held < 16) begin
           error_fifo.push_back(error_entry(serr_code, serr_reader_valid, serr_reader));
         end else begin
           lost++;
         end
+      end
+      if (perr_valid) begin
+        counters[perr_code]++;
+      end
+      if (serr_valid) begin
         counters[serr_code]++;
       end
       counters[19] += lost;
@@ -408,8 +419,89 @@ module events_tb;
     drain("fairness");
   endtask
 
+  // Each code masked alone, then every code but that one, beside an error of the other input in
+  // the same cycle. Codes 1 to 8 come from the parser's input, 9 to 15 from seqcheck's.
+  task automatic test_mask_each_code();
+    int first;
+    int second;
+    int delivered;
+    for (int code = 1; code < 16; code++) begin
+      first = code < 9 ? code : 1 + code % 8;
+      second = code < 9 ? 9 + code % 7 : code;
+      event_mask = 15'(1 << (code - 1));
+      delivered = events_seen;
+      errors(1'b1, first, 1'b1, second, code);
+      errors(1'b1, first, 1'b1, second, code);
+      errors(code < 9, first, code >= 9, second, code);
+      drain($sformatf("code %0d masked", code));
+      check(events_seen - delivered == 2, $sformatf("code %0d masked: %0d events, expected 2", code, events_seen - delivered));
+      event_mask = ~15'(1 << (code - 1));
+      delivered = events_seen;
+      errors(1'b1, first, 1'b1, second, code);
+      errors(1'b1, first, 1'b1, second, code);
+      drain($sformatf("all codes but %0d masked", code));
+      check(events_seen - delivered == 2, $sformatf("all but code %0d masked: %0d events, expected 2", code, events_seen - delivered));
+    end
+    event_mask = '0;
+    check_counters("each code masked");
+  endtask
+
+  // One free place and two errors in one cycle: with one of them masked the other takes the place,
+  // with neither masked the first input's error does and the second is lost. Masked errors that
+  // find the queue full are not lost.
+  task automatic test_mask_full_queue();
+    longint lost_before;
+    for (int round = 0; round < 4; round++) begin
+      evt_ready = 1'b0;
+      event_mask = '0;
+      for (int index = 0; index < 15; index++) begin
+        errors(1'b1, 1, 1'b0, 9, index);
+      end
+      lost_before = counters[19];
+      case (round)
+        0: event_mask = 15'(1 << 1);
+        1: event_mask = 15'(1 << 9);
+        default: event_mask = '0;
+      endcase
+      errors(1'b1, 2, 1'b1, 10, 100 + round);
+      step(2);
+      check(counters[19] - lost_before == (round >= 2 ? 1 : 0), $sformatf("full queue, round %0d: %0d lost", round, counters[19] - lost_before));
+      check(error_fifo.size() + sent.size() + int'(last_valid) == 16, $sformatf("full queue, round %0d: 16 errors kept", round));
+      if (round == 3) begin
+        lost_before = counters[19];
+        event_mask = 15'(1 << 2 | 1 << 10);
+        errors(1'b1, 3, 1'b1, 11, 7);
+        step(2);
+        check(counters[19] == lost_before, "masked errors at a full queue are not lost");
+      end
+      event_mask = '0;
+      drain($sformatf("full queue, round %0d", round));
+    end
+    check_counters("full queue");
+  endtask
+
+  // errors that wait when their code becomes masked are still sent
+  task automatic test_mask_after_queued();
+    int delivered;
+    delivered = events_seen;
+    evt_ready = 1'b0;
+    errors(1'b1, 5, 1'b1, 12, 1);
+    errors(1'b1, 5, 1'b0, 12, 2);
+    step(3);
+    event_mask = 15'(1 << 4 | 1 << 11);
+    errors(1'b1, 5, 1'b1, 12, 3);
+    step(3);
+    drain("queued then masked");
+    check(events_seen - delivered == 3, $sformatf("queued then masked: %0d events, expected 3", events_seen - delivered));
+    event_mask = '0;
+    check_counters("queued then masked");
+  endtask
+
   task automatic random_traffic(input int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (cycle % 64 == 0) begin
+        event_mask = $urandom_range(0, 3) == 0 ? '0 : 15'($urandom());
+      end
       commit_set = '0;
       if ($urandom_range(0, 7) == 0) begin
         for (int index = 0; index < 4; index++) begin
@@ -441,6 +533,7 @@ module events_tb;
     count_unmatched = 1'b0;
     count_message = 1'b0;
     count_accept = 1'b0;
+    event_mask = '0;
     drain("random");
     check_counters("random");
   endtask
@@ -459,6 +552,7 @@ module events_tb;
     serr_code = '0;
     serr_reader_valid = 1'b0;
     serr_reader = '0;
+    event_mask = '0;
     count_frame = 1'b0;
     count_unmatched = 1'b0;
     count_message = 1'b0;
@@ -478,6 +572,9 @@ module events_tb;
     test_merge();
     test_latency();
     test_fairness();
+    test_mask_each_code();
+    test_mask_full_queue();
+    test_mask_after_queued();
     random_traffic(4000);
 
     check(gated_cycles > 0, "the clock gate never closed");

@@ -41,6 +41,7 @@ module hostif_tb;
   logic         hresp;
   logic         rx_enable;
   logic [15:0]  sweep_ticks;
+  logic [15:1]  event_mask;
   logic [31:0]  hash_seed;
   logic         hold_valid;
   logic [7:0]   hold_reader;
@@ -102,6 +103,7 @@ module hostif_tb;
     .bus_rst_n        (bus_rst_n),
     .rx_enable        (rx_enable),
     .sweep_ticks      (sweep_ticks),
+    .event_mask       (event_mask),
     .hash_seed        (hash_seed),
     .hold_valid       (hold_valid),
     .hold_reader      (hold_reader),
@@ -302,8 +304,41 @@ module hostif_tb;
     expect_answer(0, 0, 0, 0, "write in the first cycle after hresetn");
     expect_answer(1, 0, value, 1, "read after that write");
     transfer(0, 16'h2048, 3, 0, 0, 64'd1, 1, "CTRL kept through hresetn");
+    transfer(0, 16'h2060, 3, 0, 0, 64'h0F0E, 1, "EVENT_MASK kept through hresetn");
     // the read that the reset caught, then the write and the read
     check(u_cfg.accesses == accesses + 3, "table accesses after hresetn");
+  endtask
+
+  // hresetn alone during an EVENT_MASK write: the write may or may not take effect
+  int mask_kept = 0;
+  int mask_written = 0;
+
+  task automatic bus_reset_during_mask_write(int cycles, real delay, logic [63:0] old_value, logic [63:0] new_value);
+    issue(1, 16'h2060, 3, new_value);
+    repeat (cycles) @(posedge hclk);
+    #(delay) hresetn_pin = 1'b0;
+    master_reset = 1'b1;
+    #64;
+    @(posedge hclk);
+    master_reset = 1'b0;
+    read_data.delete();
+    error_seen.delete();
+    #0.3 hresetn_pin = 1'b1;
+    issue(0, 16'h2060);
+    drain(1);
+    if (error_seen[0] !== 1'b0) begin
+      $display("ERROR EVENT_MASK read after a cut write: ERROR response");
+      errors++;
+    end else if (read_data[0] === (old_value & 64'hFFFE)) begin
+      mask_kept++;
+    end else if (read_data[0] === (new_value & 64'hFFFE)) begin
+      mask_written++;
+    end else begin
+      $display("ERROR EVENT_MASK after a cut write: read %h, expected %h or %h", read_data[0], old_value & 64'hFFFE,
+               new_value & 64'hFFFE);
+      errors++;
+    end
+    transfer(1, 16'h2060, 3, old_value, 0, 0, 0, "EVENT_MASK written back");
   endtask
 
   int first;
@@ -323,6 +358,7 @@ module hostif_tb;
     transfer(0, 16'h2050, 3, 0, 0, 64'd1000, 1, "SWEEP_TICKS reset value");
     transfer(0, 16'h2058, 3, 0, 0, 64'd0, 1, "HASH_SEED reset value");
     transfer(0, 16'h2040, 3, 0, 0, 64'd0, 1, "HOLD reset value");
+    transfer(0, 16'h2060, 3, 0, 0, 64'd0, 1, "EVENT_MASK reset value");
 
     // control registers
     transfer(1, 16'h2048, 3, '1, 0, 0, 0, "CTRL write");
@@ -336,6 +372,14 @@ module hostif_tb;
     transfer(1, 16'h2040, 3, 64'h3_05, 0, 0, 0, "HOLD write");
     check(hold_valid === 1'b1 && hold_reader === 8'h05, "hold not in force when its write completed");
     transfer(0, 16'h2044, 2, 0, 0, 64'h1_05, 1, "HOLD narrow read inside the word");
+    transfer(1, 16'h2060, 3, '1, 0, 0, 0, "EVENT_MASK write of all ones");
+    transfer(0, 16'h2060, 3, 0, 0, 64'hFFFE, 1, "EVENT_MASK bits 15:1 only");
+    check(event_mask === 15'h7FFF, "event_mask output after all ones");
+    transfer(1, 16'h2060, 3, 64'h1234_0000_0000_0F0F, 0, 0, 0, "EVENT_MASK write");
+    transfer(0, 16'h2064, 2, 0, 0, 64'h0F0E, 1, "EVENT_MASK narrow read");
+    transfer(1, 16'h2060, 2, 64'hFFFF, 1, 0, 0, "EVENT_MASK narrow write");
+    transfer(0, 16'h2060, 3, 0, 0, 64'h0F0E, 1, "EVENT_MASK after the narrow write");
+    check(event_mask === 15'h0787, "event_mask output");
 
     // error responses
     transfer(1, 16'h2048, 2, 0, 1, 0, 0, "narrow write");
@@ -344,7 +388,7 @@ module hostif_tb;
     transfer(1, 16'h2008, 3, 1, 1, 0, 0, "COPY1 write");
     transfer(1, 16'h2028, 3, 1, 1, 0, 0, "COMMITTED1 write");
     transfer(1, 16'h2090, 3, 1, 1, 0, 0, "COUNT2 write");
-    transfer(0, 16'h2060, 3, 0, 1, 0, 0, "read of 0x2060");
+    transfer(0, 16'h2068, 3, 0, 1, 0, 0, "read of 0x2068");
     transfer(0, 16'h2120, 3, 0, 1, 0, 0, "read of 0x2120");
     transfer(0, 16'h3000, 3, 0, 1, 0, 0, "read of 0x3000");
     transfer(0, 16'h7000, 3, 0, 1, 0, 0, "read of 0x7000");
@@ -414,6 +458,14 @@ module hostif_tb;
     transfer(0, 16'h2048, 3, 0, 0, 64'd1, 1, "CTRL read to change the toggle phase");
     bus_reset_during_read(64'd98);
 
+    // hresetn at every quarter hclk cycle across an EVENT_MASK write
+    for (int step = 0; step < 40; step++) begin
+      bus_reset_during_mask_write(step / 4, 0.5 * (step % 4), 64'h0F0E, 64'hFFFF_0000_0000_5550 + 64'(step));
+    end
+    check(mask_kept > 0 && mask_written > 0, $sformatf("cut EVENT_MASK writes: %0d kept the old value, %0d took the new one",
+                                                     mask_kept, mask_written));
+    $display("cut EVENT_MASK writes: %0d kept the old value, %0d took the new one", mask_kept, mask_written);
+
     // rst_core_n alone during a table read, then transfers inside the reset
     u_state.fixed_delay = 100;
     read_data.delete();
@@ -438,6 +490,7 @@ module hostif_tb;
     drain(5);
     expect_answer(3, 0, 0, 0, "write in the first cycle after rst_core_n");
     expect_answer(4, 0, 64'd1000, 1, "read after rst_core_n");
+    transfer(0, 16'h2060, 3, 0, 0, 64'd0, 1, "EVENT_MASK cleared by rst_core_n");
     transfer(0, 16'h2048, 3, 0, 0, 64'd1, 1, "CTRL written after rst_core_n");
     repeat (20) @(posedge hclk);
     check(u_state.accesses == state_accesses, "table access repeated after rst_core_n");
