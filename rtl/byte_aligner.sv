@@ -3,7 +3,8 @@
 // shifted window is registered. An advance is applied in the cycle after it is
 // decided and drops at most one word per cycle, so the new window shows two cycles
 // after the decision. While idle the aligner copies the offered advance every
-// cycle, so that a late decision only sets one flop.
+// cycle, so that a late decision only sets one flop. An advance past the frame's
+// end stops at the end: the window then holds no byte and win_final is set.
 module byte_aligner #(
     parameter int DEPTH = 3
 ) (
@@ -79,6 +80,10 @@ module byte_aligner #(
         if (skipping && !flush) begin
             if (skip_short && !low_sum[3]) begin
                 pos_next = low_sum[2:0];
+                skip_next = 16'd0;
+            end else if (!queue_valid[0] && ended) begin
+                // The skip reaches past the frame's last word, so it ends here and
+                // the window shows no byte with the final flag set.
                 skip_next = 16'd0;
             end else if (!queue_valid[0]) begin
                 stall = 1'b1;

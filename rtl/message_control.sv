@@ -129,6 +129,7 @@ module message_control (
     logic        drop_reader_valid;
     logic        message_active;
     logic        tag_sent;
+    logic        message_tag_sent;
     logic [7:0]  message_reader;
     logic        tag_error_pending;
     logic [7:0]  tag_error_reader;
@@ -137,15 +138,26 @@ module message_control (
     // word reads
     logic        take_allowed;
     logic        hold_reached;
+    logic        hold_passed;
     logic [12:0] word_next;
     logic [3:0]  keep_count;
+
+    // Words are read ahead before the payload length is known, so the hold word can
+    // come into force after the tag word was read. That word was not the frame's
+    // last, which waits for the tag, so more words follow it. Until the frame's end
+    // is at the head of the FIFO, they are read past the aligner, which needs none
+    // of them, so that the length rule can decide.
+    logic tag_word_early;
+    logic skim;
+    assign tag_word_early = state == STREAM && hold_valid && hold_passed;
+    assign skim = tag_word_early && !frame_length_known;
 
     // A frame's last word holds only tag bytes unless the frame is padded, so it
     // waits in the FIFO until the tag may go, like the hold word.
     always_comb begin
         case (state)
             HEADER:  take_allowed = align_in_ready && word_index < LOOK_AHEAD_WORDS;
-            STREAM:  take_allowed = align_in_ready && !(hold_enable && hold_reached) && !(rd_last && !tag_go);
+            STREAM:  take_allowed = (align_in_ready || skim) && !(hold_enable && hold_reached) && !(rd_last && !tag_go);
             DISCARD, DRAIN, DROP: take_allowed = 1'b1;
             default: take_allowed = 1'b0;
         endcase
@@ -165,8 +177,9 @@ module message_control (
     assign word_next = word_index + {12'd0, rd_take};
     always_ff @(posedge clk) begin
         hold_reached <= word_next == hold_word;
+        hold_passed <= word_next > hold_word;
     end
-    assign align_feed = rd_take && (state == HEADER || state == STREAM);
+    assign align_feed = rd_take && (state == HEADER || (state == STREAM && !skim));
     assign header_pass = state == HEADER;
 
     always_comb begin
@@ -291,6 +304,7 @@ module message_control (
 
     assign tag_word_taken = state == STREAM && rd_take && hold_valid && hold_reached;
 
+
     always_comb begin
         stream_error = 1'b1;
         stream_error_code = LENGTH;
@@ -338,6 +352,7 @@ module message_control (
             retried <= 1'b0;
             guessing <= 1'b0;
             message_active <= 1'b0;
+            message_tag_sent <= 1'b0;
             tag_sent <= 1'b0;
             length_known <= 1'b0;
             msg_start <= 1'b0;
@@ -385,9 +400,13 @@ module message_control (
                 end
             end
 
-            // message in crypto
+            // message in crypto, and whether its tag has gone; tag_sent belongs to the
+            // frame being read, which may already be the next one
             if ((key_done && !key_hit) || result_valid) begin
                 message_active <= 1'b0;
+            end
+            if (tag_fire) begin
+                message_tag_sent <= 1'b1;
             end
 
             // unmatched DataSetMessages, one pulse each
@@ -414,7 +433,8 @@ module message_control (
 
             if (rd_in_reset && state != IDLE && state != RESET_WAIT) begin
                 // the FIFO is being cleared, so the frame is cut where it stands
-                if (message_active && !tag_sent) begin
+                // A message whose tag has gone is no longer read, so it finishes.
+                if (message_active && !message_tag_sent) begin
                     msg_abort <= 1'b1;
                     message_active <= 1'b0;
                 end
@@ -452,6 +472,7 @@ module message_control (
                                 length_known <= 1'b0;
                                 guessing <= 1'b0;
                                 message_active <= 1'b1;
+                                message_tag_sent <= 1'b0;
                                 message_reader <= first_reader;
                                 msg_start <= 1'b1;
                                 rd_rewind <= 1'b1;
@@ -538,6 +559,7 @@ module message_control (
                     RETRY: begin
                         if (!message_active) begin
                             message_active <= 1'b1;
+                            message_tag_sent <= 1'b0;
                             msg_start <= 1'b1;
                             rd_rewind <= 1'b1;
                             align_flush <= 1'b1;
