@@ -135,6 +135,27 @@ flow-signoff: flow-final
 	signoff run signoff/lassen_psr.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(FLOW_SIGNOFF) --record
 	$(MAKE) -f scripts/checks.mk check-targets CHECK_RESULTS=$(FLOW_RESULTS) CHECKS_DIR=$(FLOW_CHECKS) \
 		SIGNOFF_PARASITICS=$(abspath $(FLOW_SIGNOFF))/parasitics
+	$(MAKE) equiv-cones
+
+# Stand-in for a tool row of equiv
+# While signoff/pending excuses equiv's registers, our own proof takes the registers that
+# sign-off's points list names. Every line of that list must be an undecided bit of the
+# register that the row names, and the proof must fail on each of its fault cases.
+FLOW_EQUIV_POINTS := $(FLOW_SIGNOFF)/equiv/points.txt
+FLOW_EQUIV_DIR := $(FLOW_BUILD)/equiv_cones
+FLOW_EQUIV_ROW := lassen_psr:equiv:registers
+
+.PHONY: equiv-cones
+equiv-cones:
+	@if ! grep -q '^$(FLOW_EQUIV_ROW) ' signoff/pending; then \
+		echo "equiv-cones: N/A, signoff/pending has no row $(FLOW_EQUIV_ROW)"; exit 0; fi; \
+	kind=$$(sed -n 's/^$(FLOW_EQUIV_ROW) .* bits of \([^ ]*\) undecided.*/\1/p' signoff/pending); \
+	[ -n "$$kind" ] || { echo "equiv-cones: FAIL the row $(FLOW_EQUIV_ROW) names no register"; exit 1; }; \
+	test -f $(FLOW_EQUIV_POINTS) || { echo "equiv-cones: FAIL no $(FLOW_EQUIV_POINTS)"; exit 1; }; \
+	python3 scripts/equiv_cones.py --gold $(FLOW_RESULTS)/1_2_yosys.v --gate $(FLOW_RESULTS)/6_final.v \
+		--registers $(FLOW_EQUIV_POINTS) --kind $$kind --work $(FLOW_EQUIV_DIR) --libs $(VIEWS_LIBS_ss) && \
+	tests/cases/checks/equiv_cones_fault.sh $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_EQUIV_POINTS) $$kind $(FLOW_EQUIV_DIR)/fault $(VIEWS_LIBS_ss)
 
 # Checks of the placed design
 FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb

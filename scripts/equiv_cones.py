@@ -745,19 +745,21 @@ def counterexample(difference, names):
         " and every other free input is 0"
 
 
-def read_registers(path):
+def read_registers(path, kind):
+    """Registers of sign-off's points list, each an undecided one of the named kind"""
     registers = []
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            if line.startswith("undecided registers "):
-                registers.append(line.split()[-1])
-            elif line.startswith("undecided "):
-                raise CheckError(f"{path}: not a register: {line}")
-            elif " " not in line:
-                registers.append(line)
+            words = line.split()
+            if len(words) != 3 or words[:2] != ["undecided", "registers"]:
+                raise CheckError(f"{path}:{number}: not an undecided register: {line}")
+            name = words[2]
+            if not re.fullmatch(re.escape(kind) + r"(\[\d+\])?", name):
+                raise CheckError(f"{path}:{number}: {name} is not a bit of {kind}")
+            registers.append(name)
     return registers
 
 
@@ -766,6 +768,7 @@ def main():
     parser.add_argument("--gold", required=True)
     parser.add_argument("--gate", required=True)
     parser.add_argument("--registers", required=True)
+    parser.add_argument("--kind", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seconds", type=float, default=1800)
@@ -774,7 +777,7 @@ def main():
     deadline = time.time() + arguments.seconds
 
     try:
-        registers = read_registers(arguments.registers)
+        registers = read_registers(arguments.registers, arguments.kind)
         if not registers:
             raise CheckError(f"{arguments.registers}: no registers listed")
         os.makedirs(arguments.work, exist_ok=True)
