@@ -246,7 +246,8 @@ Resets
 
 ``rst_core_n``, ``rst_sw_n`` and ``hresetn`` are active low and asynchronous at the pins. Each
 is synchronized into every domain that it clears and then acts as a synchronous reset, so the
-clocks must run while a reset is low. Each must be held low for at least 64 ns, which covers
+clocks must run while a reset is low. ``clk_sw`` and ``hclk`` may stop while their port is
+idle and no reset is low. Each must be held low for at least 64 ns, which covers
 the slowest clock it clears (five ``clk_sw`` cycles: the capture, two synchronizer stages, the
 root clock gate and one edge in reset, 16 ns) four times over. They may be asserted alone or
 together, in any order. SRAM contents survive every reset.
@@ -267,7 +268,8 @@ together, in any order. SRAM contents survive every reset.
      - ``s_axis_tready`` low, ``evt_valid`` low, every AHB transfer answered with ERROR
    * - ``hresetn``
      - the AHB slave in ``hclk``, the core half of the AHB handshake and the read hold
-     - ``ahb_hreadyout`` high, no transfer accepted
+     - a transfer is held for at most four ``hclk`` cycles with ``ahb_hreadyout`` low and then
+       completes OKAY without effect, unless the reset ends meanwhile, when it may be performed
 
 A reset of one domain alone leaves the other domains running. Only the FIFO, whose two
 pointers must restart together, and the AHB handshake follow a reset into another domain. For

@@ -68,7 +68,7 @@ Ports
      - in
      - 1
      - ``clk_sw``
-     - on the last beat: the switch found the frame bad
+     - on the last beat: the switch found the frame bad; ignored on other beats
    * - ``s_axis_tready``
      - out
      - 1
@@ -119,7 +119,8 @@ Frames
 ------
 
 Each frame arrives as one AXI4-Stream packet, from the destination MAC address to the last
-payload byte, with the FCS removed. Integers in UADP are little-endian. The receiver accepts
+payload byte, with the FCS removed. Integers in UADP are little-endian. EtherType and TPID are
+in network byte order (0xB6 and 0x81 first). The receiver accepts
 the following layout and drops every other frame with an error event. Field names follow the
 UADP mapping of OPC UA Part 14 (PubSub), section 7.2.4.
 
@@ -199,9 +200,12 @@ UADP mapping of OPC UA Part 14 (PubSub), section 7.2.4.
      - 0 or more
      - only in a frame of exactly 60 bytes, or of exactly 64 bytes with an 802.1Q tag
 
+Bits that the table does not name are ignored.
+
 The security header must end within the first 248 bytes of the frame. A frame whose security
 header ends later, or which ends before its security header does, is dropped with error
-HEADER_LIMIT, so that a long or forged header can never hold the FIFO full.
+HEADER_LIMIT, so that a long or forged header can never hold the FIFO full. A frame shorter
+than 60 bytes that ends inside its security header is HEADER_LIMIT, not LENGTH.
 
 Everything from UADPVersion/Flags up to the last MessageNonce byte is the additional
 authenticated data (AAD). In an encrypted message the payload (Sizes and DataSetMessages) is
@@ -429,7 +433,8 @@ except by error-queue overflow, and none is sent twice.
      - yes
    * - 14
      - DSM_LENGTH
-     - a key frame body differs from the reader's ``data_bytes``
+     - a key frame body differs from the reader's ``data_bytes``, a keep-alive has a body, or a
+       DataSetMessage is shorter than its header
      - yes
    * - 15
      - SECURITY_MODE
@@ -475,6 +480,9 @@ takes the request to ``clk_core`` and back, with ``ahb_hreadyout`` low meanwhile
 size returns the whole 64-bit word at ``haddr & ~7``. Writes must be 64 bits wide
 (``hsize`` = 3); a narrower write, a write to a read-only address, and any access to an unmapped
 address get the two-cycle ERROR response and change nothing. Write-only addresses read as zero.
+Bits outside the fields of a register or table entry ("others: zero") are written as zero by
+software. HOLD, CTRL, SWEEP_TICKS and HASH_SEED read them as zero, readable table entries read
+back what was written, and the hardware ignores them.
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +573,8 @@ Wide entries are written through a staging register. A write to HASH0 or HASH1 b
 in the staging register; the write of bits 127:64 writes the whole entry. A write to parts 0, 1
 and 2 of a KEY_WINDOW entry is held; the write of part 3 writes the whole entry. The staging
 register is shared, so software writes the parts of one entry in order before the next entry.
-Table writes take effect between two lookups: a frame being matched or decrypted sees the
-entry either before or after the write, and which one is free.
+Table writes take effect between two lookups. Each lookup sees the entry before or after the
+write, so two lookups in one frame may see different versions.
 
 A write is cut off by ``hresetn`` when the reset is asserted after the write's address phase
 and before its response completes. The core half may already have performed it, so the last
@@ -581,7 +589,8 @@ resets the bus in the middle of a write therefore writes the register again.
    * - k
      - counts
    * - 0
-     - frames taken from the FIFO
+     - frames taken from the FIFO, each counted when its first word is read, discarded ones
+       included; frames lost in the FIFO at a reset are not counted
    * - 1 to 15
      - errors of code k, including those lost from a full queue and those that EVENT_MASK masks
    * - 16
@@ -652,7 +661,9 @@ Table formats
    * - 63
      - valid
 
-Software writes a writer state as zero before it enables the reader. The hardware sets valid
+Software writes a writer state as zero before it enables the reader. After power-up software
+writes all 256 writer states as zero before the sweep's first pass, SWEEP_TICKS ticks after
+the core reset. The hardware sets valid
 with the first accepted DataSetMessage, which also arms the timeout; a reader that has accepted
 nothing since its state was zeroed does not time out. Because a zeroed state accepts any
 message, the first message after it may be a replay of any message whose key is still in the
@@ -723,7 +734,9 @@ handshakes (the plan derives it). They may be asserted alone or together, in any
      - meanwhile
    * - ``rst_sw_n``
      - the AXI4-Stream side and, through a synchronizer, the FIFO read side; a frame being read
-       is dropped (BAD_FRAME) and the frames in the FIFO are lost
+       is dropped (BAD_FRAME) and the frames in the FIFO are lost. If the switch goes on sending
+       a frame after the reset, its tail arrives as a frame of its own and is dropped with one
+       error event
      - ``s_axis_tready`` low
    * - ``rst_core_n``
      - all ``clk_core`` logic (copy, committed, pending and hold bits, counters, registers),
@@ -734,7 +747,8 @@ handshakes (the plan derives it). They may be asserted alone or together, in any
    * - ``hresetn``
      - the AHB slave, both halves of the AHB handshake, and the HOLD register. CTRL,
        SWEEP_TICKS, HASH_SEED and EVENT_MASK are kept
-     - AHB transfers are not accepted (``ahb_hreadyout`` high, no response)
+     - a transfer is held for at most four ``hclk`` cycles with ``ahb_hreadyout`` low and then
+       completes OKAY without effect, unless the reset ends meanwhile, when it may be performed
 
 After each reset ends, the first transfer on the reset port (an AXI4-Stream beat or an AHB
 transfer in the first cycle) is accepted normally.
