@@ -906,9 +906,7 @@ Continuous integration
 flow stops after global placement in ``build/ci`` (``scripts/ci.mk``), where the cells are
 legalized for the checks but not resized, and its six checks then run side by side. Up to global
 placement it builds the same databases as ``make flow-place``. The flow has 8 threads
-(``NUM_CORES``) and the sign-off every core but two (``SIGNOFF_CORES``). From release 1.2 on, CI
-also makes the patched copy of the sources and runs the ECO configuration's lock, design and
-bench on it with two cores (``ECO_SIGNOFF_CORES``), beside the rest.
+(``NUM_CORES``) and the sign-off every core but two (``SIGNOFF_CORES``).
 
 Timed step by step with 2 threads on a loaded machine, the flow's branch fell from 53 to 32
 minutes (run 06, commit 4b97eb6), which with run 05's stage times on 8 threads makes about 23
@@ -947,190 +945,36 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - 12 steps passed, about 33 min
      - 26 min 39 s
 
-Change 1: error event mask
---------------------------
+Error event mask
+----------------
 
-Release 1.2 adds the EVENT_MASK register as a functional ECO on release 1.1's final database.
-Release 1.1's RTL, flow scripts and sign-off configuration stay as they are, so ``make`` still
-rebuilds release 1.1's database, and the ECO starts from that database each time. The RTL and
-test changes are patches in ``eco/`` that make applies to a copy of the sources in
-``build/eco1/src``.
+EVENT_MASK is part of the RTL from release 1.3 on, and the whole flow builds it like every other
+register. Releases 1.2 and 1.2.1 added it to release 1.1's routed database as a functional ECO,
+with the RTL and test changes as patches applied to a copy of the sources. Those scripts and
+patches stay in ``eco/`` (with their sign-off configuration, ``eco/lassen_psr_eco1.toml``), but
+no make rule or CI step reads them any more. They run at commit fa6cbc8, and runs/14 to runs/25
+record what they did.
 
-Build
-~~~~~
+The mask sits on the error valids just ahead of the error queue, whose endpoints had the least
+setup slack of release 1.1 (+10.6 ps at ``entry_q[96]``, design review E5). Each error's valid is
+masked by its own code, so a masked error reaches neither the queue nor its lost count, while
+the counters and the events clock gate see the valid as it was.
 
-``eco/flow.mk`` runs the steps in order, each only when the content of its inputs has changed
-(the same kind of stamps as the main flow, kept in ``build/eco1/stamps``):
+Equivalence stand-in
+--------------------
 
-* ``make eco-synth`` synthesizes the patched copy with the flow's own synthesis settings into
-  ``build/eco1/synth``. Sign-off's equivalence check compares the ECO's netlist with it.
-* ``make eco-flow`` runs the ECO script (``eco/event_mask.tcl``) on release 1.1's final
-  database and constraints, then the main flow's final stage and GDS, in ``build/eco1/flow``.
-  It runs again when the ECO script, the RTL patch, the patched synthesis or release 1.1's
-  database changes. We hash the start database whole, so a rebuild of release 1.1 that writes
-  the same bytes (as run 13 did) leaves the ECO alone.
-* ``make eco-signoff`` runs the sign-off of the ECO's own configuration, the project's checks on
-  the ECO's database and the four-state check of the patched RTL. ``make eco-views`` writes the
-  hand-off views into ``build/eco1/views``.
-
-The final stage and the GDS take about 8 minutes with 4 threads and 3.7 GB. On a copy of run 12's
-filled database, they wrote run 12's final database, netlist and DEF byte for byte.
-
-Splice
-~~~~~~
-
-Flat synthesis keeps only register names, so the ECO does not take gates from the patched
-netlist. The script builds the change from library cells on release 1.1's nets, found by query
-from register names, and moves only the loads that must see the new logic. Every new gate keeps
-the RTL's function exactly, for every state of the registers, so that sign-off's equivalence
-check proves it against the patched synthesis.
-
-* The 15 mask flops (``event_mask[k]``, SDFHx2) hang on the clock net of CTRL's ``rx_enable``
-  flop, which the script reads from that flop (design review E1). Each one's next state is one
-  OAI22 of the load and hold terms, with the core reset folded in.
-* The address decode of 0x2060 is four gates on the ``op_addr_q`` flops' outputs. The load term
-  is the decode with ``op_valid_q``, ``op_wait_q``, the 64-bit write and the reset.
-* The read-back ORs the mask into bits 15:1 of ``resp_rdata``'s next state, and ``resp_error``'s
-  next state loses the ERROR of a 64-bit write or a read of the mask. Both terms hold only
-  while the answer is taken, so no other register sees a change.
-* At the error queue, each error's valid is masked by its own code: a 4-to-16 decode of the
-  code (OR4), the mask joined in by OA22, two AND4 and a NAND3 with the valid, three gate levels
-  after the mask. A load of the valid moves to the masked valid when everything it reaches is
-  the queue or its lost count, and a gate that reaches both is cloned. Counters and the events
-  clock gate keep the valid as it was.
-* The mask flops follow CTRL in its scan chain, and the new flops' scan enable comes from a net
-  of six pins up CTRL's scan-enable tree, through a buffer of our own, so that no leaf of that
-  tree loses its wires.
-
-Release 1.1's sign-off gave the queue's endpoints the least setup slack of the design, +10.6 ps
-at ``entry_q[96]`` (from the held count in the event port's skid register), +75.4 ps at
-``count_q``, +236.0 ps at ``tail_q`` and +255.0 ps at ``lost_q``, and +172.8 ps on the path from
-``perr_valid`` to ``entry_q`` (design review E5). A decode of the code by a mux tree put the
-mask five levels ahead of the queue and missed by 68 ps at placement, so the decode runs on the
-code first and the mask joins three levels from the end. The script then moves the data cells
-of the queue's and the read-back's worst paths to SLVT, which keeps their footprint and wires,
-until each endpoint has 50 ps by the placement estimate. A swap is taken back where it leaves a
-path through the cell under the hold margin and worse than before. The margin covers the
-estimate's error on routed paths. On release 1.1's database the estimate gave ``entry_q[96]``
-21.8 ps, 11 ps more than sign-off, and on run 15 it gave ``resp_rdata[8]`` +23.3 ps where
-sign-off found -9.6 ps (runs/15-event-mask-eco). Runs 14 and 15 repaired to 0 ps, not 25 ps as
-intended, because the margin reached ``find_timing_paths`` in seconds where it takes ps.
-
-Only new cells are placed, with release 1.1's cells locked. Each aims at the mean of the cells it
-connects to and takes the nearest run of fill cells that is wide enough. Two kinds have a fixed
-aim. The mask flops aim at the mean of their clock leaf's release 1.1 sinks and may take room
-12 rows away, because in run 15 the mean of their nets put them 33 um from the leaf and their
-clock pins saw 86 ps of slew at TT against 60. Each read-back OR aims at its ``resp_rdata``
-flop, since it ends one of the read paths with the least slack. Hold on every new
-endpoint (mask D and SI, the chain's next flop, ``resp_rdata[15:1]`` and ``resp_error``) is
-repaired at the fast corner in both modes by BUFx2 cells ahead of the pin, to 15 ps by the
-estimate.
-
-Routing strips the wires of the changed nets only. Every other wire is set aside while the
-global router ends its incremental mode and put back after it, since that step destroys the
-wires of every net that it finds changed, the nets at the cells swapped to SLVT and back among
-them (392 nets, found in run 21), and the ECO fails if a net that it does not route is left
-without a wire. The detailed router then routes the stripped nets in the ECO's session with
-every other wire in place, which it may move. On ``DRT-1231`` the net of the pin named is
-stripped as well and the router runs again, at most four times. The signal nets named in
-violations that the router leaves are stripped too and the router runs once more, at most
-twice. No step strips every wire, and the ECO fails once more nets would be routed than the
-bound of 600 (the sign-off goal).
-
-Run 14 showed each of these steps on release 1.1's database. The router stopped on
-``u_crypto.text_length_q[0]/SE`` and on ``u_seqcheck.u_sweep_timer.tick_count_q[15]/SE``, two
-scan-enable pins on nets that the change does not touch, and passed each once its net was
-stripped. The script strips both before the first route, since each stop costs half an hour.
-The route then kept 348 violations through 60 passes. A trial on run 14's database stripped the
-239 signal nets named in them and routed again, and the violations fell to 0 in six passes
-(1,732, 66, 32, 12, 1, 0; 44 minutes on 10 threads). With both nets stripped up front, run 15's
-route ran in one attempt and reached 0 violations in five passes (44 minutes on 12 threads), so
-the violation step had nothing to do. Sign-off counted 513 nets rerouted there, since it also
-counts the untouched nets whose wires the router moved.
-
-Runs 16 and 17 counted 717 against the goal of 600. Run 21 found the main cause: 274 of them
-were nets whose wires the global router's incremental end had destroyed, at the cells that the
-ECO swaps to SLVT and back, and which the detailed router then routed anew; the other 202 were
-neighbours that it moved while it repaired around the new wires. Runs 18 to 23 held every
-untouched wire as a fixed special shape during the route, with a list of nets left free. That
-keeps the held wires, and run 22 counted 294, but the router does not judge every rule between
-its new wires and the held shapes: sign-off found 146 routing violations, 42 DRC errors and 12
-LVS shorts there. Run 23 checked each route with every wire back and freed the held nets named,
-in new route sessions, and still had 12 after four (runs/21 to runs/23). Run 24 routes with no
-net held again, with the wires kept through the global route's end: the router routed the 242
-nets to 0 violations in five passes (35 minutes on 12 threads), and sign-off counts 400
-rerouted nets, the 241 stripped ones that changed and 159 neighbours that the router moved,
-with routing, DRC and LVS passing (runs/24).
-
-Sign-off
-~~~~~~~~
-
-The ECO has its own configuration, ``signoff/lassen_psr_eco1.toml``, with the same locked
-limits, and with the patched copy's design description, the patched synthesis and the ECO's
-database. Its ``[frozen]`` table compares the final layout with release 1.1's final database and
-keeps the placement, the pins, their order, the outline and the clock tree. The 15 EVENT_MASK
-flops are excepted, since they are new sinks on the leaf net of the host registers' control
-flops, which the clock tree item reports as added cells.
-
-Sign-off compares placement over the cells of the start's netlist, which holds no fill, tap or
-decap cell, so the fill that gives way to new cells needs no exception. An exception that matches
-no change fails on its own, so the table passes only on a database that holds the new flops.
-With run 12's filled database as the start and its final database as the result, every kept
-item passed with all figures at 0. In a copy of run 12's database with one cell moved by two
-sites and one flop named like the mask added on the control flops' leaf net, placement failed
-on the moved cell, ``cells_moved`` failed its goal at 1, and the clock tree item let the new
-flop pass under the exception.
-
-The goals bound the splice. Sign-off counts cells in the netlist only, and a net as rerouted
-when any of its wires differs on any layer, new nets included.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - bound
-     - reason
-   * - ``cells_added``
-     - 200
-     - The splice adds about 125 logic cells: the 15 flops with their next-state gates, the
-       address decode, the read-back and response terms, and a 16-to-1 mask select for each of
-       the two error sources. That leaves about 75 for gates cloned where a load is shared
-       between the error queue and other logic, and for hold buffers on the new and moved
-       endpoints.
-   * - ``cells_removed``
-     - 0
-     - New gates go on existing nets and only loads move, so no release 1.1 cell goes. Fill is
-       not counted.
-   * - ``cells_moved``
-     - 0
-     - Release 1.1's cells are locked while the new cells are legalized.
-   * - ``nets_rerouted``
-     - 600
-     - Each new cell drives a new net (about 175), and about 70 existing nets gain or lose a
-       pin: 13 address bits, 15 write-data bits, the 15 read-back and the response inputs, both
-       error valids and codes, the operation state, the core reset, the clock leaf, scan enable
-       and the chain. The router moves neighbouring wires where it repairs around new ones
-       (202 nets in runs 16 and 17, 159 in run 24), and the signal nets named in violations
-       that it leaves are routed again too (239 in run 14's trial). The rest covers nets
-       stripped on ``DRT-1231``. The ECO script stops at the same bound. A full reroute would
-       touch about 94,000 nets.
-
-Sign-off's equivalence check compares the ECO's netlist with the patched RTL's synthesis. The
-ECO keeps release 1.1's gates for all logic that the change does not touch, and flat synthesis
-of the patched RTL maps some of that logic differently. On run 15 the check proved every
-register but 25 bits of the GHASH accumulator, whose next states are wide XOR networks built
-differently on the two sides, and reported those undecided at its conflict limit, which no
-setting raises. That item is listed against the command in ``signoff/pending``. Our own proof
-stands in for it (``make eco-equiv-cones``, part of ``make eco-signoff``). It takes exactly the
-registers that sign-off names undecided, cuts both netlists at their registers with
-``scan_en`` held at 0, and writes each register's next state as a polynomial over GF(2) of the
-cut points, which is unique, so two equal polynomials are a proof. It must then fail on a copy of
-the ECO's netlist with the D nets of two of those registers swapped. The proof assumes matching
-start states and registers matched by name, as sign-off's own check does.
-
-``cells_resized`` is reported but not bounded, because the slack check covers any resized cell.
-The project's checks (SLVT share, hold cells, clocks and scheduled offsets, idle power, scan
-flush) run on the ECO's database with sign-off's parasitics. The scan flush traces the chains
-from the ECO's netlist, so it fails if a new flop is left off a chain. The hold-cell check counts
-the ECO's hold buffers (``eco1_hold_<N>``) with those of release 1.1, and idle power drives the
-ECO's netlist with the bench of the patched copy.
+Sign-off's equivalence check can leave registers undecided at its conflict limit, which no
+setting raises. It did so on 23 to 25 bits of the GHASH accumulator on the ECO databases of
+releases 1.2 and 1.2.1, whose next states are wide XOR networks built differently by the two
+syntheses. Such an item is listed against the command in ``signoff/pending``, with the register
+that it leaves undecided named in the reason, and our own proof stands in (``make
+equiv-cones``, part of ``make signoff``). It reads sign-off's list of points that are not
+proved and fails on any line that is not an undecided bit of that register, and on a list that
+names none. It then cuts both netlists at their registers with ``scan_en`` held at 0, and writes
+each listed register's next state as a polynomial over GF(2) of the cut points, which is unique,
+so two equal polynomials are a proof. It proves nothing about the registers that sign-off
+itself proved, or about a register outside the list. Its fault cases must fail: the final
+netlist with the D nets of two listed registers swapped, a list with a register that sign-off
+found different, and a list with no undecided register. The proof assumes matching start states
+and registers matched by name, as sign-off's own check does. Without a pending row for equiv the
+target does nothing, since sign-off's own verdict then stands alone.
