@@ -21,6 +21,12 @@ OP_EXPECT_COUNT = 0x21
 OP_WAIT = 0x30
 OP_SYNC = 0x31
 OP_EVT_READY = 0x32
+# b: ps after the marked beat (OP_BEAT a bit 2) is taken
+OP_MARK_WAIT = 0x33
+# a: phase, b: round; waits for an idle stream and a clk_sw edge whose number is a modulo b
+OP_STREAM_PHASE = 0x34
+# five clk_sw cycles are sixteen of clk_core
+STREAM_PHASES = 5
 OP_TICKS = 0x40
 OP_TICK_WAIT = 0x41
 OP_RESET = 0x50
@@ -161,13 +167,14 @@ class Case:
         self.flight.waited = False
         return result
 
-    def _beats(self, frame, bad, gaps=None):
+    def _beats(self, frame, bad, gaps=None, mark=False):
         items = beats(frame)
         for index, (data, keep, last) in enumerate(items):
             if gaps and index in gaps:
                 self.record(OP_GAP, a=gaps[index])
                 self.cycles += 3.2 * gaps[index]
-            self.record(OP_BEAT, aux=keep, a=int(last) | int(bad and last) << 1, c=data)
+            flags = int(last) | int(bad and last) << 1 | int(mark and last) << 2
+            self.record(OP_BEAT, aux=keep, a=flags, c=data)
         self.cycles += max(3.2 * len(items), 15 * (len(frame) // 16 + 4))
 
     def _track(self, frame, result):
@@ -224,6 +231,37 @@ class Case:
                 self.gap(4000)
             self.record(OP_BEAT, aux=keep, a=int(last), c=data)
         self.uncertain = ("cut", tuple(readers), started)
+
+    def send_then_reset(self, frame, cut_frame, delay_ps, readers=(), phase=0, length_ns=64):
+        """Queues a frame into an idle block at a phase of clk_sw against clk_core, with a second
+        frame right behind it, and asserts rst_sw_n delay_ps after the first frame's last beat is
+        taken.
+
+        The case chooses a delay at which the first frame's tag has already left the FIFO, so
+        that frame finishes, while the second frame has started and is cut (BAD_FRAME). The
+        first frame's events are expected after the reset, since the bench excuses every event
+        still expected when a reset begins."""
+        if self.ticking or self.flight.frames or self.uncertain is not None or self.ready != READY_HIGH:
+            raise GeneratorError("a frame ahead of a reset needs an idle case with evt_ready high")
+        self._need_functional_clocks("a frame")
+        result = self.model.receive(frame)
+        events = self.model.take_events()
+        self.record(OP_STREAM_PHASE, a=phase, b=STREAM_PHASES)
+        self._beats(frame, False, mark=True)
+        for data, keep, last in beats(cut_frame):
+            self.record(OP_BEAT, aux=keep, a=int(last), c=data)
+        self.record(OP_MARK_WAIT, b=delay_ps)
+        self.model.cut_frame(readers, started=True)
+        if self.model.take_events() != [error_event(BAD_FRAME)]:
+            raise GeneratorError("the cut frame does not end in BAD_FRAME alone")
+        self.model.reset(switch=True)
+        self.record(OP_RESET, aux=2, c=length_ns)
+        for word in events:
+            self.record(OP_EXPECT_EVENT, c=word)
+        self.cycles += length_ns + delay_ps / 1000 + 3.2 * len(beats(frame))
+        self._track(frame, result)
+        self.flight.last_committed = any(word >> 28 == 1 for word in events)
+        return result
 
     def send_uncertain(self, frame):
         """Queues a whole frame that a coming core reset may or may not let finish."""

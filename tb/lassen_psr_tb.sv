@@ -19,6 +19,10 @@ module lassen_psr_tb;
   localparam bit [7:0] OP_WAIT = 8'h30;
   localparam bit [7:0] OP_SYNC = 8'h31;
   localparam bit [7:0] OP_EVT_READY = 8'h32;
+  // waits until the marked beat (OP_BEAT a bit 2) is taken, then b ps more
+  localparam bit [7:0] OP_MARK_WAIT = 8'h33;
+  // waits for an idle stream and a clk_sw edge whose number is a modulo b
+  localparam bit [7:0] OP_STREAM_PHASE = 8'h34;
   localparam bit [7:0] OP_TICKS = 8'h40;
   localparam bit [7:0] OP_TICK_WAIT = 8'h41;
   localparam bit [7:0] OP_RESET = 8'h50;
@@ -248,13 +252,16 @@ module lassen_psr_tb;
     end
   end
 
+  localparam realtime SW_FIRST_EDGE_NS = 1.13;
+  localparam realtime SW_PERIOD_NS = 3.2;
+
   initial begin
-    #1.13;
+    #(SW_FIRST_EDGE_NS);
     forever begin
       clk_sw = 1'b1;
-      #1.6;
+      #(SW_PERIOD_NS / 2.0);
       clk_sw = test_clocks;
-      #1.6;
+      #(SW_PERIOD_NS / 2.0);
     end
   end
 
@@ -303,6 +310,7 @@ module lassen_psr_tb;
     bit user;
     bit latency_probe;
     longint unsigned latency_bound;
+    bit mark;
     int command;
   } stream_item_t;
 
@@ -331,6 +339,11 @@ module lassen_psr_tb;
   int latency_measured = 0;
   int latency_dropped = 0;
 
+  // Marked beat
+  bit mark_queued = 1'b0;
+  bit mark_taken = 1'b0;
+  realtime mark_time = 0.0;
+
   function automatic bit stream_empty();
     return stream_queue.size() == 0 && !stream_presenting && stream_gap_left == 0;
   endfunction
@@ -347,6 +360,9 @@ module lassen_psr_tb;
         stream_cut_time = $realtime;
         if (stream_current.latency_probe) begin
           latency_dropped++;
+        end
+        if (stream_current.mark) begin
+          mark_queued = 1'b0;
         end
       end
       stream_in_frame = 1'b0;
@@ -368,6 +384,9 @@ module lassen_psr_tb;
       if (stream_queue[stream_queue.size() - 1].latency_probe) begin
         latency_dropped++;
       end
+      if (stream_queue[stream_queue.size() - 1].mark) begin
+        mark_queued = 1'b0;
+      end
       void'(stream_queue.pop_back());
     end
   endfunction
@@ -384,6 +403,11 @@ module lassen_psr_tb;
         if (stream_current.latency_probe) begin
           latency_started.push_back('{start_cycle: core_cycle, bound: stream_current.latency_bound,
                                       command: stream_current.command});
+        end
+        if (stream_current.mark) begin
+          mark_queued = 1'b0;
+          mark_taken = 1'b1;
+          mark_time = $realtime;
         end
       end
 
@@ -996,6 +1020,52 @@ module lassen_psr_tb;
     end
   endtask
 
+  // The wait ends at a set time after the marked beat was taken, so that a following RESET
+  // lands at a chosen phase of the frame behind it.
+  task automatic wait_mark(int index, longint unsigned delay_ps);
+    realtime start;
+    realtime remaining;
+    start = $realtime;
+    while (!mark_taken) begin
+      @(posedge clk_sw);
+      if (!mark_queued && !mark_taken) begin
+        fail(index, "MARK_WAIT: no marked beat is queued");
+        return;
+      end
+      if ($realtime - start > EVENT_TIMEOUT_NS) begin
+        fail(index, $sformatf("MARK_WAIT: the marked beat was not taken within 200 us (s_axis_tready %0d)",
+                              s_axis_tready));
+        finish_run();
+        return;
+      end
+    end
+    remaining = delay_ps / 1000.0 - ($realtime - mark_time);
+    mark_taken = 1'b0;
+    if (remaining < 0.0) begin
+      fail(index, $sformatf("MARK_WAIT: the marked beat was taken %0.3f ns ago, more than %0d ps",
+                            $realtime - mark_time, delay_ps));
+      return;
+    end
+    #(remaining);
+  endtask
+
+  // Five clk_sw cycles are sixteen of clk_core at 1 ns, so a frame queued after this wait has
+  // one phase against clk_core whatever came before it. The wait ends a quarter cycle after the
+  // edge, so that the driver takes the first beat at the next edge.
+  task automatic wait_stream_phase(int index, longint unsigned phase, longint unsigned round);
+    longint unsigned edge_number;
+    if (round == 0 || phase >= round) begin
+      fail(index, $sformatf("STREAM_PHASE: phase %0d is not below %0d", phase, round));
+      return;
+    end
+    wait_stream_empty(index, "STREAM_PHASE");
+    do begin
+      @(posedge clk_sw);
+      edge_number = longint'(($realtime - SW_FIRST_EDGE_NS) / SW_PERIOD_NS + 0.5);
+    end while (edge_number % round != phase);
+    #(SW_PERIOD_NS / 4.0);
+  endtask
+
   // Counter checks
   typedef struct {
     int counter;
@@ -1168,7 +1238,13 @@ module lassen_psr_tb;
 
       OP_BEAT: begin
         item = '{gap: 1'b0, gap_cycles: 0, data: c, keep: aux, last: a[0], user: a[1], latency_probe: 1'b0,
-                 latency_bound: 0, command: index};
+                 latency_bound: 0, mark: a[2], command: index};
+        if (a[2]) begin
+          if (mark_queued || mark_taken) begin
+            fail(index, "BEAT: a second marked beat before MARK_WAIT used the first");
+          end
+          mark_queued = 1'b1;
+        end
         if (a[0] && latency_armed) begin
           item.latency_probe = 1'b1;
           item.latency_bound = latency_armed_bound;
@@ -1180,7 +1256,7 @@ module lassen_psr_tb;
 
       OP_GAP: begin
         item = '{gap: 1'b1, gap_cycles: longint'(a), data: '0, keep: '0, last: 1'b0, user: 1'b0, latency_probe: 1'b0,
-                 latency_bound: 0, command: index};
+                 latency_bound: 0, mark: 1'b0, command: index};
         stream_queue.push_back(item);
       end
 
@@ -1207,6 +1283,14 @@ module lassen_psr_tb;
         wait_expected_events(index, "SYNC");
         check_unmatched(index, "SYNC");
         check_counts();
+      end
+
+      OP_MARK_WAIT: begin
+        wait_mark(index, b);
+      end
+
+      OP_STREAM_PHASE: begin
+        wait_stream_phase(index, a, b);
       end
 
       OP_EVT_READY: begin

@@ -10,7 +10,9 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import gen_cases  # noqa: E402
-from model.bench import OP_AHB_READ_EITHER, OP_RESET, OP_TEST_MODE, Case, GeneratorError  # noqa: E402
+from model.bench import (  # noqa: E402
+    OP_AHB_READ_EITHER, OP_BEAT, OP_EXPECT_EVENT, OP_MARK_WAIT, OP_RESET, OP_TEST_MODE, Case,
+    GeneratorError)
 from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
 from model.receiver import (  # noqa: E402
@@ -270,6 +272,33 @@ def test_cut_before_a_field_is_header_limit():
     assert receiver.counters[HEADER_LIMIT] == 2
 
 
+def test_reset_behind_a_finished_frame_expects_its_commit_after_the_reset():
+    case = Case("behind")
+    case.reset(core=True, switch=True, bus=True)
+    for address, value in ((ADDRESS_CTRL, 1), (ADDRESS_READER_CFG, reader_config(0, 16, 0))):
+        case.write(address, value)
+    write_wide(case.model, ADDRESS_KEY_WINDOW + 32, key_entry(KEY.key), 4)
+    write_wide(case.model, ADDRESS_KEY_WINDOW + 96, group_entry([None, (KEY.token, KEY.key_nonce, False), None]), 4)
+    key = (PUBLISHER["publisher_type"], PUBLISHER["publisher_id"], PUBLISHER["writer_group_id"], 1)
+    write_wide(case.model, ADDRESS_HASH[0] + 16 * hash_slot(0, 0, *key), hash_entry(0, *key), 2)
+    case.model.writer_state[0] = 0
+    case.settle()
+    result = case.send_then_reset(message(1, 1), message(2, 2), 12000)
+    assert result.committed == (0,)
+    ops = [record[0] for record in case.records]
+    marked = [record for record in case.records if record[0] == OP_BEAT and record[2] & 4]
+    assert len(marked) == 1 and marked[0][2] & 1
+    wait = ops.index(OP_MARK_WAIT)
+    assert ops[wait + 1] == OP_RESET and case.records[wait + 1][1] == 2
+    assert case.records[wait + 2] == (OP_EXPECT_EVENT, 0, 0, 0, commit_event(0))
+    assert case.model.counters[0] == 2 and case.model.counters[7] == 1
+    try:
+        case.send_then_reset(message(3, 3), message(4, 4), 12000)
+    except GeneratorError:
+        return
+    raise AssertionError("a frame ahead of a reset was accepted with another frame in flight")
+
+
 def test_full_error_queue_loses_and_counts():
     receiver = configured()
     for nonce in range(1, ERROR_QUEUE_DEPTH + 2):
@@ -359,8 +388,8 @@ def test_cases_regenerate_unchanged():
 
 
 def test_case_files_follow_the_command_format():
-    known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x52,
-             0x60, 0x70, 0x80}
+    known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x33, 0x34, 0x40, 0x41, 0x50, 0x51,
+             0x52, 0x60, 0x70, 0x80}
     names = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.hex"))
     assert names == sorted(gen_cases.CASES)
     for name in names:
