@@ -11,7 +11,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.bench import (FIGURE_CYCLES_PER_BLOCK, FIGURE_CYCLES_PER_BLOCK_256, FIGURE_MIN_FRAME_GBPS,
-                         OP_EXPECT_EVENT, READY_HIGH, READY_LOW, READY_RANDOM, Case, GeneratorError)
+                         OP_EXPECT_EVENT, READY_HIGH, READY_LOW, READY_RANDOM, STREAM_PHASES, Case, GeneratorError)
 from model.receiver import (ADDRESS_COMMITTED, ADDRESS_COPY, ADDRESS_COUNT, ADDRESS_CTRL, ADDRESS_EVENT_MASK,
                             ADDRESS_HASH, ADDRESS_HASH_SEED, ADDRESS_HOLD, ADDRESS_KEY_WINDOW, ADDRESS_READER_CFG,
                             ADDRESS_SWEEP_TICKS, ADDRESS_WRITER_STATE, BAD_FRAME, COUNT_LOST, DSM_LENGTH,
@@ -1724,6 +1724,141 @@ def case_reset_mask():
     return case
 
 
+def case_cut_skipped_field():
+    """Frames that end inside a field that the header parser skips (DataSetClassId, Timestamp,
+    PicoSeconds), with each PublisherId size, tagged and untagged, each followed by a good frame."""
+    case = Case("cut_skipped_field")
+    driver = Driver(case, 16)
+    driver.start()
+    driver.load_group(0, (0x60, 0x61, None), bits=128)
+    publisher = driver.publisher(0, 0x3C, 5, group=0)
+    writer = driver.add_reader(0, publisher, 1, 8, 0)
+    case.settle()
+
+    def cut(frame, length):
+        driver.reject(frame[:length], HEADER_LIMIT)
+        driver.commit(driver.frame(publisher, [driver.key_frame(writer)]), [0])
+        case.settle()
+
+    # Byte PublisherId cut 3 bytes into DataSetClassId (20 bytes), then a tagged UInt64 one with
+    # every group field and three DataSetWriterIds, cut at and inside its Timestamp
+    items = [(7, DataSetMessage(sequence=1, body=bytes(8)))]
+    sender = driver.publisher(0, 0x3D, 6, group=0)
+    cut(driver.frame(sender, items, class_id=bytes(range(16))), 20)
+    sender = driver.publisher(3, 0x0102030405060708, 6, group=0)
+    frame = driver.frame(sender, [(7, items[0][1]), (8, items[0][1]), (9, items[0][1])], vlan=0x2005,
+                         class_id=bytes(range(16)), group_version=1, network_message_number=2, group_sequence=3,
+                         timestamp=0x01D9000000000000, picoseconds=9)
+    if driver.layout["timestamp"] != 62:
+        raise GeneratorError("the tagged UInt64 example does not reach its Timestamp at byte 62")
+    for length in range(62, 72):
+        cut(frame, length)
+
+    # every cut inside each skipped field
+    for publisher_type in range(4):
+        sender = driver.publisher(publisher_type, 0x1122334455667788 >> (64 - 8 * (1 << publisher_type)), 6, group=0)
+        for vlan in (None, 0x2005):
+            frame = driver.frame(sender, items, vlan=vlan, class_id=bytes(range(16)))
+            start = driver.layout["class_id"]
+            for length in range(start, start + 16):
+                cut(frame, length)
+            frame = driver.frame(sender, items, vlan=vlan, timestamp=0x01D9000000000000, picoseconds=9)
+            start = driver.layout["timestamp"]
+            for length in range(start, start + 10):
+                cut(frame, length)
+            frame = driver.frame(sender, items, vlan=vlan, picoseconds=9)
+            start = driver.layout["timestamp"]
+            for length in range(start, start + 2):
+                cut(frame, length)
+
+    driver.held_read(0)
+    case.check_counts()
+    case.finish()
+    return case
+
+
+def case_length_after_signature():
+    """LENGTH frames with a short payload and 31 or more bytes after the Signature, signed only
+    and encrypted, with both key sizes, each followed by a good frame."""
+    case = Case("length_after_signature")
+    driver = Driver(case, 17)
+    driver.start()
+    driver.load_group(0, (0x64, 0x65, None), bits=128)
+    driver.load_group(1, (0x66, 0x67, None), bits=256)
+    writers = []
+    for group in (0, 1):
+        publisher = driver.publisher(0, 0x50 + group, 11, group=group)
+        for data_bytes in (14, 17, 28):
+            reader = len(writers)
+            writers.append(driver.add_reader(reader, publisher, 1 + reader, data_bytes, 4 * reader))
+    case.settle()
+
+    # With a Byte PublisherId and DataSetClassId the security header ends at byte 53, so a
+    # 17-byte body puts the Signature's end at byte 89. Bodies of 14 and 28 bytes give payloads
+    # of 17 and 31 bytes.
+    for writer in writers:
+        publisher = writer.publisher
+        options = dict(class_id=bytes(range(16)))
+        for encrypted in (False, True):
+            for trailer in ((31, 40) if writer.data_bytes == 17 else (31,)):
+                frame = driver.frame(publisher, [driver.key_frame(writer)], encrypted=encrypted,
+                                     trailer=driver.body(trailer), **options)
+                if driver.layout["security_end"] != 53:
+                    raise GeneratorError("the security header does not end at byte 53")
+                driver.reject(frame, LENGTH)
+                driver.commit(driver.frame(publisher, [driver.key_frame(writer)], encrypted=encrypted, **options),
+                              [writer.reader])
+                case.settle()
+
+    for writer in writers:
+        driver.held_read(writer.reader)
+    case.check_counts()
+    case.finish()
+    return case
+
+
+# Delays of rst_sw_n after the last beat of the 206-byte signed-only message is taken, in ps.
+# At each of the five phases of clk_sw against clk_core the bench sees that message's tag leave
+# the FIFO 13.6 to 14.4 ns after its last beat, and the tag result 7 cycles later. From 12.5 ns
+# on, rst_sw_n acts after the tag has gone and the second frame has started, and from 17 to
+# 19 ns it acts in the cycle before the tag result or in that cycle.
+RESET_BEHIND_TAG_PS = tuple(range(12500, 19001, 500))
+
+
+def case_reset_sw_after_tag():
+    """rst_sw_n just after a signed-only message was read whole, with a second frame right behind
+    it: the message commits and only the second frame is cut (BAD_FRAME)."""
+    case = Case("reset_sw_after_tag")
+    driver = Driver(case, 18)
+    driver.start()
+    driver.load_group(0, (0x68, 0x69, None), bits=128)
+    publisher = driver.publisher(0, 0x5D, 13, group=0)
+    writer = driver.add_reader(0, publisher, 1, 150, 0)
+    other = driver.add_reader(1, publisher, 2, 16, 20)
+    case.settle()
+
+    for phase in range(STREAM_PHASES):
+        for delay_ps in RESET_BEHIND_TAG_PS:
+            frame = driver.frame(publisher, [driver.key_frame(writer)], encrypted=False)
+            if len(frame) != 206:
+                raise GeneratorError("the message is not 206 bytes")
+            behind = driver.frame(publisher, [driver.key_frame(other)])
+            result = case.send_then_reset(frame, behind, delay_ps, readers=[other.reader], phase=phase)
+            if result.committed != (writer.reader,):
+                raise GeneratorError(f"expected a commit of reader {writer.reader}, model gave {result}")
+            case.settle()
+            driver.commit(driver.frame(publisher, [driver.key_frame(other)]), [other.reader])
+            case.settle()
+            case.read(ADDRESS_COPY)
+            case.check_counts()
+
+    driver.held_read(0)
+    driver.held_read(1)
+    case.check_counts()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1743,6 +1878,9 @@ CASES = {
     "v2_error_queue": case_v2_error_queue,
     "event_mask": case_event_mask,
     "reset_mask": case_reset_mask,
+    "cut_skipped_field": case_cut_skipped_field,
+    "length_after_signature": case_length_after_signature,
+    "reset_sw_after_tag": case_reset_sw_after_tag,
 }
 
 

@@ -180,6 +180,7 @@ class NetworkMessage:
             data += u8(self.extended_flags2)
         width = PUBLISHER_ID_BYTES[self.publisher_type] if self.publisher_type < 4 else 8
         data += self.publisher_id.to_bytes(width, "little")
+        self.layout["class_id"] = len(data)
         if self.class_id is not None:
             data += self.class_id
         group_flags = self.group_flags
@@ -197,6 +198,7 @@ class NetworkMessage:
         data += u8(len(self.writer_ids) if self.count is None else self.count)
         for writer_id in self.writer_ids:
             data += u16(writer_id)
+        self.layout["timestamp"] = len(data)
         if self.timestamp is not None:
             data += u64(self.timestamp)
         if self.picoseconds is not None:

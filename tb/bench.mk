@@ -11,7 +11,8 @@ PERIOD_NS := 1.0
 # EVENT_MASK cases also run alone here. Sign-off plays the EVENT_MASK cases after errors and
 # reset_ahb, since it takes at most twelve runs.
 TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
-         v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue event_mask reset_mask
+         v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue event_mask reset_mask \
+         cut_skipped_field length_after_signature reset_sw_after_tag
 
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7

@@ -272,6 +272,26 @@ def test_cut_before_a_field_is_header_limit():
     assert receiver.counters[HEADER_LIMIT] == 2
 
 
+def test_cut_inside_a_skipped_field_is_header_limit():
+    receiver = configured()
+    frame = message(1, 1, class_id=bytes(16), timestamp=5, picoseconds=6)
+    class_id = 14 + 2 + 2
+    timestamp = class_id + 16 + 1 + 2 + 1 + 2
+    for length in (class_id, class_id + 3, class_id + 15, timestamp, timestamp + 7, timestamp + 9):
+        assert receiver.receive(frame[:length]).error == HEADER_LIMIT
+    assert receiver.receive(message(2, 2)).committed == (0,)
+    assert receiver.counters[HEADER_LIMIT] == 6
+
+
+def test_bytes_after_the_signature_are_length():
+    receiver = configured()
+    for trailer in (1, 31, 40):
+        result = receiver.receive(message(1, trailer, trailer=bytes(trailer)))
+        assert result.error == LENGTH and result.committed == ()
+    assert receiver.take_events() == [error_event(LENGTH)] * 3
+    assert receiver.receive(message(1, 50)).committed == (0,)
+
+
 def test_reset_behind_a_finished_frame_expects_its_commit_after_the_reset():
     case = Case("behind")
     case.reset(core=True, switch=True, bus=True)
