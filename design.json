@@ -105,15 +105,15 @@
       "+test=workload",
       "+test=idle",
       "+test=errors +then=event_mask",
-      "+test=replay",
+      "+test=replay +then=v1_line_rate",
       "+test=timeout",
-      "+test=hold",
-      "+test=multi",
-      "+test=reset_sw",
-      "+test=reset_core",
+      "+test=hold +then=v2_error_queue",
+      "+test=multi +then=v1_commit_bound",
+      "+test=reset_sw +then=reset_sw_after_tag",
+      "+test=reset_core +then=v1_commit_bound_256",
       "+test=reset_ahb +then=reset_mask",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=hash"
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7 +then=length_after_signature",
+      "+test=hash +then=cut_skipped_field"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,17 +7,23 @@ CASES ?= tests/cases
 BINARY := $(BENCH_DIR)/obj/lassen_psr_tb
 PERIOD_NS := 1.0
 
-# The first twelve are the runs that sign-off executes. The verification findings' cases and the
-# EVENT_MASK cases also run alone here. Sign-off plays the EVENT_MASK cases after errors and
-# reset_ahb, since it takes at most twelve runs.
+# The first twelve are the runs that sign-off executes. Sign-off takes at most twelve runs, so
+# each of the other cases is played after one of them (+then), as in design.json, and also
+# runs alone here.
 TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
          v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue event_mask reset_mask \
          cut_skipped_field length_after_signature reset_sw_after_tag
 
 # The random start of reset_all also randomizes the design's own state.
-PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
 PLUSARGS_errors := +then=event_mask
+PLUSARGS_replay := +then=v1_line_rate
+PLUSARGS_hold := +then=v2_error_queue
+PLUSARGS_multi := +then=v1_commit_bound
+PLUSARGS_reset_sw := +then=reset_sw_after_tag
+PLUSARGS_reset_core := +then=v1_commit_bound_256
 PLUSARGS_reset_ahb := +then=reset_mask
+PLUSARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7 +then=length_after_signature
+PLUSARGS_hash := +then=cut_skipped_field
 
 # File lists as signoff reads them
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Tests of the Lassen-PSR reference model; runs under pytest or as a plain script."""
 
+import copy
+import json
 import sys
 import tempfile
 import traceback
@@ -9,9 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import gen_cases  # noqa: E402
+from model import bench, gen_cases  # noqa: E402
 from model.bench import (  # noqa: E402
-    OP_AHB_READ_EITHER, OP_BEAT, OP_EXPECT_EVENT, OP_MARK_WAIT, OP_RESET, OP_TEST_MODE, Case,
+    OP_AHB_READ, OP_AHB_READ_EITHER, OP_BEAT, OP_EXPECT_EVENT, OP_MARK_WAIT, OP_RESET, OP_TEST_MODE, Case,
     GeneratorError)
 from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
@@ -421,6 +423,53 @@ def test_case_files_follow_the_command_format():
             assert len(line) == 40 and int(line, 16) >= 0, f"{name}: {line}"
             assert int(line[:2], 16) in known, f"{name}: {line}"
         assert records[-1][:2] == "00" and all(line[:2] != "00" for line in records[:-1])
+
+
+def chains():
+    """The cases of each sign-off run that plays more than one, from design.json."""
+    runs = []
+    for plusargs in json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]:
+        names = []
+        for argument in plusargs.split():
+            if argument.startswith("+test="):
+                names.insert(0, argument[len("+test="):])
+            elif argument.startswith("+then="):
+                names.append(argument[len("+then="):])
+        if len(names) > 1:
+            runs.append(names)
+    return runs
+
+
+def outcome(case):
+    """A case's records with reads cut down to their address, since a chained case may know
+    more of the SRAM contents than it checks."""
+    return [record[:3] if record[0] in (OP_AHB_READ, OP_AHB_READ_EITHER) else record for record in case.records]
+
+
+def test_chained_cases_keep_their_outcomes():
+    # A chained case starts with the SRAM contents that the cases before it left, so it is
+    # written again on a model that starts from them, and must check the same events and counts.
+    plain_receiver = bench.Receiver
+    assert chains(), "no sign-off run chains a case"
+    try:
+        for names in chains():
+            tables = None
+            for name in names:
+                if tables is not None:
+                    def seeded(tables=tables):
+                        receiver = plain_receiver()
+                        for table, value in tables.items():
+                            setattr(receiver, table, copy.deepcopy(value))
+                        return receiver
+                    bench.Receiver = seeded
+                case = gen_cases.CASES[name]()
+                bench.Receiver = plain_receiver
+                if tables is not None:
+                    assert outcome(case) == outcome(gen_cases.CASES[name]()), f"{name} after {names[0]}"
+                tables = {table: getattr(case.model, table)
+                          for table in ("hash_ways", "reader_cfg", "writer_state", "key_window", "image")}
+    finally:
+        bench.Receiver = plain_receiver
 
 
 def test_test_mode_allows_bus_transfers_only():
