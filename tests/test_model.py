@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Tests of the Lassen-PSR reference model; runs under pytest or as a plain script."""
 
+import copy
+import json
 import sys
 import tempfile
 import traceback
@@ -9,8 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import gen_cases  # noqa: E402
-from model.bench import OP_AHB_READ_EITHER, OP_RESET, OP_TEST_MODE, Case, GeneratorError  # noqa: E402
+from model import bench, gen_cases  # noqa: E402
+from model.bench import (  # noqa: E402
+    OP_AHB_READ, OP_AHB_READ_EITHER, OP_BEAT, OP_EXPECT_EVENT, OP_MARK_WAIT, OP_RESET, OP_TEST_MODE, Case,
+    GeneratorError)
 from model.aes import Aes  # noqa: E402
 from model.gcm import Gcm  # noqa: E402
 from model.receiver import (  # noqa: E402
@@ -270,6 +274,53 @@ def test_cut_before_a_field_is_header_limit():
     assert receiver.counters[HEADER_LIMIT] == 2
 
 
+def test_cut_inside_a_skipped_field_is_header_limit():
+    receiver = configured()
+    frame = message(1, 1, class_id=bytes(16), timestamp=5, picoseconds=6)
+    class_id = 14 + 2 + 2
+    timestamp = class_id + 16 + 1 + 2 + 1 + 2
+    for length in (class_id, class_id + 3, class_id + 15, timestamp, timestamp + 7, timestamp + 9):
+        assert receiver.receive(frame[:length]).error == HEADER_LIMIT
+    assert receiver.receive(message(2, 2)).committed == (0,)
+    assert receiver.counters[HEADER_LIMIT] == 6
+
+
+def test_bytes_after_the_signature_are_length():
+    receiver = configured()
+    for trailer in (1, 31, 40):
+        result = receiver.receive(message(1, trailer, trailer=bytes(trailer)))
+        assert result.error == LENGTH and result.committed == ()
+    assert receiver.take_events() == [error_event(LENGTH)] * 3
+    assert receiver.receive(message(1, 50)).committed == (0,)
+
+
+def test_reset_behind_a_finished_frame_expects_its_commit_after_the_reset():
+    case = Case("behind")
+    case.reset(core=True, switch=True, bus=True)
+    for address, value in ((ADDRESS_CTRL, 1), (ADDRESS_READER_CFG, reader_config(0, 16, 0))):
+        case.write(address, value)
+    write_wide(case.model, ADDRESS_KEY_WINDOW + 32, key_entry(KEY.key), 4)
+    write_wide(case.model, ADDRESS_KEY_WINDOW + 96, group_entry([None, (KEY.token, KEY.key_nonce, False), None]), 4)
+    key = (PUBLISHER["publisher_type"], PUBLISHER["publisher_id"], PUBLISHER["writer_group_id"], 1)
+    write_wide(case.model, ADDRESS_HASH[0] + 16 * hash_slot(0, 0, *key), hash_entry(0, *key), 2)
+    case.model.writer_state[0] = 0
+    case.settle()
+    result = case.send_then_reset(message(1, 1), message(2, 2), 12000)
+    assert result.committed == (0,)
+    ops = [record[0] for record in case.records]
+    marked = [record for record in case.records if record[0] == OP_BEAT and record[2] & 4]
+    assert len(marked) == 1 and marked[0][2] & 1
+    wait = ops.index(OP_MARK_WAIT)
+    assert ops[wait + 1] == OP_RESET and case.records[wait + 1][1] == 2
+    assert case.records[wait + 2] == (OP_EXPECT_EVENT, 0, 0, 0, commit_event(0))
+    assert case.model.counters[0] == 2 and case.model.counters[7] == 1
+    try:
+        case.send_then_reset(message(3, 3), message(4, 4), 12000)
+    except GeneratorError:
+        return
+    raise AssertionError("a frame ahead of a reset was accepted with another frame in flight")
+
+
 def test_full_error_queue_loses_and_counts():
     receiver = configured()
     for nonce in range(1, ERROR_QUEUE_DEPTH + 2):
@@ -359,8 +410,8 @@ def test_cases_regenerate_unchanged():
 
 
 def test_case_files_follow_the_command_format():
-    known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x40, 0x41, 0x50, 0x51, 0x52,
-             0x60, 0x70, 0x80}
+    known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x20, 0x21, 0x30, 0x31, 0x32, 0x33, 0x34, 0x40, 0x41, 0x50, 0x51,
+             0x52, 0x60, 0x70, 0x80}
     names = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.hex"))
     assert names == sorted(gen_cases.CASES)
     for name in names:
@@ -372,6 +423,53 @@ def test_case_files_follow_the_command_format():
             assert len(line) == 40 and int(line, 16) >= 0, f"{name}: {line}"
             assert int(line[:2], 16) in known, f"{name}: {line}"
         assert records[-1][:2] == "00" and all(line[:2] != "00" for line in records[:-1])
+
+
+def chains():
+    """The cases of each sign-off run that plays more than one, from design.json."""
+    runs = []
+    for plusargs in json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]:
+        names = []
+        for argument in plusargs.split():
+            if argument.startswith("+test="):
+                names.insert(0, argument[len("+test="):])
+            elif argument.startswith("+then="):
+                names.append(argument[len("+then="):])
+        if len(names) > 1:
+            runs.append(names)
+    return runs
+
+
+def outcome(case):
+    """A case's records with reads cut down to their address, since a chained case may know
+    more of the SRAM contents than it checks."""
+    return [record[:3] if record[0] in (OP_AHB_READ, OP_AHB_READ_EITHER) else record for record in case.records]
+
+
+def test_chained_cases_keep_their_outcomes():
+    # A chained case starts with the SRAM contents that the cases before it left, so it is
+    # written again on a model that starts from them, and must check the same events and counts.
+    plain_receiver = bench.Receiver
+    assert chains(), "no sign-off run chains a case"
+    try:
+        for names in chains():
+            tables = None
+            for name in names:
+                if tables is not None:
+                    def seeded(tables=tables):
+                        receiver = plain_receiver()
+                        for table, value in tables.items():
+                            setattr(receiver, table, copy.deepcopy(value))
+                        return receiver
+                    bench.Receiver = seeded
+                case = gen_cases.CASES[name]()
+                bench.Receiver = plain_receiver
+                if tables is not None:
+                    assert outcome(case) == outcome(gen_cases.CASES[name]()), f"{name} after {names[0]}"
+                tables = {table: getattr(case.model, table)
+                          for table in ("hash_ways", "reader_cfg", "writer_state", "key_window", "image")}
+    finally:
+        bench.Receiver = plain_receiver
 
 
 def test_test_mode_allows_bus_transfers_only():
