@@ -18,11 +18,13 @@ help:
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
 	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
 	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
+	@echo "make throughput-layouts  the rate of each frame layout streamed back to back (outside CI)"
 	@echo "make views             hand-off views into build/views, each read back (VIEWS_RESULTS=... for a finished run)"
 
 include flow/flow.mk
 include scripts/views.mk
 include scripts/ci.mk
+include scripts/throughput.mk
 
 # reference model and test cases
 test-model:
