@@ -5,13 +5,16 @@ SHELL := /bin/bash
 THROUGHPUT_DIR := build/throughput
 THROUGHPUT_BINARY := $(THROUGHPUT_DIR)/obj/layout_throughput
 THROUGHPUT_LAYOUTS ?= tests/cases/throughput_layouts.txt
+THROUGHPUT_FAULT_LAYOUTS := tests/cases/checks/throughput_layouts_fault.txt
 THROUGHPUT_LIMIT_GBPS ?= 5.0
+# Above the smallest frame's measured 5.22 Gb/s, so the fault run must fail on it
+THROUGHPUT_FAULT_LIMIT_GBPS := 6.0
 
 THROUGHPUT_DESIGN ?= design.json
 THROUGHPUT_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(THROUGHPUT_DESIGN)"))["files"])')
 THROUGHPUT_BENCH = $(shell python3 -c 'import json; print(*json.load(open("$(THROUGHPUT_DESIGN)"))["bench"]["files"])')
 
-.PHONY: throughput-layouts
+.PHONY: throughput-layouts throughput-layouts-fault
 
 $(THROUGHPUT_BINARY): scripts/layout_throughput.sv $(THROUGHPUT_BENCH) $(THROUGHPUT_RTL) $(THROUGHPUT_DESIGN)
 	@mkdir -p $(THROUGHPUT_DIR)
@@ -26,3 +29,24 @@ throughput-layouts: $(THROUGHPUT_BINARY)
 	@python3 model/gen_layouts.py $(THROUGHPUT_LAYOUTS) $(THROUGHPUT_DIR)/layouts
 	@python3 scripts/layout_throughput.py $(THROUGHPUT_BINARY) $(THROUGHPUT_DIR)/layouts \
 	  --limit $(THROUGHPUT_LIMIT_GBPS) | tee $(THROUGHPUT_DIR)/layouts.log; exit $${PIPESTATUS[0]}
+
+# A fault run passes only if the check fails, fails on each item named, and passes the layouts
+# named last.
+throughput_fault = python3 scripts/layout_throughput.py $(THROUGHPUT_BINARY) $(THROUGHPUT_DIR)/fault --limit $(1) \
+	> $(THROUGHPUT_DIR)/$(2).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(THROUGHPUT_DIR)/$(2).log; \
+	if [ $$status -eq 0 ]; then echo "$(2): the bad input passed"; exit 1; fi; \
+	for item in $(3); do \
+	  grep -q "^FAIL $$item" $(THROUGHPUT_DIR)/$(2).log || { echo "$(2): no failure for $$item"; exit 1; }; \
+	done; \
+	for item in $(4); do \
+	  grep -q "^PASS $$item " $(THROUGHPUT_DIR)/$(2).log || { echo "$(2): $$item did not pass"; exit 1; }; \
+	done; \
+	echo "$(2): the bad input failed as it must"
+
+# Dropped frames do not count as throughput, and a limit above the measured rate fails.
+throughput-layouts-fault: $(THROUGHPUT_BINARY)
+	@rm -rf $(THROUGHPUT_DIR)/fault
+	@python3 model/gen_layouts.py $(THROUGHPUT_FAULT_LAYOUTS) $(THROUGHPUT_DIR)/fault
+	@$(call throughput_fault,$(THROUGHPUT_LIMIT_GBPS),dropped_fault, \
+	  'minimum_damaged .*the bench did not pass' 'keep_alives_damaged .*the bench did not pass',minimum)
+	@$(call throughput_fault,$(THROUGHPUT_FAULT_LIMIT_GBPS),limit_fault,'minimum .*under 6.00 Gb/s')
