@@ -19,6 +19,7 @@ help:
 	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
 	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
 	@echo "make throughput-layouts  the rate of each frame layout streamed back to back (outside CI)"
+	@echo "make throughput-layouts-fault  that check on its bad inputs"
 	@echo "make views             hand-off views into build/views, each read back (VIEWS_RESULTS=... for a finished run)"
 
 include flow/flow.mk
