@@ -29,8 +29,9 @@ PLUSARGS_hash := +then=cut_skipped_field
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 BENCH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 
+# The commit-bound monitor reads message_control's own registers, so only RTL builds have it.
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-                   --top-module lassen_psr_tb
+                   --top-module lassen_psr_tb +define+COMMIT_BOUND_MONITOR
 
 .PHONY: all build clean
 

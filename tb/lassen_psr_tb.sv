@@ -1108,6 +1108,24 @@ module lassen_psr_tb;
     return 1'b1;
   endfunction
 
+`ifdef COMMIT_BOUND_MONITOR
+  // Commit bound of every frame, on RTL only (make bench): the interval that message_control
+  // asserts, from the last read of the tag word to the tag result. The copy bits flip in the
+  // cycle after the result.
+  int commit_bound_worst = -1;
+  int commit_bound_frames = 0;
+  always @(posedge dut.u_parser.u_control.clk) begin
+    if (dut.u_parser.u_control.rst_n && !dut.u_parser.u_control.msg_abort
+        && !dut.u_parser.u_control.msg_start && !dut.u_parser.u_control.tag_fire
+        && dut.u_parser.u_control.bound_timing && dut.u_parser.u_control.result_valid) begin
+      commit_bound_frames++;
+      if (int'(16'(dut.u_parser.u_control.bound_cycle - dut.u_parser.u_control.bound_tag_read)) > commit_bound_worst) begin
+        commit_bound_worst = int'(16'(dut.u_parser.u_control.bound_cycle - dut.u_parser.u_control.bound_tag_read));
+      end
+    end
+  end
+`endif
+
   function automatic void report_figures();
     string names [4];
     real first_interval;
@@ -1157,6 +1175,13 @@ module lassen_psr_tb;
         end
       end
     end
+`ifdef COMMIT_BOUND_MONITOR
+    if (commit_bound_frames > 0) begin
+      $display("FIGURE commit_flip_cycles %0d", commit_bound_worst + 1);
+      $display("note: commit_flip_cycles from the tag word's last read to the copy flip, worst of %0d messages",
+               commit_bound_frames);
+    end
+`endif
     if (latency_requests > 0) begin
       $display("FIGURE commit_latency_cycles %0d", latency_max);
       if (latency_armed) begin
