@@ -302,6 +302,22 @@ message's copy bits changed at edge *t* + 14 at the latest. Without contention m
 transfer is in progress and no earlier frame is still in the FIFO or in the pipeline. The flip
 of a held reader waits for the release (see Read hold) and is not bound.
 
+Throughput
+----------
+
+The receiver is built to take at least 5 Gb/s of subscribed traffic, back to back, in any
+accepted frame layout. Measured on the RTL with every layout of ``make throughput-layouts``, it
+does so for most layouts (5.22 Gb/s for the smallest AES-256 frame, 5.06 Gb/s for two
+keep-alives) but not for three kinds, where ``s_axis_tready`` holds the switch back:
+
+- a frame of 60 bytes, or of 64 bytes with an 802.1Q tag, whose single DataSetMessage is not the
+  one that the receiver guesses for a frame that may be padded (a key frame with a 3-byte
+  header, or a keep-alive where that cannot fit), since the message is decrypted a second time
+  once its content says otherwise (2.82 Gb/s at worst, with AES-256);
+- a frame with DataSetMessages that have no reader and a size of 0 (4.47 Gb/s at worst);
+- a 60-byte frame with ExtendedFlags2 and another optional header field, or with two
+  keep-alives (4.95 Gb/s at worst).
+
 Process image
 -------------
 
