@@ -172,8 +172,10 @@ Open findings from verification
 -------------------------------
 
 Work on the surviving mutants turned up two differences between the RTL and the interface
-document. Both were found after the RTL freeze and fixed with their failing bench cases as the
-reason. Their cases run in ``make bench``, outside the twelve runs that sign-off executes.
+document, and later probes from the ports found three faults that stopped or misled the
+receiver and a throughput shortfall. Each fault was fixed with its failing bench case as the
+reason. Every case runs in one of the twelve runs that sign-off executes, chained behind
+another case where needed.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +211,7 @@ reason. Their cases run in ``make bench``, outside the twelve runs that sign-off
        the last read of the word that holds the tag's last byte. Covered by
        ``v1_commit_bound_256`` and ``v1_line_rate`` (132 frames of 60 to 91 bytes, signed and
        encrypted, with and without a VLAN tag, 128- and 256-bit keys, into an idle block and
-       back to back), both in ``make bench``. Each half of the fix, taken out alone, makes the
+       back to back), both in sign-off's runs. Each half of the fix, taken out alone, makes the
        assertion fire. The smallest AES-256 frame's rate fell from 5.27 to 5.22 Gb/s.
    * - V2
      - With ``evt_ready`` low and only errors waiting, the RTL kept 18 errors where the interface
@@ -221,7 +223,7 @@ reason. Their cases run in ``make bench``, outside the twelve runs that sign-off
      - Fixed in commit 1b5fd59: errors in the two registers count against the queue's 16, and
        the interface now counts the presented error among the 16. The reference model already
        did. Covered by ``v2_error_queue`` (18 FORMAT errors, two lost and counted in COUNT19),
-       now in ``make bench``, by ``multi`` (17 errors behind pending timeouts, one lost) and by
+       in sign-off's runs, by ``multi`` (17 errors behind pending timeouts, one lost) and by
        the events unit testbench (20 errors alone, four lost).
    * - V3
      - Six mutants survive every bench run. Five are equivalent in legal use: ``bytes_present``
@@ -251,6 +253,48 @@ reason. Their cases run in ``make bench``, outside the twelve runs that sign-off
        check on commit a429fce proved it so. Mutant 100 (``rule_broken`` stuck at 0 in
        ``stream_error``), which survived on a429fce, is killed by the errors case's
        two-DataSetMessage frames with a trailer since commit d6ae318.
+   * - V4
+     - A frame that ends inside a header field that the parser skips (DataSetClassId, Timestamp,
+       PicoSeconds) stopped the receiver for good, for example a 20-byte frame cut in its
+       DataSetClassId. The header parser's advance carries the skipped field, and the aligner
+       waited for a word past the frame's last one, so the short-frame test never saw a window.
+       ``s_axis_tready`` stayed low once the FIFO was full, and only a reset recovered.
+     - Fixed in commit f84b51d: a skip that reaches past the frame's last word ends there, with
+       an empty window and the final flag set, in both aligners. Covered by
+       ``cut_skipped_field`` (235 cut frames, every PublisherId size, tagged and untagged, each
+       followed by a good frame: one HEADER_LIMIT each), which stops the receiver on the RTL
+       before the fix.
+   * - V5
+     - A LENGTH frame with a short payload and 31 or more bytes after its Signature stopped the
+       receiver for good. The parser reads words ahead while the payload length is unknown, and
+       the hold on the tag word came into force three cycles after the length, when that word
+       had already been read. The test for bytes after the tag word never ran, and with the
+       aligner full the frame's end never reached the head of the FIFO.
+     - Fixed in commit f84b51d: once the hold shows that the tag word was already read, the
+       words behind it are read past the aligner until the frame's end is at the head of the
+       FIFO, and the length rule then decides. Covered by ``length_after_signature`` (signed
+       only and encrypted, AES-128 and AES-256: LENGTH, the next frame committed), which stops
+       the receiver on the RTL before the fix.
+   * - V6
+     - ``rst_sw_n`` just after a message had been read whole dropped it without an event, or
+       counted it in COUNT16 without committing it. The abort at the reset tested the tag flag
+       of the frame being read, which the next frame's launch had cleared, so it reached a
+       message whose tag had already gone to crypto.
+     - Fixed in commit f84b51d: the abort tests a flag of the message in crypto, set when its
+       tag goes. Covered by ``reset_sw_after_tag`` (resets 12.5 to 19 ns after the last beat at
+       each of the five ``clk_sw`` phases: the message commits, BAD_FRAME for the second frame
+       only), which fails on the RTL before the fix. The case's delays follow the RTL's present
+       timing from the last beat to the tag's read.
+   * - V7
+     - The plan works the rate of 5 Gb/s only for the smallest AES-256 frame. Streaming every
+       accepted layout back to back (``make throughput-layouts``) finds 21 of 59 layouts under
+       it: a padded 60-byte frame whose single DataSetMessage is not the guessed layout is
+       decrypted twice (2.82 Gb/s at worst), DataSetMessages without a reader and of size 0
+       cost about 8 cycles for 4 bytes (4.47 Gb/s), and ExtendedFlags2 costs cycles without
+       adding bytes to a 60-byte frame (4.95 Gb/s).
+     - Open. The interface states the layouts that fall short, and ``make throughput-layouts``
+       fails on them, so it stays outside CI until the RTL meets the rate. The restart of a
+       padded frame is the main cost.
 
 Closure findings from the first routed pass
 -------------------------------------------
