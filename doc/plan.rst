@@ -610,8 +610,15 @@ subscribed traffic arrives and the CPU polls over AHB. The project's check of it
 (``check-idle-power``, run by ``make check-targets``) measures both at SS on the final netlist
 and database with the flow's extracted parasitics and gate-level activity from the testbench.
 The idle window runs from the first ``tick_1us`` of the ``idle`` case, which reads five
-registers about once a microsecond, to its next frame (20 us). The full-load window is the
-first 20 us of the ``workload`` case. Macro power is left out of both.
+registers about once a microsecond, to its next frame (20 us). It holds 100 AHB transfers and
+no stream beat. The full-load window is the first 20 us of the ``workload`` case with its frames
+paced to 5 Gb/s, the most subscribed traffic that the block gets, and with the same five
+registers read once a microsecond. Each frame then starts no earlier than its predecessor's
+start plus that frame's own length at 5 Gb/s. The window holds 1,547 stream beats of 12,376
+bytes (4.95 Gb/s), in frames of 120 and 248 bytes with 128-bit keys that all commit, and 103 AHB
+transfers. The check prints both loads. It fails when the full-load window is more than 2% from
+5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
+stream beat or no AHB transfer. Macro power is left out of both.
 
 Run 05 drew 3.50 mW idle against 23.18 mW at full load, which is 15.1%. Almost half of the idle
 figure is leakage. At SS and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and

@@ -111,15 +111,22 @@ POWER_CORNER ?= SS
 POWER_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHECK_SDC=constraints/func.sdc \
 	CHECK_CORNER=$(POWER_CORNER) CHECK_LIBS="$(CHECK_LIBS_$(POWER_CORNER))" CHECK_RC_SCRIPT=$(CHECK_PLATFORM)/setRC.tcl
 
+IDLE_POWER_CHECK = $(POWER_ENV) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DESIGN=$(CHECK_DESIGN) scripts/check_idle_power.sh
+
 check-idle-power:
-	@$(call check_run,idle_power,$(POWER_ENV) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DESIGN=$(CHECK_DESIGN) POWER_DIR=$(POWER_DIR) scripts/check_idle_power.sh)
+	@$(call check_run,idle_power,POWER_DIR=$(POWER_DIR) $(IDLE_POWER_CHECK))
 
 # The workload's activity stands in for idle as well, from the last check-idle-power run.
+# The second case runs that run's simulation on the saturated workload with no
+# polling, a full-load window that the check must refuse.
 power_workload_window = "$$(sed -n 's/^WINDOW_PS //p' $(POWER_DIR)/workload.log)"
 check-idle-power-fault:
 	$(call check_fault,idle_power_fault,$(POWER_ENV) IDLE_SAIF=$(POWER_DIR)/workload.saif \
 		IDLE_WINDOW=$(power_workload_window) WORKLOAD_SAIF=$(POWER_DIR)/workload.saif \
 		WORKLOAD_WINDOW=$(power_workload_window) $(CHECK_OPENROAD) scripts/idle_power.tcl,'idle power is 100.0%')
+	$(call check_fault,idle_power_load_fault,POWER_DIR=$(POWER_DIR)_fault POWER_SIMULATION=$(POWER_DIR)/obj/power_trace \
+		POWER_WORKLOAD_ARGS=+window_ns=20000 $(IDLE_POWER_CHECK), \
+		'full-load window carries 8.4[0-9]* Gb/s' 'full-load window has no AHB polling')
 
 # Scan flush through every chain of the final netlist
 SCAN_LEFS := $(addprefix $(CHECK_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
