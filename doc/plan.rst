@@ -620,10 +620,20 @@ transfers. The check prints both loads. It fails when the full-load window is mo
 5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
 stream beat or no AHB transfer. Macro power is left out of both.
 
-Run 05 drew 3.50 mW idle against 23.18 mW at full load, which is 15.1%. Almost half of the idle
-figure is leakage. At SS and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and
-46 times as much as in RVT, so the 10,628 SLVT cells (11.5% of the cells) leak two thirds of it.
-Leakage of run 05 in the idle window, in uW with the cell count in parentheses:
+Run 26 was measured before routing, with wires estimated from placement. Its placed database,
+which has no clock tree yet, draws 1.810 mW idle against 8.797 mW at full load (20.6%). After
+clock tree synthesis it draws 3.530 mW against 14.063 mW (25.1%) with the clocks propagated
+through the tree, and the check itself, which propagates them only when it reads a SPEF, gives
+3.273 mW against 13.289 mW (24.6%). Almost half of that idle power is leakage, 0.92 mW of it in
+9,177 SLVT logic cells, and the clock of the ungated hostif and ingress registers draws 1.35 mW
+with their share of the ``clk_core`` trunk.
+
+The figures of run 05 below, and of the trial on its database, take as full load the first
+20 us of the ``workload`` case without pacing or polling (8.5 Gb/s). Run 05 drew 3.50 mW idle
+against 23.18 mW at full load, which is 15.1%. Almost half of the idle figure is leakage. At SS
+and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and 46 times as much as in RVT,
+so the 10,628 SLVT cells (11.5% of the cells) leak two thirds of it. Leakage of run 05 in the
+idle window, in uW with the cell count in parentheses:
 
 .. list-table::
    :header-rows: 1
