@@ -626,7 +626,9 @@ clock tree synthesis it draws 3.530 mW against 14.063 mW (25.1%) with the clocks
 through the tree, and the check itself, which propagates them only when it reads a SPEF, gives
 3.273 mW against 13.289 mW (24.6%). Almost half of that idle power is leakage, 0.92 mW of it in
 9,177 SLVT logic cells, and the clock of the ungated hostif and ingress registers draws 1.35 mW
-with their share of the ``clk_core`` trunk.
+with their share of the ``clk_core`` trunk. Frames with 256-bit keys cost more per byte, so the
+full-load window with 128-bit keys only is the stricter one. A paced window of 37 us, whose
+bytes are half in 256-bit frames, draws 15.302 mW on the same database.
 
 The figures of run 05 below, and of the trial on its database, take as full load the first
 20 us of the ``workload`` case without pacing or polling (8.5 Gb/s). Run 05 drew 3.50 mW idle
