@@ -620,15 +620,16 @@ transfers. The check prints both loads. It fails when the full-load window is mo
 5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
 stream beat or no AHB transfer. Macro power is left out of both.
 
-Run 26 was measured before routing, with wires estimated from placement. Its placed database,
-which has no clock tree yet, draws 1.810 mW idle against 8.797 mW at full load (20.6%). After
-clock tree synthesis it draws 3.530 mW against 14.063 mW (25.1%) with the clocks propagated
-through the tree, and the check itself, which propagates them only when it reads a SPEF, gives
-3.273 mW against 13.289 mW (24.6%). Almost half of that idle power is leakage, 0.92 mW of it in
-9,177 SLVT logic cells, and the clock of the ungated hostif and ingress registers draws 1.35 mW
-with their share of the ``clk_core`` trunk. Frames with 256-bit keys cost more per byte, so the
-full-load window with 128-bit keys only is the stricter one. A paced window of 37 us, whose
-bytes are half in 256-bit frames, draws 15.302 mW on the same database.
+On run 26's final database, with the flow's extracted parasitics, the check measures 2.949 mW
+idle against 13.489 mW at full load, which is 21.9% and over the limit. Leakage is 1.06 mW of
+the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
+all LVT. The clock of hostif's 418 ungated core-side registers draws 0.86 mW with their share
+of the ``clk_core`` trunk, that of the ingress read side's 251 registers 0.47 mW, the trunk's
+dummy loads 0.14 mW, and ``hclk`` with hostif's bus-side registers 0.20 mW. Frames with 256-bit
+keys cost more per byte, so the full-load window with 128-bit keys only is the stricter one. On
+run 26's database after clock tree synthesis, with wires estimated from placement, a paced
+window of 37 us whose bytes are half in 256-bit frames draws 15.302 mW against the check
+window's 14.063 mW.
 
 The figures of run 05 below, and of the trial on its database, take as full load the first
 20 us of the ``workload`` case without pacing or polling (8.5 Gb/s). Run 05 drew 3.50 mW idle
