@@ -610,13 +610,33 @@ subscribed traffic arrives and the CPU polls over AHB. The project's check of it
 (``check-idle-power``, run by ``make check-targets``) measures both at SS on the final netlist
 and database with the flow's extracted parasitics and gate-level activity from the testbench.
 The idle window runs from the first ``tick_1us`` of the ``idle`` case, which reads five
-registers about once a microsecond, to its next frame (20 us). The full-load window is the
-first 20 us of the ``workload`` case. Macro power is left out of both.
+registers about once a microsecond, to its next frame (20 us). It holds 100 AHB transfers and
+no stream beat. The full-load window is the first 20 us of the ``workload`` case with its frames
+paced to 5 Gb/s, the most subscribed traffic that the block gets, and with the same five
+registers read once a microsecond. Each frame then starts no earlier than its predecessor's
+start plus that frame's own length at 5 Gb/s. The window holds 1,547 stream beats of 12,376
+bytes (4.95 Gb/s), in frames of 120 and 248 bytes with 128-bit keys that all commit, and 103 AHB
+transfers. The check prints both loads. It fails when the full-load window is more than 2% from
+5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
+stream beat or no AHB transfer. Macro power is left out of both.
 
-Run 05 drew 3.50 mW idle against 23.18 mW at full load, which is 15.1%. Almost half of the idle
-figure is leakage. At SS and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and
-46 times as much as in RVT, so the 10,628 SLVT cells (11.5% of the cells) leak two thirds of it.
-Leakage of run 05 in the idle window, in uW with the cell count in parentheses:
+On run 26's final database, with the flow's extracted parasitics, the check measures 2.949 mW
+idle against 13.489 mW at full load, which is 21.9% and over the limit. Leakage is 1.06 mW of
+the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
+all LVT. The clock of hostif's 418 ungated core-side registers draws 0.86 mW with their share
+of the ``clk_core`` trunk, that of the ingress read side's 251 registers 0.47 mW, the trunk's
+dummy loads 0.14 mW, and ``hclk`` with hostif's bus-side registers 0.20 mW. Frames with 256-bit
+keys cost more per byte, so the full-load window with 128-bit keys only is the stricter one. On
+run 26's database after clock tree synthesis, with wires estimated from placement, a paced
+window of 37 us whose bytes are half in 256-bit frames draws 15.302 mW against the check
+window's 14.063 mW.
+
+The figures of run 05 below, and of the trial on its database, take as full load the first
+20 us of the ``workload`` case without pacing or polling (8.5 Gb/s). Run 05 drew 3.50 mW idle
+against 23.18 mW at full load, which is 15.1%. Almost half of the idle figure is leakage. At SS
+and 100 C a ``BUFx2`` leaks 6.4 times as much in SLVT as in LVT, and 46 times as much as in RVT,
+so the 10,628 SLVT cells (11.5% of the cells) leak two thirds of it. Leakage of run 05 in the
+idle window, in uW with the cell count in parentheses:
 
 .. list-table::
    :header-rows: 1
