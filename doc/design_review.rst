@@ -253,6 +253,12 @@ another case where needed.
        check on commit a429fce proved it so. Mutant 100 (``rule_broken`` stuck at 0 in
        ``stream_error``), which survived on a429fce, is killed by the errors case's
        two-DataSetMessage frames with a trailer since commit d6ae318.
+       On run 26's RTL (sign-off's ``mutants``) the scores are 28 of 30 and 16 of 20 in
+       control, with mutant 13 set aside by sign-off's own rule. The survivors are mutants 3,
+       21, 91, 96, 98 and 102, all of them listed above. Mutant 96 (``state == HEADER`` stuck
+       at 1 in ``align_feed``) also feeds the aligner while the words behind an early tag word
+       are read past it, which appends words behind the tag that nothing reads before the next
+       flush.
    * - V4
      - A frame that ends inside a header field that the parser skips (DataSetClassId, Timestamp,
        PicoSeconds) stopped the receiver for good, for example a 20-byte frame cut in its

@@ -464,7 +464,7 @@ is not authenticated, and the other DataSetMessages of the frame are still commi
 Error mask
 ~~~~~~~~~~
 
-Release 1.2 adds the EVENT_MASK register at 0x2060, with bit *k* for error code *k* (1 to 15).
+EVENT_MASK at 0x2060 has bit *k* for error code *k* (1 to 15), from release 1.2 on.
 An error whose bit is set is counted in COUNTk as before, but it takes no place in the error
 queue, is never sent, and is not counted in COUNT19. The reset value 0 sends every error, as
 release 1.1 does. Release 1.1 has no mask, and 0x2060 is unmapped there.
@@ -552,7 +552,7 @@ back what was written, and the hardware ignores them.
      - EVENT_MASK
      - RW
      - bit *k* masks error code *k*, k = 1 to 15 (see Error mask), bits 0 and 63:16 read 0;
-       reset 0, by the core reset only. Release 1.2 only
+       reset 0, by the core reset only. From release 1.2 on
      - old or new value
    * - 0x2080 + 8k
      - COUNTk, k = 0 to 19

@@ -5,10 +5,10 @@ the frames that the switch forwards on a 64-bit AXI4-Stream port, authenticates 
 with AES-GCM (128- and 256-bit keys), rejects replayed DataSetMessages, and writes their contents
 into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with commit, timeout
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with 11 SRAMs. Release 1.2 adds the error event mask (EVENT_MASK), made as an
-ECO on release 1.1's routed database.
+0.63 V, 100 C) with 11 SRAMs. Release 1.3 is a new run of the whole flow (run 26) on RTL that
+holds the error event mask (EVENT_MASK) and the mends of three receiver faults.
 
-<img src="runs/16-event-mask-eco.png" width="360" alt="The ECO of release 1.2 on release 1.1's layout (run 16; run 24 has the same placement), new cells in red">
+<img src="runs/26-receiver-mends.png" width="360" alt="Release 1.3's placement (run 26), SRAMs in blue">
 
 ## Releases
 
@@ -16,97 +16,88 @@ ECO on release 1.1's routed database.
 |---|---|---|---|---|
 | 1.0 | 4d3b588 | `release-1.0` | run 09 (runs/09-make-signoff) | signed off; its commit bound fails with 256-bit keys |
 | 1.1 | 1f6d532 | `release-1.1` | run 12 (runs/12-slew-margin), rebuilt byte for byte as run 13 | signed off |
-| 1.2 | the tag | `release-1.2` | run 16 (runs/16-event-mask-eco), the ECO on run 12's database; rebuilt with the same DEF as run 17 by the script of commit faca27e | not signed off: `nets_rerouted` 717 against its goal of 600, and `equiv` open on a tool row; replaced by 1.2.1 |
-| 1.2.1 | the tag | `release-1.2.1` | run 24 (runs/24-event-mask-eco), the same change as an ECO on run 12's database, with the wires kept through the global route | `SIGNOFF OPEN`: every check passes but `equiv`, open on its tool row, where `make eco-equiv-cones` stands in; not `SIGNOFF PASS` |
+| 1.2 | the tag | `release-1.2` | run 16, EVENT_MASK as an ECO on run 12's database | not signed off (`nets_rerouted` 717 against 600, `equiv` open on a tool row); replaced |
+| 1.2.1 | fa6cbc8 | `release-1.2.1` | run 24, the same ECO with the wires kept through the global route | `SIGNOFF OPEN` on `equiv`'s tool row; replaced |
+| 1.3 | the tag | `release-1.3` | run 26 (runs/26-receiver-mends), the whole flow on the RTL with EVENT_MASK and the three receiver mends | `SIGNOFF PASS`; two targets that sign-off does not measure are missed (idle power, throughput of some frame layouts) |
 
-Release 1.1 is signed off: its configuration on run 12's database ends in
-`SIGNOFF PASS lassen_psr: 29 passed` (last run at commit e814e98), and every project check passes.
+Release 1.3's sign-off ends in `SIGNOFF PASS lassen_psr: 28 passed` (run 26, `make signoff`),
+with `equiv` proving every register of the final netlist against the synthesis. The project's
+own checks pass except idle power, and the layout throughput check fails on the RTL. Both are
+listed in `signoff/pending` under keys of the project's own, so they do not enter sign-off's
+verdict.
 
-Release 1.2.1 carries the change of release 1.2 (EVENT_MASK) on a new ECO database, run 24. Its
-sign-off ends in `SIGNOFF OPEN lassen_psr_eco1 (not signed off): 28 passed; open: equiv`.
-Timing, clocks, the frozen layout and the ECO's goals (170 cells added, 0 removed, 0 moved, 400
-nets rerouted against 600), DRC, LVS, IR, power, gate-level simulation, the RTL comparison, the
-bench, coverage and mutants pass, and so does every project check. One item stands in
-`signoff/pending`:
-
-- `equiv:registers`, a fault of the command: sign-off's equivalence check leaves 23 bits of the
-  GHASH accumulator undecided at its fixed proof limit, in logic that the change does not touch.
-  Our own proof (`make eco-equiv-cones`) stands in and proves all 23. Only `SIGNOFF PASS` signs
-  a database off, so release 1.2.1 is not signed off while this row stands.
-
-Release 1.2 (run 16) counted 717 rerouted nets against the goal of 600: the global route's
-incremental end had destroyed the wires of the nets at the cells that the ECO swaps to SLVT and
-back (run 21), and the ECO script now keeps those wires through that step (runs/21 to runs/24).
+The ECO of releases 1.2 and 1.2.1 is no longer built. Its scripts, patches and sign-off
+configuration stay in `eco/` and run at commit fa6cbc8, and runs/14 to runs/25 record them.
 
 ## Targets
 
-The figures are those of release 1.2.1's database, run 24 (sign-off and the project's checks on
-sign-off's parasitics), except where a row names the patched copy of the RTL or release 1.1's
-run 12.
+The figures are those of run 26 with sign-off's parasitics, except where a row names the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +10.75 ps at SS in func (`u_parser.u_control.state[1]` to `u_parser.u_frame_aligner.win_data[45]`, a path the ECO does not touch) | run 24 |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | run 24 |
-| AES rate | at most 11 (128-bit) and 15 (256-bit) core cycles per block | 11.00 and 15.00 | sign-off `bench`, run 24 |
-| smallest AES-256 frame | at least 5 Gb/s | 5.22 Gb/s | sign-off `bench`, run 24 |
-| image commit | 14 cycles after the tag leaves the FIFO | 13 cycles | sign-off `bench`, run 24 |
-| error mask | EVENT_MASK as specified in the interface document | all 18 bench cases pass on RTL, sign-off `gatesim` passes on the ECO's netlist (24 of 24 items), and the hostif and events unit testbenches and 28 model tests pass | run 24, `make eco-bench`, `make eco-unit` |
-| size | about 50,000 cells (estimate) | 85,206 after synthesis of the patched RTL, 100,000 allowed; 93,520 standard cells placed, 170 of them added by the ECO | run 24 |
-| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 229.24 x 164.82 um, 37,782 um2, unchanged by the ECO | run 24 |
-| SLVT share | at most 28% of cells | 5.3% | run 24, `check-vt` |
-| hold | closed at SS and FF | met in both modes at every corner, worst +7.1 ps at FF (shift) | run 24 |
-| core skew, insertion | 80 ps, 350 ps | 59.3 ps and 323.5 ps at SS; 47.5 ps and 213.0 ps at FF | run 24, `check-clocks` |
-| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS, the widest `hash_way0` at -14.9 ps | run 24, `check-clocks` |
-| clock slew | sign-off's limits | worst 42.7 ps against 60 | run 24, sign-off `clocks` |
-| hold buffers | under 10% of cell area | 5.41% | run 24, `check-hold-buffers` |
-| idle power | at most 15% of full load | 13.1% at SS (2.976 mW against 22.758 mW) | run 24, `check-idle-power` |
-| static IR drop | 3% per rail | 2.35%, on the workload's 81.9 mW at TT | run 24, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | pass | run 24 |
-| scan | eight chains, every flop | eight chains of 1,363 to 1,379 flops (the mask flops on chain 3); flush passes | run 24, `check-scan-flush` |
-| four-state check | no control output unknown after reset | passes on the patched RTL | `make eco-x-check` |
-| testbench coverage | 90% of lines and branches | 97.58% of lines, 96.75% of branches | sign-off `coverage`, run 24 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 24 |
-| ECO bounds | the ECO's own goals | 170 cells added, 0 removed, 0 moved; 400 nets rerouted against 600 | run 24, sign-off `frozen`, `goals` |
+| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +9.3 ps at SS in func (`u_hostif.u_host_regs.op_addr_q[3]` to `resp_rdata[27]`) | run 26 |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | run 26 |
+| AES rate | at most 11 (128-bit) and 15 (256-bit) core cycles per block | 11.00 and 15.00 | sign-off `bench`, run 26 |
+| throughput | at least 5 Gb/s of subscribed traffic in any accepted frame layout | **missed**: 5.22 Gb/s for the smallest AES-256 frame, but 21 of 59 layouts fall short, the slowest at 2.82 Gb/s (a padded 60-byte frame whose message restarts) | sign-off `bench`; `make throughput-layouts` on the RTL |
+| image commit | 14 cycles after the tag leaves the FIFO | 11 cycles at worst over every message of sign-off's twelve runs; the assertion in `message_control` checks every message | `make bench` (FIGURE `commit_flip_cycles`) |
+| error mask | EVENT_MASK as specified in the interface document | bench cases on RTL and sign-off `gatesim` on run 26's netlist pass | run 26 |
+| receiver faults | no frame stops the receiver; rst_sw_n drops only the frame being read | `cut_skipped_field`, `length_after_signature` and `reset_sw_after_tag` pass on RTL and in `gatesim` | run 26 |
+| size | about 50,000 cells (estimate) | 86,019 after synthesis, 100,000 allowed; 93,256 cells placed | run 26 |
+| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 228.98 x 164.63 um, 37,697 um2 | run 26 |
+| SLVT share | at most 28% of cells | 4.8% | run 26, `check-vt` |
+| hold | closed at SS and FF | met in both modes at every corner, worst +11.2 ps at FF | run 26 |
+| core skew, insertion | 80 ps, 350 ps | 54.2 ps and 317.0 ps at SS; 53.4 ps and 218.0 ps at FF | run 26, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS, the widest `reader_cfg` at -11.4 ps | run 26, `check-clocks` |
+| clock slew | sign-off's limits | worst 39.7 ps against 60 | run 26, sign-off `clocks` |
+| hold buffers | under 10% of cell area | 5.58% | run 26, `check-hold-buffers` |
+| idle power | at most 15% of full load (5 Gb/s with the same AHB polling) | **missed**: 21.9% at SS (2.949 mW against 13.489 mW) | run 26, `check-idle-power` |
+| static IR drop | 3% per rail | 2.36%, on the workload's 81.6 mW at TT | run 26, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | pass | run 26 |
+| scan | eight chains, every flop | eight chains of 1,365 and 1,366 flops; flush passes | run 26, `check-scan-flush` |
+| four-state check | no control output unknown after reset | passes | `make x-check` on run 26's RTL |
+| testbench coverage | 90% of lines and branches | 97.59% of lines, 96.76% of branches | sign-off `coverage`, run 26 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 26 |
 
 ## Open
 
-- Sign-off's `equiv` on the ECO cannot decide 23 of the GHASH accumulator's bits against the
-  patched RTL's new synthesis (runs 15, 16, 22 and 24, the last two with sign-off 1.6d, the
-  version on this machine); our own proof stands in (`signoff/pending`, row with `tool:`). While
-  it stands, the ECO's sign-off ends in `SIGNOFF OPEN`, not `SIGNOFF PASS`.
-- The release run of the sign-off (`--release`) has not been run on the ECO: it admits no open
-  item.
-- The `nets_rerouted` goal is met with 400 of 600 (run 24, rebuilt with the same database and
-  DEF as run 25); 159 of them are untouched nets whose wires the detailed router changed
-  (runs/24). Holding untouched wires made the router break spacing rules against them (runs 22
-  and 23), so they are left free.
+- Idle power is 21.9% of the full load at 5 Gb/s, over the 15% limit. Leakage (1.06 mW) and
+  the clock of the ungated hostif and ingress read-side registers with their share of the
+  `clk_core` trunk (about 1.3 mW) make most of the idle figure. Clock gates for those registers
+  would meet it by estimate, and need an RTL and clock-tree change and a new layout
+  (`signoff/pending`, `targets:idle_power`).
+- 21 of the 59 frame layouts of `make throughput-layouts` stream under 5 Gb/s on the RTL (design
+  review V7, `signoff/pending`, `targets:throughput_layouts`). The check stays outside CI while
+  it fails.
+- The bench's own `commit_latency_cycles` (13) is measured at the ports on six paced frames, from
+  the last beat to the commit event. The commit bound itself is read from `message_control`'s
+  registers, so only RTL builds report it (`make bench`); sign-off's runs check it by the
+  assertion.
+- `reset_sw_after_tag` places its resets by the RTL's present timing from a frame's last beat to
+  the read of its tag word; a change of that timing needs the case's delays checked again.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform at `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout and Python 3. `make model` installs the Debian package `rumur` for the Murphi models.
-Only `SIGNOFF PASS` from `signoff run` on a configuration in `signoff/` signs a database off:
-`signoff/lassen_psr.toml` for release 1.1's database and `signoff/lassen_psr_eco1.toml` for the
-ECO's.
+Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs a database off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off of both configurations (release 1.1's with coverage and mutants, the ECO's lock, design and bench on the patched copy) and the flow through global placement in `build/ci` with its checks |
-| `make` or `make signoff` | release 1.1's flow to GDS, its sign-off and the project's checks, then the ECO on that database, its sign-off and the project's checks on it (hours; run without `-j`) |
-| `make bench`, `make eco-bench` | every testbench run under Verilator, on release 1.1's sources and on the patched copy |
-| `make eco-src`, `make eco-unit`, `make eco-x-check` | the patched copy of the sources in `build/eco1/src`, its unit tests and its four-state check |
-| `make eco-flow` | the ECO (`eco/event_mask.tcl`) on release 1.1's final database, then the final stage and GDS in `build/eco1/flow` (`ECO_START=...` names a finished database; release 1.2.1's database is run 24 of this script) |
-| `make eco-signoff` | the ECO configuration's sign-off and the project's checks on the ECO database |
-| `make eco-equiv-cones` | our own proof of the registers that sign-off's `equiv` leaves undecided on the ECO, and its fault case (part of `make eco-signoff`) |
-| `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power, scan flush |
-| `make views`, `make eco-views` | the hand-off views of either database, each read back |
+| `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (lock, design, bench, coverage, mutants) and the flow through global placement in `build/ci` with its checks |
+| `make` or `make signoff` | the flow to GDS, its sign-off, the project's checks and the equivalence stand-in (hours; run without `-j`) |
+| `make bench` | every testbench run under Verilator on the RTL, with the commit bound of every message |
+| `make x-check` | the four-state check |
+| `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power against 5 Gb/s with AHB polling, scan flush (`make -f scripts/checks.mk check-faults` runs their fault cases) |
+| `make throughput-layouts` | every frame layout of `tests/cases/throughput_layouts.txt` streamed back to back on the RTL, each judged against 5 Gb/s (outside CI; fails today) |
+| `make equiv-cones` | while `signoff/pending` holds a tool row for `equiv`, our own proof of the registers that sign-off leaves undecided: every line of sign-off's list must be an undecided bit of the register that the row names, and each such bit's next state is proved equal in both netlists as a polynomial over GF(2) of the register outputs and inputs. It proves nothing about other registers. Without such a row it does nothing, since sign-off's verdict stands alone |
+| `make views` | the hand-off views, each read back |
 | `make model`, `make vectors` | the Murphi models (outside CI) and the regeneration of `tests/cases/` |
 
 The repository holds `doc/` (the interface specification, the plan, the design review, the
 integration notes), `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`, `eco/` (the
-change of release 1.2), `scripts/`, `signoff/` and `runs/` (the run table and a record of each
-run that decided something). CI timing is in the plan's section "Continuous integration".
+ECO of releases 1.2 and 1.2.1, not built), `scripts/`, `signoff/` and `runs/` (the run table
+and a record of each run that decided something). CI timing is in the plan's section
+"Continuous integration".
