@@ -621,14 +621,15 @@ transfers. The check prints both loads. It fails when the full-load window is mo
 stream beat or no AHB transfer. Macro power is left out of both.
 
 On run 26's final database, with the flow's extracted parasitics, the check measures 2.949 mW
-idle against 13.489 mW at full load, which is 21.9% and over the limit. Leakage is 1.06 mW of
-the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
+idle against 13.489 mW at full load, which is 21.9% and over the limit. A breakdown of the same
+idle window by cell class and clock tree part, made for this analysis and not part of the check,
+gives the rest of this paragraph. Leakage is 1.06 mW of the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
 all LVT. The clock of hostif's 418 ungated core-side registers draws 0.86 mW with their share
 of the ``clk_core`` trunk, that of the ingress read side's 251 registers 0.47 mW, the trunk's
 dummy loads 0.14 mW, and ``hclk`` with hostif's bus-side registers 0.20 mW. Frames with 256-bit
 keys cost more per byte, so the full-load window with 128-bit keys only is the stricter one. On
-run 26's database after clock tree synthesis, with wires estimated from placement, a paced
-window of 37 us whose bytes are half in 256-bit frames draws 15.302 mW against the check
+run 26's database after clock tree synthesis, with wires estimated from placement, a trial
+outside the check with a paced window of 37 us whose bytes are half in 256-bit frames draws 15.302 mW against the check
 window's 14.063 mW.
 
 The figures of run 05 below, and of the trial on its database, take as full load the first
@@ -964,6 +965,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a detailed route on 10 threads
      - 12 steps passed, about 33 min
      - 26 min 39 s
+   * - 3689aa9 (the RTL of release 1.3)
+     - 3, 3
+     - beside a detailed route on 12 threads
+     - 10 steps passed, 19 min 22 s
+     - 16 min 13 s
 
 Error event mask
 ----------------
