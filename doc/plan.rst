@@ -429,11 +429,12 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 12 ("The slew margin at global route"), from
-its final database with the flow's extracted parasitics and against ``flow/skew_schedule.txt``.
-``make views`` writes this table (``scripts/views/skew_table.tcl``, from the clock check at SS
-and FF) into ``build/views/skew_schedule.rst``, and it is copied here. Offsets are in ps against
-the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to the plan.
+The realized offsets below are those of run 26 ("The whole flow with EVENT_MASK and the receiver
+mends"), from its final database with the flow's extracted parasitics and against
+``flow/skew_schedule.txt``. ``make views`` writes this table (``scripts/views/skew_table.tcl``,
+from the clock check at SS and FF) into ``build/views/skew_schedule.rst``, and it is copied
+here. Offsets are in ps against the mean arrival at the unscheduled ``clk_core`` flops, and only
+SS is held to the plan.
 
 .. list-table::
    :header-rows: 1
@@ -445,82 +446,80 @@ the mean arrival at the unscheduled ``clk_core`` flops, and only SS is held to t
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -87.4
-     - -54.4
-     - -7.4
+     - -77.7
+     - -46.5
+     - +2.3
    * - ``writer_state``
      - -80
-     - -73.7
-     - -48.1
-     - +6.3
+     - -82.1
+     - -52.2
+     - -2.1
    * - ``image0``
      - -80
-     - -76.8
-     - -46.2
-     - +3.2
+     - -72.6
+     - -44.0
+     - +7.4
    * - ``image1``
      - -80
-     - -82.6
-     - -51.6
-     - -2.6
+     - -81.0
+     - -51.5
+     - -1.0
    * - ``image2``
      - -80
-     - -73.4
-     - -48.1
-     - +6.6
+     - -70.1
+     - -46.5
+     - +9.9
    * - ``image3``
      - -80
-     - -71.4
-     - -48.4
-     - +8.6
+     - -70.4
+     - -46.8
+     - +9.6
    * - ``hash_way0``
      - -40
-     - -54.0
-     - -30.1
-     - -14.0
+     - -32.9
+     - -18.0
+     - +7.1
    * - ``hash_way1``
      - -40
-     - -39.7
-     - -24.1
-     - +0.3
+     - -40.5
+     - -26.4
+     - -0.5
    * - ``reader_cfg``
      - -40
-     - -33.3
-     - -17.8
-     - +6.7
+     - -51.4
+     - -33.7
+     - -11.4
    * - ``fifo_lo``
      - 0
-     - +9.5
-     - +3.5
-     - +9.5
+     - +8.5
+     - +3.4
+     - +8.5
    * - ``fifo_hi``
      - 0
-     - +7.6
-     - +9.1
-     - +7.6
+     - +10.1
+     - +19.9
+     - +10.1
    * - ``aes_loop``
      - 0
-     - +8.1
-     - +5.6
-     - +8.1
+     - +1.4
+     - +3.9
+     - +1.4
    * - ``ghash_loop``
      - 0
-     - +6.8
-     - +3.7
-     - +6.8
+     - -1.2
+     - +2.5
+     - -1.2
    * - ``writer_loop``
      - 0
-     - -10.9
-     - -8.5
-     - -10.9
+     - -6.9
+     - -5.7
+     - -6.9
 
-In run 12 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
-``hash_way0`` at -14.0 ps. ``key_window`` is 7.4 ps early, against 24.7 ps late in run 10,
-because its branch no longer sees the balancing delay in front of the crypto gate. The ECO
-swapped the delay cells of three branches (``image2``, ``fifo_lo``, ``writer_state``) to SLVT,
-which took each about 4 ps earlier by its own measure. The flops outside the schedule see this
-insertion delay and skew in the same run, within the 350 ps for every clock and the 80 ps of
-skew for ``clk_core``:
+In run 26 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
+``reader_cfg`` at -11.4 ps. The ECO stage swapped the delay cells of eight SRAM branches to
+another flavor to bring them nearer the plan (``fifo_hi`` from +22.4 to +10.0 ps by the stage's
+own measure). The flops outside the schedule see this insertion delay and skew in the same run,
+within the 350 ps for every clock and the 80 ps of skew for ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -532,23 +531,23 @@ skew for ``clk_core``:
      - insertion at FF (ps)
      - skew at FF (ps)
    * - ``clk_core``
-     - 10154
-     - 263.1 to 322.6
-     - 59.5
-     - 164.7 to 212.3
-     - 47.6
+     - 10171
+     - 262.8 to 317.0
+     - 54.2
+     - 164.6 to 218.0
+     - 53.4
    * - ``clk_sw``
      - 29
-     - 114.7 to 115.7
-     - 1.0
-     - 70.0 to 71.1
-     - 1.1
+     - 114.7 to 115.9
+     - 1.2
+     - 70.2 to 71.5
+     - 1.3
    * - ``hclk``
      - 155
-     - 161.0 to 171.0
-     - 10.0
-     - 102.4 to 113.4
-     - 11.0
+     - 172.3 to 184.6
+     - 12.3
+     - 109.9 to 120.2
+     - 10.3
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
