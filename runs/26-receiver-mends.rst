@@ -122,9 +122,21 @@ run 26's netlists with a points list of two accumulator bits: both were proved, 
 fault cases failed as they must (the netlist with two D nets swapped, a list with a ``differs``
 line, a list with no undecided register).
 
+Release run and views
+---------------------
+
+The release run of the same configuration on the same database (``signoff run
+signoff/lassen_psr.toml -D flow=build/run26 --release``) ended in ``SIGNOFF PASS lassen_psr: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` passing on the
+figures that the first run wrote to ``runs/signoff.csv``. The two project rows of
+``signoff/pending`` have keys of the project's own, so sign-off does not judge them.
+
+``make views`` on this database wrote every view and read each back (the abstract at 228.977 by
+164.634 um with 290 signal pins, both timing models, both SDC files, both SPEF files with 581
+drivers without a load, the power-aware netlist), and its skew table is in the plan.
+
 Not run
 -------
 
-The ``--release`` run of the sign-off and the hand-off views are reported in the closing
-section below when they have ended. No rebuild of this run from a clean checkout was made, so
-the databases are not shown to repeat byte for byte.
+No rebuild of this run from a clean checkout was made, so the databases are not shown to repeat
+byte for byte. The breakdown of idle power in the plan comes from an analysis outside the check.

@@ -21,7 +21,8 @@ holds the error event mask (EVENT_MASK) and the mends of three receiver faults.
 | 1.3 | the tag | `release-1.3` | run 26 (runs/26-receiver-mends), the whole flow on the RTL with EVENT_MASK and the three receiver mends | `SIGNOFF PASS`; two targets that sign-off does not measure are missed (idle power, throughput of some frame layouts) |
 
 Release 1.3's sign-off ends in `SIGNOFF PASS lassen_psr: 28 passed` (run 26, `make signoff`),
-with `equiv` proving every register of the final netlist against the synthesis. The project's
+with `equiv` proving every register of the final netlist against the synthesis, and its release
+run (`--release`) in `SIGNOFF PASS lassen_psr: 29 passed`. The project's
 own checks pass except idle power, and the layout throughput check fails on the RTL. Both are
 listed in `signoff/pending` under keys of the project's own, so they do not enter sign-off's
 verdict.
