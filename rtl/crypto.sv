@@ -1,8 +1,11 @@
 // AES-GCM authentication and decryption of one secured UADP message at a time.
-// After the key window lookup the AES engine computes H, E(K, J0) twice and then the counter
-// blocks, one block ahead of the payload. AAD and payload beats are packed into GHASH blocks
+// After the key window lookup the AES engine computes H, the first counter block, E(K, J0) twice
+// and then the further counter blocks, one block ahead of the payload. The first payload beat can
+// so be decrypted while the masks are computed. AAD and payload beats are packed into GHASH blocks
 // while the payload is decrypted to the plaintext output, and the tag is checked by two
-// different comparators as soon as the length block has left GHASH.
+// different comparators as soon as the length block has left GHASH. A rehash starts the GHASH
+// pass again from the AAD with the same key, H, masks and counter blocks, for a message whose
+// payload length changed after at most one counter block of it was decrypted.
 
 module crypto #(
   parameter int GHASH_DIGIT_BITS = 32
@@ -44,6 +47,7 @@ module crypto #(
   output logic         result_pass,
 
   input  logic         msg_abort,
+  input  logic         msg_rehash,
   output logic         busy,
 
   input  logic         key_host_req,
@@ -84,6 +88,10 @@ module crypto #(
   job_t          next_job_q;
   job_t          engine_job_q;
   logic [31:0]   counter_q;
+  logic          masks_queued_q;
+  logic          payload_ended_q;
+  logic          keystream_first_q;
+  logic          keystream_later_q;
   logic [127:0]  keystream_q;
   logic          keystream_valid_q;
   logic          keystream_upper_q;
@@ -99,6 +107,9 @@ module crypto #(
 
   // Unit connections
   logic          restart;
+  logic          rehash;
+  logic          keystream_stop;
+  logic          job_allowed;
   logic          lookup_done;
   logic          lookup_hit;
   logic [255:0]  cipher_key;
@@ -147,6 +158,7 @@ module crypto #(
   logic [63:0]   byte_mask;
 
   assign restart = msg_start || msg_abort;
+  assign rehash = msg_rehash && !restart;
 
   // Key lookup
   key_store u_key_store (
@@ -168,13 +180,20 @@ module crypto #(
     .host_done (key_host_done)
   );
 
-  // AES jobs: H, E(K, J0) twice, then counter blocks while the payload lasts
+  // AES jobs: H, the first counter block of an encrypted message, E(K, J0) twice, then the further
+  // counter blocks while the payload lasts. The end of the payload stops only a counter block; the
+  // masks are always computed. A counter block waits while the payload has ended, until a rehash
+  // may need it.
   assign payload_end = pay_fire && pay_last;
   assign engine_load = active_q && (phase_q == PHASE_LOOKUP) && lookup_done && lookup_hit && !restart;
-  assign engine_stop = restart || (payload_end && encrypted_q);
+  assign keystream_stop = payload_end && encrypted_q && engine_job_q == JOB_KEYSTREAM;
+  assign engine_stop = restart || keystream_stop;
+  assign job_allowed = next_job_q != JOB_NONE
+                    && (next_job_q != JOB_KEYSTREAM || !(payload_ended_q || (payload_end && encrypted_q)));
   assign deliver = engine_done && (engine_job_q != JOB_NONE) && ((engine_job_q != JOB_KEYSTREAM) || !keystream_valid_q);
-  assign engine_start = (next_job_q != JOB_NONE) && !engine_running && ((engine_job_q == JOB_NONE) || deliver) && !engine_stop;
-  assign engine_block = (next_job_q == JOB_HASH_KEY) ? 128'd0 : {swap_bytes_32(counter_q), nonce_q, key_nonce};
+  assign engine_start = job_allowed && !engine_running && ((engine_job_q == JOB_NONE) || deliver) && !engine_stop;
+  assign engine_block = (next_job_q == JOB_HASH_KEY) ? 128'd0
+                      : {swap_bytes_32((next_job_q == JOB_KEYSTREAM) ? counter_q : 32'd1), nonce_q, key_nonce};
 
   aes_engine u_aes (
     .clk       (clk),
@@ -191,23 +210,30 @@ module crypto #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n || engine_stop) begin
+    if (!rst_n || restart) begin
       next_job_q <= JOB_NONE;
       engine_job_q <= JOB_NONE;
+      masks_queued_q <= 1'b0;
     end else if (engine_load) begin
       next_job_q <= JOB_HASH_KEY;
+    end else if (keystream_stop) begin
+      // the stopped counter block is computed again if a rehash needs it
+      engine_job_q <= JOB_NONE;
     end else if (engine_start) begin
       engine_job_q <= next_job_q;
       case (next_job_q)
-        JOB_HASH_KEY: next_job_q <= JOB_MASK_A;
-        JOB_MASK_A: next_job_q <= JOB_MASK_B;
-        JOB_MASK_B: begin
-          if (encrypted_q) begin
-            next_job_q <= JOB_KEYSTREAM;
-          end else begin
-            next_job_q <= JOB_NONE;
+        JOB_HASH_KEY: next_job_q <= encrypted_q ? JOB_KEYSTREAM : JOB_MASK_A;
+        JOB_KEYSTREAM: begin
+          if (!masks_queued_q) begin
+            next_job_q <= JOB_MASK_A;
+            masks_queued_q <= 1'b1;
           end
         end
+        JOB_MASK_A: begin
+          next_job_q <= JOB_MASK_B;
+          masks_queued_q <= 1'b1;
+        end
+        JOB_MASK_B: next_job_q <= encrypted_q ? JOB_KEYSTREAM : JOB_NONE;
         default: next_job_q <= next_job_q;
       endcase
     end else if (deliver) begin
@@ -215,12 +241,23 @@ module crypto #(
     end
   end
 
-  // J0 carries counter 1, the first payload block counter 2
+  // J0 carries counter 1, the first payload block counter 2. counter_q names the next counter
+  // block, and a stopped one is started again with its own counter.
   always_ff @(posedge clk) begin
     if (msg_start) begin
-      counter_q <= 32'd1;
-    end else if (engine_start && (next_job_q == JOB_MASK_B || next_job_q == JOB_KEYSTREAM)) begin
+      counter_q <= 32'd2;
+    end else if (keystream_stop) begin
+      counter_q <= counter_q - 32'd1;
+    end else if (engine_start && next_job_q == JOB_KEYSTREAM) begin
       counter_q <= counter_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || rehash) begin
+      payload_ended_q <= 1'b0;
+    end else if (payload_end && encrypted_q) begin
+      payload_ended_q <= 1'b1;
     end
   end
 
@@ -233,12 +270,24 @@ module crypto #(
     end
   end
 
+  // The first counter block stays in keystream_q while a rehash may still come, since a payload
+  // that can be rehashed has not used a second one.
   always_ff @(posedge clk) begin
-    if (!rst_n || engine_stop) begin
+    if (!rst_n || restart) begin
       keystream_valid_q <= 1'b0;
+      keystream_upper_q <= 1'b0;
+      keystream_first_q <= 1'b0;
+      keystream_later_q <= 1'b0;
+    end else if (rehash) begin
+      keystream_valid_q <= keystream_first_q;
       keystream_upper_q <= 1'b0;
     end else if (deliver && engine_job_q == JOB_KEYSTREAM) begin
       keystream_valid_q <= 1'b1;
+      keystream_first_q <= 1'b1;
+      keystream_later_q <= keystream_first_q;
+    end else if (payload_end && encrypted_q) begin
+      keystream_valid_q <= 1'b0;
+      keystream_upper_q <= 1'b0;
     end else if (pay_fire && encrypted_q) begin
       if (keystream_upper_q) begin
         keystream_valid_q <= 1'b0;
@@ -264,6 +313,8 @@ module crypto #(
     end else if (restart) begin
       active_q <= msg_start;
       phase_q <= PHASE_LOOKUP;
+    end else if (rehash && active_q && phase_q != PHASE_LOOKUP) begin
+      phase_q <= PHASE_AAD;
     end else if (active_q) begin
       case (phase_q)
         PHASE_LOOKUP: begin
@@ -311,7 +362,7 @@ module crypto #(
   ghash_packer u_packer (
     .clk        (clk),
     .rst_n      (rst_n),
-    .clear      (restart),
+    .clear      (restart || rehash),
     .beat_valid (aad_fire || pay_fire),
     .beat_data  (beat_data),
     .beat_bytes (beat_bytes),
@@ -324,7 +375,7 @@ module crypto #(
   );
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart || rehash) begin
       aad_length_q <= 16'd0;
       text_length_q <= 16'd0;
     end else if (aad_fire || (pay_fire && !encrypted_q)) begin
@@ -347,6 +398,7 @@ module crypto #(
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (restart),
+    .rehash     (rehash),
     .key_load   (deliver && engine_job_q == JOB_HASH_KEY),
     .key_block  (engine_result),
     .block_valid(ghash_valid),
@@ -358,7 +410,7 @@ module crypto #(
 
   // The length block waits in a register of its own, which keeps the GHASH start select shallow
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart || rehash) begin
       length_pending_q <= 1'b0;
       length_sent_q <= 1'b0;
       compare_started_q <= 1'b0;
@@ -407,7 +459,7 @@ module crypto #(
       plain_bytes_q <= 4'd0;
       plain_last_q <= 1'b0;
     end else begin
-      plain_valid_q <= pay_fire && !restart;
+      plain_valid_q <= pay_fire && !restart && !rehash;
       if (pay_fire) begin
         plain_bytes_q <= pay_bytes;
         plain_last_q <= pay_last;
@@ -418,6 +470,14 @@ module crypto #(
   always_ff @(posedge clk) begin
     if (pay_fire) begin
       plain_data_q <= (pay_data ^ (encrypted_q ? keystream_half : 64'd0)) & byte_mask;
+    end
+  end
+
+  // A rehash comes only while the payload has used no counter block after the first, which is
+  // still in keystream_q. Simulation only.
+  always @(posedge clk) begin
+    if (rst_n && rehash) begin
+      assert (!keystream_later_q && text_length_q <= 16'd16);
     end
   end
 

@@ -10,6 +10,7 @@ module ghash_engine #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         rehash,
   input  logic         key_load,
   input  logic [127:0] key_block,
   input  logic         block_valid,
@@ -64,7 +65,7 @@ module ghash_engine #(
 
   // Datapath
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear || rehash) begin
       ghash_acc_q <= 128'd0;
     end else if (first || active_q) begin
       ghash_acc_q <= product;
@@ -87,6 +88,13 @@ module ghash_engine #(
       key_valid_q <= 1'b0;
       active_q <= 1'b0;
       step_q <= '0;
+    end else if (rehash) begin
+      // a new pass over the same message keeps H
+      active_q <= 1'b0;
+      step_q <= '0;
+      if (key_load) begin
+        key_valid_q <= 1'b1;
+      end
     end else begin
       if (key_load) begin
         key_valid_q <= 1'b1;

@@ -201,6 +201,8 @@ module lassen_psr #(
   logic         result_valid;
   logic         result_pass;
   logic         msg_abort;
+  logic         msg_rehash;
+  logic         msg_drop;
 
   // parser and seqcheck
   logic        cmp_valid;
@@ -303,9 +305,11 @@ module lassen_psr #(
 
   assign parse_enable = parser_busy | match_busy | rd_valid | rd_in_reset | key_done | plain_valid
                       | result_valid | cmp_done | hash_host_req | cfg_host_req | ~core_rst_core_n;
-  assign crypto_enable = crypto_busy | msg_start | aad_valid | pay_valid | tag_valid | msg_abort
+  // A rehash drops the compares of the message's first pass, as an abort does.
+  assign msg_drop = msg_abort | msg_rehash;
+  assign crypto_enable = crypto_busy | msg_start | aad_valid | pay_valid | tag_valid | msg_abort | msg_rehash
                        | key_host_req | ~core_rst_core_n;
-  assign commit_enable = seqcheck_busy | image_busy | cmp_valid | result_valid | msg_abort | wr_valid
+  assign commit_enable = seqcheck_busy | image_busy | cmp_valid | result_valid | msg_drop | wr_valid
                        | state_host_req | img_host_req | ~core_rst_core_n;
   assign events_enable = events_busy | commit_valid | image_busy | timeout_valid | perr_valid | serr_valid
                        | count_frame | count_unmatched | count_message | count_accept | ~core_rst_core_n;
@@ -417,6 +421,7 @@ module lassen_psr #(
     .result_valid      (result_valid),
     .result_pass       (result_pass),
     .msg_abort         (msg_abort),
+    .msg_rehash        (msg_rehash),
     .cmp_valid         (cmp_valid),
     .cmp_ready         (cmp_ready),
     .cmp_reader        (cmp_reader),
@@ -505,6 +510,7 @@ module lassen_psr #(
     .result_valid   (result_valid),
     .result_pass    (result_pass),
     .msg_abort      (msg_abort),
+    .msg_rehash     (msg_rehash),
     .busy           (crypto_busy),
     .key_host_req   (key_host_req),
     .key_host_addr  (key_host_addr),
@@ -527,7 +533,7 @@ module lassen_psr #(
     .cmp_status        (cmp_status),
     .cmp_done          (cmp_done),
     .cmp_accept        (cmp_accept),
-    .msg_abort         (msg_abort),
+    .msg_abort         (msg_drop),
     .tag_valid         (result_valid),
     .tag_pass          (result_pass),
     .commit_valid      (commit_valid),

@@ -75,6 +75,7 @@ module message_control (
     // crypto
     output logic        msg_start,
     output logic        msg_abort,
+    output logic        msg_rehash,
     input  logic        key_done,
     input  logic        key_hit,
     input  logic        masks_ready,
@@ -125,6 +126,7 @@ module message_control (
     logic        frame_length_known;
     logic        length_confirmed;
     logic        retried;
+    logic        rehashing;
     logic [3:0]  drop_code;
     logic        drop_reader_valid;
     logic        message_active;
@@ -211,8 +213,9 @@ module message_control (
     // A 60-byte frame, or a 64-byte one with an 802.1Q tag, may end in padding, so
     // its payload length is only known from the decrypted content. We send the usual
     // layout (a key frame with a 3-byte header, or a keep-alive when that cannot fit)
-    // and restart the message once with the length from the content if it says
-    // otherwise.
+    // and stream the message once more with the length from the content if it says
+    // otherwise. That second pass keeps the key, H, the masks and the first counter
+    // block in crypto and only hashes the message again (a rehash).
     assign minimum_frame = {9'd0, header_end} + 17'd17;
 
     // the AAD starts 4 bytes later behind a tag
@@ -282,7 +285,7 @@ module message_control (
     logic content_matches;
     logic content_retry;
 
-    // A guessed length is checked by the content, and the message is started again
+    // A guessed length is checked by the content, and the message is streamed again
     // once with the content's length if they differ.
     assign content_matches = length_value == {1'b0, payload_length};
     assign content_retry = (guessing || (frame_known && frame_is_padded)) && !retried && length_value != 17'd0
@@ -357,6 +360,8 @@ module message_control (
             length_known <= 1'b0;
             msg_start <= 1'b0;
             msg_abort <= 1'b0;
+            msg_rehash <= 1'b0;
+            rehashing <= 1'b0;
             rd_rewind <= 1'b0;
             rd_release <= 1'b0;
             align_flush <= 1'b0;
@@ -371,6 +376,8 @@ module message_control (
         end else begin
             msg_start <= 1'b0;
             msg_abort <= 1'b0;
+            msg_rehash <= 1'b0;
+            rehashing <= 1'b0;
             rd_rewind <= 1'b0;
             rd_release <= 1'b0;
             align_flush <= 1'b0;
@@ -486,7 +493,11 @@ module message_control (
                     end
 
                     KEY: begin
-                        if (key_done) begin
+                        if (rehashing) begin
+                            stream_start <= 1'b1;
+                            payload_start <= 1'b1;
+                            state <= STREAM;
+                        end else if (key_done) begin
                             if (key_hit) begin
                                 stream_start <= 1'b1;
                                 payload_start <= 1'b1;
@@ -526,15 +537,11 @@ module message_control (
                             drop_reader_valid <= 1'b0;
                             state <= DROP;
                         end else if (guess_broken) begin
-                            msg_abort <= 1'b1;
-                            message_active <= 1'b0;
                             retried <= 1'b1;
                             guessing <= 1'b0;
                             payload_length <= frame_is_minimum ? padded_guess : length_from_frame;
                             state <= RETRY;
                         end else if (length_valid && length_known && !content_matches) begin
-                            msg_abort <= 1'b1;
-                            message_active <= 1'b0;
                             retried <= 1'b1;
                             guessing <= 1'b0;
                             payload_length <= length_value[15:0];
@@ -556,18 +563,17 @@ module message_control (
                         end
                     end
 
+                    // The stream and payload parser were stopped for a cycle. The frame
+                    // is read again from its start, and crypto hashes it again.
                     RETRY: begin
-                        if (!message_active) begin
-                            message_active <= 1'b1;
-                            message_tag_sent <= 1'b0;
-                            msg_start <= 1'b1;
-                            rd_rewind <= 1'b1;
-                            align_flush <= 1'b1;
-                            align_skip <= {11'd0, aad_start};
-                            word_index <= 13'd0;
-                            last_taken <= 1'b0;
-                            state <= KEY;
-                        end
+                        msg_rehash <= 1'b1;
+                        rehashing <= 1'b1;
+                        rd_rewind <= 1'b1;
+                        align_flush <= 1'b1;
+                        align_skip <= {11'd0, aad_start};
+                        word_index <= 13'd0;
+                        last_taken <= 1'b0;
+                        state <= KEY;
                     end
 
                     // A dropped frame may be longer than the FIFO, so its words are freed
@@ -655,7 +661,7 @@ module message_control (
         if (rd_take) begin
             bound_read[word_index[4:0]] <= bound_cycle;
         end
-        if (!rst_n || msg_abort || msg_start) begin
+        if (!rst_n || msg_abort || msg_start || msg_rehash) begin
             bound_timing <= 1'b0;
         end else if (tag_fire) begin
             bound_timing <= 1'b1;

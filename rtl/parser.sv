@@ -66,6 +66,7 @@ module parser (
     input  logic         result_valid,
     input  logic         result_pass,
     output logic         msg_abort,
+    output logic         msg_rehash,
 
     // seqcheck
     output logic         cmp_valid,
@@ -227,6 +228,7 @@ module parser (
         .payload_done      (payload_done),
         .msg_start         (msg_start),
         .msg_abort         (msg_abort),
+        .msg_rehash        (msg_rehash),
         .key_done          (key_done),
         .key_hit           (key_hit),
         .result_valid      (result_valid),

@@ -427,7 +427,22 @@ module payload_parser (
                     state <= LOAD;
                 end
 
+                // A DataSetMessage without a reader is skipped by its Sizes entry, in
+                // this cycle when it is empty. No check reads its header.
                 LOAD: begin
+                    if (message_count != 5'd1 && !slot_hit) begin
+                        if (sizes[message_index] == 16'd0) begin
+                            message_index <= message_index + 4'd1;
+                            if (last_message) begin
+                                state <= FINISHED;
+                            end
+                        end else begin
+                            body_left <= sizes[message_index];
+                            state <= SKIP;
+                        end
+                    end else begin
+                        state <= HEADER;
+                    end
                     current_size <= sizes[message_index];
                     current_hit <= slot_hit;
                     current_offset <= slot_offset;
@@ -439,7 +454,6 @@ module payload_parser (
                     cmp_nonce_seq <= nonce_sequence;
                     cmp_gen <= key_generation;
                     wr_reader <= slot_reader;
-                    state <= HEADER;
                 end
 
                 HEADER: begin

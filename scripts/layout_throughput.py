@@ -8,6 +8,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+DIGITS = re.compile(r"^THROUGHPUT ghash_digit_bits (\d+)$")
 RESULT = re.compile(r"^THROUGHPUT frames (\d+) frame_bytes (\d+) other_lengths (\d+) window_frames (\d+) "
                     r"window_ns ([0-9.]+) gbps ([0-9.]+) halves ([0-9.]+) ([0-9.]+)$")
 
@@ -43,14 +44,18 @@ def run(binary, cases, logs, name):
     return status, log.read_text()
 
 
-def judge(layout, status, text, limit):
+def judge(layout, status, text, limit, digits):
     """(gbps, problems) of one run; gbps is None when the run gave no rate."""
     name, frame_bytes, frames = layout
     if status is None:
         return None, [text]
     problems = []
     lines = text.splitlines()
-    results = [RESULT.match(line) for line in lines if line.startswith("THROUGHPUT")]
+    results = [RESULT.match(line) for line in lines
+               if line.startswith("THROUGHPUT") and not DIGITS.match(line)]
+    widths = [int(match[1]) for match in map(DIGITS.match, lines) if match]
+    if widths != [digits]:
+        problems.append(f"GHASH_DIGIT_BITS {widths or 'not reported'}, {digits} expected")
     if status != 0:
         problems.append(f"the simulation exited with {status}")
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
@@ -79,6 +84,7 @@ def main():
     parser.add_argument("cases", type=Path, help="folder of the layout cases and their manifest.txt")
     parser.add_argument("--limit", type=float, default=5.0, help="lowest rate accepted, Gb/s")
     parser.add_argument("--jobs", type=int, default=2, help="simulations at a time")
+    parser.add_argument("--digits", type=int, required=True, help="GHASH_DIGIT_BITS of the binary")
     args = parser.parse_args()
 
     try:
@@ -99,7 +105,7 @@ def main():
     rates = []
     width = max(len(layout[0]) for layout in layouts)
     for layout, (status, text) in zip(layouts, runs):
-        gbps, problems = judge(layout, status, text, args.limit)
+        gbps, problems = judge(layout, status, text, args.limit, args.digits)
         shown = "   -  " if gbps is None else f"{gbps:6.2f}"
         verdict = "FAIL" if problems else "PASS"
         print(f"{verdict} {layout[0]:{width}s} {layout[1]:4d} bytes {shown} Gb/s  {'; '.join(problems)}".rstrip())
@@ -111,9 +117,11 @@ def main():
         gbps, name, frame_bytes = min(rates)
         print(f"slowest: {name}, {frame_bytes} bytes, {gbps:.2f} Gb/s")
     if failed:
-        print(f"layout_throughput: {failed} of {len(layouts)} layouts failed (limit {args.limit:.2f} Gb/s)")
+        print(f"layout_throughput: {failed} of {len(layouts)} layouts failed (limit {args.limit:.2f} Gb/s, "
+              f"GHASH_DIGIT_BITS {args.digits})")
         return 1
-    print(f"layout_throughput: all {len(layouts)} layouts at {args.limit:.2f} Gb/s or more")
+    print(f"layout_throughput: all {len(layouts)} layouts at {args.limit:.2f} Gb/s or more "
+          f"(GHASH_DIGIT_BITS {args.digits})")
     return 0
 
 

@@ -5,6 +5,9 @@ module layout_throughput;
 
   lassen_psr_tb bench ();
 
+  // The GHASH digit width of the block under test is set per build (GHASH_DIGIT_BITS, read by
+  // the bench), and the run reports the one it has.
+
   // The first +skip_frames frames fill the FIFO at the full stream rate, so the window opens at
   // the last beat of the last of them and closes at the last beat of the stream.
   int skip_frames = 8;
@@ -47,6 +50,7 @@ module layout_throughput;
     int first;
     int last;
     int middle;
+    $display("THROUGHPUT ghash_digit_bits %0d", bench.dut.GHASH_DIGIT_BITS);
     first = skip_frames - 1;
     last = int'(frames) - 1;
     if (skip_frames < 1 || last - first < 4) begin

@@ -72,6 +72,8 @@ launch signoff-function signoff run signoff/lassen_psr.toml --only lock,design,b
 
 step model-tests python3 tests/test_model.py
 step vectors make -f model/model.mk check-vectors
+step throughput-layouts make -j 2 throughput-layouts THROUGHPUT_JOBS=2
+step throughput-layouts-fault make throughput-layouts-fault THROUGHPUT_JOBS=2
 
 # Flow through global placement, then its checks side by side
 # After a failed flow the checks count as failed without running, since each

@@ -92,7 +92,12 @@ module lassen_psr_tb;
   logic bus_clock;
   assign bus_clock = test_clocks ? scan_clk : hclk;
 
+  // An RTL build may set the block's GHASH digit width; a netlist has the width it was built with.
+`ifdef GHASH_DIGIT_BITS
+  lassen_psr #(.GHASH_DIGIT_BITS(`GHASH_DIGIT_BITS)) dut (
+`else
   lassen_psr dut (
+`endif
     .clk_core      (clk_core),
     .clk_sw        (clk_sw),
     .hclk          (hclk),

@@ -27,6 +27,13 @@ module crypto_tb;
   // GMAC of A4 || P4 (the first 60 bytes of P3) under K3 and IV3, from the reference model's Gcm.tag
   localparam logic [127:0] T_SIGN = 128'h4b28357f198fc8344618fa46306b827f;
 
+  // Tags of the first 14 and 16 bytes of C3 or C15 (the first 14 or 16 of P3 under K3 or K3 || K3)
+  // with A4 and IV3, and of the first 4 bytes of C3, from the reference model's Gcm.encrypt
+  localparam logic [127:0] T_REHASH_128 = 128'he5ef367ac7dad24e9a423ada2883c3ff;
+  localparam logic [127:0] T_REHASH_128_FIRST = 128'hf2187875f773fe0918bec598ace6bd8c;
+  localparam logic [127:0] T_REHASH_256 = 128'hb2fec95a12e7a2689f25aced23e852d5;
+  localparam logic [127:0] T_REHASH_256_16 = 128'h5b1cf91b45c59ca2e025e6bec8b6a6ea;
+
   // Key window contents: group 5 holds 128-bit keys, group 9 256-bit keys
   localparam logic [31:0] TOKEN_ZERO_128 = 32'h00000102;
   localparam logic [31:0] TOKEN_K3 = 32'h00000203;
@@ -64,6 +71,7 @@ module crypto_tb;
   logic         result_valid;
   logic         result_pass;
   logic         msg_abort;
+  logic         msg_rehash;
   logic         busy;
   logic         key_host_req;
   logic [5:0]   key_host_addr;
@@ -89,7 +97,7 @@ module crypto_tb;
   end
 
   // Root clock gate as the top builds it, so the unit runs only on busy, a request or its reset
-  assign gate_open = busy || msg_start || msg_abort || aad_valid || pay_valid || tag_valid || key_host_req || !rst_n;
+  assign gate_open = busy || msg_start || msg_abort || msg_rehash || aad_valid || pay_valid || tag_valid || key_host_req || !rst_n;
 
   always_latch begin
     if (!clk) begin
@@ -132,6 +140,7 @@ module crypto_tb;
     .result_valid  (result_valid),
     .result_pass   (result_pass),
     .msg_abort     (msg_abort),
+    .msg_rehash    (msg_rehash),
     .busy          (busy),
     .key_host_req  (key_host_req),
     .key_host_addr (key_host_addr),
@@ -284,6 +293,8 @@ module crypto_tb;
   int last_payload_edge;
   int tag_edge;
   int result_edge;
+  int masks_edge;
+  bit masks_seen;
   int block_edges[$];
   bytes_t received;
   bit     seen_last;
@@ -357,6 +368,7 @@ module crypto_tb;
     received.delete();
     seen_last = 1'b0;
     seen_result = 1'b0;
+    masks_seen = 1'b0;
     msg_start = 1'b1;
     msg_group = group;
     msg_token = token;
@@ -389,6 +401,10 @@ module crypto_tb;
           end
         end
         seen_last = plain_last;
+      end
+      if (masks_ready && !masks_seen && !msg_start) begin
+        masks_seen = 1'b1;
+        masks_edge = cycle;
       end
       if (result_valid) begin
         check(!seen_result, "second result for one message");
@@ -455,19 +471,77 @@ module crypto_tb;
     check(passed == expect_pass, $sformatf("%s: result_pass %0d, expected %0d", name, passed, expect_pass));
 
     if (encrypted && gap_percent == 0) begin
-      // Tag latency: the last block and the length block through GHASH, then the two compare stages
+      // Tag latency: the last block and the length block through GHASH, then the two compare stages,
+      // or the two compare stages after the tag or after both copies of E(K, J0), whichever is last
       int bound = (last_payload_edge + 2 * STEPS > tag_edge) ? last_payload_edge + 2 * STEPS + 2 : tag_edge + 2;
-      check(result_edge <= bound, $sformatf("%s: result at +%0d after the last payload beat", name, result_edge - last_payload_edge));
+      if (masks_edge + 2 > bound) begin
+        bound = masks_edge + 2;
+      end
+      check(masks_seen, {name, ": E(K, J0) never ready"});
+      check(result_edge <= bound, $sformatf("%s: result at +%0d after the last payload beat, +%0d after the masks",
+                                            name, result_edge - last_payload_edge, result_edge - masks_edge));
 
-      // Keystream rate, one block per 11 or 15 cycles
+      // Keystream rate, one block per 11 or 15 cycles. The two copies of E(K, J0) are computed
+      // between the first and the second counter block, so a second block that waited for them
+      // follows the first three blocks later.
       rounds = (group == 4'd9) ? 15 : 11;
       for (int i = 1; i < block_edges.size(); i++) begin
-        check(block_edges[i] - block_edges[i - 1] == rounds, $sformatf("%s: payload block %0d after %0d cycles", name, i, block_edges[i] - block_edges[i - 1]));
+        check(block_edges[i] - block_edges[i - 1] == ((i == 1 && block_edges[0] < masks_edge) ? 3 * rounds : rounds),
+              $sformatf("%s: payload block %0d after %0d cycles", name, i, block_edges[i] - block_edges[i - 1]));
       end
       $display("%s: result %0d cycles after the last payload beat, %0d cycles per block", name, result_edge - last_payload_edge,
                (block_edges.size() > 1) ? block_edges[1] - block_edges[0] : 0);
     end
 
+    wait_idle(name);
+  endtask
+
+  // A message whose first pass sent the AAD and a first payload beat of first_bytes as the
+  // whole payload, and which is then hashed again (msg_rehash) and sent whole. Only the second
+  // pass counts: its plaintext and its tag result.
+  task automatic run_rehash(
+    input string       name,
+    input logic [3:0]  group,
+    input logic [31:0] token,
+    input logic [63:0] nonce,
+    input bit          encrypted,
+    input bytes_t      aad,
+    input bytes_t      payload,
+    input int          first_bytes,
+    input logic [127:0] tag,
+    input bytes_t      plain,
+    input bit          expect_pass
+  );
+    bytes_t first;
+    int waited = 0;
+
+    for (int k = 0; k < first_bytes; k++) begin
+      first.push_back(payload[k]);
+    end
+    start_message(group, token, nonce, encrypted);
+    while (!key_done) begin
+      @(negedge clk);
+    end
+    check(key_hit, {name, ": key miss"});
+    send_beats(aad, 1'b0, 1'b1, 0);
+    send_beats(first, 1'b1, 1'b1, 0);
+    repeat (3) @(negedge clk);
+    msg_rehash = 1'b1;
+    @(negedge clk);
+    msg_rehash = 1'b0;
+    received.delete();
+    seen_last = 1'b0;
+    send_beats(aad, 1'b0, 1'b1, 0);
+    send_beats(payload, 1'b1, 1'b1, 0);
+    send_tag(tag, 0);
+    while (!seen_result && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(seen_result, {name, ": no result"});
+    check(seen_last, {name, ": no last plaintext beat"});
+    check(received == plain, {name, ": plaintext differs"});
+    check(passed == expect_pass, $sformatf("%s: result_pass %0d, expected %0d", name, passed, expect_pass));
     wait_idle(name);
   endtask
 
@@ -496,6 +570,7 @@ module crypto_tb;
     fault_copy = 0;
     msg_start = 1'b0;
     msg_abort = 1'b0;
+    msg_rehash = 1'b0;
     aad_valid = 1'b0;
     pay_valid = 1'b0;
     tag_valid = 1'b0;
@@ -549,6 +624,23 @@ module crypto_tb;
     run_message("sign-only", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, T_SIGN, p4, 1'b1, 0);
     run_message("sign-only, gaps", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, T_SIGN, p4, 1'b1, 40);
     run_message("sign-only, payload bit 3 flipped", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, flip_bit(p4, 3), T_SIGN, flip_bit(p4, 3), 1'b0, 0);
+
+    // Rehash: a first pass with a shorter payload, then the message again with the same key, H,
+    // masks and first counter block. The tag must match the second pass only.
+    begin
+      automatic bytes_t c14 = literal_bytes(512'(C3[511:400]), 14);
+      automatic bytes_t p14 = literal_bytes(512'(P3[511:400]), 14);
+      automatic bytes_t c14_256 = literal_bytes(512'(C15[511:400]), 14);
+      automatic bytes_t c16_256 = literal_bytes(512'(C15[511:384]), 16);
+      automatic bytes_t p16 = literal_bytes(512'(P3[511:384]), 16);
+      run_rehash("rehash, AES-128, 4 then 14 bytes", 4'd5, TOKEN_K3, msg_iv3, 1'b1, a4, c14, 4, T_REHASH_128, p14, 1'b1);
+      run_rehash("rehash, AES-128, 14 then 14 bytes", 4'd5, TOKEN_K3, msg_iv3, 1'b1, a4, c14, 14, T_REHASH_128, p14, 1'b1);
+      run_rehash("rehash, AES-256, 8 then 14 bytes", 4'd9, TOKEN_K3_256, msg_iv3, 1'b1, a4, c14_256, 8, T_REHASH_256, p14, 1'b1);
+      run_rehash("rehash, AES-256, 6 then 60 bytes", 4'd9, TOKEN_K3_256, msg_iv3, 1'b1, a4, c16, 6, T16, p4, 1'b1);
+      run_rehash("rehash, AES-256, 16 then 16 bytes", 4'd9, TOKEN_K3_256, msg_iv3, 1'b1, a4, c16_256, 16, T_REHASH_256_16, p16, 1'b1);
+      run_rehash("rehash, AES-128, tag of the first pass", 4'd5, TOKEN_K3, msg_iv3, 1'b1, a4, c14, 4, T_REHASH_128_FIRST, p14, 1'b0);
+      run_rehash("rehash, sign-only", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, 5, T_SIGN, p4, 1'b1);
+    end
 
     // Key misses: an unknown token, and the token of an invalid slot
     start_message(4'd9, 32'h12345678, 64'd0, 1'b1);

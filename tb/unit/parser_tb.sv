@@ -82,6 +82,7 @@ module parser_tb;
     logic         result_valid;
     logic         result_pass;
     logic         msg_abort;
+    logic         msg_rehash;
     logic         cmp_valid;
     logic         cmp_ready;
     logic [7:0]   cmp_reader;
@@ -219,6 +220,15 @@ module parser_tb;
         end
         if (!rst_n || msg_abort) begin
             crypto_state <= C_IDLE;
+        end else if (msg_rehash) begin
+            // the same message hashed again with the key it has
+            crypto_state <= C_AAD;
+            crypto_sum <= 128'd0;
+            aad_index <= 16'd0;
+            pay_index <= 16'd0;
+            hash_timer <= hash_latency;
+            stream_timer <= stream_latency;
+            beats_in_block <= 0;
         end else if (msg_start) begin
             crypto_state <= C_KEY;
             crypto_timer <= key_latency;
