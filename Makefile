@@ -12,13 +12,13 @@ SIGNOFF_CONFIG := signoff/lassen_psr.toml
 all: signoff
 
 help:
-	@echo "make test              what CI runs (model, vectors, sign-off of lock/design/bench, flow to placement, early sign-off)"
+	@echo "make test              what CI runs (model, vectors, layout throughput, sign-off of lock/design/bench, flow to placement, early sign-off)"
 	@echo "make bench             every testbench run under Verilator (build/bench)"
 	@echo "make model             the Murphi models (outside CI; installs rumur)"
 	@echo "make flow-place        synthesis, floorplan and placement (build/lassen_psr)"
 	@echo "make signoff           the whole flow to GDS, the whole sign-off and the project's own checks"
 	@echo "make check-targets     the project's own checks of the targets that sign-off does not measure"
-	@echo "make throughput-layouts  the rate of each frame layout streamed back to back (outside CI)"
+	@echo "make throughput-layouts  the rate of each frame layout streamed back to back at both GHASH digit widths"
 	@echo "make throughput-layouts-fault  that check on its bad inputs"
 	@echo "make views             hand-off views into build/views, each read back (VIEWS_RESULTS=... for a finished run)"
 

@@ -103,7 +103,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=v7_layouts",
       "+test=errors +then=event_mask",
       "+test=replay +then=v1_line_rate",
       "+test=timeout",

@@ -298,9 +298,16 @@ another case where needed.
        decrypted twice (2.82 Gb/s at worst), DataSetMessages without a reader and of size 0
        cost about 8 cycles for 4 bytes (4.47 Gb/s), and ExtendedFlags2 costs cycles without
        adding bytes to a 60-byte frame (4.95 Gb/s).
-     - Open. The interface states the layouts that fall short, and ``make throughput-layouts``
-       fails on them, so it stays outside CI until the RTL meets the rate. The restart of a
-       padded frame is the main cost.
+     - Fixed in commit 9321775. Crypto computes the first counter block ahead of the two
+       E(K, J0), so the content gives the length while the masks are computed, and a length
+       that the content or the frame end contradicts is streamed again through a rehash, which
+       keeps the key, H, the masks and the first counter block. The payload parser skips a
+       DataSetMessage without a reader by its Sizes entry, in one cycle when empty. Covered by
+       ``make throughput-layouts``, a CI step, at both GHASH digit widths: every one of the 59
+       layouts at 5 Gb/s or more, the slowest at 5.17 Gb/s, the smallest AES-256 frame at
+       5.71 Gb/s (5.22 before); the same check fails on 21 layouts of the RTL before the fix.
+       The rehash is covered by seven crypto unit cases, among them a tag of the first pass
+       that must be rejected.
 
 Closure findings from the first routed pass
 -------------------------------------------

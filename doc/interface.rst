@@ -296,7 +296,7 @@ and raises one TAG error. Messages are committed in arrival order.
 The commit is bounded. With ``GHASH_DIGIT_BITS`` = 32 and without contention, the copy bits of a
 message flip within 14 ``clk_core`` cycles after the tag's last byte leaves the FIFO. That byte
 leaves the FIFO when the parser reads the FIFO word that holds it in the pass that authenticates
-the message (a restarted message reads it again). The 14 cycles are counted from the clock edge
+the message (a message streamed again with the length from its content reads it again). The 14 cycles are counted from the clock edge
 of that read to the edge at which the copy bits change, so a word read at edge *t* has its
 message's copy bits changed at edge *t* + 14 at the latest. Without contention means that no AHB
 transfer is in progress and no earlier frame is still in the FIFO or in the pipeline. The flip
@@ -305,18 +305,22 @@ of a held reader waits for the release (see Read hold) and is not bound.
 Throughput
 ----------
 
-The receiver is built to take at least 5 Gb/s of subscribed traffic, back to back, in any
-accepted frame layout. Measured on the RTL with every layout of ``make throughput-layouts``, it
-does so for most layouts (5.22 Gb/s for the smallest AES-256 frame, 5.06 Gb/s for two
-keep-alives) but not for three kinds, where ``s_axis_tready`` holds the switch back:
+The receiver takes at least 5 Gb/s of subscribed traffic, back to back, in any accepted frame
+layout, with either GHASH digit width (32 or 64 bits). ``make throughput-layouts`` streams each of
+59 accepted layouts (one to sixteen DataSetMessages, key frames and keep-alives, AES-128, AES-256
+and signed only, 802.1Q tags, every optional header field, padded 60- and 64-byte frames whose
+DataSetMessage is not the usual one, and DataSetMessages without a reader) back to back on the
+RTL at both widths, and fails on any layout under 5 Gb/s. On the RTL of release 1.4 every layout
+passes at both widths: the slowest is 5.17 Gb/s (eight keep-alives, 115 bytes) and the smallest
+AES-256 frame takes 5.71 Gb/s. ``s_axis_tready`` holds the switch back only while a frame waits
+for the one before it.
 
-- a frame of 60 bytes, or of 64 bytes with an 802.1Q tag, whose single DataSetMessage is not the
-  one that the receiver guesses for a frame that may be padded (a key frame with a 3-byte
-  header, or a keep-alive where that cannot fit), since the message is decrypted a second time
-  once its content says otherwise (2.82 Gb/s at worst, with AES-256);
-- a frame with DataSetMessages that have no reader and a size of 0 (4.47 Gb/s at worst);
-- a 60-byte frame with ExtendedFlags2 and another optional header field, or with two
-  keep-alives (4.95 Gb/s at worst).
+A frame of 60 bytes, or of 64 bytes with an 802.1Q tag, may end in padding, so its payload
+length is known only from the decrypted DataSetMessage header. The receiver first streams the
+usual layout (a key frame with a 3-byte header, or a keep-alive where that cannot fit); when the
+content says otherwise, the message is streamed once more with the content's length, and only
+that second pass is authenticated. The second pass keeps the key and the AES blocks already
+computed, so it costs no rate.
 
 Process image
 -------------

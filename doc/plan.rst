@@ -196,8 +196,8 @@ The copy bits flip within 14 core cycles after the tag's last byte leaves the FI
 ``GHASH_DIGIT_BITS`` = 32 and without AHB contention, for any number of DataSetMessages up to
 16. The last ciphertext block and the length block take 2 x 128 / 32 = 8 cycles in GHASH, the
 two tag compares 2, and the flip 1, which is 11 cycles and leaves 3 of margin. The sequence
-compares were made while the headers were decrypted, and both E(K, J0) values before the first
-counter block, so nothing else waits for the tag. A sign-only payload is not paced by the
+compares were made while the headers were decrypted, and the word that holds the tag's last byte
+is read only once both E(K, J0) values are in, so nothing else waits for the tag. A sign-only payload is not paced by the
 keystream, so the word that holds the tag's last byte stays in the FIFO until both E(K, J0) are
 in, and so does a frame's last word, whose length and flags are read from the head of the
 FIFO.
@@ -213,6 +213,20 @@ smallest secured AES-256 frame of 60 bytes, at the 5 Gb/s of subscribed traffic,
 for all of it: 3 x 15 + 15 = 60 cycles in the engine, and the rest for the header pass, the
 lookups and the commit. The testbench measures the three figures (cycles per block with 128-
 and 256-bit keys from the difference of two message lengths, and the smallest-frame rate).
+
+The engine computes H, then the first counter block, then the two E(K, J0), then the further
+counter blocks. The first payload block is so decrypted while the masks are computed, and its
+DataSetMessage header gives the payload length early; the later blocks come when they would
+with the masks first, since the engine is busy throughout. A 60-byte frame (64 with an 802.1Q
+tag) may end in padding, so its payload length is planned as the usual layout (a key frame with
+a 3-byte header, or a keep-alive) and checked by the decrypted header. When the header says
+otherwise, the frame is read again from the FIFO and crypto hashes it again from the AAD (a
+rehash) with the same key, H, masks and first counter block, which such a payload alone uses;
+this lies inside the time the masks take. A DataSetMessage without a reader is skipped by its
+Sizes entry without reading its header, in one cycle when empty. ``make throughput-layouts``
+streams 59 accepted layouts back to back on the RTL at both digit widths and fails on any under
+5 Gb/s; on the RTL of release 1.4 the slowest is 5.17 Gb/s and the smallest AES-256 frame
+5.71 Gb/s.
 
 GHASH digit width
 ~~~~~~~~~~~~~~~~~

@@ -262,6 +262,16 @@ class Driver:
             self.case.read(ADDRESS_COMMITTED + 8 * word)
 
 
+class RawMessage:
+    """A DataSetMessage of a writer that this receiver does not subscribe, whose bytes are never parsed."""
+
+    def __init__(self, data):
+        self.data = data
+
+    def encode(self):
+        return self.data
+
+
 def tagged(frame, control=0x2005):
     """The frame as a switch forwards it after inserting an 802.1Q tag."""
     return frame[:12] + ETHERTYPE_VLAN.to_bytes(2, "big") + control.to_bytes(2, "big") + frame[12:]
@@ -1859,6 +1869,81 @@ def case_reset_sw_after_tag():
     return case
 
 
+def case_v7_layouts():
+    """Layouts of design review V7, each checked by the model: padded 60- and 64-byte frames whose
+    DataSetMessage is not the layout first planned, so that the message is streamed again with the
+    length from its content (AES-256, AES-128, signed only, tagged, back to back), the same with a
+    wrong Signature byte or payload byte (TAG), and frames with DataSetMessages without a reader,
+    empty or not, before, between and after the ones with a reader."""
+    case = Case("v7_layouts")
+    driver = Driver(case, 19)
+    driver.start()
+    driver.load_group(0, (0x70, 0x71, None), bits=256)
+    driver.load_group(1, (0x72, 0x73, None), bits=128)
+    wide = driver.publisher(0, 0x21, 40, group=0)
+    narrow = driver.publisher(0, 0x22, 41, group=1)
+    one = driver.add_reader(0, wide, 1, 1, 0)
+    two = driver.add_reader(1, wide, 2, 2, 1)
+    short = driver.add_reader(2, narrow, 3, 1, 2)
+    eight = driver.add_reader(3, wide, 4, 8, 3)
+    three = driver.add_reader(4, wide, 5, 3, 4)
+    case.settle()
+
+    def padded(frame, length=60):
+        if len(frame) != length or driver.layout["signature_end"] + length - 60 >= length:
+            raise GeneratorError(f"the frame is not a padded {length}-byte frame")
+        return frame
+
+    def unmatched(index, size):
+        return 0x8000 + index, RawMessage(bytes([0x89, KEEP_ALIVE, 0x01, 0x00])[:size])
+
+    # padded frames, back to back, then one at a time
+    for settle in (False, True):
+        driver.commit(padded(driver.frame(wide, [driver.key_frame(one, status=0)])), [0])
+        driver.commit(padded(driver.frame(wide, [driver.key_frame(one, message_type=0)])), [0])
+        driver.quiet(padded(driver.frame(wide, [driver.keep_alive(two)])))
+        driver.commit(padded(driver.frame(narrow, [driver.key_frame(short, status=0)])), [2])
+        driver.commit(padded(driver.frame(wide, [driver.key_frame(one, status=0)], encrypted=False)), [0])
+        driver.commit(padded(tagged(driver.frame(wide, [driver.key_frame(one, status=0)])), 64), [0])
+        if settle:
+            case.settle()
+    case.settle()
+
+    # the same with one bit wrong in the Signature or in the body's encrypted byte
+    for flipped in ("signature", "body"):
+        for publisher, writer in ((wide, one), (narrow, short)):
+            frame = bytearray(padded(driver.frame(publisher, [driver.key_frame(writer, status=0)])))
+            end = driver.layout["signature_end"]
+            frame[end - 1 if flipped == "signature" else end - 17] ^= 0x10
+            driver.reject(bytes(frame), TAG)
+            case.settle()
+            driver.commit(driver.frame(publisher, [driver.key_frame(writer, status=0)]), [writer.reader])
+            case.settle()
+
+    # DataSetMessages without a reader, empty or of 2 and 4 bytes, in every position
+    driver.commit(driver.frame(wide, [driver.key_frame(one), unmatched(0, 0), driver.key_frame(two),
+                                      unmatched(1, 4), unmatched(2, 0)]), [0, 1])
+    driver.commit(driver.frame(wide, [driver.key_frame(one)] + [unmatched(k, 0) for k in range(15)]), [0])
+    driver.commit(driver.frame(wide, [unmatched(k, 0) for k in range(15)] + [driver.key_frame(eight)]), [3])
+    driver.commit(driver.frame(wide, [unmatched(0, 4), driver.key_frame(three), unmatched(1, 2),
+                                      driver.key_frame(one)]), [4, 0])
+    driver.quiet(driver.frame(wide, [driver.keep_alive(two), unmatched(0, 0), unmatched(1, 0)]))
+    driver.commit(driver.frame(narrow, [driver.key_frame(short)] + [unmatched(k, 0) for k in range(3)]), [2])
+    driver.commit(driver.frame(wide, [driver.key_frame(one), unmatched(0, 0)], encrypted=False), [0])
+    case.settle()
+    frame = bytearray(driver.frame(wide, [unmatched(0, 4), driver.key_frame(three), unmatched(1, 0),
+                                          driver.key_frame(one)]))
+    frame[driver.layout["signature_end"] - 1] ^= 0x01
+    driver.reject(bytes(frame), TAG)
+    case.settle()
+
+    for writer in (one, two, short, eight, three):
+        driver.held_read(writer.reader)
+    case.check_counts()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1881,6 +1966,7 @@ CASES = {
     "cut_skipped_field": case_cut_skipped_field,
     "length_after_signature": case_length_after_signature,
     "reset_sw_after_tag": case_reset_sw_after_tag,
+    "v7_layouts": case_v7_layouts,
 }
 
 

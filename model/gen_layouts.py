@@ -9,7 +9,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.bench import HEADER_LINE, Case, GeneratorError
-from model.gen_cases import Driver, tagged
+from model.gen_cases import Driver, RawMessage, tagged
 from model.uadp import KEEP_ALIVE
 
 FRAMES = 72
@@ -60,16 +60,6 @@ UNMATCHED_MESSAGE = bytes([0x89, KEEP_ALIVE, 0x01, 0x00])
 #                           frame as built, so the block drops every frame that the model accepts
 KNOWN = {"key", "count", "message", "body", "publisher", "tag", "signed", "header", "fields", "unmatched",
          "unmatched_bytes", "fault"}
-
-
-class RawMessage:
-    """A DataSetMessage of a writer that this receiver does not subscribe, whose bytes are never parsed."""
-
-    def __init__(self, data):
-        self.data = data
-
-    def encode(self):
-        return self.data
 
 
 class PayloadFaultCase(Case):

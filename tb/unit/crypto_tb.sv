@@ -497,8 +497,8 @@ module crypto_tb;
   endtask
 
   // A message whose first pass sent the AAD and a first payload beat of first_bytes as the
-  // whole payload, and which is then hashed again (msg_rehash) and sent whole. Only the second
-  // pass counts: its plaintext and its tag result.
+  // whole payload, and which is then hashed again (msg_rehash, wait_cycles after that beat) and
+  // sent whole. Only the second pass counts: its plaintext and its tag result.
   task automatic run_rehash(
     input string       name,
     input logic [3:0]  group,
@@ -510,7 +510,8 @@ module crypto_tb;
     input int          first_bytes,
     input logic [127:0] tag,
     input bytes_t      plain,
-    input bit          expect_pass
+    input bit          expect_pass,
+    input int          wait_cycles = 3
   );
     bytes_t first;
     int waited = 0;
@@ -525,7 +526,7 @@ module crypto_tb;
     check(key_hit, {name, ": key miss"});
     send_beats(aad, 1'b0, 1'b1, 0);
     send_beats(first, 1'b1, 1'b1, 0);
-    repeat (3) @(negedge clk);
+    repeat (wait_cycles) @(negedge clk);
     msg_rehash = 1'b1;
     @(negedge clk);
     msg_rehash = 1'b0;
@@ -640,6 +641,9 @@ module crypto_tb;
       run_rehash("rehash, AES-256, 16 then 16 bytes", 4'd9, TOKEN_K3_256, msg_iv3, 1'b1, a4, c16_256, 16, T_REHASH_256_16, p16, 1'b1);
       run_rehash("rehash, AES-128, tag of the first pass", 4'd5, TOKEN_K3, msg_iv3, 1'b1, a4, c14, 4, T_REHASH_128_FIRST, p14, 1'b0);
       run_rehash("rehash, sign-only", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, 5, T_SIGN, p4, 1'b1);
+      // at once after the first pass, while its last block still waits in the packer
+      run_rehash("rehash at once, AES-128", 4'd5, TOKEN_K3, msg_iv3, 1'b1, a4, c14, 4, T_REHASH_128, p14, 1'b1, 0);
+      run_rehash("rehash at once, sign-only", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, 5, T_SIGN, p4, 1'b1, 0);
     end
 
     // Key misses: an unknown token, and the token of an invalid slot
