@@ -222,7 +222,13 @@ module crypto #(
     end else if (engine_start) begin
       engine_job_q <= next_job_q;
       case (next_job_q)
-        JOB_HASH_KEY: next_job_q <= encrypted_q ? JOB_KEYSTREAM : JOB_MASK_A;
+        JOB_HASH_KEY: begin
+          if (encrypted_q) begin
+            next_job_q <= JOB_KEYSTREAM;
+          end else begin
+            next_job_q <= JOB_MASK_A;
+          end
+        end
         JOB_KEYSTREAM: begin
           if (!masks_queued_q) begin
             next_job_q <= JOB_MASK_A;
@@ -233,7 +239,13 @@ module crypto #(
           next_job_q <= JOB_MASK_B;
           masks_queued_q <= 1'b1;
         end
-        JOB_MASK_B: next_job_q <= encrypted_q ? JOB_KEYSTREAM : JOB_NONE;
+        JOB_MASK_B: begin
+          if (encrypted_q) begin
+            next_job_q <= JOB_KEYSTREAM;
+          end else begin
+            next_job_q <= JOB_NONE;
+          end
+        end
         default: next_job_q <= next_job_q;
       endcase
     end else if (deliver) begin
