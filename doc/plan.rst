@@ -197,10 +197,8 @@ The copy bits flip within 14 core cycles after the tag's last byte leaves the FI
 16. The last ciphertext block and the length block take 2 x 128 / 32 = 8 cycles in GHASH, the
 two tag compares 2, and the flip 1, which is 11 cycles and leaves 3 of margin. The sequence
 compares were made while the headers were decrypted, and the word that holds the tag's last byte
-is read only once both E(K, J0) values are in, so nothing else waits for the tag. A sign-only payload is not paced by the
-keystream, so the word that holds the tag's last byte stays in the FIFO until both E(K, J0) are
-in, and so does a frame's last word, whose length and flags are read from the head of the
-FIFO.
+stays in the FIFO until both E(K, J0) values are in, so nothing else waits for the tag. So does a
+frame's last word, whose length and flags are read from the head of the FIFO.
 
 Throughput
 ~~~~~~~~~~
@@ -983,6 +981,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a detailed route on 12 threads
      - 10 steps passed, 19 min 22 s
      - 16 min 13 s
+   * - e17726e (the RTL of release 1.4, with the layout throughput check and its fault run)
+     - 3, 3
+     - beside a placement and detailed route on 12 threads
+     - 12 steps passed, 18 min 43 s (the two throughput steps 72 s)
+     - 14 min 20 s
 
 Error event mask
 ----------------
