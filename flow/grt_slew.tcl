@@ -8,10 +8,21 @@
 # extracted wires against the Liberty limit of 320 ps: up to 14.2% more. The
 # ECO changes flavors only, so it could not repair drivers that were already
 # SLVT. The resizer therefore repairs slew here once more against a limit
-# 15% below Liberty's, then setup and hold with the stage's margins, and the
+# below Liberty's, then setup and hold with the stage's margins, and the
 # route guides are written again for the detailed router.
+#
+# The margin was 15% up to run 27, where the routed wires of the placement's
+# high-fanout buffer nets took their far loads further over the global
+# route's estimate (the same nets with the global route's parasitics against
+# the sign-off's extraction, both at SS): net9150, 91 loads behind a BUFx10,
+# 258.9 to 338.0 ps (+31%); net12559, 104 loads, 251.1 to 322.0 ps (+28%);
+# net12763, 58 loads, 230.0 to 317.5 ps (+38%, its driver a slower flavor
+# after the threshold-voltage recovery). Two of them stayed over 320 ps after
+# the ECO, which can only change flavors, and sign-off's electrical check
+# failed with 36 pins over. A margin of 30% (224 ps) takes every net of those
+# three into the repair.
 
-set grt_slew_margin 15
+set grt_slew_margin 30
 
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -95,9 +95,12 @@ reason = "outside pin into a two-flop synchronizer and an edge detector on clk_c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hostif.u_ahb_slave.req_toggle", "u_hostif.u_host_regs.ack_toggle", "u_ingress.u_write.write_gray", "u_ingress.u_write.write_pointer[5]", "u_ingress.u_read.read_gray"]
+from = ["u_hostif.u_ahb_slave.req_toggle", "u_hostif.u_host_regs.ack_toggle", "u_ingress.u_write.write_*", "u_ingress.u_read.read_gray"]
 gated_by = ["u_sw_rst_sw.sync_q", "u_sw_rst_core.sync_q", "u_core_rst_core.sync_q", "u_core_rst_sw.sync_q"]
-reason = "AHB request and acknowledge toggles and the FIFO's Gray pointers into two-flop synchronizers, cleared by the combined FIFO resets"
+# The write pointer's top bit equals its Gray code's top bit, and synthesis
+# keeps one register of the two under either name (write_pointer[5] up to run
+# 26, write_gray[5] in run 27), so the write side is named by its prefix.
+reason = "AHB request and acknowledge toggles and the FIFO's Gray pointers (the write pointer's top bit, which equals its Gray bit, under either register name) into two-flop synchronizers, cleared by the combined FIFO resets"
 
 [[crossing]]
 scheme = "qualified"
