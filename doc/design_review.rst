@@ -259,6 +259,15 @@ another case where needed.
        at 1 in ``align_feed``) also feeds the aligner while the words behind an early tag word
        are read past it, which appends words behind the tag that nothing reads before the next
        flush.
+       On run 27's RTL (commit e17726e, sign-off's ``mutants``) the scores are 27 of 30 and 16
+       of 20 in control, and the survivors are mutants 3, 14, 21, 92, 97, 99 and 103: the same
+       places as run 26's under new numbers, with the ``!rd_rewind`` mutant (now 14) no longer
+       set aside by sign-off's rule, which proved no mutant equivalent on this RTL. It is still
+       equivalent by the RTL: ``rd_rewind`` is set only together with ``state <= KEY`` (after
+       the reader lookup and in RETRY, the length retry that now rehashes) and cleared in the
+       next cycle, so it is high only in a cycle whose state is KEY. There ``take_allowed`` is 0,
+       so ``rd_take`` is 0 and the state is neither HEADER nor STREAM, and ``frame_end_seen`` is
+       0 with or without the term.
    * - V4
      - A frame that ends inside a header field that the parser skips (DataSetClassId, Timestamp,
        PicoSeconds) stopped the receiver for good, for example a 20-byte frame cut in its
