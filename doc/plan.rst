@@ -441,8 +441,8 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 26 ("The whole flow with EVENT_MASK and the receiver
-mends"), from its final database with the flow's extracted parasitics and against
+The realized offsets below are those of run 28 ("The whole flow with the throughput mends and
+the wider slew margin"), from its final database with the flow's extracted parasitics and against
 ``flow/skew_schedule.txt``. ``make views`` writes this table (``scripts/views/skew_table.tcl``,
 from the clock check at SS and FF) into ``build/views/skew_schedule.rst``, and it is copied
 here. Offsets are in ps against the mean arrival at the unscheduled ``clk_core`` flops, and only
@@ -458,80 +458,81 @@ SS is held to the plan.
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -77.7
-     - -46.5
-     - +2.3
+     - -77.9
+     - -46.7
+     - +2.1
    * - ``writer_state``
      - -80
-     - -82.1
-     - -52.2
-     - -2.1
+     - -82.5
+     - -53.5
+     - -2.5
    * - ``image0``
      - -80
-     - -72.6
-     - -44.0
-     - +7.4
+     - -67.1
+     - -40.2
+     - +12.9
    * - ``image1``
      - -80
-     - -81.0
-     - -51.5
-     - -1.0
+     - -76.9
+     - -49.0
+     - +3.1
    * - ``image2``
      - -80
-     - -70.1
-     - -46.5
-     - +9.9
+     - -80.3
+     - -51.9
+     - -0.3
    * - ``image3``
      - -80
-     - -70.4
-     - -46.8
-     - +9.6
+     - -80.6
+     - -52.0
+     - -0.6
    * - ``hash_way0``
      - -40
-     - -32.9
-     - -18.0
-     - +7.1
+     - -33.1
+     - -18.3
+     - +6.9
    * - ``hash_way1``
      - -40
-     - -40.5
-     - -26.4
-     - -0.5
+     - -36.9
+     - -22.8
+     - +3.1
    * - ``reader_cfg``
      - -40
-     - -51.4
-     - -33.7
-     - -11.4
+     - -47.0
+     - -25.6
+     - -7.0
    * - ``fifo_lo``
      - 0
-     - +8.5
-     - +3.4
-     - +8.5
+     - +7.1
+     - +0.1
+     - +7.1
    * - ``fifo_hi``
      - 0
-     - +10.1
-     - +19.9
-     - +10.1
+     - -1.5
+     - -5.3
+     - -1.5
    * - ``aes_loop``
      - 0
-     - +1.4
-     - +3.9
-     - +1.4
+     - -4.5
+     - -1.6
+     - -4.5
    * - ``ghash_loop``
      - 0
-     - -1.2
-     - +2.5
-     - -1.2
+     - -5.2
+     - -1.8
+     - -5.2
    * - ``writer_loop``
      - 0
-     - -6.9
-     - -5.7
-     - -6.9
+     - -4.4
+     - -4.8
+     - -4.4
 
-In run 26 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
-``reader_cfg`` at -11.4 ps. The ECO stage swapped the delay cells of eight SRAM branches to
-another flavor to bring them nearer the plan (``fifo_hi`` from +22.4 to +10.0 ps by the stage's
-own measure). The flops outside the schedule see this insertion delay and skew in the same run,
-within the 350 ps for every clock and the 80 ps of skew for ``clk_core``:
+In run 28 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
+``image0`` at +12.9 ps. The ECO stage swapped the delay cells of two SRAM branches to another
+flavor to bring them nearer the plan (``fifo_lo`` from +11.1 to +7.1 ps and ``hash_way0`` from
++11.0 to +6.9 ps by the stage's own measure). The flops outside the schedule see this insertion
+delay and skew in the same run, within the 350 ps for every clock and the 80 ps of skew for
+``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -543,23 +544,23 @@ within the 350 ps for every clock and the 80 ps of skew for ``clk_core``:
      - insertion at FF (ps)
      - skew at FF (ps)
    * - ``clk_core``
-     - 10171
-     - 262.8 to 317.0
-     - 54.2
-     - 164.6 to 218.0
-     - 53.4
+     - 10180
+     - 262.2 to 318.1
+     - 55.9
+     - 163.4 to 210.9
+     - 47.5
    * - ``clk_sw``
      - 29
-     - 114.7 to 115.9
+     - 112.2 to 113.4
      - 1.2
-     - 70.2 to 71.5
-     - 1.3
+     - 68.4 to 69.6
+     - 1.2
    * - ``hclk``
      - 155
-     - 172.3 to 184.6
-     - 12.3
-     - 109.9 to 120.2
-     - 10.3
+     - 158.5 to 167.7
+     - 9.2
+     - 101.6 to 110.5
+     - 8.9
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
 
@@ -631,10 +632,13 @@ transfers. The check prints both loads. It fails when the full-load window is mo
 5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
 stream beat or no AHB transfer. Macro power is left out of both.
 
-On run 26's final database, with the flow's extracted parasitics, the check measures 2.949 mW
-idle against 13.489 mW at full load, which is 21.9% and over the limit. A breakdown of the same
-idle window by cell class and clock tree part, made for this analysis and not part of the check,
-gives the rest of this paragraph. Leakage is 1.06 mW of the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
+On run 28's final database, with the flow's extracted parasitics, the check measures 3.045 mW
+idle against 13.996 mW at full load, which is 21.8% and over the limit; leakage is 1.22 mW of
+the idle figure by the check's own report (0.30 mW in flops, 0.77 mW in logic, 0.15 mW in the
+clock tree), with 6.3% of the cells in SLVT. On run 26's database the check measured 2.949 mW
+against 13.489 mW (21.9%). A breakdown of run 26's idle window by cell class and clock tree
+part, made for this analysis and not part of the check, gives the rest of this paragraph; it
+was not made again on run 28. Leakage is 1.06 mW of the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
 all LVT. The clock of hostif's 418 ungated core-side registers draws 0.86 mW with their share
 of the ``clk_core`` trunk, that of the ingress read side's 251 registers 0.47 mW, the trunk's
 dummy loads 0.14 mW, and ``hclk`` with hostif's bus-side registers 0.20 mW. Frames with 256-bit
@@ -986,6 +990,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a placement and detailed route on 12 threads
      - 12 steps passed, 18 min 43 s (the two throughput steps 72 s)
      - 14 min 20 s
+   * - 13f2ef5 (the RTL of release 1.4, with the global-route slew margin and the crossing list)
+     - 3, 3
+     - beside a detailed route on 12 threads
+     - 12 steps passed, 19 min 51 s (the two throughput steps 64 s)
+     - 16 min 59 s
 
 Error event mask
 ----------------

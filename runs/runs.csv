@@ -24,3 +24,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 25-event-mask-eco-rebuild,2026-12-29,1694ab4 (ECO scripts) on run 12's database,"make eco-flow again into an empty folder: final database, DEF, netlist and routed-net list byte for byte equal to run 24's; SPEF differs in its date line, GDS in 1,482 bytes not read further; not signed off again",not timed,not timed,not timed,0,0 routing by the router,12333,"93,350 + 170 standard cells",24-event-mask-eco.rst
 26-receiver-mends,2026-12-30,f84b51d (RTL); flow of release 1.1,"GDS and the whole sign-off by make signoff (SIGNOFF PASS); check-idle-power fails at 21.9% against the 5 Gb/s full load; release 1.3",+9.3 (sign-off),0.0 (sign-off),func +11.2; shift +11.2,0,"0 routing; sign-off drc and lvs pass",12286,"86,019 after synthesis; 93,256 placed",26-receiver-mends.rst
 27-throughput,2026-12-30,e17726e (RTL); flow of release 1.3,"GDS and the whole sign-off: SIGNOFF FAIL, electrical (36 load pins of two placement buffer nets over 320 ps at SS) and crossings (the FIFO write pointer's top register renamed by synthesis); not released",+10.3 (sign-off),0.0 (sign-off),func +12.2; shift +12.1,0,"0 routing; sign-off drc and lvs pass",12249,"86,343 after synthesis; 92,808 placed",27-throughput.rst
+28-throughput-slew,2026-12-30,e17726e (RTL) with 2cecd1c (global-route slew margin 30%; crossing list),"run 27 again from the global route: GDS and the whole sign-off by make signoff (SIGNOFF PASS, and the release run SIGNOFF PASS with 29); check-idle-power fails at 21.8%; release 1.4",+10.2 (sign-off),0.0 (sign-off),func +11.2; shift +11.2,0,"0 routing; sign-off drc and lvs pass",12264,"86,343 after synthesis; 92,868 placed",28-throughput-slew.rst

@@ -5,10 +5,11 @@ the frames that the switch forwards on a 64-bit AXI4-Stream port, authenticates 
 with AES-GCM (128- and 256-bit keys), rejects replayed DataSetMessages, and writes their contents
 into a double-buffered 4 KB process image that the CPU reads over AHB-Lite, with commit, timeout
 and error events on a 32-bit valid/ready port. It is one flat block in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with 11 SRAMs. Release 1.3 is a new run of the whole flow (run 26) on RTL that
-holds the error event mask (EVENT_MASK) and the mends of three receiver faults.
+0.63 V, 100 C) with 11 SRAMs. Release 1.4 is a new run of the flow (run 28) on RTL that
+streams every accepted frame layout at 5 Gb/s or more (design review V7), with a wider slew
+margin after the global route.
 
-<img src="runs/26-receiver-mends.png" width="360" alt="Release 1.3's placement (run 26), SRAMs in blue">
+<img src="runs/28-throughput.png" width="360" alt="Release 1.4's placement (run 28), SRAMs in blue">
 
 ## Releases
 
@@ -18,63 +19,74 @@ holds the error event mask (EVENT_MASK) and the mends of three receiver faults.
 | 1.1 | 1f6d532 | `release-1.1` | run 12 (runs/12-slew-margin), rebuilt byte for byte as run 13 | signed off |
 | 1.2 | the tag | `release-1.2` | run 16, EVENT_MASK as an ECO on run 12's database | not signed off (`nets_rerouted` 717 against 600, `equiv` open on a tool row); replaced |
 | 1.2.1 | fa6cbc8 | `release-1.2.1` | run 24, the same ECO with the wires kept through the global route | `SIGNOFF OPEN` on `equiv`'s tool row; replaced |
-| 1.3 | the tag | `release-1.3` | run 26 (runs/26-receiver-mends), the whole flow on the RTL with EVENT_MASK and the three receiver mends | `SIGNOFF PASS`; two targets that sign-off does not measure are missed (idle power, throughput of some frame layouts) |
+| 1.3 | 01f309e | `release-1.3` | run 26 (runs/26-receiver-mends), the whole flow on the RTL with EVENT_MASK and the three receiver mends | `SIGNOFF PASS`; two targets that sign-off does not measure are missed (idle power, throughput of some frame layouts); replaced |
+| 1.4 | the tag | `release-1.4` | run 28 (runs/28-throughput-slew), the flow on the RTL with the throughput mends, from the global route with a 30% slew margin | `SIGNOFF PASS`; idle power, which sign-off does not measure, is missed |
 
-Release 1.3's sign-off ends in `SIGNOFF PASS lassen_psr: 28 passed` (run 26, `make signoff`),
+Release 1.4's sign-off ends in `SIGNOFF PASS lassen_psr: 28 passed` (run 28, `make signoff`),
 with `equiv` proving every register of the final netlist against the synthesis, and its release
-run (`--release`) in `SIGNOFF PASS lassen_psr: 29 passed`. The project's
-own checks pass except idle power, and the layout throughput check fails on the RTL. Both are
-listed in `signoff/pending` under keys of the project's own, so they do not enter sign-off's
-verdict.
+run (`--release`) in `SIGNOFF PASS lassen_psr: 29 passed`. The project's own checks pass except
+idle power, which is listed in `signoff/pending` under a key of the project's own, so it does
+not enter sign-off's verdict. Run 27, the same RTL with release 1.3's flow, failed sign-off on
+signal slew and on a register name in the crossing list (runs/27-throughput); run 28 is its
+flow again from the global route with both mended.
 
 The ECO of releases 1.2 and 1.2.1 is no longer built. Its scripts, patches and sign-off
 configuration stay in `eco/` and run at commit fa6cbc8, and runs/14 to runs/25 record them.
 
 ## Targets
 
-The figures are those of run 26 with sign-off's parasitics, except where a row names the RTL.
+The figures are those of run 28 with sign-off's parasitics, except where a row names the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +9.3 ps at SS in func (`u_hostif.u_host_regs.op_addr_q[3]` to `resp_rdata[27]`) | run 26 |
-| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | run 26 |
-| AES rate | at most 11 (128-bit) and 15 (256-bit) core cycles per block | 11.00 and 15.00 | sign-off `bench`, run 26 |
-| throughput | at least 5 Gb/s of subscribed traffic in any accepted frame layout | **missed**: 5.22 Gb/s for the smallest AES-256 frame, but 21 of 59 layouts fall short, the slowest at 2.82 Gb/s (a padded 60-byte frame whose message restarts) | sign-off `bench`; `make throughput-layouts` on the RTL |
+| clock | 1.0 ns at SS | met in func and shift at SS, TT and FF; worst +10.2 ps at SS in func (`u_core_rst_core.rst_n` to `u_events_gate.u_icg/ENA`) | run 28 |
+| other clocks | clk_sw 3.2 ns, hclk 2.0 ns | met | run 28 |
+| AES rate | at most 11 (128-bit) and 15 (256-bit) core cycles per block | 11.00 and 15.00 | sign-off `bench`, run 28 |
+| throughput | at least 5 Gb/s of subscribed traffic in any accepted frame layout | met on every one of the 59 layouts of `make throughput-layouts` at GHASH_DIGIT_BITS 32 and 64, the slowest 5.17 Gb/s (`keep_alives_8`); 5.71 Gb/s for the smallest AES-256 frame | `make throughput-layouts` on the RTL of e17726e (a CI step); sign-off `bench`, run 28 |
 | image commit | 14 cycles after the tag leaves the FIFO | 11 cycles at worst over every message of sign-off's twelve runs; the assertion in `message_control` checks every message | `make bench` (FIGURE `commit_flip_cycles`) |
-| error mask | EVENT_MASK as specified in the interface document | bench cases on RTL and sign-off `gatesim` on run 26's netlist pass | run 26 |
-| receiver faults | no frame stops the receiver; rst_sw_n drops only the frame being read | `cut_skipped_field`, `length_after_signature` and `reset_sw_after_tag` pass on RTL and in `gatesim` | run 26 |
-| size | about 50,000 cells (estimate) | 86,019 after synthesis, 100,000 allowed; 93,256 cells placed | run 26 |
-| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 228.98 x 164.63 um, 37,697 um2 | run 26 |
-| SLVT share | at most 28% of cells | 4.8% | run 26, `check-vt` |
-| hold | closed at SS and FF | met in both modes at every corner, worst +11.2 ps at FF | run 26 |
-| core skew, insertion | 80 ps, 350 ps | 54.2 ps and 317.0 ps at SS; 53.4 ps and 218.0 ps at FF | run 26, `check-clocks` |
-| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS, the widest `reader_cfg` at -11.4 ps | run 26, `check-clocks` |
-| clock slew | sign-off's limits | worst 39.7 ps against 60 | run 26, sign-off `clocks` |
-| hold buffers | under 10% of cell area | 5.58% | run 26, `check-hold-buffers` |
-| idle power | at most 15% of full load (5 Gb/s with the same AHB polling) | **missed**: 21.9% at SS (2.949 mW against 13.489 mW) | run 26, `check-idle-power` |
-| static IR drop | 3% per rail | 2.36%, on the workload's 81.6 mW at TT | run 26, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | pass | run 26 |
-| scan | eight chains, every flop | eight chains of 1,365 and 1,366 flops; flush passes | run 26, `check-scan-flush` |
-| four-state check | no control output unknown after reset | passes | `make x-check` on run 26's RTL |
-| testbench coverage | 90% of lines and branches | 97.59% of lines, 96.76% of branches | sign-off `coverage`, run 26 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 26 |
+| error mask | EVENT_MASK as specified in the interface document | bench cases on RTL and sign-off `gatesim` on run 28's netlist pass | run 28 |
+| receiver faults | no frame stops the receiver; rst_sw_n drops only the frame being read | `cut_skipped_field`, `length_after_signature`, `reset_sw_after_tag` and `v7_layouts` pass on RTL and in `gatesim` | run 28 |
+| size | about 50,000 cells (estimate) | 86,343 after synthesis, 100,000 allowed; 92,868 cells placed | run 28 |
+| outline | 1.4:1 at 54% starting utilization, die at most 38,000 um2 | 229.11 x 164.73 um, 37,742 um2 | run 28 |
+| SLVT share | at most 28% of cells | 6.3% | run 28, `check-vt` |
+| hold | closed at SS and FF | met in both modes at every corner, worst +11.2 ps at FF | run 28 |
+| core skew, insertion | 80 ps, 350 ps | 55.9 ps and 318.1 ps at SS; 47.5 ps and 210.9 ps at FF | run 28, `check-clocks` |
+| scheduled offsets | within 120 ps, realized within 20 ps | all 14 groups within 20 ps at SS, the widest `image0` at +12.9 ps | run 28, `check-clocks` |
+| clock slew | sign-off's limits | worst 27.9 ps against 60 | run 28, sign-off `clocks` |
+| signal slew | Liberty's 320 ps | worst 316.2 ps at SS | run 28, sign-off `electrical` |
+| hold buffers | under 10% of cell area | 5.14% | run 28, `check-hold-buffers` |
+| idle power | at most 15% of full load (5 Gb/s with the same AHB polling) | **missed**: 21.8% at SS (3.045 mW against 13.996 mW) | run 28, `check-idle-power` |
+| static IR drop | 3% per rail | 2.35%, on the workload's 84.1 mW at TT | run 28, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | pass | run 28 |
+| scan | eight chains, every flop | eight chains of 1,366 and 1,367 flops; flush passes | run 28, `check-scan-flush` |
+| four-state check | no control output unknown after reset | passes | `make x-check` on the RTL of e17726e |
+| testbench coverage | 90% of lines and branches | 97.60% of lines, 96.73% of branches | sign-off `coverage`, run 28 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20; the survivors are explained in the design review (V3) | sign-off `mutants`, run 28 |
 
 ## Open
 
-- Idle power is 21.9% of the full load at 5 Gb/s, over the 15% limit. Leakage (1.06 mW) and
-  the clock of the ungated hostif and ingress read-side registers with their share of the
-  `clk_core` trunk (about 1.3 mW) make most of the idle figure. Clock gates for those registers
-  would meet it by estimate, and need an RTL and clock-tree change and a new layout
-  (`signoff/pending`, `targets:idle_power`).
-- 21 of the 59 frame layouts of `make throughput-layouts` stream under 5 Gb/s on the RTL (design
-  review V7, `signoff/pending`, `targets:throughput_layouts`). The check stays outside CI while
-  it fails.
+- Idle power is 21.8% of the full load at 5 Gb/s, over the 15% limit (run 28). Leakage (1.22
+  mW) and the clock of the ungated hostif and ingress read-side registers with their share of
+  the `clk_core` trunk (about 1.3 mW on run 26's breakdown) make most of the idle figure. Clock
+  gates for those registers would meet it by estimate, and need an RTL and clock-tree change and
+  a new layout (`signoff/pending`, `targets:idle_power`).
+- Signal slew passes with 3.8 ps to spare at SS (316.2 ps at `place12008/A` against 320 ps). The
+  ECO changes flavors only, so a later layout whose routed wires add more than the global-route
+  margin of 30% allows fails `electrical` again, as run 27 did at 15%.
+- Run 28 was not rebuilt from a clean checkout: its stages up to the clock tree are run 27's,
+  whose inputs are the same, copied into its folder. A clean `make` runs them again, and that
+  their databases repeat byte for byte is not shown.
 - The bench's own `commit_latency_cycles` (13) is measured at the ports on six paced frames, from
   the last beat to the commit event. The commit bound itself is read from `message_control`'s
   registers, so only RTL builds report it (`make bench`); sign-off's runs check it by the
   assertion.
 - `reset_sw_after_tag` places its resets by the RTL's present timing from a frame's last beat to
-  the read of its tag word; a change of that timing needs the case's delays checked again.
+  the read of its tag word; a change of that timing needs the case's delays checked again. The
+  throughput mends of commit 9321775 left that timing as it was (the tag word is read about
+  14.2 ns after the last beat on both RTLs, by the bench's monitor).
+- Mutant 14 of sign-off's `mutants` (`!rd_rewind` stuck at 1) survives and is equivalent by the
+  RTL (design review V3); sign-off no longer sets it aside. A mutant that keeps the GHASH packer's
+  contents over a length retry is killed only by the crypto unit testbench, not by a bench run.
 
 ## Tools
 
@@ -87,12 +99,12 @@ Only `SIGNOFF PASS` from `signoff run signoff/lassen_psr.toml` signs a database 
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's tests, the cases' regeneration check, the functional sign-off (lock, design, bench, coverage, mutants) and the flow through global placement in `build/ci` with its checks |
+| `make test` | what CI runs: the model's tests, the cases' regeneration check, the layout throughput check at both GHASH digit widths with its fault case, the functional sign-off (lock, design, bench, coverage, mutants) and the flow through global placement in `build/ci` with its checks |
 | `make` or `make signoff` | the flow to GDS, its sign-off, the project's checks and the equivalence stand-in (hours; run without `-j`) |
 | `make bench` | every testbench run under Verilator on the RTL, with the commit bound of every message |
 | `make x-check` | the four-state check |
 | `make check-targets` | the project's own checks: SLVT share, hold-buffer area, clocks and offsets, idle power against 5 Gb/s with AHB polling, scan flush (`make -f scripts/checks.mk check-faults` runs their fault cases) |
-| `make throughput-layouts` | every frame layout of `tests/cases/throughput_layouts.txt` streamed back to back on the RTL, each judged against 5 Gb/s (outside CI; fails today) |
+| `make throughput-layouts` | every frame layout of `tests/cases/throughput_layouts.txt` streamed back to back on the RTL with GHASH_DIGIT_BITS 32 and 64, each judged against 5 Gb/s (`make throughput-layouts-fault` shows it failing on damaged frames, on a limit above the measured rate and on a binary of the other digit width) |
 | `make equiv-cones` | while `signoff/pending` holds a tool row for `equiv`, our own proof of the registers that sign-off leaves undecided: every line of sign-off's list must be an undecided bit of the register that the row names, and each such bit's next state is proved equal in both netlists as a polynomial over GF(2) of the register outputs and inputs. It proves nothing about other registers. Without such a row it does nothing, since sign-off's verdict stands alone |
 | `make views` | the hand-off views, each read back |
 | `make model`, `make vectors` | the Murphi models (outside CI) and the regeneration of `tests/cases/` |
