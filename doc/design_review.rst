@@ -316,7 +316,10 @@ another case where needed.
        layouts at 5 Gb/s or more, the slowest at 5.17 Gb/s, the smallest AES-256 frame at
        5.71 Gb/s (5.22 before); the same check fails on 21 layouts of the RTL before the fix.
        The rehash is covered by seven crypto unit cases, among them a tag of the first pass
-       that must be rejected.
+       that must be rejected. The bench case ``v7_layouts``, chained after ``idle`` in
+       sign-off's runs, streams the rehashed layouts and the messages without a reader, with a
+       wrong Signature or body byte too, and passes on the RTL and in run 28's ``gatesim`` on
+       the synthesized and final netlists.
 
 Closure findings from the first routed pass
 -------------------------------------------
