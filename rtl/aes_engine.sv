@@ -2,7 +2,9 @@
 // load puts the cipher key in aes_key_q, and start whitens the block with it, after which 10 or 14
 // rounds follow (11 or 15 cycles a block). The result waits in aes_state_q with done high until
 // the next start. We reload aes_key_q with the cipher key during the final round, which lets the
-// next block start in the cycle right after it.
+// next block start in the cycle right after it. A block stopped before its final round leaves a
+// round key in aes_key_q, so the cipher key is loaded again in the cycle after the stop, while
+// running stays high and no block can start.
 
 module aes_engine (
   input  logic         clk,
@@ -28,6 +30,7 @@ module aes_engine (
   logic [3:0]   round_q;
   logic [7:0]   rcon_q;
   logic         rotate_q;
+  logic         reload_q;
 
   logic [127:0] round_out;
   logic [255:0] key_step_out;
@@ -50,7 +53,7 @@ module aes_engine (
   );
 
   assign key_step = start || (running_q && !final_q);
-  assign key_reload = load || (running_q && final_q);
+  assign key_reload = load || reload_q || (running_q && final_q);
 
   // Datapath
   always_ff @(posedge clk) begin
@@ -64,6 +67,14 @@ module aes_engine (
       aes_key_q <= cipher_key;
     end else if (key_step) begin
       aes_key_q <= key_step_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reload_q <= 1'b0;
+    end else begin
+      reload_q <= stop && running_q && !final_q;
     end
   end
 
@@ -100,7 +111,7 @@ module aes_engine (
     end
   end
 
-  assign running = running_q;
+  assign running = running_q || reload_q;
   assign done = done_q;
   assign result = aes_state_q;
 

@@ -4,8 +4,9 @@
 // so be decrypted while the masks are computed. AAD and payload beats are packed into GHASH blocks
 // while the payload is decrypted to the plaintext output, and the tag is checked by two
 // different comparators as soon as the length block has left GHASH. A rehash starts the GHASH
-// pass again from the AAD with the same key, H, masks and counter blocks, for a message whose
-// payload length changed after at most one counter block of it was decrypted.
+// pass again from the AAD with the same key, H and masks, for a message whose payload length
+// changed. The payload then starts again at the first counter block, which is kept in the
+// keystream register, or computed again if a later block has replaced it.
 
 module crypto #(
   parameter int GHASH_DIGIT_BITS = 32
@@ -108,6 +109,8 @@ module crypto #(
   // Unit connections
   logic          restart;
   logic          rehash;
+  logic          rekey;
+  logic          keystream_deliver;
   logic          keystream_stop;
   logic          job_allowed;
   logic          lookup_done;
@@ -187,10 +190,16 @@ module crypto #(
   assign payload_end = pay_fire && pay_last;
   assign engine_load = active_q && (phase_q == PHASE_LOOKUP) && lookup_done && lookup_hit && !restart;
   assign keystream_stop = payload_end && encrypted_q && engine_job_q == JOB_KEYSTREAM;
-  assign engine_stop = restart || keystream_stop;
+  assign engine_stop = restart || keystream_stop || rekey;
   assign job_allowed = next_job_q != JOB_NONE
                     && (next_job_q != JOB_KEYSTREAM || !(payload_ended_q || (payload_end && encrypted_q)));
   assign deliver = engine_done && (engine_job_q != JOB_NONE) && ((engine_job_q != JOB_KEYSTREAM) || !keystream_valid_q);
+  assign keystream_deliver = deliver && engine_job_q == JOB_KEYSTREAM;
+
+  // A rehash after a later counter block has replaced the first one in keystream_q, or in the
+  // cycle in which a later one arrives, stops the engine and computes the first one again. A later
+  // block comes only after both masks, so the engine then holds no other job.
+  assign rekey = rehash && (keystream_later_q || (keystream_deliver && keystream_first_q));
   assign engine_start = job_allowed && !engine_running && ((engine_job_q == JOB_NONE) || deliver) && !engine_stop;
   assign engine_block = (next_job_q == JOB_HASH_KEY) ? 128'd0
                       : {swap_bytes_32((next_job_q == JOB_KEYSTREAM) ? counter_q : 32'd1), nonce_q, key_nonce};
@@ -216,6 +225,9 @@ module crypto #(
       masks_queued_q <= 1'b0;
     end else if (engine_load) begin
       next_job_q <= JOB_HASH_KEY;
+    end else if (rekey) begin
+      // next_job_q stays JOB_KEYSTREAM, now for the first counter block
+      engine_job_q <= JOB_NONE;
     end else if (keystream_stop) begin
       // the stopped counter block is computed again if a rehash needs it
       engine_job_q <= JOB_NONE;
@@ -256,7 +268,7 @@ module crypto #(
   // J0 carries counter 1, the first payload block counter 2. counter_q names the next counter
   // block, and a stopped one is started again with its own counter.
   always_ff @(posedge clk) begin
-    if (msg_start) begin
+    if (msg_start || rekey) begin
       counter_q <= 32'd2;
     end else if (keystream_stop) begin
       counter_q <= counter_q - 32'd1;
@@ -277,23 +289,25 @@ module crypto #(
   assign keystream_half = keystream_upper_q ? keystream_q[127:64] : keystream_q[63:0];
 
   always_ff @(posedge clk) begin
-    if (deliver && engine_job_q == JOB_KEYSTREAM) begin
+    if (keystream_deliver) begin
       keystream_q <= engine_result;
     end
   end
 
-  // The first counter block stays in keystream_q while a rehash may still come, since a payload
-  // that can be rehashed has not used a second one.
+  // keystream_first_q: keystream_q holds or held the first counter block; keystream_later_q: a
+  // later one has replaced it. A rehash starts the payload again at the first block: the one in
+  // keystream_q, the one delivered in the rehash's own cycle, or the one computed after a rekey.
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart || rekey) begin
       keystream_valid_q <= 1'b0;
       keystream_upper_q <= 1'b0;
       keystream_first_q <= 1'b0;
       keystream_later_q <= 1'b0;
     end else if (rehash) begin
-      keystream_valid_q <= keystream_first_q;
+      keystream_valid_q <= keystream_first_q || keystream_deliver;
+      keystream_first_q <= keystream_first_q || keystream_deliver;
       keystream_upper_q <= 1'b0;
-    end else if (deliver && engine_job_q == JOB_KEYSTREAM) begin
+    end else if (keystream_deliver) begin
       keystream_valid_q <= 1'b1;
       keystream_first_q <= 1'b1;
       keystream_later_q <= keystream_first_q;
@@ -485,11 +499,21 @@ module crypto #(
     end
   end
 
-  // A rehash comes only while the payload has used no counter block after the first, which is
-  // still in keystream_q. Simulation only.
+  // Every encrypted payload beat, in either pass, is decrypted with its own counter block:
+  // counter 2 for bytes 0 to 15 of the pass, counter 3 for bytes 16 to 31 and so on. The counter
+  // of each engine job and of the block in keystream_q are followed here. Simulation only.
+  logic [31:0] check_engine_counter;
+  logic [31:0] check_keystream_counter;
+
   always @(posedge clk) begin
-    if (rst_n && rehash) begin
-      assert (!keystream_later_q && text_length_q <= 16'd16);
+    if (engine_start && next_job_q == JOB_KEYSTREAM) begin
+      check_engine_counter <= counter_q;
+    end
+    if (keystream_deliver) begin
+      check_keystream_counter <= check_engine_counter;
+    end
+    if (rst_n && pay_fire && encrypted_q) begin
+      assert (check_keystream_counter == 32'd2 + 32'(text_length_q[15:4]));
     end
   end
 

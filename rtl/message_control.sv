@@ -214,8 +214,10 @@ module message_control (
     // its payload length is only known from the decrypted content. We send the usual
     // layout (a key frame with a 3-byte header, or a keep-alive when that cannot fit)
     // and stream the message once more with the length from the content if it says
-    // otherwise. That second pass keeps the key, H, the masks and the first counter
-    // block in crypto and only hashes the message again (a rehash).
+    // otherwise. A message guessed while its frame was still arriving and broken by the
+    // frame's end is first streamed with the padded plan, and then still once more by
+    // its content. Each further pass keeps the key, H and the masks in crypto and only
+    // hashes the message again (a rehash).
     assign minimum_frame = {9'd0, header_end} + 17'd17;
 
     // the AAD starts 4 bytes later behind a tag
@@ -537,7 +539,9 @@ module message_control (
                             drop_reader_valid <= 1'b0;
                             state <= DROP;
                         end else if (guess_broken) begin
-                            retried <= 1'b1;
+                            // A padded frame's length from its end is still a plan, so its
+                            // content may send the message once more.
+                            retried <= !frame_is_padded;
                             guessing <= 1'b0;
                             payload_length <= frame_is_minimum ? padded_guess : length_from_frame;
                             state <= RETRY;

@@ -6,6 +6,10 @@ module crypto_tb;
 
   localparam int STEPS = 128 / GHASH_DIGIT_BITS;
 
+  // first-pass payload bytes of the restream sweep, plus 100 where the first pass ends there
+  localparam int RESTREAM_FIRST [6] = '{8, 16, 24, 104, 111, 116};
+  localparam int RESTREAM_WAIT [4] = '{0, 1, 4, 13};
+
   typedef byte unsigned bytes_t[$];
 
   // Test case data, GCM specification (McGrew and Viega), Appendix B
@@ -546,6 +550,59 @@ module crypto_tb;
     wait_idle(name);
   endtask
 
+  // A first pass that sends the AAD, waits first_delay cycles and sends first_bytes of the
+  // payload (closed or not), then a rehash after wait_cycles and the whole message again. The
+  // delays move the rehash and the end of the first pass across every AES job of the message.
+  task automatic run_restream(
+    input string       name,
+    input logic [3:0]  group,
+    input logic [31:0] token,
+    input logic [63:0] nonce,
+    input bytes_t      aad,
+    input bytes_t      payload,
+    input logic [127:0] tag,
+    input bytes_t      plain,
+    input int          first_bytes,
+    input bit          first_close,
+    input int          first_delay,
+    input int          wait_cycles
+  );
+    bytes_t first;
+    int waited = 0;
+    string label = $sformatf("%s, %0d bytes%s after %0d cycles, rehash %0d later", name, first_bytes,
+                             first_close ? " closed" : "", first_delay, wait_cycles);
+
+    for (int k = 0; k < first_bytes; k++) begin
+      first.push_back(payload[k]);
+    end
+    start_message(group, token, nonce, 1'b1);
+    while (!key_done) begin
+      @(negedge clk);
+    end
+    send_beats(aad, 1'b0, 1'b1, 0);
+    repeat (first_delay) @(negedge clk);
+    if (first_bytes != 0) begin
+      send_beats(first, 1'b1, first_close, 0);
+    end
+    repeat (wait_cycles) @(negedge clk);
+    msg_rehash = 1'b1;
+    @(negedge clk);
+    msg_rehash = 1'b0;
+    received.delete();
+    seen_last = 1'b0;
+    send_beats(aad, 1'b0, 1'b1, 0);
+    send_beats(payload, 1'b1, 1'b1, 0);
+    send_tag(tag, 0);
+    while (!seen_result && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(seen_result, {label, ": no result"});
+    check(received == plain, {label, ": plaintext differs"});
+    check(passed, {label, ": tag fails"});
+    wait_idle(label);
+  endtask
+
   function automatic bytes_t flip_bit(input bytes_t data, input int index);
     bytes_t result = data;
     result[index / 8] = result[index / 8] ^ (8'h01 << (index % 8));
@@ -646,6 +703,22 @@ module crypto_tb;
       run_rehash("rehash at once, sign-only", 4'd5, TOKEN_K3, msg_iv3, 1'b0, a4, p4, 5, T_SIGN, p4, 1'b1, 0);
     end
 
+    // Restreams at every cycle of the AES jobs: a rehash in the cycle in which the first counter
+    // block arrives, after a later block has replaced it, and after a first pass whose end
+    // stopped a counter block in mid-computation. The second pass is the whole of case 4 or 16.
+    for (int delay = 0; delay <= 72; delay++) begin
+      run_restream("restream, AES-128", 4'd5, TOKEN_K3, msg_iv3, a4, c4, T4, p4, 0, 1'b0, delay, 0);
+      run_restream("restream, AES-256", 4'd9, TOKEN_K3_256, msg_iv3, a4, c16, T16, p4, 0, 1'b0, delay, 0);
+      foreach (RESTREAM_FIRST[i]) begin
+        foreach (RESTREAM_WAIT[j]) begin
+          run_restream("restream, AES-128", 4'd5, TOKEN_K3, msg_iv3, a4, c4, T4, p4, RESTREAM_FIRST[i] % 100,
+                       RESTREAM_FIRST[i] >= 100, delay, RESTREAM_WAIT[j]);
+          run_restream("restream, AES-256", 4'd9, TOKEN_K3_256, msg_iv3, a4, c16, T16, p4, RESTREAM_FIRST[i] % 100,
+                       RESTREAM_FIRST[i] >= 100, delay, RESTREAM_WAIT[j]);
+        end
+      end
+    end
+
     // Key misses: an unknown token, and the token of an invalid slot
     start_message(4'd9, 32'h12345678, 64'd0, 1'b1);
     while (!key_done) begin
@@ -723,7 +796,7 @@ module crypto_tb;
 
   // Watchdog
   initial begin
-    #200000;
+    #6000000;
     $fatal(1, "crypto_tb timed out at cycle %0d", cycle);
   end
 
