@@ -106,7 +106,7 @@
       "+test=idle +then=v7_layouts",
       "+test=errors +then=event_mask",
       "+test=replay +then=v1_line_rate",
-      "+test=timeout",
+      "+test=timeout +then=switch_pauses",
       "+test=hold +then=v2_error_queue",
       "+test=multi +then=v1_commit_bound",
       "+test=reset_sw +then=reset_sw_after_tag",

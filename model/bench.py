@@ -125,11 +125,13 @@ class Case:
     def sync(self):
         self.record(OP_SYNC)
 
-    def settle(self):
-        """Waits until every queued frame has been handled."""
+    def settle(self, cycles=SETTLE_CYCLES):
+        """Waits until every queued frame has been handled; cycles is the wait when the last frame
+        ends without a commit event."""
         self.record(OP_SYNC)
         if self.flight.frames:
-            cycles = SETTLE_AFTER_COMMIT if self.flight.last_committed and self.ready else SETTLE_CYCLES
+            if self.flight.last_committed and self.ready:
+                cycles = SETTLE_AFTER_COMMIT
             self.wait(cycles)
         self.flight.clear()
 

@@ -1944,6 +1944,92 @@ def case_v7_layouts():
     return case
 
 
+# Layouts of the switch_pauses case: group (0 AES-128, 1 AES-256), the reader's data_bytes, the
+# DataSetMessage's fields, whether it is encrypted, and the frame's length
+TIMESTAMP = 0x01D9000000000000
+PAUSE_LAYOUTS = (
+    # key frames longer than the guess
+    (0, 8, dict(status=0), True, 66),
+    (0, 8, dict(message_type=0), True, 65),
+    (1, 8, dict(timestamp=TIMESTAMP), True, 73),
+    # padded keep-alives
+    (0, 40, dict(message_type=KEEP_ALIVE, status=0), True, 60),
+    (1, 40, dict(message_type=KEEP_ALIVE, status=0), True, 60),
+    (0, 40, dict(message_type=KEEP_ALIVE, status=0), False, 60),
+    (0, 40, dict(message_type=KEEP_ALIVE, picoseconds=9), True, 60),
+    (1, 40, dict(message_type=KEEP_ALIVE), True, 60),
+    # over one counter block
+    (0, 13, dict(status=0), True, 71),
+    (1, 13, dict(status=0), True, 71),
+    (0, 13, dict(timestamp=TIMESTAMP), True, 78),
+    (1, 13, dict(timestamp=TIMESTAMP), True, 78),
+    # padded key frame
+    (1, 1, dict(status=0), True, 60),
+)
+PAUSE_CYCLES = range(1, 21)
+SPREAD_CYCLES = range(1, 5)
+DATASET_START = 37
+# Every frame of the case leaves the receiver idle within 100 core cycles of its last beat, three
+# passes with AES-256 included, so a keep-alive is given twice that instead of SETTLE_CYCLES.
+PAUSE_SETTLE_CYCLES = 200
+
+
+def case_switch_pauses():
+    """Frames of one DataSetMessage whose beats the switch spreads out with idle clk_sw cycles,
+    as AXI4-Stream allows, each sent alone into an idle receiver. The key frames carry Status,
+    DataSetFlags2 or a Timestamp, so the key-frame guess, if made while they arrive, is wrong and
+    they are streamed again, some over more than one counter block. The padded 60-byte keep-alives
+    and key frame can be streamed three times, and each keep-alive's writer state is read back.
+    Each layout goes once without pauses, once with a pause of 1 to 20 cycles before each beat
+    from the one that holds the DataSetMessage's first byte to the last, and once with 1 to 4 idle
+    cycles between all of its beats."""
+    case = Case("switch_pauses")
+    driver = Driver(case, 20)
+    driver.start()
+    driver.load_group(0, (0x78, 0x79, None), bits=128)
+    driver.load_group(1, (0x7A, 0x7B, None), bits=256)
+    publishers = [driver.publisher(0, 0x25 + group, 44 + group, group=group) for group in (0, 1)]
+    writers = {}
+    for group, publisher in enumerate(publishers):
+        for data_bytes in (40, 8, 1, 13):
+            reader = len(writers)
+            writers[group, data_bytes] = driver.add_reader(reader, publisher, 1 + reader, data_bytes, 8 * reader)
+    case.settle()
+
+    def send(layout, gaps=None):
+        group, data_bytes, fields, encrypted, length = layout
+        writer = writers[group, data_bytes]
+        keep_alive = fields.get("message_type") == KEEP_ALIVE
+        item = driver.key_frame(writer, body=b"" if keep_alive else None, **fields)
+        frame = driver.frame(writer.publisher, [item], encrypted=encrypted)
+        if len(frame) != length or driver.layout["security_end"] != DATASET_START:
+            raise GeneratorError(f"switch_pauses: a {len(frame)}-byte frame where {length} bytes were planned")
+        if length == 60 and driver.layout["signature_end"] >= 60:
+            raise GeneratorError("switch_pauses: the frame is not a padded 60-byte frame")
+        if keep_alive:
+            driver.quiet(frame, gaps=gaps)
+            case.settle(PAUSE_SETTLE_CYCLES)
+            case.read(ADDRESS_WRITER_STATE + 8 * writer.reader)
+        else:
+            driver.commit(frame, [writer.reader], gaps=gaps)
+            case.settle()
+
+    for layout in PAUSE_LAYOUTS:
+        last_beat = (layout[4] + 7) // 8 - 1
+        send(layout)
+        for beat in range(DATASET_START // 8, last_beat + 1):
+            for cycles in PAUSE_CYCLES:
+                send(layout, {beat: cycles})
+        for cycles in SPREAD_CYCLES:
+            send(layout, {beat: cycles for beat in range(1, last_beat + 1)})
+
+    for writer in writers.values():
+        driver.held_read(writer.reader)
+    case.check_counts()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1967,6 +2053,7 @@ CASES = {
     "length_after_signature": case_length_after_signature,
     "reset_sw_after_tag": case_reset_sw_after_tag,
     "v7_layouts": case_v7_layouts,
+    "switch_pauses": case_switch_pauses,
 }
 
 

@@ -12,12 +12,13 @@ PERIOD_NS := 1.0
 # runs alone here.
 TESTS := workload idle errors replay timeout hold multi reset_sw reset_core reset_ahb reset_all hash \
          v1_commit_bound v1_commit_bound_256 v1_line_rate v2_error_queue event_mask reset_mask \
-         cut_skipped_field length_after_signature reset_sw_after_tag v7_layouts
+         cut_skipped_field length_after_signature reset_sw_after_tag v7_layouts switch_pauses
 
 # The random start of reset_all also randomizes the design's own state.
 PLUSARGS_idle := +then=v7_layouts
 PLUSARGS_errors := +then=event_mask
 PLUSARGS_replay := +then=v1_line_rate
+PLUSARGS_timeout := +then=switch_pauses
 PLUSARGS_hold := +then=v2_error_queue
 PLUSARGS_multi := +then=v1_commit_bound
 PLUSARGS_reset_sw := +then=reset_sw_after_tag
