@@ -1064,9 +1064,11 @@ module lassen_psr_tb;
       return;
     end
     wait_stream_empty(index, "STREAM_PHASE");
+    // A cast from real rounds, which at exactly n + 0.5 picks either neighbour, so the edge
+    // number is floored.
     do begin
       @(posedge clk_sw);
-      edge_number = longint'(($realtime - SW_FIRST_EDGE_NS) / SW_PERIOD_NS + 0.5);
+      edge_number = longint'($floor(($realtime - SW_FIRST_EDGE_NS) / SW_PERIOD_NS + 0.5));
     end while (edge_number % round != phase);
     #(SW_PERIOD_NS / 4.0);
   endtask
