@@ -100,6 +100,23 @@ module crypto_tb;
     cycle <= cycle + 1;
   end
 
+  // Restream events that the sweep must meet
+  int rehash_at_first_block;
+  int rehash_after_later_block;
+  int stop_before_final_round;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.rehash && dut.keystream_deliver && !dut.keystream_first_q) begin
+      rehash_at_first_block <= rehash_at_first_block + 1;
+    end
+    if (rst_n && dut.rekey) begin
+      rehash_after_later_block <= rehash_after_later_block + 1;
+    end
+    if (rst_n && dut.keystream_stop && dut.u_aes.running_q && !dut.u_aes.final_q) begin
+      stop_before_final_round <= stop_before_final_round + 1;
+    end
+  end
+
   // Root clock gate as the top builds it, so the unit runs only on busy, a request or its reset
   assign gate_open = busy || msg_start || msg_abort || msg_rehash || aad_valid || pay_valid || tag_valid || key_host_req || !rst_n;
 
@@ -718,6 +735,12 @@ module crypto_tb;
         end
       end
     end
+
+    check(rehash_at_first_block >= 2, $sformatf("%0d rehashes in the cycle of the first counter block", rehash_at_first_block));
+    check(rehash_after_later_block >= 2, $sformatf("%0d rehashes after a later counter block", rehash_after_later_block));
+    check(stop_before_final_round >= 2, $sformatf("%0d blocks stopped before their final round", stop_before_final_round));
+    $display("restream sweep: %0d rehashes at the first counter block, %0d after a later one, %0d blocks stopped early",
+             rehash_at_first_block, rehash_after_later_block, stop_before_final_round);
 
     // Key misses: an unknown token, and the token of an invalid slot
     start_message(4'd9, 32'h12345678, 64'd0, 1'b1);
