@@ -31,7 +31,7 @@ FLOW_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc cons
 FLOW_TOOLS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
 FLOW_FLOORPLAN_INPUTS = flow/keep.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl
 FLOW_PLACE_INPUTS = flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/lockup_place.tcl flow/skew_schedule.txt
-FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl flow/test_nets.tcl
+FLOW_CTS_INPUTS = flow/cts.tcl flow/skew.tcl flow/clock_sinks.tcl flow/skew_schedule.txt flow/post_cts.tcl flow/supplies.tcl flow/test_nets.tcl
 FLOW_GRT_INPUTS = flow/grt_slew.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl
 

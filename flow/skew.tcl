@@ -5,6 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 set ::skew_dbu $dbu
 set_propagated_clock [all_clocks]
 
+# Flops that the tree builder hung far from their leaf buffer (flow/clock_sinks.tcl)
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
 # The tree's upper levels in the fastest flavor
 # Every flop sees each level above its leaf buffer, so the tree builder's
 # trunk buffers (129 of 733 clock buffers in run 05's trial tree) go to SLVT;
