@@ -268,6 +268,8 @@ another case where needed.
        next cycle, so it is high only in a cycle whose state is KEY. There ``take_allowed`` is 0,
        so ``rd_take`` is 0 and the state is neither HEADER nor STREAM, and ``frame_end_seen`` is
        0 with or without the term.
+       On run 31's RTL (commit bb32c1d) the scores are again 27 of 30 and 16 of 20, with the
+       same seven survivors.
    * - V4
      - A frame that ends inside a header field that the parser skips (DataSetClassId, Timestamp,
        PicoSeconds) stopped the receiver for good, for example a 20-byte frame cut in its
@@ -310,16 +312,21 @@ another case where needed.
      - Fixed in commit 9321775. Crypto computes the first counter block ahead of the two
        E(K, J0), so the content gives the length while the masks are computed, and a length
        that the content or the frame end contradicts is streamed again through a rehash, which
-       keeps the key, H, the masks and the first counter block. The payload parser skips a
+       keeps the key, H and the masks and starts again at the first counter block, kept or
+       computed again (commit d7c6806). The payload parser skips a
        DataSetMessage without a reader by its Sizes entry, in one cycle when empty. Covered by
        ``make throughput-layouts``, a CI step, at both GHASH digit widths: every one of the 59
        layouts at 5 Gb/s or more, the slowest at 5.17 Gb/s, the smallest AES-256 frame at
        5.71 Gb/s (5.22 before); the same check fails on 21 layouts of the RTL before the fix.
-       The rehash is covered by seven crypto unit cases, among them a tag of the first pass
-       that must be rejected. The bench case ``v7_layouts``, chained after ``idle`` in
-       sign-off's runs, streams the rehashed layouts and the messages without a reader, with a
-       wrong Signature or body byte too, and passes on the RTL and in run 28's ``gatesim`` on
-       the synthesized and final netlists.
+       The rehash is covered by the crypto unit cases, among them a tag of the first pass that
+       must be rejected and a sweep that rehashes, or ends the first pass, at every cycle of the
+       AES jobs (it fails on the RTL before commit d7c6806). The bench case ``v7_layouts``,
+       chained after ``idle`` in sign-off's runs, streams the rehashed layouts and the messages
+       without a reader, with a wrong Signature or body byte too. The bench case
+       ``switch_pauses``, chained after ``timeout``, sends single-message frames with the switch
+       pausing inside them (1,305 frames) and fails on 40 of them on the RTL before commit
+       d7c6806. Both pass on the RTL and in run 31's ``gatesim`` on the synthesized and
+       final netlists.
 
 Closure findings from the first routed pass
 -------------------------------------------
@@ -520,6 +527,28 @@ the later runs left open is listed here in the same way.
      - the ECO's slew check on run 12's routed database with extracted parasitics (0 pins over
        the limit before any repair, 48 in run 11); sign-off ``electrical`` on run 12's final
        database (13 of 13 items passed, in the whole sign-off that ended in SIGNOFF PASS)
+   * - M12
+     - The tree builder's sink clustering left two flops of run 29 on leaf buffers far from
+       them: ``u_seqcheck.u_sweep_timer.tick_count_q[15]`` 91 um from its leaf among host
+       registers, and ``u_seqcheck.read_gen_q[0]`` 50 um. Their clock pins had 76.9 and
+       65.3 ps of slew at TT against 60, and sign-off failed ``clocks``.
+     - The tree stage moves each flop more than 40 um from its leaf buffer to the nearest leaf
+       buffer of the same tree that is at most half as far (``flow/clock_sinks.tcl``, sourced
+       by ``flow/skew.tcl``, commit 24914eb). On run 29's tree it moves four flops to leaves
+       3.8 to 21.0 um away.
+     - sign-off ``clocks`` on run 30 (16 of 16 items passed, the worst clock pin 33.7 ps at TT)
+   * - M13
+     - Run 30's routed wires took the loads of ``net9314``, 90 loads close together behind a
+       ``BUFx10`` placement buffer, to 363 ps at SS, where the global route's estimate had kept
+       it under the stage's 224 ps. The driver was SLVT already and had no stronger size, so
+       47 pins stayed over 320 ps and sign-off failed ``electrical``. Run 27 had failed in the
+       same way on nets of 58 to 104 loads.
+     - Before its slew repair the global-route stage splits every signal net of more than 64
+       loads that is not on a port: the loads, sorted by x, go in groups of at most 32, each
+       behind a ``BUFx12f`` at the group's centre (``flow/grt_slew.tcl``). On run 30's tree
+       it splits 107 nets with 327 buffers.
+     - sign-off ``electrical`` on run 31 (13 of 13 items passed, the worst load 298.3 ps at SS,
+       in the whole sign-off that ended in SIGNOFF PASS)
 
 Change 1 review: error event mask
 ---------------------------------

@@ -8,11 +8,11 @@ microsecond tick and the test controls. What it does at its ports is specified i
 document, and the plan explains how it is built. These notes give what the SoC team needs to
 place, connect, clock, power and test it.
 
-The figures below come from run 28, release 1.4, whose record is "The whole flow with the
-throughput mends and the wider slew margin". It built the RTL of commit e17726e, from synthesis
-to GDS (the stages up to the clock tree are those of run 27, on the same RTL and flow), and
-``make signoff`` ran the sign-off on it. The sign-off passes, with 28 checks passed and six that
-had nothing to judge. The project's own checks pass on the final
+The figures below come from run 31, release 1.5, whose record is "The flow again from the global
+route, with the fanout split". It built the RTL of commit bb32c1d from the global route to GDS
+(the stages up to placement are those of run 29 and the clock tree that of run 30, on the same
+RTL), and ``make signoff`` ran the sign-off on it. The sign-off passes, with 28 checks passed and
+six that had nothing to judge. The project's own checks pass on the final
 database with sign-off's parasitics, except idle power (see Open items). Every figure here can
 be refreshed from ``make views`` and the record of a later run.
 
@@ -22,10 +22,10 @@ Views
 ``make views`` writes the views into ``build/views`` from the final database and reads each one
 back with the tool that uses it. ``VIEWS_RESULTS`` names the flow results to take, so a finished
 run can be used as it stands, and ``VIEWS_SKEW_SCHEDULE`` the skew schedule that it was built
-with, and ``VIEWS_DIR`` the folder to write. Run 28 was built with the schedule in
+with, and ``VIEWS_DIR`` the folder to write. Run 31 was built with the schedule in
 ``flow/skew_schedule.txt``, so its views were made with::
 
-    make views VIEWS_RESULTS=$(pwd)/build/run28/results/asap7/lassen_psr/base VIEWS_DIR=build/run28/views NUM_CORES=3
+    make views VIEWS_RESULTS=$(pwd)/build/run31/results/asap7/lassen_psr/base VIEWS_DIR=build/run31/views NUM_CORES=3
 
 Nothing under ``build/`` is committed.
 
@@ -51,7 +51,7 @@ Nothing under ``build/`` is committed.
      - OpenSTA (both link, and every instance of the second is on both supplies)
    * - ``lassen_psr_ss.spef``, ``lassen_psr_ff.spef``
      - parasitics extracted with the flow's RC rules, one session a corner
-     - OpenSTA on the netlist: every driver with a load is annotated (in run 28, 586 drivers
+     - OpenSTA on the netlist: every driver with a load is annotated (in run 31, 578 drivers
        have no load)
    * - ``lassen_psr_func.sdc``, ``lassen_psr_shift.sdc``
      - constraints of both modes as plain SDC, each exception with its reason above it
@@ -73,9 +73,9 @@ when every one of them fails.
 Pins
 ----
 
-The block is 229.113 um wide and 164.731 um high. Signal pins are on M4 on the east and west
+The block is 229.241 um wide and 164.822 um high. Signal pins are on M4 on the east and west
 edges and on M5 on the north and south edges, in the order that the pin placer chose. The
-abstract has every coordinate. The ranges below are the pin centres of run 28, and they move
+abstract has every coordinate. The ranges below are the pin centres of run 31, and they move
 whenever the placement changes.
 
 .. list-table::
@@ -84,7 +84,7 @@ whenever the placement changes.
    * - edge
      - ports
      - clock
-     - position in run 28
+     - position in run 31
    * - north
      - ``clk_core``, ``clk_sw``, ``hclk``, ``scan_clk``
      - (clocks)
@@ -92,23 +92,23 @@ whenever the placement changes.
    * - north
      - ``rst_core_n``, ``rst_sw_n``, ``hresetn``, ``tick_1us``
      - asynchronous
-     - x from 27.5 to 154.3 um
+     - x from 25.5 to 141.3 um
    * - west
      - ``s_axis_*`` (AXI4-Stream from the switch)
      - ``clk_sw``
-     - y from 93.0 to 125.4 um, level with the ingress FIFO and just above it
+     - y from 93.0 to 116.7 um, level with the ingress FIFO and just above it
    * - east
      - ``ahb_*`` (AHB-Lite slave)
      - ``hclk``
-     - y from 0.8 to 156.6 um
+     - y from 0.8 to 156.5 um
    * - east
      - ``evt_*`` (event port)
      - ``clk_core``
-     - y from 52.7 to 65.7 um
+     - y from 68.0 to 77.9 um
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - static, ``scan_clk``
-     - x from 2.7 to 209.7 um
+     - x from 20.0 to 222.2 um
 
 The AHB-Lite slave takes no ``hburst``, ``hprot`` or ``hmastlock``. It does not decode
 ``ahb_haddr[2:0]`` or ``ahb_htrans[0]``, which have no timing arc in the models.
@@ -184,40 +184,40 @@ for.
      - mean for the budgets at SS, FF
    * - ``clk_core``
      - 1.0 ns
-     - 10,180
-     - 262.2 to 318.1 ps
-     - 163.4 to 210.9 ps
-     - 55.9 ps, 47.5 ps
-     - 260.3 ps, 167.1 ps
+     - 10,182
+     - 261.2 to 333.3 ps
+     - 163.8 to 224.5 ps
+     - 72.1 ps, 60.7 ps
+     - 259.0 ps, 166.2 ps
    * - ``clk_sw``
      - 3.2 ns
      - 29
-     - 112.2 to 113.4 ps
-     - 68.4 to 69.6 ps
-     - 1.2 ps, 1.2 ps
-     - 103.9 ps, 64.0 ps
+     - 114.9 to 116.4 ps
+     - 70.3 to 71.8 ps
+     - 1.5 ps, 1.5 ps
+     - 106.6 ps, 66.1 ps
    * - ``hclk``
      - 2.0 ns
      - 155
-     - 158.5 to 167.7 ps
-     - 101.6 to 110.5 ps
-     - 9.2 ps, 8.9 ps
-     - 150.4 ps, 98.1 ps
+     - 166.5 to 178.8 ps
+     - 105.8 to 114.7 ps
+     - 12.3 ps, 8.9 ps
+     - 158.4 ps, 101.3 ps
 
 The insertion and skew columns are late arrivals with the 5% derate, a ``BUFx4_ASAP7_75t_R``
-at the clock pin and the flow's extracted parasitics, from run 28 (``make views``, which runs
+at the clock pin and the flow's extracted parasitics, from run 31 (``make views``, which runs
 the same clock check as ``make check-targets``). The last column is the mean of early and late
-arrivals over all registers of the clock, as the port budgets use it. In run 28 the registers
-nearest those means are ``u_events.u_timeout_pending.pending_q[241]`` for ``clk_core``,
-``u_ingress.u_read_sync.sync_meta_q[0]`` for ``clk_sw`` and
-``u_hostif.u_ahb_slave.req_wdata[13]`` for ``hclk``. ``scan_clk`` enters through its own input buffer (``scan_clk_root_buf``, a
+arrivals over all registers of the clock, as the port budgets use it. In run 31 the registers
+nearest those means are ``u_crypto.keystream_q[85]`` for ``clk_core``,
+``u_ingress.u_write.write_gray[2]`` for ``clk_sw`` and ``u_hostif.u_ahb_slave.req_wdata[24]``
+for ``hclk``. ``scan_clk`` enters through its own input buffer (``scan_clk_root_buf``, a
 ``BUFx12f``) and reaches every register through the three muxes in the shift mode, at a mean
-of 309.1 ps at SS and 199.1 ps at FF by the shift SDC's reference.
+of 304.5 ps at SS and 195.6 ps at FF by the shift SDC's reference.
 
-Every scheduled group is realized within 12.9 ps of its plan at SS in run 28, against the
+Every scheduled group is realized within 11.8 ps of its plan at SS in run 31, against the
 20 ps tolerance, and ``skew_schedule.rst`` gives each offset at SS and FF. The furthest from
-plan is ``image0``, 12.9 ps late (-67.1 ps against a plan of -80 ps), and ``reader_cfg`` is
-7.0 ps early.
+plan is ``hash_way0``, 11.8 ps late (-28.2 ps against a plan of -40 ps), and ``fifo_hi`` is
+8.9 ps early.
 
 The Liberty models carry the insertion as clock tree path arcs. They are measured from an ideal
 edge at the pin, with no driver, to every register and SRAM clock pin under the early and late
@@ -230,14 +230,14 @@ derates, so their range is wider than the table's and sits lower. For a rising e
      - SS model, min to max
      - FF model, min to max
    * - ``clk_core``
-     - 156.1 to 278.8 ps
-     - 106.3 to 192.3 ps
+     - 152.9 to 293.5 ps
+     - 103.5 to 205.4 ps
    * - ``clk_sw``
-     - 79.0 to 87.5 ps
-     - 53.9 to 58.7 ps
+     - 80.6 to 89.4 ps
+     - 55.4 to 60.6 ps
    * - ``hclk``
-     - 123.6 to 140.0 ps
-     - 85.5 to 98.3 ps
+     - 130.7 to 149.8 ps
+     - 89.2 to 101.9 ps
 
 Resets
 ------
@@ -296,20 +296,20 @@ flop, and ``scan_clk`` shifts them at 100 MHz.
 
    * - chain
      - ``scan_in``, ``scan_out`` bit
-     - flops in run 28
+     - flops in run 31
      - ``scan_out`` against ``scan_in``
-   * - 0
-     - the chain number
-     - 1,366
-     - not inverted
-   * - 1 to 7
+   * - 0 to 6
      - the chain number
      - 1,367 each
      - inverted
+   * - 7
+     - the chain number
+     - 1,368
+     - not inverted
 
-The 10,935 flops shift in 1,367 ``scan_clk`` cycles, 13.7 us a load at 100 MHz. A chain that
+The 10,937 flops shift in 1,368 ``scan_clk`` cycles, 13.7 us a load at 100 MHz. A chain that
 passes from one clock tree to the next goes through a negative-level lockup latch, clocked by
-the tree it leaves. In run 28 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
+the tree it leaves. In run 31 the chains visit the ``hclk``, ``clk_core`` and ``clk_sw`` trees
 and end on a ``clk_core`` flop, with three lockup latches:
 
 .. list-table::
@@ -329,16 +329,16 @@ and end on a ``clk_core`` flop, with three lockup latches:
      - ``clk_core``
 
 Each latch is placed beside the flop that launches into it before the clock tree is built, so
-the tree builder clusters it with that flop. In run 28 ``scan_lockup_2`` sits 3.8 um east and
-2.7 um north of its ``clk_sw`` leaf buffer (``clkbuf_2_3__f_sw_clk``), where run 08 had left it
-49 um away with 64 ps of clock slew at TT. In run 28's sign-off no clock pin is over 60 ps at
-TT, and the worst is 27.9 ps at a host register (``u_hostif.u_host_regs.hash_seed[5]``).
+the tree builder clusters it with that flop. In run 31 ``scan_lockup_2`` sits 3.6 um east and
+0.5 um north of its ``clk_sw`` leaf buffer (``clkbuf_2_3__f_sw_clk``), where run 08 had left it
+49 um away with 64 ps of clock slew at TT. In run 31's sign-off no clock pin is over 60 ps at
+TT, and the worst is 32.5 ps at a reset synchronizer (``u_bus_rst_bus.sync_meta_q``).
 
-The scan flush of run 28 (``make check-targets``) shifted a pattern through all eight chains of
+The scan flush of run 31 (``make check-targets``) shifted a pattern through all eight chains of
 the final netlist with no wrong bit, in a simulation without delays, and found the chain lengths
 and polarities above. The lockup latches and their clocks are those of the final netlist.
-Shift-mode timing is met in the sign-off of run 28, with a worst hold slack of +39.1 ps at SS
-and +11.2 ps at FF and a worst setup slack of +828.3 ps at SS.
+Shift-mode timing is met in the sign-off of run 31, with a worst hold slack of +40.2 ps at SS
+and +14.3 ps at FF and a worst setup slack of +872.4 ps at SS.
 
 Power
 -----
@@ -369,14 +369,14 @@ Inside, M1 and M2 rails follow the cell rows, M5 and M6 straps run on a 5.4 um p
 SRAM's M4 supply pins join the M5 straps. The M8 straps lie half a pitch away from the M6
 straps and are fed from M5 through via stacks, and M8 joins M9. Vias from M6 straight up to M8
 would draw M7 shapes that break rule M7.W.2, which is why M8 is offset. Sign-off's ``drc``
-passes on run 28 (3 of 3 items). Signals use
+passes on run 31 (3 of 3 items). Signals use
 M1 to M7 only, and the abstract obstructs M1 to M8, so the SoC routes no signal over the block
 and keeps its own M8 off it.
 
-Static IR drop in run 28 is 2.31% on ``VDD`` (16.2 mV at 0.7 V, worst at the ``fifo_hi``
-macro) and 2.35% on ``VSS`` (16.5 mV, worst at ``fifo_lo``), against the
+Static IR drop in run 31 is 2.31% on ``VDD`` (16.1 mV at 0.7 V, worst at the ``fifo_lo``
+macro) and 2.36% on ``VSS`` (16.5 mV, worst at ``fifo_lo``), against the
 specification's 3% per rail, with the supplies fed over the M9 pins. This is an estimate. It
-rests on the workload's 84.1 mW at TT, of which 61.2 mW are in the SRAMs and come from their
+rests on the workload's 84.2 mW at TT, of which 61.2 mW are in the SRAMs and come from their
 typical views and the specification's macro power (3 mW for each 256x64, 5 mW for each 256x128
 and the 64x256, 1.5 mW for each two-clock macro). The SoC's own drop up to the M9 pins adds to
 it, so the 3% has to be shared between the levels.
@@ -392,8 +392,8 @@ offsets of the SRAM clock groups, the power and the IR drop.
 Open items
 ----------
 
-The sign-off of run 28 passes with nothing open in it. ``signoff/pending`` lists one target
-that the project checks itself and that release 1.4 misses:
+The sign-off of run 31 passes with nothing open in it. ``signoff/pending`` lists one target
+that the project checks itself and that release 1.5 misses:
 
 .. list-table::
    :header-rows: 1
@@ -402,16 +402,16 @@ that the project checks itself and that release 1.4 misses:
      - state
      - effect on integration
    * - idle power (``targets:idle_power``)
-     - 21.8% of the full load at 5 Gb/s with AHB polling (3.045 mW against 13.996 mW at SS),
+     - 21.0% of the full load at 5 Gb/s with AHB polling (2.938 mW against 14.006 mW at SS),
        over the 15% limit
-     - the standby budget must allow about 3.0 mW of standard-cell power at SS with no traffic
+     - the standby budget must allow about 2.9 mW of standard-cell power at SS with no traffic
 
 Every accepted frame layout of ``make throughput-layouts`` (59 of them, the interface
-document, Throughput) streams at 5 Gb/s or more on release 1.4's RTL at both GHASH digit widths,
+document, Throughput) streams at 5 Gb/s or more on release 1.5's RTL at both GHASH digit widths,
 the slowest at 5.17 Gb/s, so on those layouts ``s_axis_tready`` does not hold the switch back at
 the rated load. This is measured on the RTL, not on the final netlist.
 
-The commit bound holds for every message of the twelve bench runs of run 28's sign-off, the
+The commit bound holds for every message of the twelve bench runs of run 31's sign-off, the
 cases of design review V1, V4 to V7 among them, and ``gatesim`` plays the same runs on the
 final netlist.
 

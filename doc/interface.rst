@@ -296,8 +296,8 @@ and raises one TAG error. Messages are committed in arrival order.
 The commit is bounded. With ``GHASH_DIGIT_BITS`` = 32 and without contention, the copy bits of a
 message flip within 14 ``clk_core`` cycles after the tag's last byte leaves the FIFO. That byte
 leaves the FIFO when the parser reads the FIFO word that holds it in the pass that authenticates
-the message (a message streamed again with the length from its content reads it again). The 14 cycles are counted from the clock edge
-of that read to the edge at which the copy bits change, so a word read at edge *t* has its
+the message (a message streamed again reads it again). The 14 cycles are counted from the clock
+edge of that read to the edge at which the copy bits change, so a word read at edge *t* has its
 message's copy bits changed at edge *t* + 14 at the latest. Without contention means that no AHB
 transfer is in progress and no earlier frame is still in the FIFO or in the pipeline. The flip
 of a held reader waits for the release (see Read hold) and is not bound.
@@ -310,17 +310,21 @@ layout, with either GHASH digit width (32 or 64 bits). ``make throughput-layouts
 59 accepted layouts (one to sixteen DataSetMessages, key frames and keep-alives, AES-128, AES-256
 and signed only, 802.1Q tags, every optional header field, padded 60- and 64-byte frames whose
 DataSetMessage is not the usual one, and DataSetMessages without a reader) back to back on the
-RTL at both widths, and fails on any layout under 5 Gb/s. On the RTL of release 1.4 every layout
+RTL at both widths, and fails on any layout under 5 Gb/s. On the RTL of release 1.5 every layout
 passes at both widths: the slowest is 5.17 Gb/s (eight keep-alives, 115 bytes) and the smallest
 AES-256 frame takes 5.71 Gb/s. ``s_axis_tready`` holds the switch back only while a frame waits
 for the one before it.
 
 A frame of 60 bytes, or of 64 bytes with an 802.1Q tag, may end in padding, so its payload
 length is known only from the decrypted DataSetMessage header. The receiver first streams the
-usual layout (a key frame with a 3-byte header, or a keep-alive where that cannot fit); when the
-content says otherwise, the message is streamed once more with the content's length, and only
-that second pass is authenticated. The second pass keeps the key and the AES blocks already
-computed, so it costs no rate.
+usual layout (a key frame with a 3-byte header, or a keep-alive where that cannot fit). When the
+frame's end or the content says otherwise, the message is streamed again with that length (a
+padded frame at most twice), and only the last pass is authenticated. Each further pass keeps the
+key and the masks, and starts again at the first counter block, which is kept or computed again.
+The padded layouts of ``make throughput-layouts``, streamed again by their content, keep 5 Gb/s;
+the rate of a frame streamed again by its end, which happens only when the switch leaves idle
+cycles inside the frame, is not measured. The switch may leave any number of idle cycles between
+the beats of a frame.
 
 Process image
 -------------

@@ -219,12 +219,16 @@ with the masks first, since the engine is busy throughout. A 60-byte frame (64 w
 tag) may end in padding, so its payload length is planned as the usual layout (a key frame with
 a 3-byte header, or a keep-alive) and checked by the decrypted header. When the header says
 otherwise, the frame is read again from the FIFO and crypto hashes it again from the AAD (a
-rehash) with the same key, H, masks and first counter block, which such a payload alone uses;
-this lies inside the time the masks take. A DataSetMessage without a reader is skipped by its
-Sizes entry without reading its header, in one cycle when empty. ``make throughput-layouts``
-streams 59 accepted layouts back to back on the RTL at both digit widths and fails on any under
-5 Gb/s; on the RTL of release 1.4 the slowest is 5.17 Gb/s and the smallest AES-256 frame
-5.71 Gb/s.
+rehash) with the same key, H and masks. So does a single DataSetMessage planned while its frame
+still arrives, when the frame's end breaks the plan; a padded frame may then be read once more by
+its content. Each pass starts again at the first counter block: crypto keeps it, also when it
+is delivered in the rehash's cycle, or computes it again when a later block has replaced it (a
+rekey), and an AES block stopped before its final round reloads the cipher key. A padded payload
+uses that block alone, so its rehash lies inside the time the masks take. A DataSetMessage
+without a reader is skipped by its Sizes entry without reading its header, in one cycle when
+empty. ``make throughput-layouts`` streams 59 accepted layouts back to back on the RTL at both
+digit widths and fails on any under 5 Gb/s; on the RTL of release 1.5 the slowest is 5.17 Gb/s
+and the smallest AES-256 frame 5.71 Gb/s.
 
 GHASH digit width
 ~~~~~~~~~~~~~~~~~
@@ -441,8 +445,8 @@ schedule as now planned:
      - 0
      - each loop starts and ends in its own group
 
-The realized offsets below are those of run 28 ("The whole flow with the throughput mends and
-the wider slew margin"), from its final database with the flow's extracted parasitics and against
+The realized offsets below are those of run 31 ("The flow again from the global route, with the
+fanout split"), from its final database with the flow's extracted parasitics and against
 ``flow/skew_schedule.txt``. ``make views`` writes this table (``scripts/views/skew_table.tcl``,
 from the clock check at SS and FF) into ``build/views/skew_schedule.rst``, and it is copied
 here. Offsets are in ps against the mean arrival at the unscheduled ``clk_core`` flops, and only
@@ -458,79 +462,79 @@ SS is held to the plan.
      - SS against plan (ps)
    * - ``key_window``
      - -80
-     - -77.9
-     - -46.7
-     - +2.1
+     - -74.7
+     - -44.1
+     - +5.3
    * - ``writer_state``
      - -80
-     - -82.5
-     - -53.5
-     - -2.5
+     - -73.3
+     - -45.7
+     - +6.7
    * - ``image0``
      - -80
-     - -67.1
-     - -40.2
-     - +12.9
+     - -77.3
+     - -49.1
+     - +2.7
    * - ``image1``
      - -80
-     - -76.9
-     - -49.0
-     - +3.1
+     - -84.7
+     - -55.9
+     - -4.7
    * - ``image2``
      - -80
-     - -80.3
-     - -51.9
-     - -0.3
+     - -71.5
+     - -49.1
+     - +8.5
    * - ``image3``
      - -80
-     - -80.6
-     - -52.0
-     - -0.6
+     - -84.8
+     - -56.1
+     - -4.8
    * - ``hash_way0``
      - -40
-     - -33.1
-     - -18.3
-     - +6.9
+     - -28.2
+     - -14.4
+     - +11.8
    * - ``hash_way1``
      - -40
-     - -36.9
-     - -22.8
-     - +3.1
+     - -33.0
+     - -18.4
+     - +7.0
    * - ``reader_cfg``
      - -40
-     - -47.0
-     - -25.6
-     - -7.0
+     - -36.5
+     - -23.3
+     - +3.5
    * - ``fifo_lo``
      - 0
-     - +7.1
-     - +0.1
-     - +7.1
+     - -7.3
+     - -8.3
+     - -7.3
    * - ``fifo_hi``
      - 0
-     - -1.5
-     - -5.3
-     - -1.5
+     - -8.9
+     - -7.2
+     - -8.9
    * - ``aes_loop``
      - 0
-     - -4.5
-     - -1.6
-     - -4.5
+     - +4.1
+     - +5.3
+     - +4.1
    * - ``ghash_loop``
      - 0
-     - -5.2
-     - -1.8
-     - -5.2
+     - -1.7
+     - +0.3
+     - -1.7
    * - ``writer_loop``
      - 0
-     - -4.4
-     - -4.8
-     - -4.4
+     - -2.8
+     - -2.9
+     - -2.8
 
-In run 28 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
-``image0`` at +12.9 ps. The ECO stage swapped the delay cells of two SRAM branches to another
-flavor to bring them nearer the plan (``fifo_lo`` from +11.1 to +7.1 ps and ``hash_way0`` from
-+11.0 to +6.9 ps by the stage's own measure). The flops outside the schedule see this insertion
+In run 31 every one of the 14 groups is within the 20 ps tolerance at SS, the largest of them
+``hash_way0`` at +11.8 ps. The ECO stage swapped the delay cells of four SRAM branches to another
+flavor to bring them nearer the plan (``fifo_hi`` from -20.3 to -8.9 ps and ``hash_way0`` from
++16.0 to +11.8 ps by the stage's own measure). The flops outside the schedule see this insertion
 delay and skew in the same run, within the 350 ps for every clock and the 80 ps of skew for
 ``clk_core``:
 
@@ -544,22 +548,22 @@ delay and skew in the same run, within the 350 ps for every clock and the 80 ps 
      - insertion at FF (ps)
      - skew at FF (ps)
    * - ``clk_core``
-     - 10180
-     - 262.2 to 318.1
-     - 55.9
-     - 163.4 to 210.9
-     - 47.5
+     - 10182
+     - 261.2 to 333.3
+     - 72.1
+     - 163.8 to 224.5
+     - 60.7
    * - ``clk_sw``
      - 29
-     - 112.2 to 113.4
-     - 1.2
-     - 68.4 to 69.6
-     - 1.2
+     - 114.9 to 116.4
+     - 1.5
+     - 70.3 to 71.8
+     - 1.5
    * - ``hclk``
      - 155
-     - 158.5 to 167.7
-     - 9.2
-     - 101.6 to 110.5
+     - 166.5 to 178.8
+     - 12.3
+     - 105.8 to 114.7
      - 8.9
 
 This design has one level, so its sign-off timing is flat timing of the whole block.
@@ -632,13 +636,13 @@ transfers. The check prints both loads. It fails when the full-load window is mo
 5 Gb/s or polls at less than 90% of the idle window's rate, and when the idle window carries a
 stream beat or no AHB transfer. Macro power is left out of both.
 
-On run 28's final database, with the flow's extracted parasitics, the check measures 3.045 mW
-idle against 13.996 mW at full load, which is 21.8% and over the limit; leakage is 1.22 mW of
-the idle figure by the check's own report (0.30 mW in flops, 0.77 mW in logic, 0.15 mW in the
-clock tree), with 6.3% of the cells in SLVT. On run 26's database the check measured 2.949 mW
-against 13.489 mW (21.9%). A breakdown of run 26's idle window by cell class and clock tree
+On run 31's final database, with the flow's extracted parasitics, the check measures 2.938 mW
+idle against 14.006 mW at full load, which is 21.0% and over the limit; leakage is 1.11 mW of
+the idle figure by the check's own report (0.30 mW in flops, 0.66 mW in logic, 0.15 mW in the
+clock tree), with 5.2% of the cells in SLVT. On run 28's database the check measured 3.045 mW
+against 13.996 mW (21.8%), and on run 26's 2.949 mW against 13.489 mW (21.9%). A breakdown of run 26's idle window by cell class and clock tree
 part, made for this analysis and not part of the check, gives the rest of this paragraph; it
-was not made again on run 28. Leakage is 1.06 mW of the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
+was not made again on run 28 or run 31. Leakage is 1.06 mW of the idle power, 0.42 mW of it in the 3,931 SLVT logic cells and 0.30 mW in the 10,926 flops,
 all LVT. The clock of hostif's 418 ungated core-side registers draws 0.86 mW with their share
 of the ``clk_core`` trunk, that of the ingress read side's 251 registers 0.47 mW, the trunk's
 dummy loads 0.14 mW, and ``hclk`` with hostif's bus-side registers 0.20 mW. Frames with 256-bit
@@ -995,6 +999,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a detailed route on 12 threads
      - 12 steps passed, 19 min 51 s (the two throughput steps 64 s)
      - 16 min 59 s
+   * - 24914eb (the RTL of release 1.5, with the clock-sink step of the tree stage)
+     - 3, 3
+     - beside a clock tree, global route and detailed route on 12 threads
+     - 12 steps passed, 18 min 10 s (the two throughput steps 63 s)
+     - 13 min 58 s
 
 Error event mask
 ----------------
