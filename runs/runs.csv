@@ -27,3 +27,4 @@ run,date,commit,stage reached,clk_core WNS ps (SS),clk_core TNS ps (SS),hold WNS
 28-throughput-slew,2026-12-30,e17726e (RTL) with 2cecd1c (global-route slew margin 30%; crossing list),"run 27 again from the global route: GDS and the whole sign-off by make signoff (SIGNOFF PASS, and the release run SIGNOFF PASS with 29); check-idle-power fails at 21.8%; release 1.4",+10.2 (sign-off),0.0 (sign-off),func +11.2; shift +11.2,0,"0 routing; sign-off drc and lvs pass",12264,"86,343 after synthesis; 92,868 placed",28-throughput-slew.rst
 29-restreams,2026-12-31,bb32c1d (RTL with the re-stream mends of d7c6806); flow of release 1.4,"the whole flow from synthesis to GDS and the whole sign-off: SIGNOFF FAIL on clocks (two flop clock pins over 60 ps at TT, 76.9 ps at u_seqcheck.u_sweep_timer.tick_count_q[15], hung 91 um from its leaf buffer by the tree builder); not released",+11.4 (sign-off),0.0 (sign-off),func +14.7; shift +13.9,0,"0 routing; sign-off drc and lvs pass",12331,"86,135 after synthesis; 93,434 placed",29-restreams.rst
 30-clock-sinks,2026-12-31,bb32c1d (RTL) with 24914eb (clock-sink step of the tree stage),"run 29 again from the clock tree: GDS and the whole sign-off: SIGNOFF FAIL on electrical (47 loads of net9314, 90 loads behind a BUFx10 placement buffer, over 320 ps at SS, worst 352.7 ps); clocks pass (worst clock pin 33.7 ps at TT); not released",+8.0 (sign-off),0.0 (sign-off),func +14.2; shift +14.2,0,"0 routing; sign-off drc and lvs pass",12324,"86,135 after synthesis; 93,374 placed",30-clock-sinks.rst
+31-fanout-split,2026-12-31,bb32c1d (RTL) with 24914eb (clock-sink step) and 865a8e1 (fanout split in the global-route stage),"run 30 again from the global route: GDS and the whole sign-off by make signoff (SIGNOFF PASS); check-idle-power fails at 21.0%; release 1.5",+8.7 (sign-off),0.0 (sign-off),func +14.3; shift +14.3,0,"0 routing; sign-off drc and lvs pass",12408,"86,135 after synthesis; 93,697 placed",31-fanout-split.rst
