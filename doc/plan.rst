@@ -1004,6 +1004,11 @@ would save about 10 minutes, and needs a cache on the CI machine outside the che
      - beside a clock tree, global route and detailed route on 12 threads
      - 12 steps passed, 18 min 10 s (the two throughput steps 63 s)
      - 13 min 58 s
+   * - 1f414c4 (release 1.5's flow and documents, before its run record)
+     - 3, 3
+     - beside the release run of sign-off on 8 threads
+     - 12 steps passed, 19 min 59 s (the two throughput steps 71 s)
+     - 15 min 10 s
 
 Error event mask
 ----------------
